@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. design_review.rst    Findings of the plan review and their cover
+.. ===========================================================================
+
+=========================
+Malahide-VRD design review
+=========================
+
+1. Scope
+========
+
+The plan was reviewed before design work, from the requirements and the
+plan alone, by working concrete cases through it. A second reading of the
+plan added the cases R-13 to R-16. Each row of the table below gives the
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. The bench runs named are those of the top-level
+testbench (``+test=NAME``).
+
+2. Findings
+===========
+
+The findings are listed in the table below.
+
+=====  ===========================================  ========  =============================================  ==============================================
+ID     Failing case                                 Severity  Fix                                            Cover
+=====  ===========================================  ========  =============================================  ==============================================
+R-1    A toggle handshake whose request and         serious   The configuration crosses as one held          ``test=resets``: each reset alone after an odd
+       acknowledge are reset by different                     snapshot. Request, acknowledge and snapshot    and an even number of handovers, and a ring
+       domains: a reset of one side alone starts              are cleared only by a reset of both domains.   reset inside an open handover, each followed by
+       a false handover or leaves the core on the             A core reset alone asks for a fresh snapshot   a frame at the written size.
+       defaults, and a ring reset tears the held              and keeps ``bitmap_ready`` low until it
+       word.                                                  arrives.
+R-2    Two tiles per cycle take 4,080 cycles to     serious   ``TILES_PER_CYCLE`` is 4 or 8 only.            ``test=workload`` figures classify_cycles and
+       score a full frame, against 2,200.                                                                    descriptor_cycles; ``test=worst_grower``.
+R-3    Buffering the next bitmap early delays its   serious   ``bitmap_ready`` stays low from the last beat  ``test=workload`` sends frames back to back and
+       scoring until the previous list is done,              until the end-of-list is transferred.          measures each frame from its own first beat.
+       which breaks both cycle targets.
+R-4    At eight tiles per cycle both words of a     moderate  Even banks west, odd banks east, and the       The bank conflict assertion in the RTL, active
+       cycle would need one side's read bus.                  write-back distance is not a multiple of 4     in every run.
+                                                              or 8.
+R-5    A configuration taken while two frames are   moderate  One frame in flight, handovers only between    ``test=backpressure``: a size write during long
+       in flight decodes a buffered bitmap or a               frames, and every unit uses the              descriptor back-pressure.
+       stalled verifier with the wrong size.                  configuration taken at the first beat.
+R-6    A gap on the bitmap link moves a read onto   moderate  The reader, bank reads, scorer and             ``test=gaps`` with random gaps and the bank
+       the bank being written back.                           write-back advance under one enable.           conflict assertion.
+R-7    A core reset at beat 60 makes the block      moderate  ``bitmap_last`` delimits the frame. A wrong    ``test=beat60``, and ``test=count`` with an early
+       count beat 60 as beat 0 and commit to a                beat count completes the frame at once with    and a late ``bitmap_last``.
+       frame that the tracker never sent.                     zeros for missing words and an error flag.
+R-8    Holding ``scan_en`` at 1 in the flow's       moderate  The flow's constraints leave ``scan_en`` and   Shift-mode hold at FF in the whole sign-off run,
+       shift constraints stops every clock gate,              ``test_mode`` free, the sign-off modes hold    and the shift simulation through every chain.
+       so shift hold behind gates is never                    them by case analysis.
+       repaired.
+R-9    The clock tree needs more than 200 ps        moderate  About 100 ps for the trunk and 240 ps below    The insertion and skew script on the trial tree
+       below the tap, and about 410 ps in all                 the tap, LVT or SLVT clock cells, a            and on every routed run.
+       with RVT clock cells.                                  non-default rule, and a trial tree.
+R-10   The power check adds 3.0 mW on top of each   moderate  None to the limit, which bounds the stated     The IR drop of the whole sign-off run.
+       bank's Liberty power, about 6 mW a bank in             figure from above. Straps over the banks are
+       all.                                                   sized for 6 mW a bank, and each macro's clock
+                                                              is gated by its access enable.
+R-11   The line buffers overwrite an upper          minor     Entries displaced at a group boundary are      ``test=small`` with video window edges at every
+       neighbor before the last tile of a group               held one more cycle.                           column position modulo 4.
+       is decided.
+R-12   The cell ceiling admits 150,000              minor     None to the limit. The first synthesis         The cell count in the runs record.
+       synthesized cells, which sign-off cannot               reports its count, and ``TILES_PER_CYCLE`` is
+       run on this machine.                                   chosen from it.
+R-13   One missed change makes the scorer pick a    serious   The period is the smallest lag whose score is  ``test=cadence``: a 30 fps tile with one missed
+       multiple of the true period, so real video             within ``SCORE_TOL`` (default 1) of the        change keeps period 2.
+       is dropped for up to 14 frames.                        highest.
+R-14   A bitmap with extra beats outlasts its own   moderate  The end-of-list of a frame is sent only after  ``test=count``: a 128-beat bitmap at 8 x 8 gives
+       list, which either hangs the link or                   its ``bitmap_last`` beat is accepted, and      one error list, and the next bitmap is
+       starts a false frame.                                  extra beats are dropped until then.            accepted.
+R-15   A phase counted from the newest change       serious   The phase is the rotation of the newest        ``test=cadence``: 24 fps tiles changing on
+       repeats within a period, so tiles of                   period of history that gives the smallest      frames 0 and 2 and on 2 and 4 of five never
+       different cadences pass the neighbor test.             16-bit window.                                 match.
+R-16   Scan capture clocks both domains from        moderate  A capture-mode timing check (``test_mode`` 1,  Not built yet. The check joins the sign-off
+       ``clk``, but no signed-off mode times hold             ``scan_en`` 0, ``clk`` at 10 ns, paths         scripts once a routed database exists, and
+       between them.                                          between the domains active) at SS and FF on    stays listed as open until it passes.
+                                                              extracted parasitics, and flow repair of
+                                                              those paths.
+=====  ===========================================  ========  =============================================  ==============================================

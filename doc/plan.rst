@@ -1,0 +1,371 @@
+.. ===========================================================================
+.. plan.rst    Malahide-VRD specification, floorplan and clocking
+.. ===========================================================================
+
+=================================
+Malahide-VRD design specification
+=================================
+
+1. Design
+=========
+
+Malahide-VRD (block ``vrd``) finds the screen regions of a remote desktop
+that show film-rate video. After each frame the damage tracker sends a
+dirty bitmap with one bit for each 64 x 64-pixel tile of a desktop of up to
+7680 x 4320 pixels (120 x 68 tiles). The block keeps a 56-frame change
+history for each tile, scores lags 1 to 16, keeps a tile as video only when
+two of its eight neighbors share its cadence, grows rectangles from runs of
+video tiles, verifies them against this frame's and the previous frame's
+video map, and sends each passing rectangle to the codec router as a 48-bit
+descriptor. Registers are reached over a daisy-chained ring on a 125 MHz
+clock.
+
+The block is one flat layout on the ASAP7 kit with ten SRAM macros, and
+closes at 1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C. What is seen at the
+ports is specified in the interface specification. This document gives the
+internal organisation, the sizes and budgets derived from the targets, the
+floorplan and the clocking.
+
+The targets of the block are given in the table below.
+
+============================  ===================================================
+Target                        Value
+============================  ===================================================
+Core clock                    1.05 GHz (0.952 ns) at SS, 0.63 V, 100 C
+Hold                          closed at FF as well
+Uncertainty                   30 ps setup, 8 ps hold, on every clock
+Ring clock                    125 MHz (8 ns), asynchronous to the core
+Scan shift                    100 MHz (10 ns) on the core clock pin
+Scan                          16 chains, balanced within 2% in flop count
+Clock tree                    core insertion at most 350 ps, skew at most 80 ps
+Bitmap budget                 380 ps input and output delay
+Descriptor budget             475 ps input and output delay
+Ring budget                   3.6 ns input and output delay
+Classification                header within 2,200 cycles of the first beat
+Descriptor list               end-of-list within 16,000 cycles of the first beat
+Floorplan                     1.5:1 outline, 54% starting utilization
+Vt mix                        SLVT at most 28% of instances
+Static IR drop                at most 3% on each rail
+Correlation                   95th percentile within 20 ps, mean bias under 5 ps
+============================  ===================================================
+
+2. Parameters and sizes
+=======================
+
+The design parameters are given in the table below.
+
+=====================  =========  ===========================================================
+Parameter              Value      Rule
+=====================  =========  ===========================================================
+``TILES_PER_CYCLE``    4          tiles scored per cycle, 4 or 8, set from the first synthesis
+``RING_NODE``          1          node number on the register ring
+``WRITEBACK_L``        11         advancing cycles from a bank read to its write-back
+=====================  =========  ===========================================================
+
+Two tiles per cycle is not offered, since scoring alone would take 4,080
+cycles against the 2,200-cycle classification target.
+
+The history storage follows from the geometry. A full frame has 8,160
+tiles, or 2,040 groups of four. Each tile needs 56 history bits and 8
+cadence bits, 64 in all, so one 256-bit word holds one group. Group ``n``
+lives in bank ``n mod 8`` at address ``n div 8``, so the eight 256 x 256
+banks hold up to 2,048 groups. Consecutive groups fall in consecutive
+banks, which alternate between the west (even) and east (odd) bank groups.
+
+The write-back of group ``n`` lands ``L`` advancing cycles after its read.
+At four tiles per cycle the bank written is ``(n + L) mod 8`` groups behind
+the bank read, so ``L`` must not be a multiple of 8. At eight tiles per
+cycle two groups are read each cycle (``2t`` and ``2t+1``, one on each
+side), and ``L`` must not be a multiple of 4. ``L = 11`` satisfies both and
+leaves the scorer eight pipeline stages between the read data and the
+write-back.
+
+The memories are given in the table below.
+
+================  ===================  ======  ======================================
+Instance          Macro                Count   Contents
+================  ===================  ======  ======================================
+bitmap buffer     ``fakeram7_128x64``  1       one frame's bitmap, 128 beats
+history banks     ``fakeram7_256x256`` 8       histories and cadence states
+video map         ``fakeram_256x64``   1       video bits, two frame halves
+================  ===================  ======  ======================================
+
+The macros have typical-only Liberty views, so every figure that depends on
+their timing or power is an estimate.
+
+3. Units
+========
+
+3.1 Data flow
+-------------
+
+Every unit is a module in a file of its own. The table below lists them in
+data-flow order.
+
+=====================  ==========  ===================================================================
+Unit                   Domain      Function
+=====================  ==========  ===================================================================
+``vrd_bitmap_in``      clk         Accepts beats, writes the bitmap buffer, checks the beat count
+``vrd_tile_reader``    clk         Reads buffer words and delivers one group of dirty bits per cycle
+``vrd_bank_group``     clk         Four history banks of one side, with read select and write steering
+``vrd_scorer``         clk         ``TILES_PER_CYCLE`` tile scorers, bank addressing and write-back
+``vrd_tile_scorer``    clk         History update, lag scores, period, phase, candidate flag
+``vrd_coincidence``    clk         Two row line buffers and the neighbor rule
+``vrd_video_map``      clk         Packs video bits into words, owns the video map and its read port
+``vrd_grower``         clk         Run extraction, the 32-entry rectangle table, overlap settling
+``vrd_verifier``       clk         Counts video tiles of each rectangle in both halves, passes or drops
+``vrd_desc_out``       clk         Descriptor queue and the registered output stage
+``vrd_frame_ctrl``     clk         Frame state, frame number, restart rule, header and end-of-list
+``vrd_ring_node``      ring_clk    Ring protocol and the register file
+``vrd_cdc``            both        Configuration and status handshakes
+=====================  ==========  ===================================================================
+
+The wrappers ``vrd_sram_128x64``, ``vrd_sram_256x256``,
+``vrd_sram_256x64``, ``vrd_clock_gate``, ``vrd_clock_mux`` and
+``vrd_sync`` hold every macro, clock gate, clock mux and synchronizer.
+Each SRAM wrapper gates its macro's clock with the access enable, and holds
+the chip enable off while ``scan_en`` is high, so that shifting never
+writes a memory.
+
+3.2 Scoring pipeline
+--------------------
+
+The bitmap reader, the bank reads, the scorers and the write-back advance
+together under one enable, ``advance``. It is high when the dirty bits of
+the next group are available, or when every group of the frame has been
+read and the pipeline is draining. A gap on the bitmap link therefore
+stalls the whole pipeline, and the write-back distance holds in advancing
+cycles. Read data that returns in a stalled cycle is held in a capture
+register, because the macros drive unknown data in cycles without an
+access.
+
+The scorer pipeline is organised as the table below gives. A stage is one
+clock cycle.
+
+=======  ==============================================================
+Stage    Work
+=======  ==============================================================
+R        bank address and chip enable, from the group counter
+D        read data captured, restart mask applied, new history formed
+S1-S3    40-bit AND and population count for 16 lags, change count
+S4-S5    maximum score, period choice with tolerance
+S6-S7    16-bit windows, phase minimum, cadence state, candidate flag
+W        write-back of history and cadence state, candidate to the
+         neighbor stage
+=======  ==============================================================
+
+3.3 Unit boundaries
+-------------------
+
+The core-domain signals between the units are listed in the table below.
+All are registered at their source unless marked as a pulse decoded from
+registers.
+
+====================================  ==============  =============  =========================================
+Signal                                From            To             Meaning
+====================================  ==============  =============  =========================================
+``cfg_*``                             vrd_cdc         all            configuration held by the core
+``cfg_fresh``                         vrd_cdc         frame_ctrl     a handover was taken since the reset
+``cfg_take_ok``                       frame_ctrl      vrd_cdc        a handover may be taken this cycle
+``cfg_taken``                         vrd_cdc         frame_ctrl     pulse: a handover was taken
+``link_open``                         frame_ctrl      bitmap_in      beats may be accepted
+``beat_first``, ``beat_last``         bitmap_in       frame_ctrl     pulse: first beat, ``bitmap_last`` beat
+``count_error``                       bitmap_in       frame_ctrl     the frame's beat count is wrong
+``frame_restart``, ``frame_half``     frame_ctrl      datapath       restart rule and map half of the frame
+``map_done``                          video_map       frame_ctrl     pulse: the frame's map is written
+``grow_start``, ``grow_done``         frame_ctrl,     grower,        pulse: start and end of growth
+                                      grower          frame_ctrl
+``verify_start``, ``verify_done``     frame_ctrl,     verifier,      pulse: start and end of verification
+                                      verifier        frame_ctrl
+``dropped_runs``, ``rect_count``      grower,         frame_ctrl     figures for the end-of-list descriptor
+                                      verifier
+``map_rd_en``, ``map_rd_addr``        grower,         video_map      video map read, data in the next cycle
+                                      verifier
+``push_valid``, ``push_data``         frame_ctrl,     desc_out       descriptor into the queue
+                                      verifier
+``push_ready``, ``desc_idle``         desc_out        frame_ctrl,    queue has room; queue and output empty
+                                                      verifier
+====================================  ==============  =============  =========================================
+
+The configuration changes only while no frame is in flight, so it serves as
+the frame's configuration without a copy. ``vrd_frame_ctrl`` refuses a
+handover in the cycle in which a first beat is accepted.
+
+4. Cycle budget
+===============
+
+The budget below is for a full 120 x 68 frame at four tiles per cycle,
+with ``bitmap_valid`` and ``desc_ready`` held high, counted from the first
+beat.
+
+The bitmap arrives at 64 tiles per cycle and is scored at four, so after
+the first word the reader is never starved. The first group is read about
+four cycles after the first beat and scored eight stages later. The 2,040
+groups take 2,040 cycles. The last row is decided when the flush of the
+line buffers has passed it, about 30 cycles later, and the last map word is
+then written. The header therefore leaves about 2,090 cycles after the
+first beat, within the 2,200-cycle target.
+
+The worst case of growth and verification is bounded step by step in the
+table below.
+
+==============================  =====================================================  ============
+Step                            Bound                                                  Cycles
+==============================  =====================================================  ============
+Runs                            at most ``ceil(COLS/2)`` per row: 60 x 68 = 4,080,     8,160
+                                two cycles each
+Row fetch                       at most 3 map words per row and 2 of latency, 68 rows  340
+Overlap settling                at most 32 checks and 31 merges, two cycles each       126
+Verification reads              both halves, at most ``k + 2`` words per row for       4,624
+                                ``k`` rectangles in the row: 2 x 68 x 34
+Verification set-up             about 6 cycles per rectangle, 32 rectangles            192
+Descriptors                     header, 32 rectangles, end                             34
+==============================  =====================================================  ============
+
+The steps add up to 13,476 cycles after the header, so the end-of-list
+leaves at most about 15,570 cycles after the first beat, within the
+16,000-cycle target. The bound rests on the grower taking a run every two
+cycles without a bubble and the verifier reading one word every cycle.
+Vertical one-column stripes reach the run bound, and the testbench runs
+that pattern.
+
+5. Clocks, resets and modes
+===========================
+
+The block has two clocks, given in the table below.
+
+=============  =========================  ==================================  ==================================
+Clock          Period                     Source                              Loads
+=============  =========================  ==================================  ==================================
+``clk``        0.952 ns (func), 10 ns     pin at the southwest corner         core flops and all ten macros
+               (shift)
+``ring_clk``   8 ns                       pin on the south edge               ring node and register file
+=============  =========================  ==================================  ==================================
+
+The two modes are given in the table below.
+
+========  ===========  =========  ===========================================
+Mode      test_mode    scan_en    Timed
+========  ===========  =========  ===========================================
+func      0            0          clk at 0.952 ns, ring_clk at 8 ns
+shift     1            1          clk at 10 ns, which also clocks the ring
+                                  domain
+========  ===========  =========  ===========================================
+
+In test mode ``vrd_clock_mux`` gives the ring domain the core clock, so
+every flop shifts on the core clock pin. Clock gates take ``scan_en`` on
+their test enable. No flop has an asynchronous reset. Each domain's reset
+input passes a two-flop ``vrd_sync`` whose output resets that domain
+synchronously, so every flop has a scan equivalent.
+
+The configuration crosses into the core by a four-phase handshake that
+holds the whole configuration as one snapshot (interface specification,
+section 8). The data is held stable from before the request rises until
+the acknowledge has been seen, so only the request and the acknowledge
+pass synchronizers. The request, acknowledge and snapshot flops are reset
+only when both domains are in reset, which each domain learns through a
+synchronizer of the other domain's reset.
+
+Both modes are timed with 5% on-chip variation, early and late, on cells
+and nets, and 10% on the typical-only macros. The flow's constraints leave
+``scan_en`` and ``test_mode`` free, so that shift paths through the clock
+gates' test enables are timed and repaired for hold. The sign-off modes
+hold them by case analysis.
+
+6. Floorplan
+============
+
+The die is 1.5:1, wider than tall, at 54% starting utilization (cells,
+taps and macros over the core). The macros take 23,408 um2: eight banks of
+33.25 x 84 um, the bitmap buffer of 16.72 x 21.6 um and the video map of
+16.72 x 42 um. The first estimate of about 7,000 um2 of cells gives a core
+of about 290 x 194 um. The outline is recomputed from the synthesised area
+and fixed at RTL freeze.
+
+.. code-block:: text
+
+                      north edge: bitmap pins over the centre
+ +-------+------+-------+----------------------+-------+------+-------+
+ | W1    |  CW  | W2    | bitmap buffer        | E2    |  CE  | E1    |
+ | bank  |      | bank  | tile reader          | bank  |      | bank  |
+ | (MY)  | bank | (R0)  | scorer array         | (MY)  | bank | (R0)  |
+ +-------+ group+-------+ coincidence          +-------+ group+-------+
+ | W1    | logic| W2    | grower, video map    | E2    | logic| E1    |
+ | bank  |      | bank  | verifier             | bank  |      | bank  |
+ | (MY)  |      | (R0)  |                      | (MY)  |      | (R0)  |
+ +-------+------+-------+----------------------+-------+------+-------+
+ | south strip: clock trunk, ring node, scan heads and tails,         |
+ | descriptor output stage                                            |--> east pins
+ +--------------------------------------------------------------------+
+  clk (SW corner)        ring and scan pins on the south edge
+
+The macros have every pin on one vertical face on M4. The four banks of
+each side stand in two columns of two, flush with the north core edge,
+with their pin faces turned toward a shared channel of about 24 um. The
+channel holds that side's ``vrd_bank_group``, so the 2,100 wires of its
+four banks stay inside it, and about 530 wires cross the inner bank on M6
+to the centre. The centre holds the data path in flow order, from the
+bitmap buffer at the north to the video map, grower and verifier at the
+south. The south strip carries the clock trunk and the ring node. The
+descriptor pins sit on the east edge within the strip.
+
+Signals route on M1 to M7. M8 and M9 carry the power grid, with M5 straps
+over each macro to its M4 supply pins, and the block is fed at its M9 pins.
+The power check adds 3.0 mW to each bank's Liberty power and 1.0 mW to
+each other macro's, so the straps and via stacks over the banks are sized
+for about 6 mW a bank.
+
+7. Clock tree
+=============
+
+The clock pin is far from the banks and the centre, so the tree has a
+planned trunk. A buffered trunk with a non-default rule (double width and
+spacing) on M6 and M7 runs from the southwest pin along the south strip to
+a tap near the sink centroid. A conventional tree grows from that tap into
+the centre and both channels. The budget is 350 ps of insertion at SS,
+about 100 ps for the trunk and 240 ps below the tap, and 80 ps of skew.
+The farthest sinks lie about 435 um from the pin, so clock buffers and
+clock gates are LVT or SLVT. The macro clock pins are hung on the register
+tree beside their own flops. The ring clock has a small local tree in the
+south strip.
+
+8. Test
+=======
+
+The block has full scan in 16 muxed-D chains balanced within 2% in flop
+count. Flops are swapped for scan flops after the floorplan and stitched by
+placement after global placement, with heads and tails on the south edge.
+The kit's scan flop has only an inverted output, so each chain inverts, and
+the shift simulation allows for it. A chain that crosses between the core
+tree and the ring branch of ``vrd_clock_mux`` passes a lockup latch.
+
+Scan capture runs with ``test_mode`` = 1 and ``scan_en`` = 0, so one pulse
+of ``clk`` clocks both sides of ``vrd_cdc``. Neither signed-off mode times
+hold between the two domains in that state, since ``func`` treats them as
+asynchronous and ``shift`` disables the functional paths. A capture-mode
+timing check of the project's own (``clk`` at 10 ns, the crossings timed as
+ordinary paths) is therefore run at SS and FF on the extracted parasitics,
+and the flow repairs hold on those paths.
+
+9. Timing correlation and margins
+=================================
+
+Every stage of the flow (synthesis, floorplan, placement, clock tree,
+global route, detailed route) writes the setup slack of every endpoint at
+SS in one format. Wire estimates use per-layer RC from the generated
+technology set-up. The routed block is then extracted with OpenRCX. Over
+the 1,000 worst setup endpoints, estimate and extraction must agree within
+20 ps at the 95th percentile with a mean bias under 5 ps. Each stage gets a
+setup margin from these data, and no endpoint that meets its placement
+margin may fail setup after extraction. The margins are recorded in the
+runs record once a routed run exists.
+
+10. Sign-off
+============
+
+The level is ``vrd``, configured in ``signoff/vrd.toml``, which includes
+the locked ``signoff/vrd.limits.toml``. The mode names are ``func`` and
+``shift``. The project's own scripts measure what the sign-off command does
+not: utilization, insertion delay and skew, the Vt mix, scan balance and a
+shift simulation, a four-state reset simulation, and correlation and
+margins.
