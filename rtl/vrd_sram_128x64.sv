@@ -1,0 +1,37 @@
+// ============================================================================
+//  vrd_sram_128x64.sv    Single-port 128x64 SRAM with gated clock
+// ============================================================================
+
+module vrd_sram_128x64 (
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [6:0]    addr,
+  input  logic [63:0]   wdata,
+  output logic [63:0]   rdata
+);
+
+  logic access;
+  logic macro_clk;
+
+  // Shifting must never write the memory
+  assign access = enable & ~scan_en;
+
+  vrd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram7_128x64 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (access),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,18 @@
+// ============================================================================
+//  vrd_sync.sv    Two-flop synchronizer for one level signal
+// ============================================================================
+
+module vrd_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
