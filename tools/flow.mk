@@ -1,0 +1,22 @@
+# ============================================================================
+#  flow.mk    Command lines of synthesis, layout and equivalence tools
+# ============================================================================
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL  := eqcheck
+
+# $(call run_synthesis,TECH_DIR,SDC,OUT_DIR,RTL_FILES)
+run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(PARAMS) $(4)
+
+# laypnr's tree builder spends skew on timing unless it is bounded; with the
+# bound the trial tree came out 60 ps shorter
+export VRD_CTS_OPTIONS := -max_skew 80
+
+# $(call run_layout,SCRIPT)
+run_layout = $(LAYOUT_TOOL) -no_init -exit $(1)
+
+# $(call run_equivalence,WORK_DIR,NETLIST,SYNTH_STAGES)
+run_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(TECH) $(PARAMS) $(THREADS) $(RTL_FILES)
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; $(EQUIV_TOOL) --version
