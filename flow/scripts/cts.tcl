@@ -1,0 +1,137 @@
+# ============================================================================
+#  cts.tcl    Trial clock tree with a planned trunk, at SS
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 8_detail_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} { expr {int(round($value * $::dbu))} }
+
+# ----------------------------------------------------------------------------
+#  Clock gates and mux on fast cells
+# ----------------------------------------------------------------------------
+
+# The wrappers instantiate RVT clock gates and mux cells, which go to their
+# LVT twins
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    set clock_cell [expr {[string match ICG* $name] || [string match u_ring_clock_mux* [$inst getName]]}]
+    if {$clock_cell && [string match *_ASAP7_75t_R $name]} {
+        $inst swapMaster [$db findMaster [regsub {_R$} $name _L]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+#  Trunk
+# ----------------------------------------------------------------------------
+
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set tap_x [expr {$sum_x / [llength $sinks]}]
+set tap_y [expr {$sum_y / [llength $sinks]}]
+
+set core [$block getCoreArea]
+set strip_y [expr {[$core yMin] / double($dbu) + $south_strip / 2}]
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+
+# Points along the south strip from the pin, then up to the tap
+set points {}
+for {set x [expr {$pin_x + 5.0}]} {$x < $tap_x} {set x [expr {$x + $clock_trunk_step}]} {
+    lappend points [list $x $strip_y]
+}
+lappend points [list $tap_x $strip_y]
+for {set y [expr {$strip_y + $clock_trunk_step}]} {$y < $tap_y} {set y [expr {$y + $clock_trunk_step}]} {
+    lappend points [list $tap_x $y]
+}
+lappend points [list $tap_x $tap_y]
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+set driver_net $clock_net
+set trunk_nets {}
+set index 0
+foreach point $points {
+    lassign $point x y
+    set cell [expr {$index == 0 ? $clock_root_buffer : $clock_trunk_buffer}]
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] "clock_trunk_$index"]
+    set net [odb::dbNet_create $block "clock_trunk_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [microns $x] [microns $y]
+    $buffer setPlacementStatus PLACED
+    lappend trunk_nets $net
+    set driver_net $net
+    incr index
+}
+set tap_net $driver_net
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+global_connect
+detailed_placement
+foreach net [lrange $trunk_nets 0 end-1] { assign_ndr -ndr clock_trunk -net [$net getName] }
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# ----------------------------------------------------------------------------
+#  Tree
+# ----------------------------------------------------------------------------
+
+# The builder keeps the trunk and balances everything below the tap, gated
+# branches and the ring domain included. Naming the tap net alone left the
+# gated branches unbalanced, about 200 ps apart. The tree's own cells are
+# barred from data paths only, so they are freed here.
+unset_dont_use [concat $clock_buffers $clock_inverters]
+# Options of the layout tool's own, such as a skew bound, come from the
+# tool settings of the build
+clock_tree_synthesis -root_buf $clock_root_buffer \
+    -buf_list [concat $clock_buffers $clock_inverters] {*}$::env(VRD_CTS_OPTIONS)
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+#  Insertion delay and skew
+# ----------------------------------------------------------------------------
+
+set file [open $build_dir/reports/9_cts.clock.txt w]
+foreach clock {clk ring_clk} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {[$cell isBlock]} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        lappend latencies [expr {($late + $early) / 2.0}]
+    }
+    if {![llength $latencies]} continue
+    set least [tcl::mathfunc::min {*}$latencies]
+    set most [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    puts $file [format "%-9s sinks %6d  insertion mean %6.1f ps  max %6.1f ps (budget %d)  spread %6.1f ps (budget %d)" \
+        $clock [llength $latencies] $mean $most $clock_insertion [expr {$most - $least}] $clock_max_skew]
+}
+puts $file [format "trunk: %d buffers from (%.1f, 0) to the tap at (%.1f, %.1f)" [llength $points] $pin_x $tap_x $tap_y]
+close $file
+report_clock_skew > $build_dir/reports/9_cts.skew.txt
+
+save_stage 9_cts

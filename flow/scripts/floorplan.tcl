@@ -1,0 +1,165 @@
+# ============================================================================
+#  floorplan.tcl    Die, rows, macro placement and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $::env(VRD_NETLIST)
+link_design vrd
+read_sdc $sdc_file
+set_wire_values
+
+# ----------------------------------------------------------------------------
+#  Outline
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set site_width 0.054
+set row_height 0.270
+
+# Taps: two end caps and one tap every tap_distance in each row
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set height [expr {sqrt($core_area / $core_aspect)}]
+    set width [expr {$core_aspect * $height}]
+    set taps [expr {($height / $row_height) * (2 + $width / $tap_distance)}]
+    set tap_area [expr {$taps * 0.108 * $row_height}]
+    set core_area [expr {($cell_area + $macro_area + $tap_area) / $core_utilization}]
+}
+set height [expr {sqrt($core_area / $core_aspect)}]
+set width [expr {$core_aspect * $height}]
+set rows [expr {int(ceil($height / $row_height))}]
+set sites [expr {int(ceil($width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
+source $tracks_tcl
+set_layers
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+file mkdir $build_dir/reports
+set file [open $build_dir/reports/2_floorplan.outline.tcl w]
+puts $file [list set outline_cells $cell_area]
+puts $file [list set outline_macros $macro_area]
+puts $file [list set outline_taps $tap_area]
+close $file
+puts [format "outline: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $tap_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+
+# ----------------------------------------------------------------------------
+#  Macros
+# ----------------------------------------------------------------------------
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [string map {\\ ""} [$inst getName]]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "macro pattern $pattern matches [llength $found] instances" }
+    return [lindex $found 0]
+}
+
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+set bank_width 33.25
+set bank_height 84.0
+set west_outer $core_x0
+set west_inner [snap [expr {$core_x0 + $bank_width + $bank_channel}] $site_width]
+set east_outer [expr {$core_x1 - $bank_width}]
+set east_inner [snap [expr {$east_outer - $bank_channel - $bank_width}] $site_width]
+set upper [expr {$core_y1 - $bank_height}]
+set lower [expr {$core_y1 - 2 * $bank_height}]
+
+# Bank k of a side: column k mod 2 (outer, inner), row k div 2 (upper, lower)
+foreach side {west east} outer [list $west_outer $east_outer] inner [list $west_inner $east_inner] \
+        outer_orient {MY R0} inner_orient {R0 MY} {
+    for {set k 0} {$k < 4} {incr k} {
+        set inst [find_macro "^u_bank_$side\\..*u_bank\\\[$k\\\]\\..*u_macro\$"]
+        set y [expr {$k < 2 ? $upper : $lower}]
+        if {$k % 2 == 0} {
+            put_macro $inst $outer $y $outer_orient
+        } else {
+            put_macro $inst $inner $y $inner_orient
+        }
+    }
+}
+
+set centre [expr {($core_x0 + $core_x1) / 2}]
+set buffer [find_macro {^u_bitmap_in\..*u_buffer\..*u_macro$}]
+put_macro $buffer [snap [expr {$centre - 16.72 / 2}] $site_width] [expr {$core_y1 - 21.6}] R0
+set map [find_macro {^u_video_map\..*u_map\..*u_macro$}]
+put_macro $map [snap [expr {$centre - 16.72 / 2}] $site_width] $lower R0
+
+# A hard keep-out of one halo round each macro holds cells off its pins and
+# supply straps during global placement as well as in the rows
+set halo_dbu [expr {int(round($macro_halo * $dbu))}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+
+# ----------------------------------------------------------------------------
+#  Pins
+# ----------------------------------------------------------------------------
+
+proc port_names {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    return $names
+}
+
+# Clock and core reset at the southwest corner
+place_pin -pin_name clk   -layer $pin_layer_v -location [list [expr {$core_x0 + 3.0}] 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_v -location [list [expr {$core_x0 + 5.0}] 0] -force_to_die_boundary
+
+# Scan heads and tails spread over the south edge, one pair for each chain
+# stripe, so that stitching by location keeps every chain short
+set stripe [expr {($core_x1 - $core_x0) / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set x [expr {$core_x0 + ($chain + 0.5) * $stripe}]
+    place_pin -pin_name "scan_in\[$chain\]"  -layer $pin_layer_v -location [list [expr {$x - 1.0}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_v -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+}
+
+set half_span [expr {$bitmap_pin_span / 2}]
+set_io_pin_constraint -pin_names [port_names bitmap_*] \
+    -region top:[expr {$centre - $half_span}]-[expr {$centre + $half_span}]
+set_io_pin_constraint -pin_names [port_names desc_*] \
+    -region right:[expr {$core_y0 + 1.0}]-[expr {$core_y0 + $south_strip - 1.0}]
+set_io_pin_constraint -pin_names [concat [port_names ring_*] [port_names scan_en] [port_names test_mode]] \
+    -region bottom:[expr {$core_x0 + 20.0}]-[expr {$core_x1 - 20.0}]
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+save_stage 2_floorplan

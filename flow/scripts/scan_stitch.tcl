@@ -1,0 +1,156 @@
+# ============================================================================
+#  scan_stitch.tcl    Scan chains stitched by placement
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 6_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+#  Clock domain of each flop
+# ----------------------------------------------------------------------------
+
+# A clock net belongs to the ring domain when its driver chain, through
+# buffers, inverters and clock gates, reaches the ring clock mux.
+array set domain_of_net {}
+proc net_domain {net} {
+    if {[info exists ::domain_of_net($net)]} { return $::domain_of_net($net) }
+    set domain core
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp {u_ring_clock_mux} [$driver getName]]} {
+            set domain ring
+        } else {
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+                    set domain [net_domain [$input getNet]]
+                }
+            }
+        }
+    }
+    set ::domain_of_net($net) $domain
+    return $domain
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend flops [list $inst $x $y [net_domain [[$inst findITerm CLK] getNet]]]
+}
+set count [llength $flops]
+
+# ----------------------------------------------------------------------------
+#  Chains
+# ----------------------------------------------------------------------------
+
+# Equal counts in stripes from west to east. Within a stripe the west half
+# climbs and the east half descends, so head and tail sit at the south edge.
+# Ring-domain flops come last, behind one lockup latch.
+set by_x [lsort -real -index 1 $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {($chain * $count) / $scan_chains}]
+    set last [expr {(($chain + 1) * $count) / $scan_chains - 1}]
+    set stripe [lrange $by_x $first $last]
+    set core [lsearch -all -inline -index 3 $stripe core]
+    set ring [lsearch -all -inline -index 3 $stripe ring]
+    set half [expr {[llength $core] / 2}]
+    set order [concat \
+        [lsort -real -increasing -index 2 [lrange $core 0 [expr {$half - 1}]]] \
+        [lsort -real -decreasing -index 2 [lrange $core $half end]] \
+        [lsort -real -index 1 $ring]]
+
+    # A synchronizer's first stage never ends a chain
+    set tail [expr {[llength $order] - 1}]
+    if {[regexp {meta} [[lindex $order $tail 0] getName]]} {
+        set order [concat [lrange $order 0 $tail-2] [list [lindex $order $tail] [lindex $order $tail-1]]]
+    }
+    lappend chains $order
+}
+
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set lockups 0
+set report [open $build_dir/reports/scan_chains.tsv w]
+puts $report "chain\tposition\tinstance\tdomain"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set previous [port_net "scan_in\[$chain\]"]
+    set previous_domain core
+    set previous_inst ""
+    set position 0
+    foreach entry [lindex $chains $chain] {
+        lassign $entry inst x y domain
+
+        # A lockup latch, open while the launching clock is low, holds the
+        # data for half a cycle where the chain passes into the ring domain.
+        if {$domain ne $previous_domain && $previous_inst ne ""} {
+            set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain"]
+            [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+            [$latch findITerm D] connect $previous
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [$latch findITerm Q] connect $previous
+            $latch setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [output_net [$inst findITerm QN] "scan_${chain}_$position"]
+        set previous_domain $domain
+        set previous_inst $inst
+        puts $report "$chain\t$position\t[$inst getName]\t$domain"
+        incr position
+    }
+
+    # The tail replaces the constant that drives scan_out in the RTL
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set constant [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $previous
+    if {$constant ne "NULL" && [llength [$constant getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$constant getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads == 0} {
+            foreach iterm [$constant getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $constant
+        }
+    }
+}
+close $report
+global_connect
+
+set lengths [lmap chain $chains { llength $chain }]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts [format "scan: %d flops in %d chains of %d to %d, %d lockup latches" $count $scan_chains $shortest $longest $lockups]
+
+estimate_parasitics -placement
+save_stage 7_scan_stitch
+write_verilog $build_dir/7_scan_stitch.v

@@ -1,0 +1,44 @@
+# ============================================================================
+#  settings.tcl    Floorplan, placement, scan and clock tree settings
+# ============================================================================
+
+# Floorplan
+set core_utilization   0.54
+set core_aspect        1.5
+set core_margin        2.16
+set bank_channel       24.0
+set macro_halo         2.0
+set tap_distance       25.0
+set pin_layer_h        M4
+set pin_layer_v        M5
+set bitmap_pin_span    60.0
+set south_strip        26.0
+
+# Placement
+set place_density      0.62
+
+# Scan
+set scan_chains        16
+set scan_balance       0.02
+set lockup_latch       DLLx1_ASAP7_75t_R
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+    DFFLQNx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R
+    DFFLQNx2_ASAP7_75t_R SDFLx2_ASAP7_75t_R
+    DFFLQNx3_ASAP7_75t_R SDFLx3_ASAP7_75t_R
+}
+
+# Clock tree
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_step   100.0
+set clock_max_skew     80
+set clock_insertion    350
