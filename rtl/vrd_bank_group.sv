@@ -51,9 +51,10 @@ module vrd_bank_group (
 
   assign rd_data = bank_rdata[rd_bank_q];
 
-  // The write-back distance keeps reads and writes on different banks
+  // The write-back distance keeps reads and writes on different banks. The
+  // check waits for a known reset, since the enables are unknown at power-up.
   read_write_apart : assert property (
-    @(posedge clk) disable iff (rst) !(rd_en && wr_en && (rd_bank == wr_bank))
+    @(posedge clk) disable iff (rst !== 1'b0) !(rd_en && wr_en && (rd_bank == wr_bank))
   );
 
 endmodule

@@ -25,12 +25,13 @@ module vrd_desc_out (
   logic        push;
   logic        pop;
   logic        valid_next;
+  logic        output_valid;
   logic        output_clk;
 
   assign push       = push_valid & push_ready;
-  assign pop        = (fill != 3'd0) & (~desc_valid | desc_ready);
+  assign pop        = (fill != 3'd0) & (~output_valid | desc_ready);
   assign fill_next  = fill + 3'(push) - 3'(pop);
-  assign valid_next = pop | (desc_valid & ~desc_ready);
+  assign valid_next = pop | (output_valid & ~desc_ready);
 
   // --------------------------------------------------------------------------
   //  Queue
@@ -91,10 +92,14 @@ module vrd_desc_out (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else begin
-      desc_valid <= valid_next;
+      output_valid <= valid_next;
     end
   end
+
+  // The port must be quiet from the edge at which the synchronized reset
+  // rises, one cycle before the register is cleared.
+  assign desc_valid = output_valid & ~rst;
 
 endmodule
