@@ -1,0 +1,1463 @@
+// ============================================================================
+//  vrd_tb.sv    Self-checking top-level testbench of vrd
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module vrd_tb;
+
+  import vrd_model_pkg::*;
+  import vrd_tb_pkg::*;
+
+  // ==========================================================================
+  //  Ports and design
+  // ==========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        bitmap_valid;
+  logic        bitmap_ready;
+  logic [63:0] bitmap_data;
+  logic        bitmap_last;
+  logic        desc_valid;
+  logic        desc_ready;
+  logic [47:0] desc_data;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic        ring_in_ready;
+  logic [47:0] ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_ready;
+  logic [47:0] ring_out_data;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  vrd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .bitmap_valid   (bitmap_valid),
+    .bitmap_ready   (bitmap_ready),
+    .bitmap_data    (bitmap_data),
+    .bitmap_last    (bitmap_last),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  //  Run settings
+  // ==========================================================================
+
+  localparam int    RESPONSE_SLOTS   = 4096;
+  localparam int    HANDOVER_WAIT    = 50;
+  localparam int    CLASSIFY_LIMIT   = 2200;
+  localparam int    DESCRIPTOR_LIMIT = 16000;
+  localparam real   RING_PERIOD_NS   = 8.0;
+  // Ring edges never meet core edges at 0.952 ns: every edge spacing is a
+  // multiple of 8 ps, and the first edges lie 2,825 ps apart.
+  localparam real   RING_OFFSET_NS   = 3.301;
+
+  real       period_ns;
+  string     test_name;
+  int        seed;
+  int        errors;
+  real       watchdog_ns;
+  bit        verbose;
+
+  vrd_model  model;
+  vrd_random core_random;
+  vrd_random ring_random;
+  vrd_random scene_random;
+
+  // ==========================================================================
+  //  Clocks
+  // ==========================================================================
+
+  initial begin
+    period_ns = 0.952;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_OFFSET_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  //  Checking helpers
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s (test %s, seed %0d, %0t)", message, test_name, seed, $time);
+    $error("%s", message);
+    if (errors >= 20) $finish;
+  endfunction
+
+  function automatic string hex48(bit [47:0] value);
+    return $sformatf("%012h", value);
+  endfunction
+
+  // ==========================================================================
+  //  Core-domain agent state
+  // ==========================================================================
+
+  typedef struct {
+    bit [47:0] data;
+    bit [47:0] mask;
+    int        frame;
+  } vrd_expect_t;
+
+  vrd_frame_item pending_frames[$];
+  vrd_frame_item current_frame;
+  bit            have_frame;
+  vrd_expect_t   desc_expected[$];
+
+  int  cycle;
+  int  beat_index;
+  int  gap_left;
+  bit  offering;
+  bit  frame_open;
+  bit  last_taken;
+  bit  desc_pending;
+  bit  [47:0] desc_pending_data;
+  int  first_beat_cycle;
+  int  frames_started;
+  int  frames_done;
+  int  frames_dropped;
+  int  max_classify;
+  int  max_descriptor;
+  int  last_classify;
+  int  last_descriptor;
+  int  rects_seen;
+  int  desc_ready_permille;
+  int  desc_hold_until;
+  int  beats_accepted;
+  int  stop_after_beats;
+  bit  beat_stop_hit;
+
+  bit  core_sync1;
+  bit  core_sync2;
+  bit  core_armed;
+  bit  core_was_in_reset;
+  int  core_resets;
+
+  // Status as the ring side will show it, once settled
+  bit  status_known;
+  bit  status_frame_known;
+  bit  status_error;
+
+  // ==========================================================================
+  //  Ring agent state
+  // ==========================================================================
+
+  typedef struct {
+    bit [47:0] message;
+    int        id;
+  } vrd_ring_post_t;
+
+  typedef struct {
+    bit [47:0] data;
+    bit [47:0] mask;
+    int        id;
+  } vrd_ring_expect_t;
+
+  vrd_ring_post_t   ring_posts[$];
+  vrd_ring_expect_t ring_expected[$];
+  bit [47:0]        ring_response [RESPONSE_SLOTS];
+  bit               ring_seen [RESPONSE_SLOTS];
+
+  int  ring_next_id;
+  int  ring_gap_permille;
+  int  ring_out_permille;
+  bit  ring_offering;
+  int  ring_current_id;
+  bit  ring_out_pending;
+  bit  [47:0] ring_out_pending_data;
+  int  ring_accepted;
+  int  ring_returned;
+  int  ring_held;
+
+  bit  ring_sync1;
+  bit  ring_sync2;
+  bit  ring_armed;
+  bit  ring_was_in_reset;
+  int  ring_resets;
+
+  initial begin
+    errors              = 0;
+    cycle               = 0;
+    current_frame       = null;
+    have_frame          = 1'b0;
+    beat_index          = 0;
+    gap_left            = 0;
+    offering            = 1'b0;
+    frame_open          = 1'b0;
+    last_taken          = 1'b0;
+    desc_pending        = 1'b0;
+    desc_pending_data   = '0;
+    first_beat_cycle    = 0;
+    frames_started      = 0;
+    frames_done         = 0;
+    frames_dropped      = 0;
+    max_classify        = 0;
+    max_descriptor      = 0;
+    last_classify       = 0;
+    last_descriptor     = 0;
+    rects_seen          = 0;
+    desc_ready_permille = 1000;
+    desc_hold_until     = 0;
+    beats_accepted      = 0;
+    stop_after_beats    = -1;
+    beat_stop_hit       = 1'b0;
+    core_sync1          = 1'b1;
+    core_sync2          = 1'b1;
+    core_armed          = 1'b0;
+    core_was_in_reset   = 1'b0;
+    core_resets         = 0;
+    status_known        = 1'b0;
+    status_frame_known  = 1'b0;
+    status_error        = 1'b0;
+    ring_next_id        = 0;
+    ring_gap_permille   = 0;
+    ring_out_permille   = 1000;
+    ring_offering       = 1'b0;
+    ring_current_id     = 0;
+    ring_out_pending    = 1'b0;
+    ring_out_pending_data = '0;
+    ring_accepted       = 0;
+    ring_returned       = 0;
+    ring_held           = 0;
+    ring_sync1          = 1'b1;
+    ring_sync2          = 1'b1;
+    ring_armed          = 1'b0;
+    ring_was_in_reset   = 1'b0;
+    ring_resets         = 0;
+    for (int i = 0; i < RESPONSE_SLOTS; i++) begin
+      ring_response[i] = '0;
+      ring_seen[i]     = 1'b0;
+    end
+
+    rst_n          = 1'b0;
+    ring_rst_n     = 1'b0;
+    bitmap_valid   = 1'b0;
+    bitmap_data    = '0;
+    bitmap_last    = 1'b0;
+    desc_ready     = 1'b0;
+    ring_in_valid  = 1'b0;
+    ring_in_data   = '0;
+    ring_out_ready = 1'b0;
+    test_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+  end
+
+  // ==========================================================================
+  //  Expected descriptors of one frame
+  // ==========================================================================
+
+  function automatic void expect_frame(vrd_frame_result result);
+    vrd_expect_t entry;
+    foreach (result.descriptors[i]) begin
+      entry.data  = result.descriptors[i];
+      entry.mask  = '1;
+      entry.frame = frames_started;
+      // The dropped-run figure of an error frame is left open
+      if (result.error && result.descriptors[i][47:46] == DESC_END) entry.mask[15:8] = 8'd0;
+      desc_expected.push_back(entry);
+    end
+  endfunction
+
+  function automatic string describe_descriptor(bit [47:0] value);
+    case (value[47:46])
+      DESC_HEADER: return $sformatf("header frame %0d error %0b restart %0b %0dx%0d",
+                                    value[31:16], value[45], value[44], value[6:0], value[14:8]);
+      DESC_RECT:   return $sformatf("rect x %0d..%0d y %0d..%0d cur %0d", value[6:0],
+                                    value[22:16], value[14:8], value[30:24], value[45:32]);
+      DESC_END:    return $sformatf("end frame %0d error %0b dropped %0d count %0d",
+                                    value[31:16], value[45], value[15:8], value[5:0]);
+      default:     return "bad kind";
+    endcase
+  endfunction
+
+  // ==========================================================================
+  //  Core domain: bitmap driver, descriptor sink and port rules
+  // ==========================================================================
+
+  always @(posedge clk) begin : core_domain
+    bit              in_reset;
+    bit              first_after;
+    vrd_frame_result result;
+    vrd_expect_t     head;
+
+    cycle       = cycle + 1;
+    in_reset    = !core_sync2;
+    first_after = core_was_in_reset && !in_reset;
+
+    // The edge that the reset reaches first still samples the last cycle of
+    // the registered outputs, so a transfer there stands. Outputs must be low
+    // from the next edge to the edge at which the reset ends.
+    if (in_reset && core_was_in_reset) begin
+      if (bitmap_ready !== 1'b0) fail("bitmap_ready not low during core reset");
+      if (desc_valid !== 1'b0) fail("desc_valid not low during core reset");
+    end else if (core_armed) begin
+      if ($isunknown(bitmap_ready)) fail("bitmap_ready unknown");
+      if ($isunknown(desc_valid)) fail("desc_valid unknown");
+      if (desc_valid === 1'b1 && $isunknown(desc_data)) fail("desc_data unknown while valid");
+
+      if (first_after) begin
+        if (bitmap_ready !== 1'b0) fail("bitmap_ready high in the first cycle after a core reset");
+        if (desc_valid !== 1'b0) fail("desc_valid high in the first cycle after a core reset");
+      end
+
+      if (last_taken && bitmap_ready === 1'b1) begin
+        fail("bitmap_ready high between the last beat and the end-of-list transfer");
+      end
+
+      if (desc_pending && !in_reset && (desc_valid !== 1'b1 || desc_data !== desc_pending_data)) begin
+        fail($sformatf("descriptor withdrawn or changed before transfer: %s -> valid %b data %s",
+                       hex48(desc_pending_data), desc_valid, hex48(desc_data)));
+      end
+
+      // Bitmap beat
+      if (bitmap_valid === 1'b1 && bitmap_ready === 1'b1) begin
+        beats_accepted++;
+        if (!have_frame || !offering) begin
+          fail("beat accepted while none was offered");
+        end else begin
+          if (beat_index == 0) begin
+            result = model.process_frame(current_frame.beats);
+            expect_frame(result);
+            first_beat_cycle = cycle;
+            frame_open       = 1'b1;
+            status_known     = 1'b0;
+            status_error     = result.error;
+            frames_started++;
+            if (verbose) begin
+              $display("%0t frame %0d starts, %0d beats, %0dx%0d, %0d descriptors", $time,
+                       result.frame_number, current_frame.beats.size(), result.cols, result.rows,
+                       result.descriptors.size());
+            end
+          end
+          if (bitmap_last === 1'b1) last_taken = 1'b1;
+          beat_index++;
+          offering = 1'b0;
+          if (beat_index == current_frame.beats.size()) begin
+            have_frame = 1'b0;
+            beat_index = 0;
+          end else if (current_frame.gap_permille > 0 &&
+                       core_random.chance(current_frame.gap_permille)) begin
+            gap_left = core_random.range(1, current_frame.gap_max);
+          end
+        end
+        if (stop_after_beats > 0 && beats_accepted == stop_after_beats) beat_stop_hit = 1'b1;
+      end
+
+      // Descriptor
+      if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+        if (desc_expected.size() == 0) begin
+          fail($sformatf("unexpected descriptor %s (%s)", hex48(desc_data),
+                         describe_descriptor(desc_data)));
+        end else begin
+          head = desc_expected.pop_front();
+          if (verbose) $display("%0t descriptor %s", $time, describe_descriptor(desc_data));
+          if (((desc_data ^ head.data) & head.mask) != 48'd0) begin
+            fail($sformatf("descriptor mismatch in frame %0d: got %s (%s), expected %s (%s)",
+                           head.frame, hex48(desc_data), describe_descriptor(desc_data),
+                           hex48(head.data), describe_descriptor(head.data)));
+          end
+          case (head.data[47:46])
+            DESC_HEADER: begin
+              last_classify = cycle - first_beat_cycle;
+              if (last_classify > max_classify) max_classify = last_classify;
+            end
+            DESC_RECT: rects_seen++;
+            DESC_END: begin
+              last_descriptor = cycle - first_beat_cycle;
+              if (last_descriptor > max_descriptor) max_descriptor = last_descriptor;
+              frames_done++;
+              frame_open = 1'b0;
+              last_taken = 1'b0;
+            end
+            default: ;
+          endcase
+        end
+      end
+
+      desc_pending      = desc_valid === 1'b1 && desc_ready !== 1'b1;
+      desc_pending_data = desc_data;
+    end
+
+    // Reset entry drops the frame in flight and the queued descriptors
+    if (in_reset && !core_was_in_reset) begin
+      if (core_armed) core_resets++;
+      core_armed = 1'b1;
+      model.reset_core(1'b0);
+      if (frame_open) frames_dropped++;
+      desc_expected.delete();
+      frame_open         = 1'b0;
+      last_taken         = 1'b0;
+      desc_pending       = 1'b0;
+      status_known       = 1'b0;
+      status_frame_known = 1'b0;
+      stop_after_beats   = -1;
+      beat_stop_hit      = 1'b0;
+      if (have_frame && beat_index > 0) begin
+        have_frame = 1'b0;
+        beat_index = 0;
+        offering   = 1'b0;
+      end
+    end
+
+    core_was_in_reset = in_reset;
+    core_sync2        = core_sync1;
+    core_sync1        = rst_n;
+
+    // Next beat
+    if (!have_frame && pending_frames.size() > 0) begin
+      current_frame = pending_frames.pop_front();
+      have_frame    = 1'b1;
+      beat_index    = 0;
+      offering      = 1'b0;
+    end
+    if (!offering && have_frame && !beat_stop_hit) begin
+      if (gap_left > 0) begin
+        gap_left--;
+      end else begin
+        offering = 1'b1;
+      end
+    end
+    if (offering) begin
+      bitmap_valid <= 1'b1;
+      bitmap_data  <= current_frame.beats[beat_index];
+      bitmap_last  <= beat_index == current_frame.beats.size() - 1;
+    end else begin
+      bitmap_valid <= 1'b0;
+      bitmap_last  <= 1'b0;
+    end
+
+    // Descriptor back-pressure
+    if (cycle < desc_hold_until) desc_ready <= 1'b0;
+    else if (desc_ready_permille >= 1000) desc_ready <= 1'b1;
+    else desc_ready <= core_random.chance(desc_ready_permille);
+  end
+
+  // ==========================================================================
+  //  Ring domain: message driver and checker
+  // ==========================================================================
+
+  function automatic bit [47:0] response_mask(bit [47:0] message);
+    bit [47:0] mask;
+    mask = '1;
+    if (message[45:40] != 6'(RING_NODE) || message[47] == 1'b1) return mask;
+    if (message[39:32] == ADDR_STATUS) begin
+      if (!status_known || !status_frame_known) mask[31:0] = 32'd0;
+      else if (status_error) mask[31:24] = 8'd0;
+    end
+    if (message[39:32] == ADDR_STATUS_GEOM) begin
+      if (!status_known) mask[31:0] = 32'd0;
+      else if (!status_frame_known) mask[31:0] = 32'h0000_7f7f;
+    end
+    return mask;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_domain
+    bit               in_reset;
+    bit               first_after;
+    vrd_ring_post_t   post;
+    vrd_ring_expect_t entry;
+    vrd_ring_expect_t head;
+
+    in_reset    = !ring_sync2;
+    first_after = ring_was_in_reset && !in_reset;
+
+    if (in_reset && ring_was_in_reset) begin
+      if (ring_in_ready !== 1'b0) fail("ring_in_ready not low during ring reset");
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid not low during ring reset");
+    end else if (ring_armed) begin
+      if ($isunknown(ring_in_ready)) fail("ring_in_ready unknown");
+      if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) fail("ring_out_data unknown while valid");
+
+      if (first_after && ring_in_ready !== 1'b1) fail("ring_in_ready low in the first cycle after a ring reset");
+      if (ring_held < 2 && !in_reset && ring_in_ready !== 1'b1) begin
+        fail($sformatf("ring_in_ready low with %0d messages held", ring_held));
+      end
+
+      if (verbose && (ring_out_valid === 1'b1 || ring_in_valid === 1'b1)) begin
+        $display("%0t ring in %b/%b %s out %b/%b %s", $time, ring_in_valid, ring_in_ready,
+                 hex48(ring_in_data), ring_out_valid, ring_out_ready, hex48(ring_out_data));
+      end
+
+      if (ring_out_pending && !in_reset &&
+          (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_pending_data)) begin
+        fail($sformatf("ring message withdrawn or changed before transfer: %s", hex48(ring_out_pending_data)));
+      end
+
+      if (ring_in_valid === 1'b1 && ring_in_ready === 1'b1) begin
+        if (!ring_offering) begin
+          fail("ring message accepted while none was offered");
+        end else begin
+          post       = ring_posts.pop_front();
+          entry.mask = response_mask(post.message);
+          entry.data = model.ring_access(post.message);
+          entry.id   = post.id;
+          ring_expected.push_back(entry);
+          ring_accepted++;
+          ring_held++;
+          ring_offering = 1'b0;
+        end
+      end
+
+      if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+        if (ring_expected.size() == 0) begin
+          fail($sformatf("unexpected ring message %s", hex48(ring_out_data)));
+        end else begin
+          head = ring_expected.pop_front();
+          if (((ring_out_data ^ head.data) & head.mask) != 48'd0) begin
+            fail($sformatf("ring message %0d mismatch: got %s, expected %s mask %s", head.id,
+                           hex48(ring_out_data), hex48(head.data), hex48(head.mask)));
+          end
+          ring_response[head.id % RESPONSE_SLOTS] = ring_out_data;
+          ring_seen[head.id % RESPONSE_SLOTS]     = 1'b1;
+          ring_returned++;
+          ring_held--;
+        end
+      end
+
+      ring_out_pending      = ring_out_valid === 1'b1 && ring_out_ready !== 1'b1;
+      ring_out_pending_data = ring_out_data;
+    end
+
+    // Reset entry drops the messages held in the node
+    if (in_reset && !ring_was_in_reset) begin
+      if (ring_armed) ring_resets++;
+      ring_armed = 1'b1;
+      model.reset_ring();
+      ring_expected.delete();
+      ring_held        = 0;
+      ring_out_pending = 1'b0;
+      status_known     = 1'b0;
+    end
+
+    ring_was_in_reset = in_reset;
+    ring_sync2        = ring_sync1;
+    ring_sync1        = ring_rst_n;
+
+    // Next message, held through a reset until accepted
+    if (!ring_offering && ring_posts.size() > 0) begin
+      if (ring_gap_permille == 0 || !ring_random.chance(ring_gap_permille)) ring_offering = 1'b1;
+    end
+    if (ring_offering) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= ring_posts[0].message;
+    end else begin
+      ring_in_valid <= 1'b0;
+    end
+
+    if (ring_out_permille >= 1000) ring_out_ready <= 1'b1;
+    else ring_out_ready <= ring_random.chance(ring_out_permille);
+  end
+
+  // ==========================================================================
+  //  Sequencer tasks: ring
+  // ==========================================================================
+
+  task automatic ring_post(bit [47:0] message, output int id);
+    vrd_ring_post_t post;
+    id                             = ring_next_id;
+    ring_next_id                   = ring_next_id + 1;
+    ring_seen[id % RESPONSE_SLOTS] = 1'b0;
+    post.message                   = message;
+    post.id                        = id;
+    ring_posts.push_back(post);
+  endtask
+
+  task automatic ring_wait(int id, output bit [47:0] response);
+    int waited;
+    waited = 0;
+    while (!ring_seen[id % RESPONSE_SLOTS]) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no ring response to message %0d", id));
+        break;
+      end
+    end
+    response = ring_response[id % RESPONSE_SLOTS];
+  endtask
+
+  task automatic ring_send(bit [1:0] kind, bit [5:0] node, bit [7:0] addr, bit [31:0] data);
+    int id;
+    ring_post(ring_message(kind, node, addr, data), id);
+  endtask
+
+  task automatic ring_write(bit [7:0] addr, bit [31:0] data);
+    int        id;
+    bit [47:0] response;
+    ring_post(ring_message(KIND_WRITE, 6'(RING_NODE), addr, data), id);
+    ring_wait(id, response);
+  endtask
+
+  task automatic ring_read(bit [7:0] addr, output bit [31:0] data);
+    int        id;
+    bit [47:0] response;
+    ring_post(ring_message(KIND_READ, 6'(RING_NODE), addr, 32'd0), id);
+    ring_wait(id, response);
+    data = response[31:0];
+  endtask
+
+  task automatic ring_drain();
+    int waited;
+    waited = 0;
+    while (ring_posts.size() > 0 || ring_offering || ring_expected.size() > 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("ring messages not returned");
+        break;
+      end
+    end
+  endtask
+
+  // Configuration handover after register writes. The handover lands in
+  // about 40 ns, so 50 ring periods leave ample margin.
+  task automatic wait_handover();
+    ring_drain();
+    repeat (HANDOVER_WAIT) @(posedge ring_clk);
+    model.take_snapshot();
+    if (status_known) model.land_status();
+  endtask
+
+  task automatic configure(int cols, int rows, bit [31:0] lag_mask, bit [31:0] score,
+                           bit [31:0] changes, bit [31:0] verify);
+    ring_write(ADDR_GEOMETRY, {17'd0, 7'(rows), 1'b0, 7'(cols)});
+    ring_write(ADDR_LAG_MASK, lag_mask);
+    ring_write(ADDR_SCORE, score);
+    ring_write(ADDR_CHANGES, changes);
+    ring_write(ADDR_VERIFY, verify);
+    wait_handover();
+  endtask
+
+  // Status lands after the end-of-list, then reads are checked exactly
+  task automatic settle();
+    wait_idle(200000);
+    repeat (HANDOVER_WAIT) @(posedge ring_clk);
+    model.land_status();
+    status_known = 1'b1;
+    if (frames_done > 0 && !frame_open) status_frame_known = model.frame_number != 16'd0;
+  endtask
+
+  task automatic check_status();
+    bit [31:0] value;
+    ring_read(ADDR_STATUS, value);
+    ring_read(ADDR_STATUS_GEOM, value);
+  endtask
+
+  // Polls the geometry in use until it shows cols x rows
+  task automatic poll_geometry(int cols, int rows, string what);
+    bit [31:0] value;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      ring_read(ADDR_STATUS_GEOM, value);
+      if (int'(value[6:0]) == cols && int'(value[14:8]) == rows) return;
+      repeat (4) @(posedge ring_clk);
+    end
+    fail($sformatf("%s: STATUS_GEOM never showed %0dx%0d (last %08h)", what, cols, rows, value));
+  endtask
+
+  // ==========================================================================
+  //  Sequencer tasks: frames and resets
+  // ==========================================================================
+
+  function automatic bit agent_idle();
+    return pending_frames.size() == 0 && !have_frame && !frame_open;
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!agent_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("frames did not finish within %0d cycles (%0d expected descriptors left)",
+                       limit, desc_expected.size()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic queue_frame(bit [63:0] beats[$], int gap_permille, int gap_max = 4);
+    vrd_frame_item item;
+    item              = new();
+    item.beats        = beats;
+    item.gap_permille = gap_permille;
+    item.gap_max      = gap_max;
+    pending_frames.push_back(item);
+  endtask
+
+  task automatic queue_scene(vrd_scene scene, int first, int count, int gap_permille,
+                             int gap_max = 4);
+    bit [63:0] beats[$];
+    for (int frame = first; frame < first + count; frame++) begin
+      scene.build(frame, scene_random, beats);
+      queue_frame(beats, gap_permille, gap_max);
+    end
+  endtask
+
+  task automatic run_scene(vrd_scene scene, int first, int count, int gap_permille);
+    queue_scene(scene, first, count, gap_permille);
+    wait_idle(40000 * count);
+  endtask
+
+  task automatic wait_bitmap_ready(int limit);
+    int waited;
+    waited = 0;
+    while (bitmap_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("bitmap_ready never rose after reset");
+        break;
+      end
+    end
+  endtask
+
+  task automatic core_reset_on();
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_off();
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_on();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset_off();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The core asks for a snapshot of the registers as the reset ends
+  task automatic core_reset(int cycles);
+    core_reset_on();
+    repeat (cycles) @(posedge clk);
+    core_reset_off();
+    repeat (3) @(posedge clk);
+    wait_bitmap_ready(4000);
+    if (!model.core_cfg_valid) model.take_snapshot();
+  endtask
+
+  task automatic ring_reset(int cycles);
+    ring_reset_on();
+    repeat (cycles) @(posedge ring_clk);
+    ring_reset_off();
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic both_reset();
+    fork
+      core_reset_on();
+      ring_reset_on();
+    join
+    repeat (6) @(posedge ring_clk);
+    fork
+      core_reset_off();
+      ring_reset_off();
+    join
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // Waits for desc_valid, or for ring_out_valid when ring is set
+  task automatic wait_signal_high(bit ring, int limit);
+    int waited;
+    waited = 0;
+    while ((ring ? ring_out_valid : desc_valid) !== 1'b1) begin
+      if (ring) @(posedge ring_clk);
+      else @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail(ring ? "ring_out_valid never rose" : "desc_valid never rose");
+        break;
+      end
+    end
+  endtask
+
+  task automatic startup();
+    both_reset();
+    wait_bitmap_ready(2000);
+  endtask
+
+  task automatic finish_test();
+    wait_idle(200000);
+    ring_drain();
+    repeat (20) @(posedge ring_clk);
+    if (desc_expected.size() != 0) fail($sformatf("%0d descriptors never came", desc_expected.size()));
+    if (ring_expected.size() != 0) fail($sformatf("%0d ring messages never came", ring_expected.size()));
+    $display("frames %0d started, %0d finished, %0d dropped by reset, %0d rectangles",
+             frames_started, frames_done, frames_dropped, rects_seen);
+    $display("largest classify %0d, descriptor %0d cycles", max_classify, max_descriptor);
+    $display("ring messages %0d in, %0d out", ring_accepted, ring_returned);
+    $display("resets after power-up: %0d core, %0d ring", core_resets, ring_resets);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  //  Scenes
+  // ==========================================================================
+
+  // Cadence pattern of one of the three film rates
+  function automatic void pick_cadence(int choice, output int period, output bit [15:0] pattern);
+    case (choice % 3)
+      0: begin period = 2;  pattern = PATTERN_30FPS; end
+      1: begin period = 5;  pattern = PATTERN_24FPS; end
+      default: begin period = 12; pattern = PATTERN_25FPS; end
+    endcase
+  endfunction
+
+  function automatic vrd_scene desktop_scene();
+    vrd_scene scene;
+    scene = new(120, 68);
+    scene.video(8, 4, 39, 21, 2, PATTERN_30FPS, 0, 15);
+    scene.video(56, 6, 83, 21, 5, PATTERN_24FPS, 1, 0);
+    scene.video(14, 34, 45, 51, 12, PATTERN_25FPS, 3, 0);
+    scene.video(97, 5, 114, 14, 2, PATTERN_30FPS, 1, 0);
+    scene.add(SOURCE_TYPING, 62, 40, 109, 43, 0, 0, 0, 250, 0, 1 << 30);
+    scene.add(SOURCE_BURST, 84, 48, 115, 62, 0, 0, 0, 0, 12, 20);
+    scene.add(SOURCE_BURST, 84, 48, 115, 62, 0, 0, 0, 0, 41, 44);
+    scene.add(SOURCE_BLINK, 70, 41, 70, 41, 30, 0, 0, 0, 0, 1 << 30);
+    scene.add(SOURCE_SPINNER, 110, 25, 111, 26, 1, 0, 0, 0, 0, 1 << 30);
+    scene.add(SOURCE_RANDOM, 0, 64, 119, 67, 0, 0, 0, 8, 0, 1 << 30);
+    return scene;
+  endfunction
+
+  // Small desktop with film windows whose edges fall on every column
+  // position within a tile group
+  function automatic vrd_scene small_scene(int cols, int rows, int variant);
+    vrd_scene  scene;
+    int        period;
+    bit [15:0] pattern;
+    int        x0;
+    int        x1;
+    int        y0;
+    int        y1;
+    int        width;
+    scene = new(cols, rows);
+    for (int w = 0; w < 4; w++) begin
+      width = 2 + (w + variant) % 4;
+      if (width > cols) width = cols;
+      if (cols - width - w >= 0) x0 = 4 * scene_random.range(0, (cols - width - w) / 4) + w;
+      else x0 = cols - width;
+      x1 = x0 + width - 1;
+      y0 = scene_random.range(0, rows - 2);
+      y1 = y0 + scene_random.range(1, 3);
+      if (y1 >= rows) y1 = rows - 1;
+      pick_cadence(w + variant, period, pattern);
+      scene.video(x0, y0, x1, y1, period, pattern, scene_random.range(0, period - 1),
+                  (w == 3) ? 30 : 0);
+    end
+    scene.add(SOURCE_TYPING, 0, rows - 1, cols - 1, rows - 1, 0, 0, variant, 150, 0, 1 << 30);
+    scene.add(SOURCE_BURST, cols / 2, 0, cols - 1, rows / 2, 0, 0, 0, 0, 9, 12);
+    scene.add(SOURCE_BLINK, cols - 1, rows - 1, cols - 1, rows - 1, 30, 0, variant, 0, 0, 1 << 30);
+    scene.add(SOURCE_SPINNER, 0, 0, 1, 1, 1, 0, 0, 0, 0, 1 << 30);
+    scene.add(SOURCE_RANDOM, 0, 0, cols - 1, rows - 1, 0, 0, 0, 10, 0, 1 << 30);
+    return scene;
+  endfunction
+
+  // ==========================================================================
+  //  Ring register checks
+  // ==========================================================================
+
+  bit [7:0] unlisted_addresses [9] = '{8'h06, 8'h07, 8'h08, 8'h0f, 8'h12, 8'h13, 8'h20, 8'h81, 8'hff};
+
+  task automatic ring_register_checks();
+    bit [31:0] value;
+
+    // Defaults
+    for (int addr = 0; addr < 6; addr++) ring_read(8'(addr), value);
+    ring_read(ADDR_STATUS, value);
+    ring_read(ADDR_STATUS_GEOM, value);
+
+    // Read-only and unlisted addresses
+    ring_write(ADDR_ID, 32'hffff_ffff);
+    ring_write(ADDR_STATUS, 32'h1234_5678);
+    ring_write(ADDR_STATUS_GEOM, 32'h1234_5678);
+    foreach (unlisted_addresses[i]) begin
+      ring_write(unlisted_addresses[i], 32'hdead_beef);
+      ring_read(unlisted_addresses[i], value);
+    end
+
+    // Clamping and unnamed bits
+    ring_write(ADDR_GEOMETRY, 32'hffff_ffff);
+    ring_write(ADDR_GEOMETRY, 32'h0000_0000);
+    ring_write(ADDR_GEOMETRY, 32'h0000_0179);
+    ring_write(ADDR_GEOMETRY, 32'h0000_4503);
+    ring_write(ADDR_GEOMETRY, 32'h8000_4478);
+    ring_write(ADDR_LAG_MASK, 32'hffff_ffff);
+    ring_write(ADDR_SCORE, 32'hffff_ffff);
+    ring_write(ADDR_CHANGES, 32'hffff_ffff);
+    ring_write(ADDR_VERIFY, 32'hffff_ffff);
+    for (int addr = 1; addr < 6; addr++) ring_read(8'(addr), value);
+
+    // Other nodes and responses pass unchanged, in order, under back-pressure
+    ring_out_permille = 400;
+    ring_send(KIND_READ, 6'd0, ADDR_ID, 32'h0000_0001);
+    ring_send(KIND_WRITE, 6'd2, ADDR_GEOMETRY, 32'h0000_0000);
+    ring_send(KIND_READ_RESP, 6'(RING_NODE), ADDR_GEOMETRY, 32'hcafe_f00d);
+    ring_send(KIND_WRITE_RESP, 6'(RING_NODE), ADDR_SCORE, 32'h0bad_cafe);
+    ring_send(KIND_WRITE, 6'd63, ADDR_SCORE, 32'h5555_aaaa);
+    ring_send(KIND_WRITE, 6'(RING_NODE), ADDR_LAG_MASK, 32'h0000_0812);
+    ring_send(KIND_READ, 6'(RING_NODE), ADDR_LAG_MASK, 32'hffff_ffff);
+    ring_send(KIND_WRITE, 6'(RING_NODE), ADDR_SCORE, 32'h0001_0108);
+    ring_send(KIND_READ, 6'(RING_NODE), ADDR_SCORE, 32'd0);
+    ring_send(KIND_READ, 6'd17, ADDR_ID, 32'd0);
+    ring_send(KIND_WRITE, 6'(RING_NODE), ADDR_CHANGES, 32'h0000_2008);
+    ring_send(KIND_WRITE, 6'(RING_NODE), ADDR_VERIFY, 32'h0000_0404);
+    ring_send(KIND_READ, 6'(RING_NODE), ADDR_VERIFY, 32'd0);
+    ring_drain();
+    ring_out_permille = 1000;
+  endtask
+
+  // ==========================================================================
+  //  Tests
+  // ==========================================================================
+
+  // Full desktop, frames back to back, for the cycle figures
+  task automatic test_workload();
+    vrd_scene  scene;
+    bit [31:0] value;
+    watchdog_ns = 2_000_000.0;
+    startup();
+    scene = desktop_scene();
+    queue_scene(scene, 0, 64, 0);
+    // Register traffic alongside the frames
+    for (int i = 0; i < 8; i++) begin
+      repeat (3000) @(posedge clk);
+      ring_read(ADDR_ID, value);
+    end
+    wait_idle(64 * 20000);
+    settle();
+    check_status();
+    $display("FIGURE classify_cycles %0d", max_classify);
+    $display("FIGURE descriptor_cycles %0d", max_descriptor);
+    if (max_classify > CLASSIFY_LIMIT) fail($sformatf("classification took %0d cycles", max_classify));
+    if (max_descriptor > DESCRIPTOR_LIMIT) fail($sformatf("descriptor list took %0d cycles", max_descriptor));
+    if (rects_seen == 0) fail("workload found no video");
+  endtask
+
+  // Small geometries with film windows at every group offset
+  task automatic test_small();
+    int geometries [6][2] = '{'{13, 7}, '{16, 9}, '{10, 4}, '{23, 11}, '{4, 2}, '{31, 6}};
+    vrd_scene scene;
+    int       frames;
+    watchdog_ns = 3_000_000.0;
+    startup();
+    ring_register_checks();
+    wait_handover();
+    for (int g = 0; g < 6; g++) begin
+      // Lower thresholds make most geometries quick to lock
+      if (g % 2 == 0) begin
+        configure(geometries[g][0], geometries[g][1], 32'h0000_0812, 32'h0000_0104,
+                  32'h0000_2004, 32'h0000_0404);
+        frames = 30;
+      end else begin
+        configure(geometries[g][0], geometries[g][1], RESET_LAG_MASK, RESET_SCORE,
+                  RESET_CHANGES, RESET_VERIFY);
+        frames = 60;
+      end
+      poll_geometry(geometries[g][0], geometries[g][1], "geometry change");
+      scene = small_scene(geometries[g][0], geometries[g][1], g + seed);
+      if (g == 3) scene.padding_noise = 64'hffff_ffff_ffff_ffff;
+      run_scene(scene, 0, frames, 0);
+      settle();
+      check_status();
+    end
+  endtask
+
+  // Each reset alone in mid-traffic, and a ring reset inside a handover
+  task automatic test_reset();
+    vrd_scene    scene;
+    vrd_config_t written;
+    bit [31:0]   value;
+    watchdog_ns = 3_000_000.0;
+    startup();
+
+    configure(12, 6, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    scene = small_scene(12, 6, 1);
+    run_scene(scene, 0, 20, 0);
+
+    // Two core resets in a row fall on both parities of the handover count,
+    // because the snapshot that the core asks for adds exactly one
+    queue_scene(scene, 20, 6, 100);
+    repeat (150) @(posedge clk);
+    for (int i = 0; i < 6; i++) ring_send(KIND_READ, 6'(RING_NODE), ADDR_ID, 32'd0);
+    core_reset(5);
+    wait_idle(200000);
+    run_scene(scene, 26, 12, 0);
+    settle();
+    check_status();
+
+    // Core reset while a descriptor waits under back-pressure
+    desc_hold_until = cycle + 1000000;
+    queue_scene(scene, 38, 1, 0);
+    wait_signal_high(1'b0, 20000);
+    repeat (7) @(posedge clk);
+    core_reset(4);
+    desc_hold_until = 0;
+    wait_idle(200000);
+    run_scene(scene, 39, 4, 0);
+
+    // Two ring resets with one handover between them, the first while a
+    // message waits under back-pressure
+    ring_out_permille = 0;
+    ring_send(KIND_READ, 6'(RING_NODE), ADDR_ID, 32'd0);
+    ring_send(KIND_READ, 6'd9, ADDR_ID, 32'd0);
+    ring_send(KIND_READ, 6'(RING_NODE), ADDR_VERIFY, 32'd0);
+    wait_signal_high(1'b1, 2000);
+    repeat (3) @(posedge ring_clk);
+    ring_reset(2);
+    ring_out_permille = 1000;
+    ring_drain();
+    ring_write(ADDR_LAG_MASK, RESET_LAG_MASK);
+    wait_handover();
+    queue_scene(scene, 38, 6, 0);
+    ring_out_permille = 200;
+    for (int i = 0; i < 6; i++) ring_send(KIND_READ, 6'(RING_NODE), ADDR_LAG_MASK, 32'd0);
+    ring_send(KIND_READ, 6'd5, ADDR_ID, 32'd0);
+    repeat (5) @(posedge ring_clk);
+    ring_reset(3);
+    ring_out_permille = 1000;
+    ring_read(ADDR_GEOMETRY, value);
+    wait_idle(200000);
+    run_scene(scene, 44, 6, 0);
+    settle();
+    check_status();
+
+    // The core kept 12x6, while the registers hold the defaults again
+    configure(9, 5, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    poll_geometry(9, 5, "handover after ring reset");
+    scene = small_scene(9, 5, 2);
+    run_scene(scene, 0, 16, 0);
+
+    // Ring reset with a read offered throughout
+    queue_scene(scene, 16, 4, 0);
+    ring_out_permille = 0;
+    for (int i = 0; i < 4; i++) ring_send(KIND_READ, 6'(RING_NODE), ADDR_CHANGES, 32'd0);
+    repeat (12) @(posedge ring_clk);
+    ring_reset(2);
+    ring_out_permille = 1000;
+    wait_idle(200000);
+    run_scene(scene, 20, 4, 0);
+
+    // Core reset with beats offered throughout
+    ring_write(ADDR_GEOMETRY, 32'h0000_0508);
+    wait_handover();
+    scene = small_scene(8, 5, 3);
+    run_scene(scene, 0, 12, 0);
+    queue_scene(scene, 12, 4, 0);
+    repeat (100) @(posedge clk);
+    core_reset(3);
+    wait_idle(200000);
+    run_scene(scene, 16, 8, 0);
+    settle();
+    check_status();
+
+    // Both resets together bring back the defaults
+    queue_scene(scene, 24, 3, 0);
+    repeat (60) @(posedge clk);
+    both_reset();
+    wait_bitmap_ready(2000);
+    wait_idle(400000);
+    settle();
+    check_status();
+
+    // DR-1: a ring reset inside an open handover keeps the written
+    // geometry, which the headers then show
+    ring_write(ADDR_GEOMETRY, 32'h0000_070e);
+    written = model.snapshot();
+    ring_reset(2);
+    repeat (HANDOVER_WAIT) @(posedge ring_clk);
+    model.take_config(written);
+    ring_read(ADDR_GEOMETRY, value);
+    scene = small_scene(14, 7, 4);
+    run_scene(scene, 0, 6, 0);
+    settle();
+    check_status();
+
+    // The next core reset takes the registers, now the defaults again
+    core_reset(4);
+    scene = desktop_scene();
+    run_scene(scene, 0, 1, 0);
+    settle();
+    check_status();
+  endtask
+
+  // DR-7: core reset at beat 60 of a full-size bitmap
+  task automatic test_midreset();
+    vrd_scene scene;
+    watchdog_ns = 2_000_000.0;
+    startup();
+    configure(120, 68, RESET_LAG_MASK, 32'h0000_0001, 32'h0000_3f01, RESET_VERIFY);
+    scene = desktop_scene();
+    run_scene(scene, 0, 6, 0);
+    // The beats after the 60th wait for the reset, and the next frame is
+    // offered throughout it
+    stop_after_beats = beats_accepted + 60;
+    queue_scene(scene, 6, 7, 0);
+    wait (beat_stop_hit);
+    core_reset_on();
+    repeat (6) @(posedge clk);
+    core_reset_off();
+    wait_idle(200000);
+    settle();
+    check_status();
+  endtask
+
+  // Early and late bitmap_last
+  task automatic test_count();
+    vrd_scene  scene;
+    bit [63:0] beats[$];
+    bit [63:0] full[$];
+    watchdog_ns = 2_000_000.0;
+    startup();
+
+    // 128 beats while the geometry is 8x8
+    configure(8, 8, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    scene = small_scene(8, 8, 0);
+    run_scene(scene, 0, 14, 0);
+    for (int i = 0; i < 128; i++) beats.push_back({scene_random.next(), scene_random.next()});
+    queue_frame(beats, 0);
+    run_scene(scene, 14, 8, 0);
+
+    // More beats than the buffer holds
+    for (int i = 0; i < 72; i++) beats.push_back({scene_random.next(), scene_random.next()});
+    queue_frame(beats, 100);
+    run_scene(scene, 22, 4, 0);
+    settle();
+    check_status();
+
+    // Early end on the first and on a middle beat at 20x13 (five beats)
+    configure(20, 13, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    scene = small_scene(20, 13, 1);
+    run_scene(scene, 0, 16, 0);
+    scene.build(16, scene_random, full);
+    beats = full[0:0];
+    queue_frame(beats, 0);
+    run_scene(scene, 17, 10, 0);
+    scene.build(27, scene_random, full);
+    beats = full[0:2];
+    queue_frame(beats, 200);
+    settle();
+    check_status();
+    run_scene(scene, 28, 10, 0);
+
+    // Late end by one beat and by many
+    scene.build(38, scene_random, full);
+    beats = full;
+    beats.push_back(64'hffff_ffff_ffff_ffff);
+    queue_frame(beats, 0);
+    run_scene(scene, 39, 6, 0);
+    scene.build(45, scene_random, full);
+    beats = full;
+    for (int i = 0; i < 40; i++) beats.push_back({scene_random.next(), scene_random.next()});
+    queue_frame(beats, 300);
+    settle();
+    check_status();
+    run_scene(scene, 46, 6, 0);
+
+    // Late end at full size, then a full frame
+    configure(120, 68, RESET_LAG_MASK, RESET_SCORE, RESET_CHANGES, RESET_VERIFY);
+    scene = desktop_scene();
+    scene.build(0, scene_random, full);
+    beats = full;
+    for (int i = 0; i < 12; i++) beats.push_back({scene_random.next(), scene_random.next()});
+    queue_frame(beats, 0);
+    run_scene(scene, 1, 1, 0);
+    settle();
+    check_status();
+  endtask
+
+  // DR-6: gaps on the bitmap link, descriptor and ring back-pressure. Gaps
+  // longer than a beat's 16 scoring cycles stall the scoring pipeline. Some
+  // segments take a core or a ring reset at a random point.
+  task automatic test_stress();
+    vrd_scene scene;
+    int       cols;
+    int       rows;
+    int       frames;
+    int       gap_max;
+    watchdog_ns = 4_000_000.0;
+    startup();
+    desc_ready_permille = 450;
+    ring_gap_permille   = 300;
+    ring_out_permille   = 500;
+    for (int segment = 0; segment < 6; segment++) begin
+      cols = scene_random.range(4, 40);
+      rows = scene_random.range(2, 14);
+      if (segment == 5) begin
+        cols = scene_random.range(40, 120);
+        rows = scene_random.range(6, 20);
+      end
+      scene = small_scene(cols, rows, segment + seed);
+      scene.padding_noise = {scene_random.next(), scene_random.next()};
+      if (segment % 2 == 0) begin
+        configure(cols, rows, 32'h0000_0812 | (32'(scene_random.range(0, 1)) << 3),
+                  {13'd0, 3'(scene_random.range(0, 2)), 2'd0, 6'(scene_random.range(0, 2)),
+                   2'd0, 6'(scene_random.range(2, 6))},
+                  {18'd0, 6'(scene_random.range(24, 40)), 2'd0, 6'(scene_random.range(2, 6))},
+                  {20'd0, 4'(scene_random.range(2, 6)), 4'd0, 4'(scene_random.range(2, 6))});
+      end else begin
+        // Loose thresholds and a mosaic of cadences put every tile's
+        // period and phase into the descriptors
+        configure(cols, rows, 32'h0000_ffff ^ (32'(scene_random.range(0, 15)) << 8),
+                  {13'd0, 3'(scene_random.range(0, 1)), 2'd0, 6'(scene_random.range(0, 2)),
+                   2'd0, 6'(scene_random.range(0, 2))},
+                  {18'd0, 6'd40, 2'd0, 6'(scene_random.range(0, 2))},
+                  {20'd0, 4'(scene_random.range(0, 4)), 4'd0, 4'(scene_random.range(0, 4))});
+        scene.add(SOURCE_MOSAIC, 0, 0, cols - 1, rows - 1, 4, 0, scene_random.range(0, 1000),
+                  scene_random.range(3, 25), 0, 1 << 30);
+      end
+      frames  = 24;
+      gap_max = (segment % 2 == 1) ? 48 : 4;
+      queue_scene(scene, 0, frames, 350, gap_max);
+      for (int i = 0; i < 40; i++) begin
+        repeat (scene_random.range(10, 200)) @(posedge clk);
+        if (i == 10 && (segment == 1 || segment == 3)) core_reset(scene_random.range(1, 8));
+        if (i == 20 && (segment == 2 || segment == 3)) ring_reset(scene_random.range(1, 5));
+        case (scene_random.range(0, 4))
+          0: ring_send(KIND_READ, 6'(RING_NODE), 8'(scene_random.range(0, 20)), 32'd0);
+          1: ring_send(KIND_WRITE, 6'(RING_NODE), 8'(scene_random.range(6, 15)), scene_random.next());
+          2: ring_send(2'(scene_random.range(0, 3)), 6'(scene_random.range(2, 63)),
+                       8'(scene_random.range(0, 255)), scene_random.next());
+          3: ring_send(2'(scene_random.range(2, 3)), 6'(RING_NODE), 8'(scene_random.range(0, 5)),
+                       scene_random.next());
+          default: ring_send(KIND_READ, 6'(RING_NODE), ADDR_STATUS, 32'd0);
+        endcase
+      end
+      wait_idle(frames * 40000);
+      ring_drain();
+      settle();
+      check_status();
+    end
+  endtask
+
+  // DR-5: configuration writes while the descriptors are held back. Twenty
+  // rectangles overfill the descriptor queue, so the verifier is still at
+  // work when the writes land.
+  task automatic test_sizewrite();
+    vrd_scene  scene;
+    vrd_scene  next_scene;
+    bit [31:0] value;
+    watchdog_ns = 2_000_000.0;
+    startup();
+    configure(40, 12, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    scene = new(40, 12);
+    for (int w = 0; w < 10; w++) begin
+      scene.video(4 * w, 1, 4 * w + 1, 3, 2, PATTERN_30FPS, 0, 0);
+      scene.video(4 * w + 1, 7, 4 * w + 2, 9, 2, PATTERN_30FPS, 1, 0);
+    end
+    run_scene(scene, 0, 12, 0);
+
+    desc_hold_until = cycle + 4000;
+    queue_scene(scene, 12, 1, 0);
+    repeat (300) @(posedge clk);
+    ring_write(ADDR_GEOMETRY, 32'h0000_0611);
+    ring_read(ADDR_GEOMETRY, value);
+    ring_write(ADDR_VERIFY, 32'h0000_0808);
+    ring_write(ADDR_SCORE, 32'h0000_0102);
+    wait_idle(20000);
+    wait_handover();
+    poll_geometry(17, 6, "geometry after held frame");
+    next_scene = small_scene(17, 6, 0);
+    run_scene(next_scene, 0, 20, 0);
+    settle();
+    check_status();
+
+    // Back-pressure again, with the writes landing as the list drains
+    configure(40, 12, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    run_scene(scene, 0, 12, 0);
+    desc_hold_until = cycle + 1500;
+    queue_scene(scene, 12, 1, 0);
+    repeat (1480) @(posedge clk);
+    ring_write(ADDR_VERIFY, 32'h0000_0808);
+    ring_write(ADDR_GEOMETRY, 32'h0000_0a18);
+    wait_idle(20000);
+    wait_handover();
+    poll_geometry(24, 10, "geometry after second held frame");
+    next_scene = small_scene(24, 10, 1);
+    run_scene(next_scene, 0, 12, 0);
+  endtask
+
+  // More runs than table entries
+  task automatic test_table();
+    vrd_scene scene;
+    watchdog_ns = 2_000_000.0;
+    startup();
+    configure(40, 20, RESET_LAG_MASK, 32'h0000_0102, 32'h0000_2002, RESET_VERIFY);
+    scene = new(40, 20);
+    // 2x2 blocks on a pitch of three tiles, 13 across and 6 down
+    for (int by = 0; by < 6; by++) begin
+      for (int bx = 0; bx < 13; bx++) begin
+        scene.video(3 * bx, 3 * by, 3 * bx + 1, 3 * by + 1, 2, PATTERN_30FPS, 0, 0);
+      end
+    end
+    // A full-width band of another cadence
+    scene.video(0, 18, 39, 19, 5, PATTERN_24FPS, 0, 0);
+    run_scene(scene, 0, 16, 0);
+    settle();
+    check_status();
+    // Arms that join lower down, for the overlap pass
+    configure(30, 12, RESET_LAG_MASK, 32'h0000_0102, 32'h0000_2002, 32'h0000_0202);
+    scene = new(30, 12);
+    scene.video(2, 1, 4, 6, 2, PATTERN_30FPS, 0, 0);
+    scene.video(10, 1, 12, 6, 2, PATTERN_30FPS, 0, 0);
+    scene.video(2, 7, 12, 9, 2, PATTERN_30FPS, 0, 0);
+    scene.video(20, 0, 22, 4, 5, PATTERN_24FPS, 0, 0);
+    scene.video(26, 0, 28, 4, 5, PATTERN_24FPS, 0, 0);
+    scene.video(16, 5, 28, 7, 5, PATTERN_24FPS, 0, 0);
+    scene.video(14, 9, 17, 11, 2, PATTERN_30FPS, 1, 0);
+    run_scene(scene, 0, 16, 0);
+    settle();
+    check_status();
+  endtask
+
+  // Worst case of growth: one-column stripes across the full desktop
+  task automatic test_stripes();
+    vrd_scene scene;
+    watchdog_ns = 2_000_000.0;
+    startup();
+    configure(120, 68, RESET_LAG_MASK, 32'h0000_0001, 32'h0000_3f01, 32'h0000_0404);
+    scene = new(120, 68);
+    scene.add(SOURCE_STRIPES, 0, 0, 119, 67, 2, PATTERN_30FPS, 0, 0, 0, 1 << 30);
+    max_descriptor = 0;
+    run_scene(scene, 0, 6, 0);
+    $display("FIGURE stripes_descriptor_cycles %0d", max_descriptor);
+    if (max_descriptor > DESCRIPTOR_LIMIT) begin
+      fail($sformatf("stripes took %0d cycles to the end-of-list", max_descriptor));
+    end
+    settle();
+    check_status();
+  endtask
+
+  // Tolerance and phase rules of the cadence
+  task automatic test_cadence();
+    vrd_scene scene;
+    watchdog_ns = 2_000_000.0;
+    startup();
+
+    // 30 fps window missing one change, with tolerance 1 and then 0
+    for (int tolerance = 1; tolerance >= 0; tolerance--) begin
+      configure(10, 6, 32'h0000_000a, {13'd0, 3'd1, 2'd0, 6'(tolerance), 2'd0, 6'd8},
+                RESET_CHANGES, RESET_VERIFY);
+      scene = new(10, 6);
+      scene.video_between(2, 1, 6, 4, 2, PATTERN_30FPS, 0, 0, 43);
+      scene.video_between(2, 1, 6, 4, 2, PATTERN_30FPS, 0, 46, 1 << 30);
+      run_scene(scene, 0, 54, 0);
+    end
+
+    // 25 fps window that pauses, with a caption row that changes once
+    // during the pause, so that phase ties meet unique minima
+    configure(12, 6, RESET_LAG_MASK, 32'h0000_0002, 32'h0000_2802, 32'h0000_0202);
+    scene = new(12, 6);
+    scene.video_between(1, 0, 10, 5, 12, PATTERN_25FPS, 0, 0, 59);
+    scene.add(SOURCE_BURST, 1, 4, 10, 5, 0, 0, 0, 0, 66, 66);
+    scene.add(SOURCE_BURST, 1, 2, 10, 2, 0, 0, 0, 0, 70, 70);
+    run_scene(scene, 0, 92, 0);
+
+    // 24 fps tiles on frames 0,2 and 2,4 of five
+    configure(16, 6, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, 32'h0000_0404);
+    scene = new(16, 6);
+    for (int x = 0; x < 10; x++) begin
+      scene.video(x, 1, x, 1, 5, PATTERN_24FPS, (x % 2 == 0) ? 0 : 3, 0);
+    end
+    scene.video(0, 3, 3, 5, 5, PATTERN_24FPS, 0, 0);
+    scene.video(4, 3, 7, 5, 5, PATTERN_24FPS, 3, 0);
+    scene.video(10, 3, 15, 5, 5, PATTERN_24FPS, 1, 0);
+    run_scene(scene, 0, 30, 0);
+    settle();
+    check_status();
+  endtask
+
+  // Reset and a few frames, for the four-state check of the outputs
+  task automatic test_resetx();
+    vrd_scene scene;
+    watchdog_ns = 1_000_000.0;
+    startup();
+    configure(8, 4, RESET_LAG_MASK, RESET_SCORE, RESET_CHANGES, RESET_VERIFY);
+    scene = small_scene(8, 4, 0);
+    run_scene(scene, 0, 4, 0);
+    core_reset(3);
+    ring_reset(3);
+    run_scene(scene, 4, 2, 0);
+  endtask
+
+  // ==========================================================================
+  //  Main
+  // ==========================================================================
+
+  initial begin : sequencer
+    test_name   = "workload";
+    seed        = 1;
+    watchdog_ns = 1_000_000.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    model        = new();
+    core_random  = new(seed * 3 + 1);
+    ring_random  = new(seed * 5 + 2);
+    scene_random = new(seed * 7 + 3);
+    $display("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":  test_workload();
+      "small":     test_small();
+      "reset":     test_reset();
+      "midreset":  test_midreset();
+      "count":     test_count();
+      "stress":    test_stress();
+      "sizewrite": test_sizewrite();
+      "table":     test_table();
+      "stripes":   test_stripes();
+      "cadence":   test_cadence();
+      "resetx":    test_resetx();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  initial begin : watchdog
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
