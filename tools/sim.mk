@@ -1,0 +1,105 @@
+# ============================================================================
+#  sim.mk    Testbench runs in Poppy and Verilator
+# ============================================================================
+
+SIM_DIR     := build/sim
+SIM_SEED    ?= 1
+SIM_JOBS    ?= 3
+SIM_PERIOD  := +period_ns=0.952
+
+SIM_RTL     := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) \
+               $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SIM_MODELS  := $(sort $(wildcard tb/models/*.sv))
+SIM_BENCH   := model/vrd_model_pkg.sv tb/vrd_tb_pkg.sv tb/vrd_tb.sv
+SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+
+# One word a run, plusargs joined by ':'
+SIM_RUNS    := test=workload test=small:seed=1 test=small:seed=2 test=reset \
+               test=midreset test=count test=stress:seed=1 test=stress:seed=2 \
+               test=sizewrite test=table test=stripes test=cadence
+
+sim_args = $(addprefix +,$(subst :, ,$(1)))
+sim_name = $(subst =,-,$(subst :,_,$(1)))
+
+# The last line of the bench's own, below the simulator's closing report
+# (lines that start with '- '), must be BENCH PASS. Poppy must also exit
+# with 0, which it does not after a failed assertion.
+sim_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+POPPY := poppy sim --top vrd_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 \
+         --timescale 1ns/1ps
+
+.PHONY: sim sim-verilator sim-reset-x sim-file-list
+
+# ----------------------------------------------------------------------------
+#  File list
+# ----------------------------------------------------------------------------
+
+# Rewritten only when the list changes, so that builds follow added files
+$(SIM_DIR)/files.f: $(SIM_SOURCES) sim-file-list
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+sim-file-list:
+
+# ----------------------------------------------------------------------------
+#  Poppy, four-state
+# ----------------------------------------------------------------------------
+
+POPPY_LOGS := $(foreach run,$(SIM_RUNS),$(SIM_DIR)/poppy/$(call sim_name,$(run)).log)
+
+define poppy_run
+$(SIM_DIR)/poppy/$(call sim_name,$(1)).log: $(SIM_DIR)/files.f
+	@mkdir -p $$(@D)
+	@$(POPPY) -f $(SIM_DIR)/files.f $(call sim_args,$(1)) $(SIM_PERIOD) > $$@.part 2>&1 \
+	  && $(call sim_passed,$$@.part) \
+	  || { echo "FAILED $(1), see $$@.part"; exit 1; }
+	@mv $$@.part $$@
+	@echo "passed $(1)"
+endef
+
+$(foreach run,$(SIM_RUNS),$(eval $(call poppy_run,$(run))))
+
+sim:
+	@rm -f $(POPPY_LOGS)
+	@$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) -j $(SIM_JOBS) $(POPPY_LOGS)
+	@echo "$(words $(SIM_RUNS)) runs passed in Poppy"
+
+# ----------------------------------------------------------------------------
+#  Verilator, as the sign-off bench step builds it
+# ----------------------------------------------------------------------------
+
+VERILATOR_DIR := $(SIM_DIR)/verilator
+VERILATOR_BIN := $(VERILATOR_DIR)/Vvrd_tb
+
+$(VERILATOR_BIN): $(SIM_DIR)/files.f $(SIM_SOURCES)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module vrd_tb \
+	  -Mdir $(VERILATOR_DIR) -j $(SIM_JOBS) -f $(SIM_DIR)/files.f > $(SIM_DIR)/verilator_build.log 2>&1
+
+sim-verilator: $(VERILATOR_BIN)
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  name=$$(echo $$run | sed 's/:/_/g; s/=/-/g'); \
+	  args=$$(echo +$$run | sed 's/:/ +/g'); \
+	  start=$$(date +%s%N); \
+	  $(VERILATOR_BIN) $$args $(SIM_PERIOD) > $(SIM_DIR)/verilator_$$name.log 2>&1; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if $(call sim_passed,$(SIM_DIR)/verilator_$$name.log); then \
+	    printf 'pass  %-24s %6d ms\n' $$run $$ms; \
+	  else \
+	    printf 'FAIL  %-24s %6d ms  %s\n' $$run $$ms $(SIM_DIR)/verilator_$$name.log; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+#  Control outputs known once reset has acted, in four states
+# ----------------------------------------------------------------------------
+
+sim-reset-x: $(SIM_DIR)/files.f
+	@$(POPPY) -f $(SIM_DIR)/files.f +test=resetx $(SIM_PERIOD) > $(SIM_DIR)/reset_x.log 2>&1 \
+	  && $(call sim_passed,$(SIM_DIR)/reset_x.log) \
+	  || { echo "FAILED, see $(SIM_DIR)/reset_x.log"; exit 1; }
+	@echo "reset X check passed"
