@@ -1,5 +1,5 @@
 # ============================================================================
-#  Makefile    Build of vrd from RTL to a trial clock tree
+#  Makefile    Build of vrd from RTL to a routed, extracted block
 # ============================================================================
 
 include tools/flow.mk
@@ -22,11 +22,17 @@ export VRD_SDC     := $(SDC)
 export VRD_THREADS := $(THREADS)
 export VRD_NETLIST := $(BUILD)/synth/vrd.v
 
+# Open tools: OpenRCX extraction and pictures in OpenROAD, GDS in KLayout
+run_extraction = openroad -no_init -exit $(1)
+run_picture    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
+run_klayout    = klayout -zz -r $(1) $(2)
+
 CONSTRAINTS := $(sort $(wildcard flow/constraints/*.sdc))
 SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
-        detail-place cts flow ci-flow check equivalence versions clean FORCE
+        detail-place cts groute route extract correlation eco final handoff \
+        flow ci-flow check equivalence versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -94,7 +100,127 @@ $(eval $(call layout_stage,scan-stitch,7_scan_stitch,scan_stitch,$(BUILD)/6_plac
 $(eval $(call layout_stage,detail-place,8_detail_place,detail_place,$(BUILD)/7_scan_stitch.odb))
 $(eval $(call layout_stage,cts,9_cts,cts,$(BUILD)/8_detail_place.odb))
 
-flow: cts check
+$(eval $(call layout_stage,groute,10_groute,global_route,$(BUILD)/9_cts.odb))
+$(eval $(call layout_stage,route,11_route,detail_route,$(BUILD)/10_groute.odb))
+
+# DEFs that a stage's recipe writes beside its database
+$(foreach stage,11_route 13_eco,$(eval $(BUILD)/$(stage).def: $(BUILD)/$(stage).odb))
+$(BUILD)/13_eco.v: $(BUILD)/13_eco.odb
+
+# ----------------------------------------------------------------------------
+#  Extraction and correlation
+# ----------------------------------------------------------------------------
+
+# $(call extraction,STAGE): OpenRCX parasitics of a routed stage, one SPEF a
+# corner, and the timing of the stage on them into slack/TABLE.tsv
+define extraction
+$$(eval $$(call stamp,$(1)_spef,flow/scripts/extract.tcl $(SCRIPTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(BUILD)/$(1).def,))
+
+$(BUILD)/spef/$(1).SS.spef: $(STAMP)/$(1)_spef.md5
+	@mkdir -p $(LOGS)
+	VRD_STAGE=$(1) $$(call run_extraction,flow/scripts/extract.tcl) > $(LOGS)/$(1).extract.log 2>&1
+
+$(BUILD)/spef/$(1).FF.spef: $(BUILD)/spef/$(1).SS.spef
+
+$$(eval $$(call stamp,$(2)_timing,flow/scripts/extracted_timing.tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(BUILD)/$(1).odb $(BUILD)/spef/$(1).SS.spef $(BUILD)/spef/$(1).FF.spef,$(THREADS)))
+
+$(BUILD)/slack/$(2).tsv: $(STAMP)/$(2)_timing.md5
+	VRD_STAGE=$(1) VRD_TABLE=$(2) $$(call run_layout,flow/scripts/extracted_timing.tcl) > $(LOGS)/$(2).log 2>&1
+endef
+
+$(eval $(call extraction,11_route,12_extracted))
+$(eval $(call extraction,13_eco,13_eco_extracted))
+
+CORRELATED := 1_synth 2_floorplan 6_place 8_detail_place 9_cts 10_groute 11_route
+
+# The report stays when the check fails; only a pass leaves the mark
+$(eval $(call stamp,correlation,flow/checks/correlation.py $(BUILD)/slack/12_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
+
+$(BUILD)/reports/correlation.passed: $(STAMP)/correlation.md5
+	python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --stages $(CORRELATED) --report $(@D)/correlation.txt
+	touch $@
+
+$(foreach stage,$(CORRELATED),$(eval $(BUILD)/slack/$(stage).tsv: $(if $(filter 1_synth,$(stage)),$(BUILD)/synth/vrd.v,$(BUILD)/$(stage).odb)))
+
+extract: $(BUILD)/slack/12_extracted.tsv
+correlation: $(BUILD)/reports/correlation.passed
+
+# ----------------------------------------------------------------------------
+#  ECO, GDS and the final block
+# ----------------------------------------------------------------------------
+
+$(eval $(call layout_stage,eco,13_eco,eco,$(BUILD)/11_route.odb $(BUILD)/spef/11_route.SS.spef $(BUILD)/spef/11_route.FF.spef))
+
+# $(call gds,STAGE): the stage's DEF streamed with the kit's cells
+define gds
+$$(eval $$(call stamp,$(1)_gds,flow/scripts/merge_gds.py $(TECH)/tech.mk $(BUILD)/$(1).def,))
+
+$(BUILD)/$(1).gds: $(STAMP)/$(1)_gds.md5
+	$$(call run_klayout,flow/scripts/merge_gds.py,-rd def_file=$(BUILD)/$(1).def -rd gds_file=$$@ -rd tech_mk=$(TECH)/tech.mk -rd top=vrd) > $(LOGS)/$(1).gds.log 2>&1
+endef
+
+$(eval $(call gds,11_route))
+$(eval $(call gds,13_eco))
+$(TECH)/tech.mk: $(TECH)/tech.tcl
+
+FINAL := $(BUILD)/final
+FINAL_FILES := $(addprefix $(FINAL)/vrd.,odb def v gds SS.spef FF.spef)
+
+$(FINAL)/vrd.odb: $(BUILD)/13_eco.odb
+$(FINAL)/vrd.def: $(BUILD)/13_eco.def
+$(FINAL)/vrd.v:   $(BUILD)/13_eco.v
+$(FINAL)/vrd.gds: $(BUILD)/13_eco.gds
+$(FINAL)/vrd.SS.spef: $(BUILD)/spef/13_eco.SS.spef
+$(FINAL)/vrd.FF.spef: $(BUILD)/spef/13_eco.FF.spef
+$(FINAL_FILES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call stamp,picture,flow/scripts/picture.tcl $(FINAL)/vrd.def,))
+
+$(FINAL)/vrd.png: $(STAMP)/picture.md5
+	VRD_DEF=$(FINAL)/vrd.def VRD_PICTURE=$@ $(call run_picture,flow/scripts/picture.tcl) > $(LOGS)/picture.log 2>&1
+
+eco: $(BUILD)/13_eco.gds $(BUILD)/slack/13_eco_extracted.tsv
+final: $(FINAL_FILES) $(FINAL)/vrd.png
+
+# ----------------------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+CORNERS := SS TT FF
+
+$(eval $(call stamp,handoff,flow/scripts/handoff.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb,$(THREADS)))
+
+$(HANDOFF)/vrd.lef: $(STAMP)/handoff.md5
+	@mkdir -p $(@D)
+	VRD_HANDOFF=$(HANDOFF) $(call run_layout,flow/scripts/handoff.tcl) > $(LOGS)/handoff.log 2>&1
+
+$(HANDOFF)/vrd.sdc: $(HANDOFF)/vrd.lef
+
+# $(call timing_view,CORNER): Liberty of the block, in a session of its own
+define timing_view
+$$(eval $$(call stamp,handoff_$(1),flow/scripts/timing_view.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef,$(THREADS)))
+
+$(HANDOFF)/vrd_$(1).lib: $(STAMP)/handoff_$(1).md5
+	@mkdir -p $$(@D)
+	VRD_HANDOFF=$(HANDOFF) VRD_CORNER=$(1) $$(call run_layout,flow/scripts/timing_view.tcl) > $(LOGS)/handoff_$(1).log 2>&1
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
+
+$(HANDOFF)/vrd.gds: $(FINAL)/vrd.gds
+$(HANDOFF)/vrd.v:   $(FINAL)/vrd.v
+$(HANDOFF)/vrd.SS.spef: $(FINAL)/vrd.SS.spef
+$(HANDOFF)/vrd.FF.spef: $(FINAL)/vrd.FF.spef
+$(HANDOFF)/vrd.gds $(HANDOFF)/vrd.v $(HANDOFF)/vrd.SS.spef $(HANDOFF)/vrd.FF.spef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(addprefix $(HANDOFF)/,vrd.gds vrd.lef vrd.v vrd.sdc vrd.SS.spef vrd.FF.spef $(foreach corner,$(CORNERS),vrd_$(corner).lib))
+
+flow: final correlation check
 
 # ----------------------------------------------------------------------------
 #  Checks

@@ -42,3 +42,24 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_trunk_step   100.0
 set clock_max_skew     80
 set clock_insertion    350
+
+# Timing repair, ps. Hold gets 15 ps over the flow's own figure, because
+# hold read a few ps worse in sign-off than in the flow.
+set setup_margin(cts)    20
+set setup_margin(groute) 10
+set setup_margin(eco)    0
+set hold_margin          15
+
+# Routing. Capacity taken off each layer at global route, the lowest
+# layers most because pin access crowds them. With 0.5 on M2 and 0.3 on M3,
+# 18 gcell edges overflowed; these leave none.
+set layer_adjustment {
+    M2 0.30
+    M3 0.20
+    M4 0.15
+    M5 0.15
+    M6 0.15
+    M7 0.15
+}
+# Each flavour's own fillers, since the rows keep the implant of their cells
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

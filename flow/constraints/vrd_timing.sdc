@@ -2,8 +2,9 @@
 #  vrd_timing.sdc    Clocks, ports and exceptions of vrd, ps and fF
 # ============================================================================
 #
-# Sourced by flow.sdc, func.sdc and shift.sdc, which set vrd_mode to func or
-# shift and vrd_case_analysis to 1 where test_mode and scan_en are held.
+# Sourced by flow.sdc, func.sdc, shift.sdc and abstract.sdc, which set
+# vrd_mode to func or shift and vrd_case_analysis to 1 where test_mode and
+# scan_en are held.
 
 if {![info exists vrd_mode]} { set vrd_mode func }
 if {![info exists vrd_case_analysis]} { set vrd_case_analysis 0 }
@@ -54,7 +55,11 @@ if {$vrd_case_analysis} {
 #  Drivers, loads and derates
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A block's timing views are written without port drivers, since the top
+# brings its own. A driver left in would be counted into every arc.
+if {![info exists vrd_port_drivers] || $vrd_port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set_load 5.0  [all_outputs]
 set_load 10.0 [vrd_ports output desc_*]

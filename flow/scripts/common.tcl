@@ -11,10 +11,19 @@ source $tech_dir/tech.tcl
 source $flow_dir/settings.tcl
 set_thread_count $::env(VRD_THREADS)
 
-proc read_views {} {
+# Libraries of one corner, or of several named corners. The macros have a
+# typical view only, which serves in every corner.
+proc read_views {{corners SS}} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
-    foreach lib [concat $::libs(SS) $::macro_libs] { read_liberty $lib }
+    if {[llength $corners] == 1} {
+        foreach lib [concat $::libs($corners) $::macro_libs] { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::libs($corner) $::macro_libs] { read_liberty -corner $corner $lib }
+    }
 }
 
 proc set_wire_values {} {
@@ -26,15 +35,20 @@ proc set_layers {} {
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
-proc load_stage {stage} {
-    read_views
+# Behind the tree a stage sets ::clock_tree_built first, so that the port
+# budgets follow the clock arrivals
+proc load_stage {stage {corners SS}} {
+    read_views $corners
     read_db $::build_dir/$stage.odb
     read_sdc $::sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_wire_values
     set_layers
 }
 
-# Setup slack of every endpoint at SS, one line each
+# Setup slack of every endpoint at SS, one line each. Where FF is loaded as
+# well, the worse of the two is written, which is SS's at every endpoint
+# that is near failing.
 proc write_slack {stage} {
     file mkdir $::build_dir/slack
     set endpoints [concat [all_registers -data_pins] [all_outputs]]
@@ -69,6 +83,27 @@ proc write_vt_mix {stage} {
     close $file
 }
 
+# Worst slack in ps of one corner, max for setup and min for hold
+proc worst_slack_at {corner side} {
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq $corner} { return [expr {1e12 * [sta::worst_slack_scene $scene $side]}] }
+    }
+    error "no corner $corner"
+}
+
+# Worst and total setup and hold slack in ps, for each corner of the session
+proc report_corner_slack {title channel} {
+    foreach scene [sta::scenes] {
+        set line [format "%-14s %-7s" $title [$scene name]]
+        foreach side {max min} name {setup hold} {
+            set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+            set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+            append line [format "  %s wns %8.1f tns %10.1f" $name [expr {min($worst, 0.0)}] $total]
+        }
+        puts $channel $line
+    }
+}
+
 proc save_stage {stage} {
     write_db  $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
@@ -78,5 +113,8 @@ proc save_stage {stage} {
     report_tns > $::build_dir/reports/$stage.tns.txt
     report_wns >> $::build_dir/reports/$stage.tns.txt
     report_worst_slack -min >> $::build_dir/reports/$stage.tns.txt
+    set file [open $::build_dir/reports/$stage.tns.txt a]
+    report_corner_slack $stage $file
+    close $file
     write_vt_mix $stage
 }

@@ -1,9 +1,9 @@
 # ============================================================================
-#  cts.tcl    Trial clock tree with a planned trunk, at SS
+#  cts.tcl    Clock tree with a planned trunk, then timing repair
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 8_detail_place
+load_stage 8_detail_place {SS FF}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -102,9 +102,9 @@ unset_dont_use [concat $clock_buffers $clock_inverters]
 # tool settings of the build
 clock_tree_synthesis -root_buf $clock_root_buffer \
     -buf_list [concat $clock_buffers $clock_inverters] {*}$::env(VRD_CTS_OPTIONS)
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
@@ -112,26 +112,59 @@ estimate_parasitics -placement
 #  Insertion delay and skew
 # ----------------------------------------------------------------------------
 
-set file [open $build_dir/reports/9_cts.clock.txt w]
-foreach clock {clk ring_clk} {
-    set latencies {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set cell [[sta::sta_to_db_inst [$pin instance]] getMaster]
-        if {[$cell isBlock]} continue
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {$late eq "" || $early eq ""} continue
-        lappend latencies [expr {($late + $early) / 2.0}]
+# Latency of a clock pin at SS, midway between early and late
+proc ss_latency {pin clock} {
+    with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
     }
-    if {![llength $latencies]} continue
-    set least [tcl::mathfunc::min {*}$latencies]
-    set most [tcl::mathfunc::max {*}$latencies]
-    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    puts $file [format "%-9s sinks %6d  insertion mean %6.1f ps  max %6.1f ps (budget %d)  spread %6.1f ps (budget %d)" \
-        $clock [llength $latencies] $mean $most $clock_insertion [expr {$most - $least}] $clock_max_skew]
+    return ""
 }
-puts $file [format "trunk: %d buffers from (%.1f, 0) to the tap at (%.1f, %.1f)" [llength $points] $pin_x $tap_x $tap_y]
-close $file
-report_clock_skew > $build_dir/reports/9_cts.skew.txt
 
+proc report_clock_tree {file_name} {
+    set file [open $file_name w]
+    foreach clock {clk ring_clk} {
+        set latencies {}
+        set macros {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set latency [ss_latency $pin $clock]
+            if {$latency eq ""} continue
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+                lappend macros [get_full_name $pin] $latency
+            } else {
+                lappend latencies $latency
+            }
+        }
+        if {![llength $latencies]} continue
+        set least [tcl::mathfunc::min {*}$latencies]
+        set most [tcl::mathfunc::max {*}$latencies]
+        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+        puts $file [format "%-9s sinks %6d  insertion mean %6.1f ps  max %6.1f ps (budget %d)  spread %6.1f ps (budget %d)" \
+            $clock [llength $latencies] $mean $most $::clock_insertion [expr {$most - $least}] $::clock_max_skew]
+        foreach {pin latency} $macros {
+            puts $file [format "  macro %-44s %6.1f ps, %+6.1f ps from the register mean" $pin $latency [expr {$latency - $mean}]]
+        }
+    }
+    puts $file [format "trunk: %d buffers from (%.1f, 0) to the tap at (%.1f, %.1f)" \
+        [llength $::points] $::pin_x $::tap_x $::tap_y]
+    close $file
+}
+
+report_clock_tree $build_dir/reports/9_cts.clock.txt
+report_clock_skew -scenes SS > $build_dir/reports/9_cts.skew.txt
+
+# ----------------------------------------------------------------------------
+#  Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF in the same session, so that hold
+# cells are priced against setup at once
+report_corner_slack "before repair" stdout
+repair_timing -setup -setup_margin $setup_margin(cts)
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_tree $build_dir/reports/9_cts.repaired.clock.txt
 save_stage 9_cts

@@ -84,6 +84,12 @@ proc find_macro {pattern} {
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
+# The macros' M4 pins lie on the M4 tracks only when a macro's origin is on
+# the M4 pitch. Half a pitch off, the router found no access point to any of
+# them (DRT-0073), so each macro goes down to the pitch below.
+set pin_pitch 0.048
+proc below_on_pitch {value} { expr {floor($value / $::pin_pitch + 1e-6) * $::pin_pitch} }
+
 proc put_macro {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -95,8 +101,10 @@ set west_outer $core_x0
 set west_inner [snap [expr {$core_x0 + $bank_width + $bank_channel}] $site_width]
 set east_outer [expr {$core_x1 - $bank_width}]
 set east_inner [snap [expr {$east_outer - $bank_channel - $bank_width}] $site_width]
-set upper [expr {$core_y1 - $bank_height}]
-set lower [expr {$core_y1 - 2 * $bank_height}]
+set upper [below_on_pitch [expr {$core_y1 - $bank_height}]]
+# Two M4 pitches between stacked banks keep a wire into an upper bank's
+# lowest pin 72 nm clear of the wide M4 obstruction of the bank below
+set lower [below_on_pitch [expr {$upper - $bank_height - 2 * $pin_pitch}]]
 
 # Bank k of a side: column k mod 2 (outer, inner), row k div 2 (upper, lower)
 foreach side {west east} outer [list $west_outer $east_outer] inner [list $west_inner $east_inner] \
@@ -114,7 +122,7 @@ foreach side {west east} outer [list $west_outer $east_outer] inner [list $west_
 
 set centre [expr {($core_x0 + $core_x1) / 2}]
 set buffer [find_macro {^u_bitmap_in\..*u_buffer\..*u_macro$}]
-put_macro $buffer [snap [expr {$centre - 16.72 / 2}] $site_width] [expr {$core_y1 - 21.6}] R0
+put_macro $buffer [snap [expr {$centre - 16.72 / 2}] $site_width] [below_on_pitch [expr {$core_y1 - 21.6}]] R0
 set map [find_macro {^u_video_map\..*u_map\..*u_macro$}]
 put_macro $map [snap [expr {$centre - 16.72 / 2}] $site_width] $lower R0
 

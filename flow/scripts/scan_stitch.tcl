@@ -52,7 +52,9 @@ set count [llength $flops]
 
 # Equal counts in stripes from west to east. Within a stripe the west half
 # climbs and the east half descends, so head and tail sit at the south edge.
-# Ring-domain flops come last, behind one lockup latch.
+# Ring-domain flops come last, behind a lockup latch. Where the tail swap
+# below moves a lone ring-domain synchronizer to the end, the chain crosses
+# back and gets a second latch.
 set by_x [lsort -real -index 1 $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -109,10 +111,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         # A lockup latch, open while the launching clock is low, holds the
         # data for half a cycle where the chain passes into the ring domain.
         if {$domain ne $previous_domain && $previous_inst ne ""} {
-            set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$chain"]
+            set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_${chain}_$position"]
             [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
             [$latch findITerm D] connect $previous
-            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
             [$latch findITerm Q] connect $previous
             $latch setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
             $latch setPlacementStatus PLACED

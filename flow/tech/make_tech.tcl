@@ -131,6 +131,9 @@ puts $file "set signal_layers {M2 M7}"
 puts $file "set clock_layers  {M4 M7}"
 puts $file "set grid_layers   {M8 M9}"
 puts $file "set tracks_tcl   [list [kit_file $platform/openRoad/make_tracks.tcl]]"
+puts $file "set rcx_rules    [list [kit_file $platform/rcx_patterns.rules]]"
+puts $file "set klayout_tech [list [kit_file $platform/KLayout/asap7.lyt]]"
+puts $file "set cell_gds     [list [lmap vt $vts { kit_file $platform/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds }]]"
 close $file
 
 set file [open $out/rc.tcl w]
@@ -150,6 +153,9 @@ puts $file "CELL_LEFS  := $cell_lefs"
 puts $file "MACRO_LEFS := $macro_lefs"
 foreach corner $corners { puts $file "LIBS_$corner := $libs($corner)" }
 puts $file "MACRO_LIBS := $macro_libs"
+puts $file "RCX_RULES  := $platform/rcx_patterns.rules"
+puts $file "KLAYOUT_TECH := $platform/KLayout/asap7.lyt"
+puts $file "CELL_GDS   := [lmap vt $vts { kit_file $platform/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds }]"
 puts $file "DONT_USE   := [dict keys $dont_use]"
 puts $file "LOGIC_DONT_USE := $logic_dont_use"
 close $file

@@ -1,0 +1,32 @@
+# ============================================================================
+#  global_route.tcl    Global route, timing from its estimate, repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+load_stage 9_cts {SS FF}
+
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# An overflow is an error here, so a route that does not fit stops the build
+global_route -congestion_report_file $build_dir/reports/10_groute.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack "routed" stdout
+
+# ----------------------------------------------------------------------------
+#  Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin(groute)
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_wire_length -summary -global_route
+save_stage 10_groute
