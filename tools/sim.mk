@@ -29,7 +29,7 @@ sim_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q
 POPPY := poppy sim --top vrd_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 \
          --timescale 1ns/1ps
 
-.PHONY: sim sim-verilator sim-reset-x sim-file-list
+.PHONY: sim sim-verilator sim-reset-x sim-file-list scan-shift
 
 # ----------------------------------------------------------------------------
 #  File list
@@ -103,3 +103,30 @@ sim-reset-x: $(SIM_DIR)/files.f
 	  && $(call sim_passed,$(SIM_DIR)/reset_x.log) \
 	  || { echo "FAILED, see $(SIM_DIR)/reset_x.log"; exit 1; }
 	@echo "reset X check passed"
+
+# ----------------------------------------------------------------------------
+#  Scan shift through the routed netlist, in four states
+# ----------------------------------------------------------------------------
+
+BUILD        ?= build/vrd
+SCAN_DIR     := $(SIM_DIR)/scan
+SCAN_NETLIST ?= $(BUILD)/final/vrd.v
+SCAN_CHAINS  ?= $(BUILD)/reports/scan_chains.tsv
+SCAN_CELLS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SCAN_MODELS  := $(SCAN_CELLS) $(SCAN_DIR)/flavours.v $(filter tb/models/fakeram%,$(SIM_MODELS))
+
+# The kit models its RVT cells only, so the LVT and SLVT cells wrap them
+$(SCAN_DIR)/flavours.v: tests/scan/cell_flavours.py $(SCAN_CELLS)
+	@mkdir -p $(@D)
+	python3 tests/scan/cell_flavours.py $(SCAN_CELLS) > $@
+
+# Poppy prints its own warnings behind the bench's last line
+scan-shift: $(SCAN_DIR)/flavours.v
+	@poppy sim --top scan_shift_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 \
+	  --timescale 1ns/1ps -nospecify $(addprefix -v ,$(SCAN_MODELS)) \
+	  $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv +chains=$(SCAN_CHAINS) > $(SCAN_DIR)/scan_shift.log 2>&1 \
+	  && grep -qx 'BENCH PASS' $(SCAN_DIR)/scan_shift.log && ! grep -q 'BENCH FAIL' $(SCAN_DIR)/scan_shift.log \
+	  || { grep -E '^(ERROR|BENCH|Fatal|FATAL)' $(SCAN_DIR)/scan_shift.log | head -n 5; \
+	       echo "FAILED, see $(SCAN_DIR)/scan_shift.log"; exit 1; }
+	@grep -E '^chain|bits checked' $(SCAN_DIR)/scan_shift.log
+	@echo "scan shift passed"
