@@ -27,12 +27,13 @@ run_extraction = openroad -no_init -exit $(1)
 run_picture    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 run_klayout    = klayout -zz -r $(1) $(2)
 
-CONSTRAINTS := $(sort $(wildcard flow/constraints/*.sdc))
+# The capture mode is read only by its own check, not by the layout stages
+CONSTRAINTS := $(sort $(filter-out flow/constraints/capture.sdc,$(wildcard flow/constraints/*.sdc)))
 SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
         detail-place cts groute route extract correlation eco final handoff \
-        flow ci-flow check equivalence versions clean FORCE
+        flow ci-flow check equivalence capture-timing routed-targets versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -255,6 +256,28 @@ $(BUILD)/equivalence/passed: $(STAMP)/equivalence.md5
 check: $(BUILD)/reports/targets.txt
 equivalence: $(BUILD)/equivalence/passed
 
+# Scan capture clocks both domains from clk, with the crossings timed as
+# ordinary paths. The report stays when the check fails; only a pass leaves
+# the mark.
+$(eval $(call stamp,capture_timing,flow/checks/capture_timing.tcl flow/constraints/capture.sdc $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef $(FINAL)/vrd.FF.spef,$(THREADS)))
+
+$(BUILD)/reports/capture_timing.passed: $(STAMP)/capture_timing.md5
+	@mkdir -p $(LOGS) $(@D)
+	VRD_SDC=flow/constraints/capture.sdc $(call run_layout,flow/checks/capture_timing.tcl) > $(LOGS)/capture_timing.log 2>&1
+	touch $@
+
+capture-timing: $(BUILD)/reports/capture_timing.passed
+
+# Vt mix, insertion and skew of the routed block on its extracted parasitics
+$(eval $(call stamp,routed_targets,flow/checks/routed_targets.tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef,$(THREADS)))
+
+$(BUILD)/reports/routed_targets.passed: $(STAMP)/routed_targets.md5
+	@mkdir -p $(LOGS) $(@D)
+	VRD_STAGE=final/vrd VRD_SPEF=$(FINAL)/vrd.SS.spef $(call run_layout,flow/checks/routed_targets.tcl) > $(LOGS)/routed_targets.log 2>&1
+	touch $@
+
+routed-targets: $(BUILD)/reports/routed_targets.passed
+
 ci-flow: $(CI_CHECKS) $(BUILD)/reports/targets.txt $(BUILD)/equivalence/passed
 
 versions:
@@ -262,5 +285,7 @@ versions:
 
 clean:
 	rm -rf $(BUILD) $(TECH) $(STAMP)
+
+include tools/sim.mk
 
 FORCE:

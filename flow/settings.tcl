@@ -63,3 +63,6 @@ set layer_adjustment {
 }
 # Each flavour's own fillers, since the rows keep the implant of their cells
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Routed targets
+set slvt_limit         28

@@ -66,7 +66,7 @@ set index 0
 foreach point $points {
     lassign $point x y
     set cell [expr {$index == 0 ? $clock_root_buffer : $clock_trunk_buffer}]
-    set buffer [odb::dbInst_create $block [$db findMaster $cell] "clock_trunk_$index"]
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] "clock_trunk_buffer_$index"]
     set net [odb::dbNet_create $block "clock_trunk_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net
@@ -86,7 +86,7 @@ global_connect
 detailed_placement
 foreach net [lrange $trunk_nets 0 end-1] { assign_ndr -ndr clock_trunk -net [$net getName] }
 foreach inst [$block getInsts] {
-    if {[string match clock_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[string match clock_trunk_buffer_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
 # ----------------------------------------------------------------------------
