@@ -138,7 +138,7 @@ CORRELATED := 1_synth 2_floorplan 6_place 8_detail_place 9_cts 10_groute 11_rout
 $(eval $(call stamp,correlation,flow/checks/correlation.py $(BUILD)/slack/12_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
 
 $(BUILD)/reports/correlation.passed: $(STAMP)/correlation.md5
-	python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --stages $(CORRELATED) --report $(@D)/correlation.txt
+	python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --stages $(CORRELATED) --report $(@D)/correlation.txt --margins $(@D)/margins.rst
 	touch $@
 
 $(foreach stage,$(CORRELATED),$(eval $(BUILD)/slack/$(stage).tsv: $(if $(filter 1_synth,$(stage)),$(BUILD)/synth/vrd.v,$(BUILD)/$(stage).odb)))

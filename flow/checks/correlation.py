@@ -41,6 +41,26 @@ def percentile(values, share):
     return ranked[max(0, math.ceil(share * len(ranked)) - 1)]
 
 
+# Margins as a simple table of reStructuredText
+def margin_table(margins):
+    heads = ("Stage", "Matched", "Bias (ps)", "P95 error (ps)", "Margin (ps)")
+    rows = []
+    for stage, matched, bias, p95, margin in margins:
+        if not matched:
+            rows.append((stage, "0", "", "", ""))
+        else:
+            rows.append((stage, str(matched), f"{bias:+.1f}", f"{p95:.1f}", f"{margin:.0f}"))
+    widths = [max(len(row[column]) for row in rows + [heads]) for column in range(len(heads))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        first = cells[0].ljust(widths[0])
+        rest = [cell.rjust(width) for cell, width in zip(cells[1:], widths[1:])]
+        return "  ".join([first] + rest).rstrip()
+
+    return "\n".join([rule, line(heads), rule] + [line(row) for row in rows] + [rule]) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slack-dir", type=Path, required=True)
@@ -51,6 +71,7 @@ def main():
     parser.add_argument("--p95-limit", type=float, default=20.0)
     parser.add_argument("--bias-limit", type=float, default=5.0)
     parser.add_argument("--report", type=Path, required=True)
+    parser.add_argument("--margins", type=Path)
     args = parser.parse_args()
 
     try:
@@ -85,20 +106,29 @@ def main():
         "",
         f"{'stage':<16} {'matched':>8} {'bias':>8} {'p95 |err|':>10} {'p95 opt':>8} {'margin':>8} {'fail ext':>9} {'meet margin, fail ext':>22}",
     ]
+    margins = []
     for stage, slacks in stages.items():
         matched = [name for name in worst if name in slacks]
         if not matched:
             lines.append(f"{stage:<16} {0:>8}")
+            margins.append((stage, 0, None, None, None))
             continue
         optimism = [slacks[name] - extracted[name] for name in matched]
         margin = max(0.0, math.ceil(max(optimism)))
         failing = [name for name in matched if extracted[name] < 0]
         escaped = [name for name in failing if slacks[name] >= margin]
+        stage_bias = sum(optimism) / len(optimism)
+        stage_p95 = percentile([abs(value) for value in optimism], 0.95)
         lines.append(
-            f"{stage:<16} {len(matched):>8} {sum(optimism) / len(optimism):>+8.1f} "
-            f"{percentile([abs(value) for value in optimism], 0.95):>10.1f} {percentile(optimism, 0.95):>+8.1f} "
+            f"{stage:<16} {len(matched):>8} {stage_bias:>+8.1f} "
+            f"{stage_p95:>10.1f} {percentile(optimism, 0.95):>+8.1f} "
             f"{margin:>8.0f} {len(failing):>9} {len(escaped):>22}")
+        margins.append((stage, len(matched), stage_bias, stage_p95, margin))
     lines += ["", f"{'PASS' if passed else 'FAIL'} correlation"]
+
+    if args.margins:
+        args.margins.parent.mkdir(parents=True, exist_ok=True)
+        args.margins.write_text(margin_table(margins))
 
     text = "\n".join(lines) + "\n"
     args.report.parent.mkdir(parents=True, exist_ok=True)

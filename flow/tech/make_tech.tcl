@@ -88,24 +88,116 @@ foreach vt {LVT SLVT} {
 #  Layer RC
 # ----------------------------------------------------------------------------
 
-# M1 to M7 and the vias come from the kit's correlated estimates
+# Via resistance comes from the kit's estimates, because the rules and the
+# technology LEF hold none. Extraction takes the same values.
 set rc_lines {}
 set source [open [kit_file $platform/setRC.tcl]]
 foreach line [split [read $source] \n] {
-    if {[regexp {^set_layer_rc -(layer|via) (V?M?[0-9]+) } $line]} { lappend rc_lines $line }
+    if {[regexp {^set_layer_rc -via V[0-9]+ } $line]} { lappend rc_lines $line }
 }
 close $source
 
-# M8 and M9 carry only the grid. The kit leaves their resistance out, so it
-# is read from the extraction rules, or the drop analysis stops.
-set rules [open [kit_file $platform/rcx_patterns.rules]]
-set text [read $rules]
-close $rules
-foreach number {8 9} {
-    if {![regexp "Metal $number RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)" $text -> ohms]} {
-        error "no resistance for M$number in the extraction rules"
+# Track pitch of each routing layer
+set source [open $tech_lef]
+set layer ""
+foreach line [split [read $source] \n] {
+    if {[regexp {^\s*LAYER (M[0-9]+)\s*$} $line -> layer]} continue
+    if {[regexp {^\s*END (\S+)} $line -> name] && $name eq $layer} { set layer "" }
+    if {$layer eq ""} continue
+    if {[regexp {^\s*PITCH ([0-9.]+)(?: ([0-9.]+))? ;} $line -> first second]} {
+        set pitch($layer) [expr {$second eq "" ? $first : min($first, $second)}]
     }
-    lappend rc_lines "set_layer_rc -layer M$number -resistance $ohms"
+}
+close $source
+
+# Tables of the extraction rules, each a list of rows {spacing coupling
+# fringe resistance}. The key is the metal, the metal right below (0 for the
+# substrate) and the metal right above (0 for none): "4 3 5" is M4 between M3
+# and M5. Resistance tables go under "4 res".
+set source [open [kit_file $platform/rcx_patterns.rules]]
+set table ""
+foreach line [split [read $source] \n] {
+    if {[regexp {^Metal ([0-9]+) OVER ([0-9]+)(?: UNDER ([0-9]+))?$} $line -> metal below above]} {
+        set table [list $metal $below [expr {$above eq "" ? 0 : $above}]]
+    } elseif {[regexp {^Metal ([0-9]+) UNDER ([0-9]+)$} $line -> metal above]} {
+        set table [list $metal 0 $above]
+    } elseif {[regexp {^Metal ([0-9]+) RESOVER 0$} $line -> metal]} {
+        set table [list $metal res]
+    } elseif {[regexp {^Metal } $line]} {
+        set table ""
+    } elseif {[regexp {^DIST count [0-9]+ width (\S+)} $line -> width] && $table ne ""} {
+        set rules($table) {}
+        set rule_width($table) $width
+    } elseif {[regexp {^END DIST} $line]} {
+        set table ""
+    } elseif {$table ne "" && [llength $line] == 4} {
+        lappend rules($table) $line
+    }
+}
+close $source
+
+proc rules_table {key} {
+    if {![info exists ::rules($key)] || ![llength $::rules($key)]} {
+        error "no table for metal [lindex $key 0] ([lrange $key 1 end]) in the extraction rules"
+    }
+    return $::rules($key)
+}
+
+# Capacitance in fF/um of a wire between two neighbours at a spacing in um,
+# interpolated between the rows of one table. Each row holds the coupling
+# and the fringe of one side in pF/um.
+proc table_capacitance {key spacing} {
+    set side {}
+    foreach row [lsort -real -index 0 [rules_table $key]] {
+        lassign $row distance coupling fringe
+        set value [expr {1000.0 * ($coupling + $fringe)}]
+        if {$distance >= $spacing} {
+            if {![llength $side]} { return [expr {2.0 * $value}] }
+            lassign $side near near_value
+            set share [expr {($spacing - $near) / ($distance - $near)}]
+            return [expr {2.0 * ($near_value + $share * ($value - $near_value))}]
+        }
+        set side [list $distance $value]
+    }
+    return [expr {2.0 * [lindex $side 1]}]
+}
+
+# OpenRCX counts only routed metal as a wire's surroundings. The layers
+# next to a wire are taken as half filled, so each of the four cases (metal
+# below or not, metal above or not) counts for a quarter. M1 has only the
+# substrate below.
+proc wire_capacitance {metal spacing} {
+    set values {}
+    foreach below [expr {$metal > 1 ? [list 0 [expr {$metal - 1}]] : 0}] {
+        foreach above [list 0 [expr {$metal + 1}]] {
+            lappend values [table_capacitance [list $metal $below $above] $spacing]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Resistance in kohm/um of a wire at the routing width
+proc wire_resistance {metal} {
+    return [lindex [rules_table [list $metal res]] 0 3]
+}
+
+# Signal wires are taken with a neighbour on every second track on each
+# side, as in a half-filled layer. Clock wires keep one more track clear,
+# since the clock tree's rule doubles their spacing.
+foreach number {1 2 3 4 5 6 7} {
+    set width $rule_width([list $number 0 0])
+    set signal_spacing [expr {2 * $pitch(M$number) - $width}]
+    set clock_spacing [expr {3 * $pitch(M$number) - $width}]
+    set resistance [wire_resistance $number]
+    lappend rc_lines [format "set_layer_rc -layer M%d -resistance %.5g -capacitance %.5g" \
+        $number $resistance [wire_capacitance $number $signal_spacing]]
+    set clock_rc(M$number) [list $resistance [wire_capacitance $number $clock_spacing]]
+}
+
+# M8 and M9 carry only the grid, but the drop analysis stops without their
+# resistance
+foreach number {8 9} {
+    lappend rc_lines [format "set_layer_rc -layer M%d -resistance %.5g" $number [wire_resistance $number]]
 }
 
 # ----------------------------------------------------------------------------
@@ -140,7 +232,8 @@ set file [open $out/rc.tcl w]
 puts $file "# Generated by flow/tech/make_tech.tcl from $platform"
 foreach line $rc_lines { puts $file $line }
 puts $file "set_wire_rc -signal -layers {M2 M3}"
-puts $file "set_wire_rc -clock -layer M5"
+lassign $clock_rc(M5) resistance capacitance
+puts $file [format "set_wire_rc -clock -resistance %.5g -capacitance %.5g" $resistance $capacitance]
 close $file
 
 set file [open $out/dont_use.txt w]
