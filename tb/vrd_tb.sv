@@ -1119,9 +1119,17 @@ module vrd_tb;
     check_status();
   endtask
 
-  // DR-7: core reset at beat 60 of a full-size bitmap
+  // DR-7: core reset at beat 60 of a full-size bitmap, then resets swept
+  // over every stage of a small frame
   task automatic test_midreset();
     vrd_scene scene;
+    int       header_cycle;
+    int       sweep_cycles;
+    int       offset;
+    int       started;
+    int       length;
+    int       coarse_points;
+    int       fine_points;
     watchdog_ns = 2_000_000.0;
     startup();
     configure(120, 68, RESET_LAG_MASK, 32'h0000_0001, 32'h0000_3f01, RESET_VERIFY);
@@ -1136,6 +1144,43 @@ module vrd_tb;
     repeat (6) @(posedge clk);
     core_reset_off();
     wait_idle(200000);
+    settle();
+    check_status();
+
+    // Reset sweep over a 24x10 frame, from the first beat to past the
+    // end-of-list. The 40 cycles before the header, where the last groups
+    // are scored and the map completes, take a one-cycle reset at every
+    // cycle, with and without an open handover. There the next frame waits
+    // through the reset, so that its first beat comes as early as the core
+    // allows. With no change allowed, the restart frame after each reset
+    // takes every quiet tile as a candidate and carries rectangles.
+    configure(24, 10, 32'h0000_ffff, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000);
+    scene = new(24, 10);
+    scene.add(SOURCE_RANDOM, 0, 0, 23, 9, 0, 0, 0, 450, 0, 1 << 30);
+    run_scene(scene, 0, 2, 0);
+    header_cycle  = last_classify;
+    sweep_cycles  = last_descriptor + last_descriptor / 8;
+    coarse_points = 16;
+    fine_points   = 40;
+    for (int step = 0; step < coarse_points + 2 * fine_points; step++) begin
+      if (step < coarse_points) begin
+        offset = step * sweep_cycles / (coarse_points - 1);
+        length = 1 + step % 3;
+      end else begin
+        offset = header_cycle - fine_points + (step - coarse_points) / 2;
+        length = 1;
+      end
+      started = frames_started;
+      queue_scene(scene, 2 * step + 1, 1, 0);
+      wait (frames_started != started);
+      if (step % 2 == 0) ring_send(KIND_WRITE, 6'(RING_NODE), ADDR_VERIFY, 32'd0);
+      repeat (offset) @(posedge clk);
+      if (offset < header_cycle) queue_scene(scene, 2 * step + 2, 1, 0);
+      core_reset(length);
+      wait_idle(20000);
+      if (offset >= header_cycle) run_scene(scene, 2 * step + 2, 1, 0);
+    end
+    $display("reset sweep over %0d cycles, header at %0d", sweep_cycles, header_cycle);
     settle();
     check_status();
   endtask
@@ -1346,6 +1391,36 @@ module vrd_tb;
     run_scene(scene, 0, 16, 0);
     settle();
     check_status();
+
+    // One cross in each table entry, so that every entry grows past both
+    // of its edges and then takes runs that end inside them
+    configure(56, 28, RESET_LAG_MASK, 32'h0000_0102, 32'h0000_2002, 32'h0000_0202);
+    scene = new(56, 28);
+    for (int by = 0; by < 4; by++) begin
+      for (int bx = 0; bx < 8; bx++) begin
+        scene.video(7 * bx + 2, 7 * by, 7 * bx + 3, 7 * by + 5, 2, PATTERN_30FPS, 0, 0);
+        scene.video(7 * bx, 7 * by + 2, 7 * bx + 5, 7 * by + 3, 2, PATTERN_30FPS, 0, 0);
+      end
+    end
+    run_scene(scene, 0, 12, 0);
+
+    // Sixteen blocks take entries 0 to 15. Each U shape below row 32 grows
+    // its left arm over the bar and leaves its right arm in the next entry,
+    // so the overlap pass merges entries 17 to 31 into 16 to 30.
+    configure(56, 44, RESET_LAG_MASK, 32'h0000_0102, 32'h0000_2002, 32'h0000_0202);
+    scene = new(56, 44);
+    for (int block = 0; block < 16; block++) begin
+      scene.video(7 * (block % 8), 4 * (block / 8), 7 * (block % 8) + 1, 4 * (block / 8) + 1, 2,
+                  PATTERN_30FPS, 0, 0);
+    end
+    for (int shape = 0; shape < 8; shape++) begin
+      scene.video(7 * shape, 36, 7 * shape + 1, 39, 2, PATTERN_30FPS, 0, 0);
+      scene.video(7 * shape + 4, 36, 7 * shape + 5, 39, 2, PATTERN_30FPS, 0, 0);
+      scene.video(7 * shape, 40, 7 * shape + 5, 41, 2, PATTERN_30FPS, 0, 0);
+    end
+    run_scene(scene, 0, 12, 0);
+    settle();
+    check_status();
   endtask
 
   // Worst case of growth: one-column stripes across the full desktop
@@ -1401,6 +1476,18 @@ module vrd_tb;
     scene.video(4, 3, 7, 5, 5, PATTERN_24FPS, 3, 0);
     scene.video(10, 3, 15, 5, 5, PATTERN_24FPS, 1, 0);
     run_scene(scene, 0, 30, 0);
+    settle();
+    check_status();
+
+    // One change every 14 or 15 frames scores 2 or 3 at its own lag and 0
+    // at every other. With a floor of 3 and no tolerance, a wrong score bit
+    // at lag 14 or 15 changes the candidate flag or the period in any tile
+    // column, and the video counts show it.
+    configure(12, 6, 32'h0000_ffff, 32'h0000_0003, 32'h0000_2801, 32'h0000_0000);
+    scene = new(12, 6);
+    scene.video(1, 0, 4, 5, 14, 16'h0001, 0, 0);
+    scene.video(6, 0, 11, 5, 15, 16'h0001, 4, 0);
+    run_scene(scene, 0, 64, 0);
     settle();
     check_status();
   endtask
