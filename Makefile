@@ -27,8 +27,7 @@ run_extraction = openroad -no_init -exit $(1)
 run_picture    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 run_klayout    = klayout -zz -r $(1) $(2)
 
-# The capture mode is read only by its own check, not by the layout stages
-CONSTRAINTS := $(sort $(filter-out flow/constraints/capture.sdc,$(wildcard flow/constraints/*.sdc)))
+CONSTRAINTS := $(sort $(wildcard flow/constraints/*.sdc))
 SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
@@ -289,3 +288,11 @@ clean:
 include tools/sim.mk
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+#  Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

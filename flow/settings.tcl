@@ -16,6 +16,9 @@ set south_strip        26.0
 
 # Placement
 set place_density      0.62
+set port_buffer        BUFx2_ASAP7_75t_R
+# Hold buffers are slow by design and serve hold repair alone
+set hold_buffers       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Scan
 set scan_chains        16
@@ -43,12 +46,12 @@ set clock_trunk_step   100.0
 set clock_max_skew     80
 set clock_insertion    350
 
-# Timing repair, ps. Hold gets 15 ps over the flow's own figure, because
-# hold read a few ps worse in sign-off than in the flow.
+# Timing repair, ps. Hold read 8 to 10 ps worse in sign-off than in the
+# flow on the first routed block, so hold gets 25 ps over the flow's figure.
 set setup_margin(cts)    20
 set setup_margin(groute) 10
 set setup_margin(eco)    0
-set hold_margin          15
+set hold_margin          25
 
 # Routing. Capacity taken off each layer at global route, the lowest
 # layers most because pin access crowds them. With 0.5 on M2 and 0.3 on M3,

@@ -31,6 +31,14 @@ proc set_wire_values {} {
     set_dont_use $::dont_use
 }
 
+# Design repair without the hold buffers, which it would otherwise place
+# on long wires as the smallest buffers at hand
+proc repair_wires {} {
+    set_dont_use $::hold_buffers
+    repair_design
+    unset_dont_use $::hold_buffers
+}
+
 proc set_layers {} {
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
@@ -40,10 +48,21 @@ proc set_layers {} {
 proc load_stage {stage {corners SS}} {
     read_views $corners
     read_db $::build_dir/$stage.odb
+    set_mode flow
     read_sdc $::sdc_file
     if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_wire_values
     set_layers
+}
+
+# Scan capture as a second mode, timed at FF only, so that hold repair
+# covers it too. Its port budgets follow the built tree.
+proc add_capture_mode {} {
+    read_sdc -mode capture [file join $::flow_dir constraints capture.sdc]
+    set_mode capture
+    set_propagated_clock [all_clocks]
+    define_scene capture_FF -mode capture -liberty [concat $::libs(FF) $::macro_libs]
+    set_mode flow
 }
 
 # Setup slack of every endpoint at SS, one line each. Where FF is loaded as

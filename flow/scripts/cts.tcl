@@ -48,14 +48,19 @@ set strip_y [expr {[$core yMin] / double($dbu) + $south_strip / 2}]
 set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
-# Points along the south strip from the pin, then up to the tap
+# Buffers at even steps along the south strip from the pin and up to the
+# tap, with none at the corner. A step that would fall within half a step
+# of the tap is left out, since the tap's own buffer follows.
+set start_x [expr {$pin_x + 5.0}]
+set run_x [expr {$tap_x - $start_x}]
+set run_y [expr {$tap_y - $strip_y}]
 set points {}
-for {set x [expr {$pin_x + 5.0}]} {$x < $tap_x} {set x [expr {$x + $clock_trunk_step}]} {
-    lappend points [list $x $strip_y]
-}
-lappend points [list $tap_x $strip_y]
-for {set y [expr {$strip_y + $clock_trunk_step}]} {$y < $tap_y} {set y [expr {$y + $clock_trunk_step}]} {
-    lappend points [list $tap_x $y]
+for {set along 0.0} {$along < $run_x + $run_y - $clock_trunk_step / 2} {set along [expr {$along + $clock_trunk_step}]} {
+    if {$along <= $run_x} {
+        lappend points [list [expr {$start_x + $along}] $strip_y]
+    } else {
+        lappend points [list $tap_x [expr {$strip_y + $along - $run_x}]]
+    }
 }
 lappend points [list $tap_x $tap_y]
 
@@ -102,6 +107,24 @@ unset_dont_use [concat $clock_buffers $clock_inverters]
 # tool settings of the build
 clock_tree_synthesis -root_buf $clock_root_buffer \
     -buf_list [concat $clock_buffers $clock_inverters] {*}$::env(VRD_CTS_OPTIONS)
+
+# The builder also puts a root buffer on the port net, ahead of the trunk's
+# own first buffer. It adds a stage to every register's insertion delay and
+# is taken out.
+set trunk_input [[$block findInst clock_trunk_buffer_0] findITerm A]
+set feed_net [$trunk_input getNet]
+if {$feed_net ne $clock_net && [llength [$feed_net getITerms]] == 2} {
+    foreach iterm [$feed_net getITerms] {
+        if {[$iterm isOutputSignal]} { set extra_root [$iterm getInst] }
+    }
+    if {[[$extra_root findITerm A] getNet] eq $clock_net} {
+        puts "cts: [$extra_root getName] taken off the port net"
+        $trunk_input disconnect
+        odb::dbInst_destroy $extra_root
+        odb::dbNet_destroy $feed_net
+        $trunk_input connect $clock_net
+    }
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -158,7 +181,10 @@ report_clock_skew -scenes SS > $build_dir/reports/9_cts.skew.txt
 # ----------------------------------------------------------------------------
 
 # Setup is repaired at SS and hold at FF in the same session, so that hold
-# cells are priced against setup at once
+# cells are priced against setup at once. Hold also covers scan capture,
+# where the ring ports are timed against clk.
+add_capture_mode
+estimate_parasitics -placement
 report_corner_slack "before repair" stdout
 repair_timing -setup -setup_margin $setup_margin(cts)
 repair_timing -hold -hold_margin $hold_margin

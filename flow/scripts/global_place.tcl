@@ -8,6 +8,6 @@ load_stage 5_scan_swap
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design
+repair_wires
 
 save_stage 6_place

@@ -19,8 +19,10 @@ report_corner_slack "routed" stdout
 #  Repair
 # ----------------------------------------------------------------------------
 
+add_capture_mode
+estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_wires
 repair_timing -setup -setup_margin $setup_margin(groute)
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
