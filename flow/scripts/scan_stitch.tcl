@@ -50,13 +50,24 @@ set count [llength $flops]
 #  Chains
 # ----------------------------------------------------------------------------
 
-# Equal counts in stripes from west to east. Within a stripe the west half
-# climbs and the east half descends, so head and tail sit at the south edge.
-# Ring-domain flops come last, behind a lockup latch. Where the tail swap
-# below moves a lone ring-domain synchronizer to the end, the chain crosses
-# back and gets a second latch.
+# Equal counts in stripes from west to east. Ring-domain flops, which sit
+# in the south strip, open the chain behind scan_in, and a lockup latch
+# passes the chain on to the core flops. Within a stripe the west half of
+# those climbs and the east half descends, so the tail also sits at the
+# south edge and every scan output is driven from the core clock.
 set by_x [lsort -real -index 1 $flops]
 set chains {}
+
+# A synchronizer's first stage must feed its second stage alone, so it
+# never stands last ahead of a lockup latch or a scan output
+proc meta_not_last {order} {
+    set tail [expr {[llength $order] - 1}]
+    if {$tail > 0 && [regexp {meta} [[lindex $order $tail 0] getName]]} {
+        set order [concat [lrange $order 0 $tail-2] [list [lindex $order $tail] [lindex $order $tail-1]]]
+    }
+    return $order
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {($chain * $count) / $scan_chains}]
     set last [expr {(($chain + 1) * $count) / $scan_chains - 1}]
@@ -65,16 +76,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set ring [lsearch -all -inline -index 3 $stripe ring]
     set half [expr {[llength $core] / 2}]
     set order [concat \
+        [meta_not_last [lsort -real -index 1 $ring]] \
         [lsort -real -increasing -index 2 [lrange $core 0 [expr {$half - 1}]]] \
-        [lsort -real -decreasing -index 2 [lrange $core $half end]] \
-        [lsort -real -index 1 $ring]]
-
-    # A synchronizer's first stage never ends a chain
-    set tail [expr {[llength $order] - 1}]
-    if {[regexp {meta} [[lindex $order $tail 0] getName]]} {
-        set order [concat [lrange $order 0 $tail-2] [list [lindex $order $tail] [lindex $order $tail-1]]]
-    }
-    lappend chains $order
+        [lsort -real -decreasing -index 2 [lrange $core $half end]]]
+    lappend chains [meta_not_last $order]
 }
 
 proc output_net {iterm name} {
@@ -102,14 +107,14 @@ set report [open $build_dir/reports/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\tdomain"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [port_net "scan_in\[$chain\]"]
-    set previous_domain core
+    set previous_domain [lindex $chains $chain 0 3]
     set previous_inst ""
     set position 0
     foreach entry [lindex $chains $chain] {
         lassign $entry inst x y domain
 
         # A lockup latch, open while the launching clock is low, holds the
-        # data for half a cycle where the chain passes into the ring domain.
+        # data for half a cycle where the chain passes between the domains
         if {$domain ne $previous_domain && $previous_inst ne ""} {
             set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_${chain}_$position"]
             [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
