@@ -290,6 +290,20 @@ include tools/sim.mk
 FORCE:
 
 # ----------------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks first, then the sign-off command on the same
+# build; the verdict is the command's last line
+.PHONY: signoff readme-picture
+signoff: flow handoff routed-targets capture-timing scan-shift sim-reset-x
+	signoff run signoff/vrd.toml
+
+# The README's picture, made small from the routed block's
+readme-picture: $(FINAL)/vrd.png
+	convert $< -resize 640x -strip -colors 64 runs/images/vrd_routed.png
+
+# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
