@@ -72,9 +72,9 @@ R-14   A bitmap with extra beats outlasts its own   moderate  The end-of-list of
 R-15   A phase counted from the newest change       serious   The phase is the rotation of the newest        ``test=cadence``: 24 fps tiles changing on
        repeats within a period, so tiles of                   period of history that gives the smallest      frames 0 and 2 and on 2 and 4 of five never
        different cadences pass the neighbor test.             16-bit window.                                 match.
-R-16   Scan capture clocks both domains from        moderate  A capture-mode timing check (``test_mode`` 1,  Not built yet. The check joins the sign-off
-       ``clk``, but no signed-off mode times hold             ``scan_en`` 0, ``clk`` at 10 ns, paths         scripts once a routed database exists, and
-       between them.                                          between the domains active) at SS and FF on    stays listed as open until it passes.
-                                                              extracted parasitics, and flow repair of
+R-16   Scan capture clocks both domains from        moderate  A capture-mode timing check (``test_mode`` 1,  ``make capture-timing`` on the routed block.
+       ``clk``, but no signed-off mode times hold             ``scan_en`` 0, ``clk`` at 10 ns, paths         Its first run failed by 1.2 ps of hold on a
+       between them.                                          between the domains active) at SS and FF on    ring input, and the flow now repairs hold in
+                                                              extracted parasitics, and flow repair of       that mode as well.
                                                               those paths.
 =====  ===========================================  ========  =============================================  ==============================================

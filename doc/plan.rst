@@ -63,7 +63,12 @@ Parameter              Value      Rule
 =====================  =========  ===========================================================
 
 Two tiles per cycle is not offered, since scoring alone would take 4,080
-cycles against the 2,200-cycle classification target.
+cycles against the 2,200-cycle classification target. The first synthesis
+at four tiles per cycle gave about 51,500 placed instances, near the
+planned 50,000, so the parameter stays at 4. The RTL builds only that
+setting: at eight tiles per cycle an assertion in ``vrd_scorer`` fails on
+the first clock, because the coincidence unit does not yet take two groups
+per step.
 
 The history storage follows from the geometry. A full frame has 8,160
 tiles, or 2,040 groups of four. Each tile needs 56 history bits and 8
