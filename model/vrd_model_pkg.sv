@@ -88,7 +88,7 @@ package vrd_model_pkg;
   endclass
 
   // --------------------------------------------------------------------------
-  //  Helpers
+  //  Utilities
   // --------------------------------------------------------------------------
 
   function automatic int clamp(int value, int low, int high);

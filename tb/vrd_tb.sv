@@ -102,7 +102,7 @@ module vrd_tb;
   end
 
   // ==========================================================================
-  //  Checking helpers
+  //  Checking tasks
   // ==========================================================================
 
   function automatic void fail(string message);
@@ -1098,7 +1098,7 @@ module vrd_tb;
     settle();
     check_status();
 
-    // DR-1: a ring reset inside an open handover keeps the written
+    // R-1: a ring reset inside an open handover keeps the written
     // geometry, which the headers then show
     ring_write(ADDR_GEOMETRY, 32'h0000_070e);
     written = model.snapshot();
@@ -1119,7 +1119,7 @@ module vrd_tb;
     check_status();
   endtask
 
-  // DR-7: core reset at beat 60 of a full-size bitmap, then resets swept
+  // R-7: core reset at beat 60 of a full-size bitmap, then resets swept
   // over every stage of a small frame
   task automatic test_midreset();
     vrd_scene scene;
@@ -1249,7 +1249,7 @@ module vrd_tb;
     check_status();
   endtask
 
-  // DR-6: gaps on the bitmap link, descriptor and ring back-pressure. Gaps
+  // R-6: gaps on the bitmap link, descriptor and ring back-pressure. Gaps
   // longer than a beat's 16 scoring cycles stall the scoring pipeline. Some
   // segments take a core or a ring reset at a random point.
   task automatic test_stress();
@@ -1313,7 +1313,7 @@ module vrd_tb;
     end
   endtask
 
-  // DR-5: configuration writes while the descriptors are held back. Twenty
+  // R-5: configuration writes while the descriptors are held back. Twenty
   // rectangles overfill the descriptor queue, so the verifier is still at
   // work when the writes land.
   task automatic test_sizewrite();
