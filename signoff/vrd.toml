@@ -60,14 +60,6 @@ reason = "scan lockup latches between the core and ring clock branches"
 #  Crossings
 # ------------------------------------------------------------------------------
 
-# Seven chains end on a ring-domain flop, so in the functional mode their
-# scan outputs are driven from ring_clk while timed against clk
-[[crossing]]
-scheme = "other"
-from   = ["u_cdc.*", "u_ring_node.*"]
-to     = ["scan_out"]
-reason = "scan_out carries shift data only, and in shift mode both domains run on clk"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
