@@ -283,9 +283,10 @@ hold them by case analysis.
 The die is 1.5:1, wider than tall, at 54% starting utilization (cells,
 taps and macros over the core). The macros take 23,408 um2: eight banks of
 33.25 x 84 um, the bitmap buffer of 16.72 x 21.6 um and the video map of
-16.72 x 42 um. The first estimate of about 7,000 um2 of cells gives a core
-of about 290 x 194 um. The outline is recomputed from the synthesised area
-and fixed at RTL freeze.
+16.72 x 42 um. The first estimate of about 7,000 um2 of cells gave a core
+of about 290 x 194 um. The floorplan stage recomputes the outline from the
+synthesized area of cells, macros and taps. For the frozen RTL this gives
+a core of 287.3 x 191.7 um (55,082 um2) inside a die of 57,170 um2.
 
 .. code-block:: text
 
