@@ -48,7 +48,7 @@ Run                     Content
 =======================
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. In the
-run of ``6b8d423`` the benches caught 29 of 30 and 19 of 20, and covered
+run of ``f6804b6`` the benches caught 29 of 30 and 19 of 20, and covered
 99.8% of the RTL's lines and 99.5% of its branches. The two survivors are
 listed in the table below with the reason that no input can reveal them.
 

@@ -12,7 +12,7 @@ R03 Per-layer RC from the extraction rules
 The technology set-up now reads the kit's extraction rules at each build
 and takes for each layer the capacitance of a wire with a neighbour on
 every second track, averaged over metal above and below present or not,
-and the resistance from the rules' tables (``31418d2``). Nets compared on
+and the resistance from the rules' tables (``eed7ed5``). Nets compared on
 the routed block of R02 showed the cause, as the table below gives (wire
 capacitance without pins).
 

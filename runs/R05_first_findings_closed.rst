@@ -10,7 +10,7 @@ R05 First sign-off findings closed in the flow
 ==========
 
 The findings of R04 and of the project's own checks were fixed at their
-causes in ``25ad98d``. The table below gives each finding with its cause
+causes in ``2e84460``. The table below gives each finding with its cause
 and fix.
 
 ==============================  ==========================================  ==========================================
@@ -41,7 +41,7 @@ R03, per-layer RC from the rules                       22.9 ps         +1.6 ps
 Layout tool's own rule-based estimate, wire limit 60   35.3 ps         -11.0 ps
 Wire limit 60 um, hold buffers allowed in repair       93.5 ps         +25.1 ps
 Wire limit 60 um, hold buffers kept out of repair      44.4 ps         +5.6 ps
-No wire limit, hold buffers kept out (``25ad98d``)     19.8 ps         -2.4 ps
+No wire limit, hold buffers kept out (``2e84460``)     19.8 ps         -2.4 ps
 =====================================================  ==============  ==============
 
 The third build showed why. Design repair had used the slow hold buffers
@@ -59,7 +59,7 @@ and extraction read 80 ps worse than the estimate on ``wd_in`` and
 3. Result
 =========
 
-The figures of the build of ``25ad98d`` are given in the table below.
+The figures of the build of ``2e84460`` are given in the table below.
 
 ====================================  ====================  ==============
 Figure                                Value                 Limit

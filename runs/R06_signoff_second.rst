@@ -9,7 +9,7 @@ R06 Second whole sign-off run
 1. Run
 ======
 
-``signoff run signoff/vrd.toml`` ran on the build of ``25ad98d`` (R05),
+``signoff run signoff/vrd.toml`` ran on the build of ``2e84460`` (R05),
 both modes, SS, TT and FF, in 25 minutes. The verdict was::
 
     SIGNOFF FAIL vrd (not signed off): 26 passed; failed: structure,
@@ -39,7 +39,7 @@ from ``ring_clk`` while timed against ``clk``::
 
 The stitching now opens each chain with its ring-domain flops and never
 puts a synchronizer's first stage ahead of a latch or a scan output
-(``276cecd``). The configuration lists the latches, the reset
+(``c45cc8f``). The configuration lists the latches, the reset
 synchronizers, the handshake synchronizers and the held snapshots.
 ``record`` needs ``runs/signoff.csv``, which R07 writes.
 
