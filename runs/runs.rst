@@ -25,6 +25,7 @@ R04    ``90bc75a`` sign-off, FAIL          +61.2    0      +1.9    1         0  
 R05    ``2e84460`` extraction              +102.1   0      +14.9   0         0      7,811        ``R05_first_findings_closed.rst``
 R06    ``2e84460`` sign-off, FAIL          +102.2   0      +14.9   0         0      7,811        ``R06_signoff_second.rst``
 R07    ``c45cc8f`` sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R07_signoff_third.rst``
+R08    ``a3009a1`` sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R08_signoff_clean.rst``
 =====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 2. Stage margins

@@ -13,7 +13,9 @@ closing at 1.05 GHz.
 
 The block is signed off: the whole sign-off run R07 on the build of
 commit `c45cc8f` ended in SIGNOFF PASS, and the project's own checks
-passed on the same build (`runs/R07_signoff_third.rst`). No item is
+passed on the same build (`runs/R07_signoff_third.rst`). `make signoff`
+from an empty build on commit `a3009a1` rebuilt the block and passed
+again with the same figures (run R08, `runs/R08_signoff_clean.rst`). No item is
 pending. The RTL is frozen as it stands since commit `3612663`.
 
 ## Targets
@@ -36,7 +38,7 @@ are estimates.
 | SLVT share | <= 28% of instances | 3.0% of logic cells | `make routed-targets`, R07 build |
 | Static IR drop | <= 3% per rail | 1.98% (estimate) | sign-off R07 |
 | Correlation, p95 and bias | <= 20 ps, < 5 ps | 17.2 ps, 0.0 ps | `make correlation`, R07 build |
-| Capture-mode hold at FF | >= 0 | +18.8 ps | `make capture-timing`, R07 build |
+| Capture-mode hold at FF | >= 0 | +24.6 ps | `make capture-timing`, R08 build |
 
 ## Open points
 
@@ -49,8 +51,9 @@ are estimates.
   stages time with ideal clocks and before hold repair (`runs/runs.rst`).
 - The DRC deck ran on a fifth of the die's windows, the macros are black
   boxes in DRC and LVS, and the kit has no device-level LVS deck.
-- A `make signoff` from a clean checkout in one go is recorded in the
-  runs table once made.
+- The capture-mode hold figure of the R08 build (+24.6 ps) differs from
+  the +18.8 ps recorded for R07, although every sign-off figure is equal;
+  the cause was not traced (`runs/R08_signoff_clean.rst`).
 
 ## Use
 
