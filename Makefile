@@ -7,6 +7,8 @@ include tools/flow.mk
 THREADS   := 8
 PARAMS    := TILES_PER_CYCLE=4
 LOGIC_VTS := LVT RVT
+# The installed flow, where the environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
