@@ -121,3 +121,11 @@ max    = 2200
 [[goal]]
 figure = "bench_descriptor_cycles"
 max    = 16000
+
+# ------------------------------------------------------------------------------
+#  Outline, from the frozen netlist at 54% starting utilization and 1.5:1
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 57200

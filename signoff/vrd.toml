@@ -86,12 +86,3 @@ reason = "four-phase request and acknowledge of the configuration and status han
 scheme = "qualified"
 from   = ["u_cdc.config_snapshot", "u_cdc.status_snapshot"]
 reason = "snapshots held from before the request rises until the acknowledge is seen"
-
-# ------------------------------------------------------------------------------
-#  Frozen outline
-# ------------------------------------------------------------------------------
-
-# The die that 54% starting utilization at 1.5:1 gives for the frozen RTL
-[[goal]]
-figure = "die_area_um2"
-max    = 57200
