@@ -6,6 +6,10 @@
 set core_utilization   0.54
 set core_aspect        1.5
 set core_margin        2.16
+# Outline frozen with the RTL, from 54% at 1.5:1 on the netlist of the
+# freeze: 287.334 x 191.7 um of core
+set frozen_core_sites  5321
+set frozen_core_rows   710
 set bank_channel       24.0
 set macro_halo         2.0
 set tap_distance       25.0

@@ -17,3 +17,47 @@ set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux.u_mux]
 # checks stay, so that hold is still repaired on them.
 set shift_period 10000
 set_max_delay [expr {0.4 * $shift_period}] -from [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+#  Clock estimate before the tree
+# ----------------------------------------------------------------------------
+
+# Ideal clocks see neither the tree's skew and derates, nor the macros'
+# clocks, which arrive 50 to 60 ps ahead of the registers', nor the hold
+# buffers that repair puts on paths into the macros once the tree is built.
+# Until then each is given as an allowance, measured on the tree of the
+# build of fbdb1b7, so that slack before the tree foretells slack after
+# extraction. The stage's own setup margin comes on top where a stage sets
+# stage_margin.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    if {![info exists ::stage_margin]} { set ::stage_margin 0 }
+
+    # Mean cost of skew and derates at the registers' clock pins
+    set tree_allowance 15
+
+    # Lead of the macros' clocks, with the derates on their branches
+    set macro_lead 80
+
+    # Hold buffers on the bank addresses and on the bitmap data
+    set bank_hold_allowance   60
+    set bitmap_hold_allowance 180
+
+    # Synthesis counts port budgets from the clock source unless a latency
+    # is given, which would credit every input with the tree's depth
+    set_clock_latency 0 [all_clocks]
+
+    set register_uncertainty [expr {$setup_uncertainty + $tree_allowance + $::stage_margin}]
+    set macro_uncertainty    [expr {$setup_uncertainty + $macro_lead + $::stage_margin}]
+    set_clock_uncertainty -setup $register_uncertainty [all_clocks]
+
+    set macros [get_cells -filter "ref_name =~ fakeram*" *]
+    set banks  [get_cells -filter "ref_name == fakeram7_256x256" *]
+    set_clock_uncertainty -setup $macro_uncertainty \
+        [get_pins -of_objects $macros -filter "is_clock == true"]
+    set_clock_uncertainty -setup [expr {$macro_uncertainty + $bank_hold_allowance}] \
+        [get_pins -of_objects $banks -filter "is_clock == true"]
+
+    # bitmap_data reaches only the bitmap buffer's write data
+    set_input_delay {*}$core_outside -max [expr {$bitmap_budget + $bitmap_hold_allowance}] \
+        [get_ports bitmap_data*]
+}

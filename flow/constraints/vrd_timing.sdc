@@ -27,8 +27,10 @@ set ring_period 8000
 create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+set setup_uncertainty 30
+set hold_uncertainty  8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
 
 # ----------------------------------------------------------------------------
 #  Modes
@@ -84,9 +86,10 @@ set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival $ring_port_clock]
 
 # Bitmap link
-set_input_delay  {*}$core_outside -max 380 [vrd_ports input  bitmap_*]
+set bitmap_budget 380
+set_input_delay  {*}$core_outside -max $bitmap_budget [vrd_ports input  bitmap_*]
 set_input_delay  {*}$core_outside -min 0   [vrd_ports input  bitmap_*]
-set_output_delay {*}$core_outside -max 380 [vrd_ports output bitmap_*]
+set_output_delay {*}$core_outside -max $bitmap_budget [vrd_ports output bitmap_*]
 set_output_delay {*}$core_outside -min 0   [vrd_ports output bitmap_*]
 
 # Descriptor link

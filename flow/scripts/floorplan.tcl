@@ -44,6 +44,12 @@ set height [expr {sqrt($core_area / $core_aspect)}]
 set width [expr {$core_aspect * $height}]
 set rows [expr {int(ceil($height / $row_height))}]
 set sites [expr {int(ceil($width / $site_width))}]
+
+# The outline was frozen with the RTL, and later netlists keep it
+if {[info exists frozen_core_sites]} {
+    set sites $frozen_core_sites
+    set rows  $frozen_core_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site $site \
