@@ -134,17 +134,26 @@ $(eval $(call extraction,11_route,12_extracted))
 $(eval $(call extraction,13_eco,13_eco_extracted))
 
 CORRELATED := 1_synth 2_floorplan 6_place 8_detail_place 9_cts 10_groute 11_route
+CORRELATION = python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --stages $(CORRELATED) \
+              --settings flow/settings.tcl --report $(BUILD)/reports/correlation.txt --margins $(BUILD)/reports/margins.rst
 
-# The report stays when the check fails; only a pass leaves the mark
-$(eval $(call stamp,correlation,flow/checks/correlation.py $(BUILD)/slack/12_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
+# Stage slack against the final block's extraction, and the margin test
+# against the written margins. The report stays when the check fails; only a
+# pass leaves the mark.
+$(eval $(call stamp,correlation,flow/checks/correlation.py flow/settings.tcl $(BUILD)/slack/13_eco_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
 
 $(BUILD)/reports/correlation.passed: $(STAMP)/correlation.md5
-	python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --stages $(CORRELATED) --report $(@D)/correlation.txt --margins $(@D)/margins.rst
+	$(CORRELATION)
 	touch $@
 
 $(foreach stage,$(CORRELATED),$(eval $(BUILD)/slack/$(stage).tsv: $(if $(filter 1_synth,$(stage)),$(BUILD)/synth/vrd.v,$(BUILD)/$(stage).odb)))
 
-extract: $(BUILD)/slack/12_extracted.tsv
+# The same test on the tables at hand, with nothing rebuilt
+.PHONY: margin-test
+margin-test:
+	$(CORRELATION)
+
+extract: $(BUILD)/slack/12_extracted.tsv $(BUILD)/slack/13_eco_extracted.tsv
 correlation: $(BUILD)/reports/correlation.passed
 
 # ----------------------------------------------------------------------------

@@ -1,12 +1,23 @@
 #!/usr/bin/env python3
 # ============================================================================
-#  correlation.py    Estimated against extracted setup slack, stage margins
+#  correlation.py    Stage slack against extracted slack, stage margins
 # ============================================================================
 
 import argparse
 import math
+import re
 import sys
 from pathlib import Path
+
+STAGES = {
+    "1_synth": ("synth", "Synthesis"),
+    "2_floorplan": ("floorplan", "Floorplan"),
+    "6_place": ("place", "Global placement"),
+    "8_detail_place": ("detail_place", "Detailed placement"),
+    "9_cts": ("cts", "Clock tree"),
+    "10_groute": ("groute", "Global route"),
+    "11_route": ("route", "Detailed route"),
+}
 
 
 class BadInput(Exception):
@@ -36,20 +47,31 @@ def read_table(path):
     return slacks
 
 
+# Written margins are the setup_margin lines of the flow's settings
+def read_margins(path):
+    if not path.is_file():
+        raise BadInput(f"{path}: no such settings file")
+    margins = {}
+    for line in path.read_text().splitlines():
+        found = re.match(r"\s*set\s+setup_margin\((\w+)\)\s+(\S+)", line)
+        if found:
+            try:
+                margins[found.group(1)] = float(found.group(2))
+            except ValueError:
+                raise BadInput(f"{path}: setup_margin({found.group(1)}) {found.group(2)!r} is no number") from None
+    return margins
+
+
 def percentile(values, share):
     ranked = sorted(values)
     return ranked[max(0, math.ceil(share * len(ranked)) - 1)]
 
 
-# Margins as a simple table of reStructuredText
-def margin_table(margins):
-    heads = ("Stage", "Matched", "Bias (ps)", "P95 error (ps)", "Margin (ps)")
-    rows = []
-    for stage, matched, bias, p95, margin in margins:
-        if not matched:
-            rows.append((stage, "0", "", "", ""))
-        else:
-            rows.append((stage, str(matched), f"{bias:+.1f}", f"{p95:.1f}", f"{margin:.0f}"))
+def is_scan_input(name):
+    return name.endswith("/SI")
+
+
+def table(heads, rows, title=None):
     widths = [max(len(row[column]) for row in rows + [heads]) for column in range(len(heads))]
     rule = "  ".join("=" * width for width in widths)
 
@@ -64,9 +86,10 @@ def margin_table(margins):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slack-dir", type=Path, required=True)
-    parser.add_argument("--extracted", default="12_extracted")
+    parser.add_argument("--extracted", default="13_eco_extracted")
     parser.add_argument("--estimate", default="10_groute")
     parser.add_argument("--stages", nargs="+", required=True)
+    parser.add_argument("--settings", type=Path, required=True)
     parser.add_argument("--worst", type=int, default=1000)
     parser.add_argument("--p95-limit", type=float, default=20.0)
     parser.add_argument("--bias-limit", type=float, default=5.0)
@@ -75,66 +98,98 @@ def main():
     args = parser.parse_args()
 
     try:
+        unknown = [stage for stage in args.stages if stage not in STAGES]
+        if unknown:
+            raise BadInput(f"unknown stage {unknown[0]}")
         extracted = read_table(args.slack_dir / f"{args.extracted}.tsv")
         estimate = read_table(args.slack_dir / f"{args.estimate}.tsv")
         if len(extracted) < args.worst:
             raise BadInput(f"{args.extracted}: {len(extracted)} endpoints, fewer than the {args.worst} to compare")
-        worst = sorted(extracted, key=lambda name: (extracted[name], name))[:args.worst]
+        ranked = sorted(extracted, key=lambda name: (extracted[name], name))
+        worst = ranked[:args.worst]
         absent = [name for name in worst if name not in estimate]
         if absent:
             raise BadInput(f"{args.estimate}: {len(absent)} of the {args.worst} worst endpoints are missing, such as {absent[0]}")
         stages = {stage: read_table(args.slack_dir / f"{stage}.tsv") for stage in args.stages}
+        written = read_margins(args.settings)
+        missing = [STAGES[stage][0] for stage in args.stages if stage != "11_route" and STAGES[stage][0] not in written]
+        if missing:
+            raise BadInput(f"{args.settings}: no setup_margin({missing[0]})")
     except BadInput as fault:
         print(f"FAIL correlation: {fault}", file=sys.stderr)
         return 2
 
+    # Correlation of the global-route estimate, over every kind of endpoint
     errors = [estimate[name] - extracted[name] for name in worst]
     p95 = percentile([abs(error) for error in errors], 0.95)
     bias = sum(errors) / len(errors)
-    passed = p95 <= args.p95_limit and abs(bias) < args.bias_limit
+    correlated = p95 <= args.p95_limit and abs(bias) < args.bias_limit
+
+    # The margin test takes the worst endpoints other than scan inputs, whose
+    # paths exist only from stitching on and take hold buffers after the tree
+    tested = [name for name in ranked if not is_scan_input(name)][:args.worst]
+    scan_inputs = [name for name in worst if is_scan_input(name)]
 
     lines = [
-        f"Worst {args.worst} setup endpoints at SS, {args.estimate} against {args.extracted}",
+        f"Correlation: worst {args.worst} setup endpoints at SS, {args.estimate} against {args.extracted}",
         f"  extracted slack from {extracted[worst[0]]:.1f} to {extracted[worst[-1]]:.1f} ps",
         f"  95th percentile of |estimate - extracted| {p95:6.1f} ps (limit {args.p95_limit:.0f})",
         f"  mean bias of estimate - extracted        {bias:+6.1f} ps (limit {args.bias_limit:.0f})",
         f"  worst optimism {max(errors):+.1f} ps, worst pessimism {min(errors):+.1f} ps",
+        f"  {'PASS' if correlated else 'FAIL'} correlation",
         "",
-        "Setup margin implied for each stage: the largest optimism over the worst",
-        "endpoints, so that an endpoint that meets it at the stage meets setup",
-        "after extraction",
+        f"Margin test: worst {len(tested)} setup endpoints other than scan inputs, extracted slack",
+        f"from {extracted[tested[0]]:.1f} to {extracted[tested[-1]]:.1f} ps. An endpoint misses when its",
+        "extracted slack is below its slack at the stage less the stage's written margin.",
         "",
-        f"{'stage':<16} {'matched':>8} {'bias':>8} {'p95 |err|':>10} {'p95 opt':>8} {'margin':>8} {'fail ext':>9} {'meet margin, fail ext':>22}",
+        f"{'stage':<16} {'matched':>8} {'bias':>8} {'p95 |err|':>10} {'p95 opt':>8} {'worst opt':>10} {'worst pess':>11} {'margin':>7} {'misses':>7}",
     ]
-    margins = []
+    rows = []
+    misses_total = 0
+    miss_lines = []
     for stage, slacks in stages.items():
-        matched = [name for name in worst if name in slacks]
+        key, title = STAGES[stage]
+        matched = [name for name in tested if name in slacks]
+        margin = written.get(key)
         if not matched:
-            lines.append(f"{stage:<16} {0:>8}")
-            margins.append((stage, 0, None, None, None))
-            continue
+            raise SystemExit(f"FAIL correlation: {stage} holds none of the tested endpoints")
         optimism = [slacks[name] - extracted[name] for name in matched]
-        margin = max(0.0, math.ceil(max(optimism)))
-        failing = [name for name in matched if extracted[name] < 0]
-        escaped = [name for name in failing if slacks[name] >= margin]
         stage_bias = sum(optimism) / len(optimism)
         stage_p95 = percentile([abs(value) for value in optimism], 0.95)
+        misses = [] if margin is None else [name for name in matched if extracted[name] < slacks[name] - margin]
+        if margin is not None:
+            misses_total += len(misses)
+        for name in sorted(misses, key=lambda name: extracted[name] - slacks[name])[:5]:
+            miss_lines.append(f"  {stage}: {name} stage {slacks[name]:.1f}, extracted {extracted[name]:.1f}, "
+                              f"optimism {slacks[name] - extracted[name]:+.1f} ps over a margin of {margin:.0f}")
+        margin_text = "-" if margin is None else f"{margin:.0f}"
         lines.append(
-            f"{stage:<16} {len(matched):>8} {stage_bias:>+8.1f} "
-            f"{stage_p95:>10.1f} {percentile(optimism, 0.95):>+8.1f} "
-            f"{margin:>8.0f} {len(failing):>9} {len(escaped):>22}")
-        margins.append((stage, len(matched), stage_bias, stage_p95, margin))
-    lines += ["", f"{'PASS' if passed else 'FAIL'} correlation"]
+            f"{stage:<16} {len(matched):>8} {stage_bias:>+8.1f} {stage_p95:>10.1f} "
+            f"{percentile(optimism, 0.95):>+8.1f} {max(optimism):>+10.1f} {min(optimism):>+11.1f} "
+            f"{margin_text:>7} {len(misses) if margin is not None else '-':>7}")
+        rows.append((title, str(len(matched)), f"{stage_bias:+.1f}", f"{stage_p95:.1f}",
+                     f"{percentile(optimism, 0.95):+.1f}", f"{max(optimism):+.1f}", margin_text,
+                     str(len(misses)) if margin is not None else "-"))
+    lines += [""] + (miss_lines or ["  no endpoint misses its margin"])
+    lines += ["", f"Scan inputs among the worst {args.worst}, listed apart: {len(scan_inputs)}"]
+    for name in scan_inputs[:10]:
+        stage_text = "  ".join(f"{stage} {stages[stage][name]:.1f}" for stage in stages if name in stages[stage])
+        lines.append(f"  {name} extracted {extracted[name]:.1f}; {stage_text}")
+    margins_met = misses_total == 0
+    lines += ["", f"{'PASS' if margins_met else 'FAIL'} margins: {misses_total} misses",
+              "", f"{'PASS' if correlated and margins_met else 'FAIL'} correlation and margins"]
 
     if args.margins:
         args.margins.parent.mkdir(parents=True, exist_ok=True)
-        args.margins.write_text(margin_table(margins))
+        heads = ("Stage", "Matched", "Bias (ps)", "P95 |error| (ps)", "P95 optimism (ps)",
+                 "Worst optimism (ps)", "Margin (ps)", "Misses")
+        args.margins.write_text(table(heads, rows))
 
     text = "\n".join(lines) + "\n"
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text(text)
     print(text, end="")
-    return 0 if passed else 1
+    return 0 if correlated and margins_met else 1
 
 
 if __name__ == "__main__":
