@@ -34,7 +34,7 @@ SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
         detail-place cts groute route extract correlation eco final handoff \
-        flow ci-flow check equivalence capture-timing routed-targets versions clean FORCE
+        flow ci-flow check equivalence capture-timing worst-paths routed-targets versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -269,7 +269,7 @@ equivalence: $(BUILD)/equivalence/passed
 # Scan capture clocks both domains from clk, with the crossings timed as
 # ordinary paths. The report stays when the check fails; only a pass leaves
 # the mark.
-$(eval $(call stamp,capture_timing,flow/checks/capture_timing.tcl flow/constraints/capture.sdc $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef $(FINAL)/vrd.FF.spef,$(THREADS)))
+$(eval $(call stamp,capture_timing,flow/checks/capture_timing.tcl flow/checks/path_summary.tcl flow/constraints/capture.sdc $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef $(FINAL)/vrd.FF.spef,$(THREADS)))
 
 $(BUILD)/reports/capture_timing.passed: $(STAMP)/capture_timing.md5
 	@mkdir -p $(LOGS) $(@D)
@@ -277,6 +277,16 @@ $(BUILD)/reports/capture_timing.passed: $(STAMP)/capture_timing.md5
 	touch $@
 
 capture-timing: $(BUILD)/reports/capture_timing.passed
+
+# Worst setup and hold paths of each sign-off mode, for the run records
+WORST_PATHS := $(foreach mode,func shift,$(BUILD)/reports/worst_paths.$(mode).txt)
+$(foreach mode,func shift,$(eval $(call stamp,worst_paths_$(mode),flow/checks/worst_paths.tcl flow/checks/path_summary.tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef $(FINAL)/vrd.FF.spef,$(THREADS))))
+
+$(BUILD)/reports/worst_paths.%.txt: $(STAMP)/worst_paths_%.md5
+	@mkdir -p $(LOGS) $(@D)
+	VRD_MODE=$* VRD_SDC=flow/constraints/$*.sdc $(call run_layout,flow/checks/worst_paths.tcl) > $(LOGS)/worst_paths.$*.log 2>&1
+
+worst-paths: $(WORST_PATHS)
 
 # Vt mix, insertion and skew of the routed block on its extracted parasitics
 $(eval $(call stamp,routed_targets,flow/checks/routed_targets.tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef,$(THREADS)))
@@ -307,7 +317,7 @@ FORCE:
 # The project's own checks first, then the sign-off command on the same
 # build; the verdict is the command's last line
 .PHONY: signoff readme-picture
-signoff: flow handoff routed-targets capture-timing scan-shift sim-reset-x
+signoff: flow handoff routed-targets capture-timing worst-paths scan-shift sim-reset-x
 	signoff run signoff/vrd.toml
 
 # The README's picture, made small from the routed block's

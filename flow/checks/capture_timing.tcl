@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] scripts common.tcl]
+source [file join [file dirname [file normalize [info script]]] path_summary.tcl]
 set ::clock_tree_built 1
 load_stage final/vrd {SS FF}
 
@@ -73,8 +74,8 @@ puts $report [format "%-14s %-7s %-6s %10s %12s" Paths Corner Check Endpoints "W
 set checks {SS max setup FF min hold}
 foreach {corner delay check} $checks {
     set worst [worst_slack_at $corner $delay]
-    puts $report [format "%-14s %-7s %-6s %10s %12.1f" all $corner $check - $worst]
-    if {$worst < 0} { lappend failures "all $check at $corner" }
+    puts $report [format "%-14s %-7s %-6s %10s %12.1f" "every path" $corner $check - $worst]
+    if {$worst < 0} { lappend failures "every path $check at $corner" }
 }
 
 set paths_file $build_dir/reports/capture_timing.paths.txt
@@ -94,6 +95,17 @@ foreach {name from to} [list core_to_ring $core_cells $ring_cells ring_to_core $
         puts "capture timing: $name $check at $corner, [llength $ends] endpoints, worst $worst ps"
         report_checks -from $from -to $to -path_delay $delay -scenes $corner \
             -group_path_count 3 -endpoint_path_count 1 -fields {slew capacitance} >> $paths_file
+    }
+}
+
+# The rows "every path" hold the scan inputs and other paths that capture
+# shares with the shift and functional modes; the crossing rows hold only
+# paths between the two clock domains.
+puts $report ""
+puts $report "Worst crossing paths, ps"
+foreach {name from to} [list core_to_ring $core_cells $ring_cells ring_to_core $ring_cells $core_cells] {
+    foreach {corner delay check} $checks {
+        write_paths $report "$name $check at $corner" [list -from $from -to $to -path_delay $delay -scenes $corner] 3
     }
 }
 
