@@ -12,14 +12,17 @@ foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/spef/$stage.$corner.spef
 }
 
-# Every driver with a load must carry extracted values. Drivers of one-pin
-# nets, such as unused carry outputs and spare ties, have no wire to extract.
+# Every driver with a load must carry extracted values. Unconnected outputs
+# and drivers of one-pin nets, such as unused carry outputs and spare ties,
+# have no wire to extract.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
 foreach line [split $annotation \n] {
     set pin [get_pins -quiet [string trim $line]]
     if {[llength $pin] != 1} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$sta_net eq "NULL" || ![llength $sta_net]} continue
+    set net [sta::sta_to_db_net $sta_net]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend missing [get_full_name $pin] }
 }
 puts "extracted timing: [llength $missing] loaded drivers without parasitics [lrange $missing 0 4]"
