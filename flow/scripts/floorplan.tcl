@@ -84,47 +84,120 @@ proc find_macro {pattern} {
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
-# The macros' M4 pins lie on the M4 tracks only when a macro's origin is on
-# the M4 pitch. Half a pitch off, the router found no access point to any of
-# them (DRT-0073), so each macro goes down to the pitch below.
-set pin_pitch 0.048
-proc below_on_pitch {value} { expr {floor($value / $::pin_pitch + 1e-6) * $::pin_pitch} }
-
 proc put_macro {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
-set bank_width 33.25
-set bank_height 84.0
-set west_outer $core_x0
-set west_inner [snap [expr {$core_x0 + $bank_width + $bank_channel}] $site_width]
-set east_outer [expr {$core_x1 - $bank_width}]
-set east_inner [snap [expr {$east_outer - $bank_channel - $bank_width}] $site_width]
-set upper [below_on_pitch [expr {$core_y1 - $bank_height}]]
-# Two M4 pitches between stacked banks keep a wire into an upper bank's
-# lowest pin 72 nm clear of the wide M4 obstruction of the bank below
-set lower [below_on_pitch [expr {$upper - $bank_height - 2 * $pin_pitch}]]
-
-# Bank k of a side: column k mod 2 (outer, inner), row k div 2 (upper, lower)
-foreach side {west east} outer [list $west_outer $east_outer] inner [list $west_inner $east_inner] \
-        outer_orient {MY R0} inner_orient {R0 MY} {
-    for {set k 0} {$k < 4} {incr k} {
-        set inst [find_macro "^u_bank_$side\\..*u_bank\\\[$k\\\]\\..*u_macro\$"]
-        set y [expr {$k < 2 ? $upper : $lower}]
-        if {$k % 2 == 0} {
-            put_macro $inst $outer $y $outer_orient
-        } else {
-            put_macro $inst $inner $y $inner_orient
+# Signal pin shapes of a master, each as layer and box in database units
+proc signal_pins {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
+    }
+    if {![llength $shapes]} { error "[$master getName] has no signal pin shapes" }
+    return $shapes
+}
+
+# The one edge of a master that every signal pin touches
+proc pin_face {master} {
+    set faces {east north west south}
+    foreach shape [signal_pins $master] {
+        lassign $shape layer x0 y0 x1 y1
+        set touched {}
+        if {$x1 == [$master getWidth]} { lappend touched east }
+        if {$y1 == [$master getHeight]} { lappend touched north }
+        if {$x0 == 0} { lappend touched west }
+        if {$y0 == 0} { lappend touched south }
+        set faces [lmap face $faces { if {$face ni $touched} continue; set face }]
+    }
+    if {[llength $faces] != 1} { error "signal pins of [$master getName] do not share one face" }
+    return [lindex $faces 0]
+}
+
+# Orientation that turns a master's pin face to the given edge, by a mirror
+# where the two lie on one axis and by a quarter turn otherwise
+proc orient_to {master edge} {
+    set edges {east north west south}
+    set face [pin_face $master]
+    switch [expr {([lsearch $edges $edge] - [lsearch $edges $face]) % 4}] {
+        0 { return R0 }
+        1 { return R90 }
+        2 { return [expr {$face in {east west} ? "MY" : "MX"}] }
+        3 { return R270 }
     }
 }
 
+# Width and height in um as placed
+proc footprint {inst orientation} {
+    set master [$inst getMaster]
+    set size [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+    if {$orientation in {R90 R270}} { return [lreverse $size] }
+    return $size
+}
+
+# A macro's pins lie on the tracks of their layer only when its origin is
+# on the track pitch. Half a pitch off, the router found no access point to
+# any of them (DRT-0073), so each macro goes down to the pitch below.
+proc pin_pitch {master} {
+    set layers [lsort -unique [lmap shape [signal_pins $master] { lindex $shape 0 }]]
+    if {[llength $layers] != 1} { error "signal pins of [$master getName] lie on [join $layers {, }]" }
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer [lindex $layers 0]]]
+    expr {[lindex [$grid getGridPatternY 0] 2] / double($::dbu)}
+}
+
+proc below_on_pitch {value pitch} { expr {floor($value / $pitch + 1e-6) * $pitch} }
+
+# Bank k of a side: column k mod 2 (outer, inner), row k div 2 (upper,
+# lower). Every bank turns its pin face to the channel of its side.
+set channel_edge {west {east west} east {west east}}
+array set column_width {west,0 0 west,1 0 east,0 0 east,1 0}
+array set bank_height {0 0 1 0}
+foreach side {west east} {
+    for {set k 0} {$k < 4} {incr k} {
+        set column [expr {$k % 2}]
+        set inst [find_macro "^u_bank_$side\\..*u_bank\\\[$k\\\]\\..*u_macro\$"]
+        set bank($side,$k) $inst
+        set orient($side,$k) [orient_to [$inst getMaster] [lindex [dict get $channel_edge $side] $column]]
+        lassign [footprint $inst $orient($side,$k)] macro_width macro_height
+        set column_width($side,$column) [expr {max($column_width($side,$column), $macro_width)}]
+        set bank_height([expr {$k / 2}]) [expr {max($bank_height([expr {$k / 2}]), $macro_height)}]
+    }
+}
+
+set pitch [pin_pitch [$bank(west,0) getMaster]]
+set column_x(west,0) $core_x0
+set column_x(west,1) [snap [expr {$core_x0 + $column_width(west,0) + $bank_channel}] $site_width]
+set column_x(east,0) [expr {$core_x1 - $column_width(east,0)}]
+set column_x(east,1) [snap [expr {$column_x(east,0) - $bank_channel - $column_width(east,1)}] $site_width]
+set upper [below_on_pitch [expr {$core_y1 - $bank_height(0)}] $pitch]
+# Two pin pitches between stacked banks keep a wire into an upper bank's
+# lowest pin clear of the wide obstruction on the pin layer of the bank
+# below (72 nm for the kit's 256 x 256 memory)
+set lower [below_on_pitch [expr {$upper - $bank_height(1) - 2 * $pitch}] $pitch]
+
+foreach side {west east} {
+    for {set k 0} {$k < 4} {incr k} {
+        put_macro $bank($side,$k) $column_x($side,[expr {$k % 2}]) [expr {$k < 2 ? $upper : $lower}] $orient($side,$k)
+    }
+}
+
+# Bitmap buffer at the north centre and video map at the south centre, pins west
 set centre [expr {($core_x0 + $core_x1) / 2}]
 set buffer [find_macro {^u_bitmap_in\..*u_buffer\..*u_macro$}]
-put_macro $buffer [snap [expr {$centre - 16.72 / 2}] $site_width] [below_on_pitch [expr {$core_y1 - 21.6}]] R0
+set orientation [orient_to [$buffer getMaster] west]
+lassign [footprint $buffer $orientation] macro_width macro_height
+put_macro $buffer [snap [expr {$centre - $macro_width / 2}] $site_width] \
+    [below_on_pitch [expr {$core_y1 - $macro_height}] [pin_pitch [$buffer getMaster]]] $orientation
 set map [find_macro {^u_video_map\..*u_map\..*u_macro$}]
-put_macro $map [snap [expr {$centre - 16.72 / 2}] $site_width] $lower R0
+set orientation [orient_to [$map getMaster] west]
+lassign [footprint $map $orientation] macro_width macro_height
+put_macro $map [snap [expr {$centre - $macro_width / 2}] $site_width] $lower $orientation
 
 # A hard keep-out of one halo round each macro holds cells off its pins and
 # supply straps during global placement as well as in the rows
