@@ -101,7 +101,8 @@ sim-verilator: $(VERILATOR_BIN)
 sim-reset-x: $(SIM_DIR)/files.f
 	@$(POPPY) -f $(SIM_DIR)/files.f +test=resetx $(SIM_PERIOD) > $(SIM_DIR)/reset_x.log 2>&1 \
 	  && $(call sim_passed,$(SIM_DIR)/reset_x.log) \
-	  || { echo "FAILED, see $(SIM_DIR)/reset_x.log"; exit 1; }
+	  || { grep -E '^(ERROR|BENCH|Fatal|FATAL)' $(SIM_DIR)/reset_x.log | head -n 5; \
+	       echo "FAILED, see $(SIM_DIR)/reset_x.log"; exit 1; }
 	@echo "reset X check passed"
 
 # ----------------------------------------------------------------------------
