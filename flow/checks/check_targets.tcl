@@ -63,11 +63,29 @@ verdict utilization [expr {$placed > 0.70}] [format "%.1f%% of the core with tap
 #  Macros
 # ----------------------------------------------------------------------------
 
+# Edge of a placed macro that every signal pin touches, or none
+proc pin_face {inst} {
+    set box [$inst getBBox]
+    set faces {east north west south}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set touched {}
+        if {[$pin xMax] == [$box xMax]} { lappend touched east }
+        if {[$pin yMax] == [$box yMax]} { lappend touched north }
+        if {[$pin xMin] == [$box xMin]} { lappend touched west }
+        if {[$pin yMin] == [$box yMin]} { lappend touched south }
+        set faces [lmap face $faces { if {$face ni $touched} continue; set face }]
+    }
+    if {[llength $faces] != 1} { return none }
+    return [lindex $faces 0]
+}
+
 proc macro_box {pattern} {
     foreach inst $::macros {
         if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
             set box [$inst getBBox]
-            return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]]
+            return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [pin_face $inst]]
         }
     }
     error "no macro matches $pattern"
@@ -77,7 +95,7 @@ set faults {}
 set tolerance 0.3
 foreach side {west east} {
     for {set k 0} {$k < 4} {incr k} {
-        lassign [macro_box "^u_bank_$side\\..*u_bank\\\[$k\\\]\\..*u_macro\$"] x0 y0 x1 y1 orient($side,$k)
+        lassign [macro_box "^u_bank_$side\\..*u_bank\\\[$k\\\]\\..*u_macro\$"] x0 y0 x1 y1 bank_face($side,$k)
         set box($side,$k) [list $x0 $y0 $x1 $y1]
     }
     # Upper banks flush with the north edge, lower banks right below
@@ -86,10 +104,13 @@ foreach side {west east} {
         if {abs([lindex $box($side,[expr {$k + 2}]) 3] - [lindex $box($side,$k) 1]) > $tolerance} { lappend faults "$side bank [expr {$k + 2}] not under bank $k" }
     }
 }
-foreach k {0 2} { if {$orient(west,$k) ne "MY"} { lappend faults "west outer bank $k is $orient(west,$k)" } }
-foreach k {1 3} { if {$orient(west,$k) ne "R0"} { lappend faults "west inner bank $k is $orient(west,$k)" } }
-foreach k {1 3} { if {$orient(east,$k) ne "MY"} { lappend faults "east inner bank $k is $orient(east,$k)" } }
-foreach k {0 2} { if {$orient(east,$k) ne "R0"} { lappend faults "east outer bank $k is $orient(east,$k)" } }
+# Pins of every bank face the channel of its side
+foreach side {west east} toward {{east west} {west east}} {
+    for {set k 0} {$k < 4} {incr k} {
+        set wanted [lindex $toward [expr {$k % 2}]]
+        if {$bank_face($side,$k) ne $wanted} { lappend faults "$side bank $k pins face $bank_face($side,$k), not $wanted" }
+    }
+}
 if {abs([lindex $box(west,0) 0] - $core_x0) > $tolerance} { lappend faults "west outer column not at the west edge" }
 if {abs([lindex $box(east,0) 2] - $core_x1) > $tolerance} { lappend faults "east outer column not at the east edge" }
 set west_channel [expr {[lindex $box(west,1) 0] - [lindex $box(west,0) 2]}]
@@ -99,10 +120,12 @@ foreach channel [list $west_channel $east_channel] {
 }
 
 set centre [expr {($core_x0 + $core_x1) / 2}]
-lassign [macro_box {^u_bitmap_in\..*u_buffer\..*u_macro$}] x0 y0 x1 y1
+lassign [macro_box {^u_bitmap_in\..*u_buffer\..*u_macro$}] x0 y0 x1 y1 face
 if {abs(($x0 + $x1) / 2 - $centre) > 10.0 || abs($y1 - $core_y1) > $tolerance} { lappend faults "bitmap buffer not at the north centre" }
-lassign [macro_box {^u_video_map\..*u_map\..*u_macro$}] x0 y0 x1 y1
+if {$face ne "west"} { lappend faults "bitmap buffer pins face $face" }
+lassign [macro_box {^u_video_map\..*u_map\..*u_macro$}] x0 y0 x1 y1 face
 if {abs(($x0 + $x1) / 2 - $centre) > 10.0 || ($y0 + $y1) / 2 > ($core_y0 + $core_y1) / 2} { lappend faults "video map not in the centre south" }
+if {$face ne "west"} { lappend faults "video map pins face $face" }
 verdict macros [llength $faults] [format "channels %.2f and %.2f um %s" $west_channel $east_channel [lrange $faults 0 4]]
 
 # No cell stands within the halo of a macro
