@@ -281,6 +281,41 @@ routed-targets: $(BUILD)/reports/routed_targets.passed
 
 ci-flow: $(CI_CHECKS) $(BUILD)/reports/targets.txt $(BUILD)/equivalence/passed
 
+# ----------------------------------------------------------------------------
+#  Own checks on the build as it stands
+# ----------------------------------------------------------------------------
+
+# Each reruns one own check and prints its verdict lines. Make takes the
+# checked stages as they are (-o), so that a stage damaged on purpose is
+# checked rather than rebuilt. Sign-off's fault runs use these in a copy.
+AS_BUILT := $(addprefix -o ,$(BUILD)/8_detail_place.odb $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef $(FINAL)/vrd.FF.spef)
+
+# $(call recheck,TARGET,MARK,LOG,LINES): only the mark of a pass succeeds
+define recheck
+	@rm -f $(2) $(3)
+	@$(MAKE) --no-print-directory -s $(AS_BUILT) $(1) || true
+	@grep -E '$(4)' $(3) || tail -n 5 $(3)
+	@test -f $(2)
+endef
+
+.PHONY: recheck recheck-routed-targets recheck-capture-timing plant-fault
+
+recheck:
+	$(call recheck,check,$(BUILD)/reports/targets.txt,$(LOGS)/targets.log,^(PASS|FAIL) )
+
+recheck-routed-targets:
+	$(call recheck,routed-targets,$(BUILD)/reports/routed_targets.passed,$(LOGS)/routed_targets.log,^(PASS|FAIL) |^Error)
+
+recheck-capture-timing:
+	$(call recheck,capture-timing,$(BUILD)/reports/capture_timing.passed,$(LOGS)/capture_timing.log,^capture timing)
+
+# Runs a layout script of tests/faults, which damages the build it finds.
+# Sign-off's fault runs call it only in their copy of the project.
+plant-fault:
+	@test -f "$(FAULT)" || { echo "FAULT must name a script of tests/faults"; exit 1; }
+	@$(call run_layout,$(FAULT)) > $(LOGS)/fault.log 2>&1 || { tail -n 5 $(LOGS)/fault.log; exit 1; }
+	@grep -E '^fault:' $(LOGS)/fault.log
+
 versions:
 	@$(TOOL_VERSIONS)
 
