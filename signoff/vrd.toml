@@ -86,3 +86,68 @@ reason = "four-phase request and acknowledge of the configuration and status han
 scheme = "qualified"
 from   = ["u_cdc.config_snapshot", "u_cdc.status_snapshot"]
 reason = "snapshots held from before the request rises until the acknowledge is seen"
+
+# ------------------------------------------------------------------------------
+#  Faults for the project's own checks
+# ------------------------------------------------------------------------------
+
+# Floorplan targets, a bank turned away from its channel
+[[fault]]
+name    = "turned_bank"
+build   = "make plant-fault FAULT=tests/faults/turned_bank.tcl"
+command = "make recheck"
+says    = "west bank 1 pins face east, not west"
+release = true
+needs   = ["build/vrd/8_detail_place.odb"]
+
+# Scan balance, fifteen flops moved from chain 0 to chain 1
+[[fault]]
+name    = "uneven_chains"
+build   = "make plant-fault FAULT=tests/faults/uneven_chains.tcl"
+command = "make recheck"
+says    = "FAIL scan_chains"
+release = true
+needs   = ["build/vrd/8_detail_place.odb"]
+
+# Scan shift, one chain link tied low in the routed netlist
+[[fault]]
+name    = "cut_scan_link"
+build   = "python3 tests/faults/cut_scan_link.py"
+command = "make scan-shift"
+says    = "chain 5 cycle"
+release = true
+needs   = ["build/vrd/final/vrd.v"]
+
+# Reset unknowns, the descriptor queue's fill count without its reset
+[[fault]]
+name    = "unreset_fill"
+patch   = "tests/faults/unreset_fill.patch"
+command = "make sim-reset-x"
+says    = "BENCH FAIL desc_valid unknown"
+
+# Vt mix, RVT cells swapped to SLVT until five points over the limit
+[[fault]]
+name    = "slvt_swap"
+build   = "make plant-fault FAULT=tests/faults/slvt_swap.tcl"
+command = "make recheck-routed-targets"
+says    = "FAIL vt_mix"
+release = true
+needs   = ["build/vrd/final/vrd.odb", "build/vrd/final/vrd.SS.spef"]
+
+# Insertion and skew, the busiest clock buffer swapped for a hold buffer
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "make plant-fault FAULT=tests/faults/slow_clock_leaf.tcl"
+command = "make recheck-routed-targets"
+says    = "FAIL clock_insertion"
+release = true
+needs   = ["build/vrd/final/vrd.odb", "build/vrd/final/vrd.SS.spef"]
+
+# Capture timing, the ring clock branch made late by a hold buffer
+[[fault]]
+name    = "slow_ring_branch"
+build   = "make plant-fault FAULT=tests/faults/slow_ring_branch.tcl"
+command = "make recheck-capture-timing"
+says    = "core_to_ring hold at FF"
+release = true
+needs   = ["build/vrd/final/vrd.odb", "build/vrd/final/vrd.SS.spef", "build/vrd/final/vrd.FF.spef"]
