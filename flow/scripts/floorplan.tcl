@@ -120,25 +120,23 @@ proc pin_face {master} {
     return [lindex $faces 0]
 }
 
-# Orientation that turns a master's pin face to the given edge, by a mirror
-# where the two lie on one axis and by a quarter turn otherwise
+# Orientation that turns a master's pin face to the given edge. Only
+# mirrors are used, since a quarter turn would leave the pins across the
+# direction of their layer.
 proc orient_to {master edge} {
-    set edges {east north west south}
     set face [pin_face $master]
-    switch [expr {([lsearch $edges $edge] - [lsearch $edges $face]) % 4}] {
-        0 { return R0 }
-        1 { return R90 }
-        2 { return [expr {$face in {east west} ? "MY" : "MX"}] }
-        3 { return R270 }
+    if {$face eq $edge} { return R0 }
+    switch "$face $edge" {
+        "west east" - "east west" { return MY }
+        "south north" - "north south" { return MX }
     }
+    error "pins of [$master getName] face $face and cannot be mirrored to face $edge"
 }
 
-# Width and height in um as placed
-proc footprint {inst orientation} {
+# Width and height in um
+proc footprint {inst} {
     set master [$inst getMaster]
-    set size [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
-    if {$orientation in {R90 R270}} { return [lreverse $size] }
-    return $size
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
 }
 
 # A macro's pins lie on the tracks of their layer only when its origin is
@@ -164,7 +162,7 @@ foreach side {west east} {
         set inst [find_macro "^u_bank_$side\\..*u_bank\\\[$k\\\]\\..*u_macro\$"]
         set bank($side,$k) $inst
         set orient($side,$k) [orient_to [$inst getMaster] [lindex [dict get $channel_edge $side] $column]]
-        lassign [footprint $inst $orient($side,$k)] macro_width macro_height
+        lassign [footprint $inst] macro_width macro_height
         set column_width($side,$column) [expr {max($column_width($side,$column), $macro_width)}]
         set bank_height([expr {$k / 2}]) [expr {max($bank_height([expr {$k / 2}]), $macro_height)}]
     }
@@ -191,12 +189,12 @@ foreach side {west east} {
 set centre [expr {($core_x0 + $core_x1) / 2}]
 set buffer [find_macro {^u_bitmap_in\..*u_buffer\..*u_macro$}]
 set orientation [orient_to [$buffer getMaster] west]
-lassign [footprint $buffer $orientation] macro_width macro_height
+lassign [footprint $buffer] macro_width macro_height
 put_macro $buffer [snap [expr {$centre - $macro_width / 2}] $site_width] \
     [below_on_pitch [expr {$core_y1 - $macro_height}] [pin_pitch [$buffer getMaster]]] $orientation
 set map [find_macro {^u_video_map\..*u_map\..*u_macro$}]
 set orientation [orient_to [$map getMaster] west]
-lassign [footprint $map $orientation] macro_width macro_height
+lassign [footprint $map] macro_width macro_height
 put_macro $map [snap [expr {$centre - $macro_width / 2}] $site_width] $lower $orientation
 
 # A hard keep-out of one halo round each macro holds cells off its pins and
