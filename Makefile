@@ -307,7 +307,7 @@ recheck-routed-targets:
 	$(call recheck,routed-targets,$(BUILD)/reports/routed_targets.passed,$(LOGS)/routed_targets.log,^(PASS|FAIL) |^Error)
 
 recheck-capture-timing:
-	$(call recheck,capture-timing,$(BUILD)/reports/capture_timing.passed,$(LOGS)/capture_timing.log,^capture timing)
+	$(call recheck,capture-timing,$(BUILD)/reports/capture_timing.passed,$(LOGS)/capture_timing.log,^(PASS|FAIL) |^capture timing)
 
 # Runs a layout script of tests/faults, which damages the build it finds.
 # Sign-off's fault runs call it only in their copy of the project.

@@ -148,6 +148,6 @@ needs   = ["build/vrd/final/vrd.odb", "build/vrd/final/vrd.SS.spef"]
 name    = "slow_ring_branch"
 build   = "make plant-fault FAULT=tests/faults/slow_ring_branch.tcl"
 command = "make recheck-capture-timing"
-says    = "core_to_ring hold at FF"
+says    = "FAIL core_to_ring hold at FF"
 release = true
 needs   = ["build/vrd/final/vrd.odb", "build/vrd/final/vrd.SS.spef", "build/vrd/final/vrd.FF.spef"]

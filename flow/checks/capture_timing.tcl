@@ -75,6 +75,7 @@ foreach {corner delay check} $checks {
     set worst [worst_slack_at $corner $delay]
     puts $report [format "%-14s %-7s %-6s %10s %12.1f" all $corner $check - $worst]
     if {$worst < 0} { lappend failures "all $check at $corner" }
+    puts [format "%-4s %-26s worst %.1f ps" [expr {$worst < 0 ? "FAIL" : "PASS"}] "all $check at $corner" $worst]
 }
 
 set paths_file $build_dir/reports/capture_timing.paths.txt
@@ -86,12 +87,16 @@ foreach {name from to} [list core_to_ring $core_cells $ring_cells ring_to_core $
         set worst [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "nan"}]
         puts $report [format "%-14s %-7s %-6s %10d %12s" $name $corner $check [llength $ends] \
                           [expr {[llength $ends] ? [format %.1f $worst] : "-"}]]
+        set word PASS
         if {![llength $ends]} {
             lappend failures "no $name paths at $corner"
+            set word FAIL
         } elseif {$worst < 0} {
             lappend failures "$name $check at $corner"
+            set word FAIL
         }
-        puts "capture timing: $name $check at $corner, [llength $ends] endpoints, worst $worst ps"
+        puts [format "%-4s %-26s %d endpoints, worst %s ps" $word "$name $check at $corner" [llength $ends] \
+                  [expr {[llength $ends] ? [format %.1f $worst] : "-"}]]
         report_checks -from $from -to $to -path_delay $delay -scenes $corner \
             -group_path_count 3 -endpoint_path_count 1 -fields {slew capacitance} >> $paths_file
     }
