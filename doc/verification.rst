@@ -71,22 +71,88 @@ value of ``last_cols`` inverted           The first frame after a core reset alw
 ===========================
 
 The checks that the sign-off command does not make are listed in the table
-below. Each was seen to fail once on a bad input.
+below with their make targets. The layout checks read the placed database
+(``8_detail_place``) or the final block. ``make recheck``,
+``make recheck-routed-targets`` and ``make recheck-capture-timing`` rerun
+them on the stages as built, without remaking any stage, and print their
+verdict lines.
 
-==========================  ============================  ==============================================
-Check                       Target                        Bad input that failed it
-==========================  ============================  ==============================================
-Floorplan and scan targets  ``make check``                a bank turned, a pin moved, a cell in a halo,
-                                                          a chain cut, the grid removed
-Flow checks                 ``make ci-flow``              an unmatched query, clocks only, overlapping
-                                                          macros, a disconnected supply pin
-Equivalence                 ``make equivalence``          an AND gate swapped for an OR gate
-Scan shift                  ``make scan-shift``           a chain link cut, a chain one flop short
-Reset unknowns              ``make sim-reset-x``          a control flop without its reset
-Capture-mode timing         ``make capture-timing``       a tightened capture clock
-Routed targets              ``make routed-targets``       the first routed block (insertion 350.3 ps)
-Correlation and margins     ``make correlation``          a slack that is no number
-==========================  ============================  ==============================================
+==========================  ==========================================  ======================
+Check                       Target                                      Fault
+==========================  ==========================================  ======================
+Floorplan targets           ``make check``, ``make recheck``            ``turned_bank``
+Scan balance                ``make check``, ``make recheck``            ``uneven_chains``
+Scan shift                  ``make scan-shift``                         ``cut_scan_link``
+Reset unknowns              ``make sim-reset-x``                        ``unreset_fill``
+Vt mix                      ``make routed-targets``,                    ``slvt_swap``
+                            ``make recheck-routed-targets``
+Clock insertion and skew    ``make routed-targets``,                    ``slow_clock_leaf``
+                            ``make recheck-routed-targets``
+Capture-mode timing         ``make capture-timing``,                    ``slow_ring_branch``
+                            ``make recheck-capture-timing``
+Flow checks                 ``make ci-flow``                            none
+Equivalence                 ``make equivalence``                        none
+Correlation and margins     ``make correlation``                        none
+==========================  ==========================================  ======================
+
+Each fault is planted by the sign-off command in a copy of the project and
+its build. The check must pass on the clean copy, and fail on the planted
+copy with the text given in the sign-off configuration. A layout fault is
+planted by a script of ``tests/faults`` through ``make plant-fault``, and
+the faults that read a built layout are planted only at a release. The
+planted inputs are listed in the table below.
+
+=====================  ===========================================================  ======================================
+Fault                  Planted input                                                Printed on failure
+=====================  ===========================================================  ======================================
+``turned_bank``        The inner west bank mirrored in place in the placed          ``west bank 1 pins face east,
+                       database, so that its pins face the centre.                  not west``
+``uneven_chains``      Fifteen flops from the middle of chain 0 spliced into        ``FAIL scan_chains``
+                       chain 1 in the placed database, by three scan inputs
+                       moved to other nets. Every flop stays on a chain.
+``cut_scan_link``      The scan input of the middle flop of chain 5 tied low in     ``chain 5 cycle``
+                       the routed netlist.
+``unreset_fill``       The reset of the fill count of ``vrd_desc_out`` removed      ``BENCH FAIL desc_valid unknown``
+                       from the RTL by a patch.
+``slvt_swap``          RVT logic cells of the routed database swapped for their     ``FAIL vt_mix``
+                       SLVT twins until SLVT is five points over its limit.
+``slow_clock_leaf``    The clock buffer that drives the most registers (64)         ``FAIL clock_insertion``
+                       swapped for ``HB1xp67_ASAP7_75t_R`` in the routed database.
+``slow_ring_branch``   The buffer behind the ring clock mux swapped for             ``FAIL core_to_ring hold at FF``
+                       ``HB1xp67_ASAP7_75t_R``, so that the ring registers are
+                       clocked late in scan capture.
+=====================  ===========================================================  ======================================
+
+The flow checks, equivalence and correlation have no fault entry yet. Each
+was seen to fail once by hand, and those runs cannot be repeated. The flow
+checks failed on an unmatched query, on clocks only, on overlapping macros
+and on a disconnected supply pin, equivalence on an AND gate swapped for an
+OR gate, and correlation on a slack that is no number.
+
+The seven faults were run on the build of ``3db0527`` with the checks of
+``33de7ae``. All seven were caught, every check passed on the clean copy,
+and the run took 108 s. The figures of the clean and planted copies are
+given in the table below.
+
+=====================  ==================================  ==========================================
+Fault                  Clean copy                          Planted copy
+=====================  ==================================  ==========================================
+``turned_bank``        every bank faces its channel        west bank 1 faces east
+``uneven_chains``      16 chains of 712 to 713 flops       16 chains of 697 to 727 flops
+``cut_scan_link``      4,108 bits, no mismatch             chain 5 mismatches from cycle 713
+``unreset_fill``       no unknown control output           ``desc_valid`` unknown after reset
+``slvt_swap``          SLVT 3.0% (limit 28%)               SLVT 33.0%
+``slow_clock_leaf``    insertion 315.3 ps, skew 20.4 ps    insertion 637.2 ps (limit 350),
+                                                           skew 342.3 ps (limit 80)
+``slow_ring_branch``   core to ring hold 32.5 ps at FF     core to ring hold -42.3 ps at FF,
+                                                           all hold -56.0 ps at FF
+=====================  ==================================  ==========================================
+
+The sign-off command refuses ``--only`` together with ``--release``, and
+without ``--release`` it plants ``unreset_fill`` alone (caught in 13 s).
+The six release faults were therefore planted by ``--only faults`` on a
+copy of the configuration without their release flags. No release run has
+been made with these faults.
 
 4. Not covered
 ==============
