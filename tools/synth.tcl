@@ -40,6 +40,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The synthesis margin of the flow's settings comes on top of the
+# uncertainty, and is taken out again for the slack table, which holds the
+# stage's own estimate
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+set ::stage_margin $setup_margin(synth)
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------
@@ -67,6 +72,6 @@ set file [open $out/slack.tsv w]
 foreach pin $endpoints {
     set slack [get_property $pin slack_max]
     if {$slack > 1e29} continue
-    puts $file "[get_full_name $pin]\t[format %.1f $slack]"
+    puts $file "[get_full_name $pin]\t[format %.1f [expr {$slack + $::stage_margin}]]"
 }
 close $file
