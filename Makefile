@@ -69,7 +69,7 @@ tech: $(TECH)/tech.tcl
 #  Synthesis
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl,$(PARAMS) $(THREADS) $(RTL_FILES)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl,$(PARAMS) $(THREADS) $(RTL_FILES)))
 
 $(BUILD)/synth/vrd.v: $(STAMP)/synth.md5
 	@mkdir -p $(LOGS) $(BUILD)/slack

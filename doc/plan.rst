@@ -356,15 +356,91 @@ and the flow repairs hold on those paths.
 9. Timing correlation and margins
 =================================
 
-Every stage of the flow (synthesis, floorplan, placement, clock tree,
-global route, detailed route) writes the setup slack of every endpoint at
-SS in one format. Wire estimates use per-layer RC from the generated
-technology set-up. The routed block is then extracted with OpenRCX. Over
-the 1,000 worst setup endpoints, estimate and extraction must agree within
-20 ps at the 95th percentile with a mean bias under 5 ps. Each stage gets a
-setup margin from these data, and no endpoint that meets its placement
-margin may fail setup after extraction. The margins are recorded in the
-runs record once a routed run exists.
+9.1 Stage slack
+---------------
+
+Every stage of the flow writes the setup slack of every endpoint at SS in
+one format (``build/vrd/slack/STAGE.tsv``): synthesis, floorplan, global
+placement, detailed placement, clock tree, global route and detailed
+route, and the extracted final block. Register data pins, macro inputs and
+output ports are endpoints. Stages before the tree time ideal clocks with
+estimated wires, stages from the tree on the propagated tree, and the
+final block the OpenRCX parasitics. Wire estimates use the per-layer RC of
+the generated technology set-up, which comes from the kit's extraction
+rules.
+
+9.2 Estimates before the tree
+-----------------------------
+
+Ideal clocks see neither the skew and derates of the tree, nor the lead of
+the macros' clocks, nor the hold buffers that repair adds once the tree is
+built. Each is given to synthesis, floorplan and placement as an allowance
+in ``flow/constraints/flow.sdc``, as measured on the trial tree of the
+build of ``fbdb1b7`` (the R08 layout). The allowances are listed in the
+table below.
+
+=============================  =========  ===========================================================
+Allowance                      Value      Measured on the trial tree
+=============================  =========  ===========================================================
+Register clock pins            +15 ps     mean loss of setup slack at the registers from ideal to
+                                          propagated clocks, with derates and reconvergence (p95 30)
+Macro clock pins               +80 ps     the macros' clocks arrive 46 to 54 ps before the register
+                                          mean, plus the derates on their branches
+Bank macros, hold buffers      +60 ps     hold buffers on the bank addresses, 70 to 100 ps where
+                                          they were needed
+Bitmap data input              +180 ps    hold buffers on ``bitmap_data`` to the bitmap buffer's
+                                          write data, 250 to 290 ps at SS
+=============================  =========  ===========================================================
+
+The first three are setup uncertainty on the clock or on the macros' clock
+pins, the last an input delay. Latency stays zero, so that synthesis does
+not count the port budgets from the clock source. Scan-input paths exist
+only from scan stitching on, and take hold buffers after the tree, so they
+are listed apart and kept out of the margin test.
+
+9.3 Margins
+-----------
+
+Each stage's setup margin is the worst optimism of its slack over the
+extracted slack of the same endpoint, taken over the 1,000 worst extracted
+setup endpoints other than scan inputs, in build R10 (``2b693f6``, the
+first with the allowances above), and rounded up to 5 ps. The figures of
+that build and the margins are given in the table below.
+
+==================  ==========  ===============  =================  ===========
+Stage               Bias (ps)   P95 |err| (ps)   Worst opt. (ps)    Margin (ps)
+==================  ==========  ===============  =================  ===========
+Synthesis           -124.3      264.4            +181.1             185
+Floorplan           +135.9      252.1            +342.3             345
+Global placement    +73.5       180.1            +223.3             225
+Detailed placement  +37.5       105.7            +157.3             160
+Clock tree          +8.9        69.4             +108.7             110
+Global route        +1.7        22.6             +39.4              40
+==================  ==========  ===============  =================  ===========
+
+The margins stand in ``flow/settings.tcl`` as ``setup_margin(STAGE)``.
+Synthesis adds its margin to the setup uncertainty, and the repairs of
+detailed placement, clock tree and global route take theirs as the setup
+margin to reach. Floorplan and global placement repair no timing, so their
+margins are tested only. Synthesis times unbuffered nets by fan-out with
+ideal clocks, which is why its estimate lies so far from extraction in both
+directions.
+
+9.4 Tests
+---------
+
+Over the 1,000 worst extracted setup endpoints, the global-route estimate
+and the extraction must agree within 20 ps at the 95th percentile, with a
+mean bias under 5 ps. The margin test then takes each stage in turn: for
+every one of the 1,000 worst extracted endpoints other than scan inputs,
+the extracted slack must be at least the stage's slack less the stage's
+written margin. An endpoint that fails this at the placement stage would
+be one that met its placement margin and failed after extraction. The test
+reads the margins from the settings and never derives them from the build
+under test, so it can fail on a block that meets timing. ``make
+correlation`` runs both tests on the final block's extraction
+(``build/vrd/reports/correlation.txt``), and ``make margin-test`` runs them
+on the tables at hand.
 
 10. Sign-off
 ============

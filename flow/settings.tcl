@@ -50,11 +50,22 @@ set clock_trunk_step   100.0
 set clock_max_skew     80
 set clock_insertion    350
 
-# Timing repair, ps. Hold read 8 to 10 ps worse in sign-off than in the
-# flow on the first routed block, so hold gets 25 ps over the flow's figure.
-set setup_margin(cts)    20
-set setup_margin(groute) 10
-set setup_margin(eco)    0
+# Setup margins, ps: how far each stage's slack may stand above the
+# extracted slack of the same endpoint. Each is the worst optimism of the
+# stage over the 1,000 worst extracted endpoints of build R09, rounded up
+# to 5 ps (the plan, section 6). Synthesis takes its margin as uncertainty,
+# the repairs as their target. Floorplan and global placement repair no
+# timing, so theirs are only tested.
+set setup_margin(synth)        185
+set setup_margin(floorplan)    345
+set setup_margin(place)        225
+set setup_margin(detail_place) 160
+set setup_margin(cts)          110
+set setup_margin(groute)       40
+set setup_margin(eco)          0
+
+# Hold read 8 to 10 ps worse in sign-off than in the flow on the first
+# routed block, so hold gets 25 ps over the flow's figure.
 set hold_margin          25
 
 # Routing. Capacity taken off each layer at global route, the lowest
