@@ -13,6 +13,12 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(PARAMS
 # bound the trial tree came out 60 ps shorter
 export VRD_CTS_OPTIONS := -max_skew 80
 
+# laypnr's repair sizes every cell for slack and area unless -few_cells is
+# given. After placement that gave back slack which the earlier stages had
+# counted, by up to 220 ps, so each repair changes only the cells of paths
+# under its target.
+export VRD_REPAIR_OPTIONS := -few_cells
+
 # $(call run_layout,SCRIPT)
 run_layout = $(LAYOUT_TOOL) -no_init -exit $(1)
 
