@@ -15,6 +15,11 @@ set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux.u_mux]
 # period, so their paths are bounded to 40% of that period, as the scan
 # ports are in the shift mode, and not to the functional period. Their hold
 # checks stay, so that hold is still repaired on them.
+# Slew is held to 120 ps in the flow, below the library's limits. Weak
+# drivers on long nets had reached 200 ps, where the wire estimates' errors
+# moved path delay by up to 60 ps against extraction.
+set_max_transition 120 [current_design]
+
 set shift_period 10000
 set_max_delay [expr {0.4 * $shift_period}] -from [get_ports {scan_en test_mode}]
 
@@ -38,9 +43,10 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     # Lead of the macros' clocks, with the derates on their branches
     set macro_lead 80
 
-    # Hold buffers on the bank addresses and on the bitmap data
+    # Hold buffers on the bank addresses, the bitmap data and valid
     set bank_hold_allowance   60
     set bitmap_hold_allowance 180
+    set valid_hold_allowance  130
 
     # Synthesis counts port budgets from the clock source unless a latency
     # is given, which would credit every input with the tree's depth
@@ -57,7 +63,10 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_uncertainty -setup [expr {$macro_uncertainty + $bank_hold_allowance}] \
         [get_pins -of_objects $banks -filter "is_clock == true"]
 
-    # bitmap_data reaches only the bitmap buffer's write data
+    # bitmap_data reaches only the bitmap buffer's write data, and
+    # bitmap_valid its enable among other loads
     set_input_delay {*}$core_outside -max [expr {$bitmap_budget + $bitmap_hold_allowance}] \
         [get_ports bitmap_data*]
+    set_input_delay {*}$core_outside -max [expr {$bitmap_budget + $valid_hold_allowance}] \
+        [get_ports bitmap_valid]
 }

@@ -186,7 +186,7 @@ report_clock_skew -scenes SS > $build_dir/reports/9_cts.skew.txt
 add_capture_mode
 estimate_parasitics -placement
 report_corner_slack "before repair" stdout
-repair_timing -setup -setup_margin $setup_margin(cts)
+repair_timing -setup -setup_margin $setup_margin(cts) {*}$::env(VRD_REPAIR_OPTIONS)
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -54,7 +54,7 @@ puts "port buffers: $added added by insert_buffer, [llength $unbuffered] ports l
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin(detail_place)
+repair_timing -setup -setup_margin $setup_margin(detail_place) {*}$::env(VRD_REPAIR_OPTIONS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

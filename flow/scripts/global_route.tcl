@@ -23,7 +23,7 @@ add_capture_mode
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_wires
-repair_timing -setup -setup_margin $setup_margin(groute)
+repair_timing -setup -setup_margin $setup_margin(groute) {*}$::env(VRD_REPAIR_OPTIONS)
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
