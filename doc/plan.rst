@@ -390,41 +390,57 @@ Bank macros, hold buffers      +60 ps     hold buffers on the bank addresses, 70
                                           they were needed
 Bitmap data input              +180 ps    hold buffers on ``bitmap_data`` to the bitmap buffer's
                                           write data, 250 to 290 ps at SS
+Bitmap valid input             +130 ps    hold buffers on ``bitmap_valid`` to the bitmap buffer's
+                                          enable, 132 ps at SS
 =============================  =========  ===========================================================
 
 The first three are setup uncertainty on the clock or on the macros' clock
-pins, the last an input delay. Latency stays zero, so that synthesis does
+pins, the last two input delays. Latency stays zero, so that synthesis does
 not count the port budgets from the clock source. Scan-input paths exist
 only from scan stitching on, and take hold buffers after the tree, so they
 are listed apart and kept out of the margin test.
 
+Two rules of the flow keep the later stages from undoing what the earlier
+ones measured. Slew is held to 120 ps, because long nets behind weak
+drivers had reached 200 ps, where the wire estimates' errors moved a path
+by up to 60 ps against extraction. Each setup repair from detailed
+placement on changes only the cells of paths under its target. A repair
+that resized every cell for slack and area gave back, after the tree, up
+to 220 ps that placement had counted.
+
 9.3 Margins
 -----------
 
-Each stage's setup margin is the worst optimism of its slack over the
-extracted slack of the same endpoint, taken over the 1,000 worst extracted
-setup endpoints other than scan inputs, in build R10 (``2b693f6``, the
-first with the allowances above), and rounded up to 5 ps. The figures of
-that build and the margins are given in the table below.
+Each stage's setup margin is the largest worst optimism of its slack over
+the extracted slack of the same endpoint, taken over the 1,000 worst
+extracted setup endpoints other than scan inputs in two builds, and rounded
+up to 5 ps. R10 (``2b693f6``) was the first build with the allowances
+above. R13 (the flow of ``d5f8730``) added the slew limit, the bitmap valid
+allowance and the repair rule. The figures of both builds and the margins
+are given in the table below, in ps.
 
-==================  ==========  ===============  =================  ===========
-Stage               Bias (ps)   P95 |err| (ps)   Worst opt. (ps)    Margin (ps)
-==================  ==========  ===============  =================  ===========
-Synthesis           -124.3      264.4            +181.1             185
-Floorplan           +135.9      252.1            +342.3             345
-Global placement    +73.5       180.1            +223.3             225
-Detailed placement  +37.5       105.7            +157.3             160
-Clock tree          +8.9        69.4             +108.7             110
-Global route        +1.7        22.6             +39.4              40
-==================  ==========  ===============  =================  ===========
+==================  ===================  ===================  ======
+Stage               R10 bias, p95,       R13 bias, p95,       Margin
+                    worst optimism       worst optimism
+==================  ===================  ===================  ======
+Synthesis           -124, 264, +181      -18, 116, +172       185
+Floorplan           +136, 252, +342      +223, 343, +407      410
+Global placement    +74, 180, +223       +15, 70, +102        225
+Detailed placement  +38, 106, +157       +0, 68, +107         160
+Clock tree          +9, 69, +109         -15, 80, +47         110
+Global route        +2, 23, +39          -2, 16, +37          40
+==================  ===================  ===================  ======
 
 The margins stand in ``flow/settings.tcl`` as ``setup_margin(STAGE)``.
 Synthesis adds its margin to the setup uncertainty, and the repairs of
 detailed placement, clock tree and global route take theirs as the setup
 margin to reach. Floorplan and global placement repair no timing, so their
 margins are tested only. Synthesis times unbuffered nets by fan-out with
-ideal clocks, which is why its estimate lies so far from extraction in both
-directions.
+ideal clocks, and the floorplan stage times the netlist before placement
+with almost no wire, which is why both lie so far from extraction. The
+first stage whose margin can steer closure is detailed placement, whose
+slack meets extraction with a bias of 0 ps and a 95th percentile of 68 ps
+in R13.
 
 9.4 Tests
 ---------

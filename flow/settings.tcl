@@ -51,13 +51,13 @@ set clock_max_skew     80
 set clock_insertion    350
 
 # Setup margins, ps: how far each stage's slack may stand above the
-# extracted slack of the same endpoint. Each is the worst optimism of the
-# stage over the 1,000 worst extracted endpoints of build R09, rounded up
-# to 5 ps (the plan, section 6). Synthesis takes its margin as uncertainty,
-# the repairs as their target. Floorplan and global placement repair no
-# timing, so theirs are only tested.
+# extracted slack of the same endpoint. Each is the largest worst optimism
+# of the stage over the 1,000 worst extracted endpoints of builds R10 and
+# R13, rounded up to 5 ps (the plan, section 9.3). Synthesis takes its
+# margin as uncertainty, the repairs as their target. Floorplan and global
+# placement repair no timing, so theirs are only tested.
 set setup_margin(synth)        185
-set setup_margin(floorplan)    345
+set setup_margin(floorplan)    410
 set setup_margin(place)        225
 set setup_margin(detail_place) 160
 set setup_margin(cts)          110
