@@ -92,7 +92,8 @@ Capture-mode timing         ``make capture-timing``,                    ``slow_r
                             ``make recheck-capture-timing``
 Flow checks                 ``make ci-flow``                            none
 Equivalence                 ``make equivalence``                        none
-Correlation and margins     ``make correlation``                        none
+Correlation and margins     ``make correlation``,                       ``low_placement_margin``
+                            ``make margin-test``
 ==========================  ==========================================  ======================
 
 Each fault is planted by the sign-off command in a copy of the project and
@@ -121,13 +122,18 @@ Fault                  Planted input                                            
 ``slow_ring_branch``   The buffer behind the ring clock mux swapped for             ``FAIL core_to_ring hold at FF``
                        ``HB1xp67_ASAP7_75t_R``, so that the ring registers are
                        clocked late in scan capture.
+``low_placement_       The detailed-placement margin in ``flow/settings.tcl``       ``FAIL margins``
+margin``               set to 1 ps, far below the stage's measured optimism.
 =====================  ===========================================================  ======================================
 
-The flow checks, equivalence and correlation have no fault entry yet. Each
-was seen to fail once by hand, and those runs cannot be repeated. The flow
-checks failed on an unmatched query, on clocks only, on overlapping macros
-and on a disconnected supply pin, equivalence on an AND gate swapped for an
-OR gate, and correlation on a slack that is no number.
+The flow checks and equivalence have no fault entry yet. Each was seen to
+fail once by hand, and those runs cannot be repeated. The flow checks
+failed on an unmatched query, on clocks only, on overlapping macros and on
+a disconnected supply pin, and equivalence on an AND gate swapped for an OR
+gate. The margin test was run by hand with the planted margin on the
+tables of R12's last build: 994 of the 1,000 endpoints missed the 1 ps
+margin at detailed placement, and the test printed ``FAIL margins: 994
+misses``.
 
 The seven faults were run on the build of ``3db0527`` with the checks of
 ``33de7ae``. All seven were caught, every check passed on the clean copy,

@@ -151,3 +151,14 @@ command = "make recheck-capture-timing"
 says    = "FAIL core_to_ring hold at FF"
 release = true
 needs   = ["build/vrd/final/vrd.odb", "build/vrd/final/vrd.SS.spef", "build/vrd/final/vrd.FF.spef"]
+
+# Stage margins, the detailed-placement margin set below its optimism
+[[fault]]
+name    = "low_placement_margin"
+build   = "python3 tests/faults/low_placement_margin.py"
+command = "make margin-test"
+says    = "FAIL margins"
+release = true
+needs   = ["build/vrd/slack/1_synth.tsv", "build/vrd/slack/2_floorplan.tsv", "build/vrd/slack/6_place.tsv",
+           "build/vrd/slack/8_detail_place.tsv", "build/vrd/slack/9_cts.tsv", "build/vrd/slack/10_groute.tsv",
+           "build/vrd/slack/11_route.tsv", "build/vrd/slack/13_eco_extracted.tsv"]
