@@ -26,39 +26,26 @@ R05    ``2e84460`` extraction              +102.1   0      +14.9   0         0  
 R06    ``2e84460`` sign-off, FAIL          +102.2   0      +14.9   0         0      7,811        ``R06_signoff_second.rst``
 R07    ``c45cc8f`` sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R07_signoff_third.rst``
 R08    ``a3009a1`` sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R08_signoff_clean.rst``
+R09    ``fbdb1b7`` extraction, capture     +56.1    0      +18.8   0         0      not kept     ``R09_capture_repeat.rst``
+R10    ``2b693f6`` extraction              +53.7    0      +16.1   not kept  0      not kept     ``R10_estimates_before_tree.rst``
+R11    work tree   extraction, 5 trials    +37.2    0      not     not kept  0      not kept     ``R11_repair_after_tree.rst``
+                                           to                kept
+                                           +56.5
+R12    work tree   extraction, 5 builds    +39.5    0      not     not kept  0      not kept     ``R12_margins_and_limits.rst``
+                                           to                kept
+                                           +59.7
+R13    ``d5f8730`` extraction              +58.6    0      +21.7   2         0      not kept     ``R13_margins_hold.rst``
 =====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 2. Stage margins
 ================
 
-The setup margin of each stage is the largest optimism of its estimate
-over the 1,000 worst setup endpoints after extraction, so that an endpoint
-that meets the margin at that stage meets setup after extraction. The
-margins of the build of ``c45cc8f`` (``build/vrd/reports/margins.rst``,
-written by ``make correlation``) are given in the table below.
-
-==============  =======  =========  ==============  ===========
-Stage           Matched  Bias (ps)  P95 error (ps)  Margin (ps)
-==============  =======  =========  ==============  ===========
-Synthesis           993      -89.9           350.4          363
-Floorplan           993      +87.3           331.8          364
-Global place       1000      +70.3           329.0        7,879
-Detailed place     1000      +46.2           250.3          444
-Clock tree         1000       +9.9            45.4          110
-Global route       1000       -0.0            17.2           45
-Detailed route     1000       -0.1            16.9           44
-==============  =======  =========  ==============  ===========
-
-No endpoint fails setup after extraction, and none that met its
-detailed-placement margin does. The margins up to detailed placement are
-large and say little about the design, for two reasons. Their clocks are
-ideal, so the macros' clocks, which arrive 50 to 60 ps before the
-registers', are not seen. Hold repair after the tree then puts delay on
-the paths into the macros, which need about 50 ps of hold. Global
-placement is also ahead of scan stitching, so the scan-input paths that
-the stitching creates are timed at the functional period only from
-stitching on, which gives the 7,879 ps figure. The first stage whose
-margin can steer closure is the clock tree, at 110 ps.
+The setup margin of each stage, from synthesis to global route, is derived
+in the plan (section 9.3) from builds R10 and R13 and stands in
+``flow/settings.tcl``. ``make correlation`` tests every stage against it
+on the final block's extraction, and writes the figures to
+``build/vrd/reports/margins.rst``. The figures of the closing run are
+given in its record.
 
 3. RTL freeze
 =============
