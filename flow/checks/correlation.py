@@ -171,6 +171,19 @@ def main():
                      f"{percentile(optimism, 0.95):+.1f}", f"{max(optimism):+.1f}", margin_text,
                      str(len(misses)) if margin is not None else "-"))
     lines += [""] + (miss_lines or ["  no endpoint misses its margin"])
+
+    # Distribution of stage slack less extracted slack, endpoints a bin
+    edges = [-40, -20, -10, 0, 10, 20, 40]
+    heads = ["< -40"] + [f"{low:+d}..{high:+d}" for low, high in zip(edges, edges[1:])] + ["> +40"]
+    lines += ["", "Error distribution, endpoints by stage slack less extracted slack (ps)",
+              f"{'stage':<16}" + "".join(f"{head:>9}" for head in heads)]
+    for stage, slacks in stages.items():
+        counts = [0] * (len(edges) + 1)
+        for name in tested:
+            if name in slacks:
+                error = slacks[name] - extracted[name]
+                counts[sum(1 for edge in edges if error >= edge)] += 1
+        lines.append(f"{stage:<16}" + "".join(f"{count:>9}" for count in counts))
     lines += ["", f"Scan inputs among the worst {args.worst}, listed apart: {len(scan_inputs)}"]
     for name in scan_inputs[:10]:
         stage_text = "  ".join(f"{stage} {stages[stage][name]:.1f}" for stage in stages if name in stages[stage])
