@@ -192,18 +192,30 @@ final: $(FINAL_FILES) $(FINAL)/vrd.png
 
 HANDOFF := $(BUILD)/handoff
 CORNERS := SS TT FF
+MODES   := func shift
 
-$(eval $(call stamp,handoff,flow/scripts/handoff.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb,$(THREADS)))
+$(eval $(call stamp,handoff_lef,flow/scripts/handoff.tcl $(SCRIPTS) $(FINAL)/vrd.odb,$(THREADS)))
 
-$(HANDOFF)/vrd.lef: $(STAMP)/handoff.md5
-	@mkdir -p $(@D)
+$(HANDOFF)/vrd.lef: $(STAMP)/handoff_lef.md5
+	@mkdir -p $(@D) $(LOGS)
 	VRD_HANDOFF=$(HANDOFF) $(call run_layout,flow/scripts/handoff.tcl) > $(LOGS)/handoff.log 2>&1
 
-$(HANDOFF)/vrd.sdc: $(HANDOFF)/vrd.lef
+# The kit's extraction rules hold one model, so TT takes the extraction
+# that SS and FF hold
+$(HANDOFF)/vrd.gds:     $(FINAL)/vrd.gds
+$(HANDOFF)/vrd.v:       $(FINAL)/vrd.v
+$(HANDOFF)/vrd.SS.spef: $(FINAL)/vrd.SS.spef
+$(HANDOFF)/vrd.TT.spef: $(FINAL)/vrd.SS.spef
+$(HANDOFF)/vrd.FF.spef: $(FINAL)/vrd.FF.spef
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/,vrd.gds vrd.v $(foreach corner,$(CORNERS),vrd.$(corner).spef))
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
 
 # $(call timing_view,CORNER): Liberty of the block, in a session of its own
+# with the corner's libraries and parasitics
 define timing_view
-$$(eval $$(call stamp,handoff_$(1),flow/scripts/timing_view.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef,$(THREADS)))
+$$(eval $$(call stamp,handoff_$(1),flow/scripts/timing_view.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb $(HANDOFF)/vrd.$(1).spef,$(THREADS)))
 
 $(HANDOFF)/vrd_$(1).lib: $(STAMP)/handoff_$(1).md5
 	@mkdir -p $$(@D)
@@ -212,15 +224,23 @@ endef
 
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
-$(HANDOFF)/vrd.gds: $(FINAL)/vrd.gds
-$(HANDOFF)/vrd.v:   $(FINAL)/vrd.v
-$(HANDOFF)/vrd.SS.spef: $(FINAL)/vrd.SS.spef
-$(HANDOFF)/vrd.FF.spef: $(FINAL)/vrd.FF.spef
-$(HANDOFF)/vrd.gds $(HANDOFF)/vrd.v $(HANDOFF)/vrd.SS.spef $(HANDOFF)/vrd.FF.spef:
-	@mkdir -p $(@D)
-	cp $< $@
+# $(call mode_constraints,MODE): the mode's constraints with every port
+# budget resolved, read on the final block with the parasitics of every corner
+define mode_constraints
+$$(eval $$(call stamp,handoff_$(1),flow/scripts/handoff_sdc.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb $(foreach corner,$(CORNERS),$(HANDOFF)/vrd.$(corner).spef),$(THREADS)))
 
-handoff: $(addprefix $(HANDOFF)/,vrd.gds vrd.lef vrd.v vrd.sdc vrd.SS.spef vrd.FF.spef $(foreach corner,$(CORNERS),vrd_$(corner).lib))
+$(HANDOFF)/vrd_$(1).sdc: $(STAMP)/handoff_$(1).md5
+	@mkdir -p $$(@D)
+	VRD_HANDOFF=$(HANDOFF) VRD_MODE=$(1) $$(call run_layout,flow/scripts/handoff_sdc.tcl) > $(LOGS)/handoff_$(1).log 2>&1
+endef
+
+$(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
+
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/vrd.lef \
+                 $(foreach corner,$(CORNERS),$(HANDOFF)/vrd_$(corner).lib) \
+                 $(foreach mode,$(MODES),$(HANDOFF)/vrd_$(mode).sdc)
+
+handoff: $(HANDOFF_VIEWS)
 
 flow: final correlation check
 

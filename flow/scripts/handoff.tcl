@@ -1,14 +1,12 @@
 # ============================================================================
-#  handoff.tcl    Abstract and constraints of the final block
+#  handoff.tcl    Abstract LEF of the final block
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 set out $::env(VRD_HANDOFF)
 file mkdir $out
 
-set ::clock_tree_built 1
-set sdc_file [file join $flow_dir constraints abstract.sdc]
-load_stage final/vrd
+read_views
+read_db $build_dir/final/vrd.odb
 
 write_abstract_lef $out/vrd.lef
-write_sdc $out/vrd.sdc
