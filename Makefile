@@ -207,10 +207,19 @@ $(HANDOFF)/vrd.v:       $(FINAL)/vrd.v
 $(HANDOFF)/vrd.SS.spef: $(FINAL)/vrd.SS.spef
 $(HANDOFF)/vrd.TT.spef: $(FINAL)/vrd.SS.spef
 $(HANDOFF)/vrd.FF.spef: $(FINAL)/vrd.FF.spef
-HANDOFF_COPIES := $(addprefix $(HANDOFF)/,vrd.gds vrd.v $(foreach corner,$(CORNERS),vrd.$(corner).spef))
+$(HANDOFF)/tech/tech.tcl:     $(TECH)/tech.tcl
+$(HANDOFF)/tech/rc.tcl:       $(TECH)/rc.tcl
+$(HANDOFF)/tech/dont_use.txt: $(TECH)/dont_use.txt
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/,vrd.gds vrd.v $(foreach corner,$(CORNERS),vrd.$(corner).spef) \
+                  tech/tech.tcl tech/rc.tcl tech/dont_use.txt)
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The margins are handed off only once the correlation has passed
+$(HANDOFF)/margins.rst: $(BUILD)/reports/correlation.passed
+	@mkdir -p $(@D)
+	cp $(BUILD)/reports/margins.rst $@
 
 # $(call timing_view,CORNER): Liberty of the block, in a session of its own
 # with the corner's libraries and parasitics
@@ -236,11 +245,18 @@ endef
 
 $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/vrd.lef \
+$(HANDOFF)/tech/cells.tcl: flow/scripts/handoff_cells.tcl $(TECH)/tech.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	tclsh flow/scripts/handoff_cells.tcl $(TECH)/tech.tcl flow/settings.tcl $@
+
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/margins.rst $(HANDOFF)/vrd.lef $(HANDOFF)/tech/cells.tcl \
                  $(foreach corner,$(CORNERS),$(HANDOFF)/vrd_$(corner).lib) \
                  $(foreach mode,$(MODES),$(HANDOFF)/vrd_$(mode).sdc)
 
-handoff: $(HANDOFF_VIEWS)
+$(HANDOFF)/MANIFEST.txt: flow/scripts/handoff_manifest.tcl $(HANDOFF_VIEWS)
+	tclsh flow/scripts/handoff_manifest.tcl $(BUILD) $(TECH) $(HANDOFF) $(LAYOUT_TOOL)
+
+handoff: $(HANDOFF)/MANIFEST.txt
 
 flow: final correlation check
 
