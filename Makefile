@@ -24,8 +24,10 @@ export VRD_SDC     := $(SDC)
 export VRD_THREADS := $(THREADS)
 export VRD_NETLIST := $(BUILD)/synth/vrd.v
 
-# Open tools: OpenRCX extraction and pictures in OpenROAD, GDS in KLayout
+# Open tools: OpenRCX extraction, pictures and the hand-off constraints in
+# OpenROAD, GDS in KLayout
 run_extraction = openroad -no_init -exit $(1)
+run_open_timing = openroad -no_init -exit $(1)
 run_picture    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 run_klayout    = klayout -zz -r $(1) $(2)
 
@@ -234,13 +236,14 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
 # $(call mode_constraints,MODE): the mode's constraints with every port
-# budget resolved, read on the final block with the parasitics of every corner
+# budget resolved, read in the open timer on the final block with the
+# parasitics of every corner
 define mode_constraints
-$$(eval $$(call stamp,handoff_$(1),flow/scripts/handoff_sdc.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb $(foreach corner,$(CORNERS),$(HANDOFF)/vrd.$(corner).spef),$(THREADS)))
+$$(eval $$(call stamp,handoff_$(1),flow/scripts/handoff_sdc.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.def $(foreach corner,$(CORNERS),$(HANDOFF)/vrd.$(corner).spef),$(THREADS)))
 
 $(HANDOFF)/vrd_$(1).sdc: $(STAMP)/handoff_$(1).md5
 	@mkdir -p $$(@D)
-	VRD_HANDOFF=$(HANDOFF) VRD_MODE=$(1) $$(call run_layout,flow/scripts/handoff_sdc.tcl) > $(LOGS)/handoff_$(1).log 2>&1
+	VRD_HANDOFF=$(HANDOFF) VRD_MODE=$(1) $$(call run_open_timing,flow/scripts/handoff_sdc.tcl) > $(LOGS)/handoff_$(1).log 2>&1
 endef
 
 $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))

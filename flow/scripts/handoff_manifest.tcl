@@ -27,9 +27,9 @@ set views [list \
         "as vrd_SS.lib, with the TT libraries and vrd.TT.spef" \
     vrd_FF.lib       $build_dir/final/vrd.odb \
         "as vrd_SS.lib, with the FF libraries and vrd.FF.spef" \
-    vrd_func.sdc     $build_dir/final/vrd.odb \
-        "write_sdc in $layout_tool after flow/constraints/func.sdc was read on the final database with the SPEF of SS, TT and FF and propagated clocks; port budgets resolved (flow/scripts/handoff_sdc.tcl)" \
-    vrd_shift.sdc    $build_dir/final/vrd.odb \
+    vrd_func.sdc     $build_dir/final/vrd.def \
+        "write_sdc in openroad after flow/constraints/func.sdc was read on the final DEF with the SPEF of SS, TT and FF and propagated clocks, every port budget resolved to a number and a reference pin (flow/scripts/handoff_sdc.tcl)" \
+    vrd_shift.sdc    $build_dir/final/vrd.def \
         "as vrd_func.sdc, from flow/constraints/shift.sdc" \
     tech/tech.tcl    $tech_dir/tech.tcl \
         "copy of the technology set-up of the build (flow/tech/make_tech.tcl): views, libraries, don't-use patterns, clock cells, layers" \

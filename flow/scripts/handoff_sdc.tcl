@@ -6,12 +6,16 @@ source [file join [file dirname [info script]] common.tcl]
 set mode $::env(VRD_MODE)
 set out $::env(VRD_HANDOFF)
 
-# The parasitics of every corner are read ahead of the constraints, so that
-# each port budget counts from the register nearest the mean clock arrival
-# at all three corners
+# Read in the open timer, as sign-off and the top read it. Each port budget
+# counts from a register that this timer clocks: with scan_en held high it
+# passes no edge through the clock gates, so a register behind one would
+# leave every shift-mode port untimed.
 set corners {SS TT FF}
 read_views $corners
-read_db $build_dir/final/vrd.odb
+read_def $build_dir/final/vrd.def
+
+# The parasitics of every corner come ahead of the constraints, so that the
+# reference pins are the registers nearest the mean arrival at all three
 foreach corner $corners {
     read_spef -corner $corner $out/vrd.$corner.spef
 }
