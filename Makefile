@@ -36,7 +36,8 @@ SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
         detail-place cts groute route extract correlation eco final handoff \
-        flow ci-flow check equivalence capture-timing routed-targets versions clean FORCE
+        handoff-check flow ci-flow check equivalence capture-timing \
+        routed-targets versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -260,6 +261,24 @@ $(HANDOFF)/MANIFEST.txt: flow/scripts/handoff_manifest.tcl $(HANDOFF_VIEWS)
 	tclsh flow/scripts/handoff_manifest.tcl $(BUILD) $(TECH) $(HANDOFF) $(LAYOUT_TOOL)
 
 handoff: $(HANDOFF)/MANIFEST.txt
+
+# ----------------------------------------------------------------------------
+#  Hand-off check
+# ----------------------------------------------------------------------------
+
+HANDOFF_CHECK := python3 flow/checks/handoff_check.py --tech-mk $(TECH)/tech.mk \
+                 --constraints flow/constraints --threads $(THREADS)
+
+# The views read and timed in the open tools, as the top reads them. The
+# report stays when the check fails; only a pass leaves the mark.
+$(eval $(call stamp,handoff_check,$(sort $(wildcard flow/checks/handoff_*)) $(CONSTRAINTS) $(TECH)/tech.mk $(HANDOFF)/MANIFEST.txt,$(THREADS)))
+
+$(BUILD)/reports/handoff_check.passed: $(STAMP)/handoff_check.md5
+	@mkdir -p $(@D)
+	$(HANDOFF_CHECK) --handoff $(HANDOFF) --work $(BUILD)/handoff_check --report $(@D)/handoff_check.txt
+	touch $@
+
+handoff-check: $(BUILD)/reports/handoff_check.passed
 
 flow: final correlation check
 
