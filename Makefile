@@ -36,7 +36,7 @@ SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
         detail-place cts groute route extract correlation eco final handoff \
-        handoff-check flow ci-flow check equivalence capture-timing \
+        handoff-check handoff-fault flow ci-flow check equivalence capture-timing \
         routed-targets versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -279,6 +279,12 @@ $(BUILD)/reports/handoff_check.passed: $(STAMP)/handoff_check.md5
 	touch $@
 
 handoff-check: $(BUILD)/reports/handoff_check.passed
+
+# The planted fault: a copy of the views with one Liberty arc too loose,
+# which the check must fail on
+handoff-fault: $(HANDOFF)/MANIFEST.txt
+	python3 tests/faults/liberty_arc.py $(HANDOFF) $(BUILD)/handoff_fault $(BUILD)/reports/handoff_fault.txt -- \
+	    $(HANDOFF_CHECK) --work $(BUILD)/handoff_fault_check --corners SS --only views
 
 flow: final correlation check
 
