@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst    Notes for integrating vrd into the encoder
+.. integration.rst    Datasheet of vrd for integration into the encoder
 .. ===========================================================================
 
 =================================
@@ -10,60 +10,236 @@ Malahide-VRD integration notes
 ========
 
 ``vrd`` is one flat hard block on the ASAP7 kit. It holds its ten SRAM
-macros, its own power grid up to M9 and its clock trees. Signals use M1 to
-M7, and M8 and M9 carry the grid, so the parent may route over the block
-on M8 and above only where it keeps clear of the block's supply straps.
-The hand-off views are written by ``make handoff`` into
-``build/vrd/handoff/``, as listed in the table below.
+macros, its clock trees and its own power grid up to M9. The outline is
+291.654 x 196.020 um (57,170 um2), with a core of 287.3 x 191.7 um. Signals
+are routed on M1 to M7, and M8 and M9 carry only the grid. The block was
+signed off in run R08 (commit ``a3009a1``) with +52.4 ps of setup slack at
+SS in the functional mode and +21.3 ps of hold slack at FF.
 
-===============  ======================================================
-View             Contents
-===============  ======================================================
-GDS              merged layout with the kit cells and macros
-LEF              abstract with pins, obstructions and supply pins
-Liberty          timing model at SS, TT and FF, each from its own run
-Netlist          routed netlist with scan chains
-SPEF             extracted parasitics at SS, TT and FF
-SDC              the func and shift sign-off constraints
-===============  ======================================================
+Every figure below names the run or build that gave it. Sign-off figures
+come from run R08, which repeated those of R07 exactly. The hand-off views
+and the figures read from them come from the build of the flow of commit
+``fbdb1b7``, whose project checks (insertion, spread, correlation and
+capture timing) give the figures of R08's build.
 
-2. Pins and budgets
+2. Hand-off views
+=================
+
+``make handoff`` writes the views into ``build/vrd/handoff/`` from the
+signed-off block in ``build/vrd/final/``. Each Liberty view is written in a
+session of its own, with that corner's libraries and SPEF only, and from
+constraints without port drivers, since a driver would be counted into
+every arc. ``MANIFEST.txt`` in the same folder gives each file's size,
+checksum, source and making. The views are listed in the table below.
+
+=====================  ========================================================================
+File                   Contents and making
+=====================  ========================================================================
+``vrd.gds``            Signed-off GDS, streamed by KLayout from the final DEF with the kit's
+                       drawn cells. The three SRAM masters are empty cells (section 10).
+``vrd.lef``            Abstract with pins, supply pins and obstructions on M1 to M9, written
+                       by the layout tool from the final database.
+``vrd.v``              Routed netlist with the scan chains, without fill, taps or supplies.
+``vrd.SS.spef``,       OpenRCX extraction of the final DEF. The kit's extraction rules hold
+``vrd.TT.spef``,       one model, so the three files hold the same extraction and differ
+``vrd.FF.spef``        only in their date line.
+``vrd_SS.lib``,        Timing model of the functional mode at each corner, written by the
+``vrd_TT.lib``,        layout tool on the final database with that corner's libraries and
+``vrd_FF.lib``         SPEF. Section 5 describes what it holds.
+``vrd_func.sdc``,      Stand-alone constraints of each sign-off mode (section 5).
+``vrd_shift.sdc``
+``tech/``              Technology set-up of the build: ``tech.tcl`` (views, libraries,
+                       clock cells, layers), ``rc.tcl`` (RC of each layer and via),
+                       ``dont_use.txt`` (barred cells with reasons) and ``cells.tcl``
+                       (don't-use, clock, hold, port, scan, tap and fill cells and layers).
+``margins.rst``        Stage margins of the flow, copied once ``make correlation`` passes.
+=====================  ========================================================================
+
+``make handoff-check`` then reads and times the views with the open tools,
+as the top would (section 11).
+
+3. Pins and budgets
 ===================
 
-The pin sides follow the neighbors of the block. The bitmap pins sit on
-the north edge over the centre, next to the damage tracker. The descriptor
-pins sit on the east edge within the south strip, toward the codec router.
-The clock and core reset sit at the southwest corner next to the clock
-generator, and the ring and test pins on the south edge.
+The pin sides follow the neighbors of the block. The positions in the table
+below are read from the LEF of the build of ``fbdb1b7``, in um from the
+lower left corner of the outline.
 
-The parent must meet the budgets in the table below, counted from the
-mean arrival of the block's clock at its registers.
+===================================  ======  =====  ====================================
+Pins                                 Edge    Layer  Position
+===================================  ======  =====  ====================================
+``bitmap_*``                         north   M5     x 134.5 to 147.3
+``desc_*``                           east    M4     y 5.3 to 13.8, within the south strip
+``clk``, ``rst_n``                   south   M5     x 5.2 and 7.2, at the southwest corner
+``scan_in[k]``, ``scan_out[k]``      south   M5     one pair every 18 um from x 10.1 to 281.5
+``ring_*``, ``test_mode``            south   M5     x 132.0 to 156.0
+``scan_en``                          south   M5     x 166.9
+``VDD``, ``VSS``                     top     M9     straps over the whole block (section 7)
+===================================  ======  =====  ====================================
 
-==================  ==============  ===============  ===========================================
-Interface           Input delay     Output delay     Conditions at the pin
-==================  ==============  ===============  ===========================================
-Bitmap              380 ps          380 ps           driven by ``BUFx4_ASAP7_75t_R``, 5 fF load
-Descriptors         475 ps          475 ps           driven by ``BUFx4_ASAP7_75t_R``, 10 fF load
-Register ring       3.6 ns          3.6 ns           on ``ring_clk``, 5 fF load
-Scan data           40% of period   40% of period    on ``clk`` in shift mode
-==================  ==============  ===============  ===========================================
+The budgets in the table below are the times that the top may take outside
+the block. They count from the mean arrival of the port's clock at the
+block's registers, which each SDC names as a reference pin. In the block's
+sign-off every input is driven by ``BUFx4_ASAP7_75t_R``.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous. Each enters only a two-flop
-synchronizer, and each reset must be held low for at least three cycles of
-its domain's clock while that clock runs. ``test_mode`` must be static in
-functional operation.
+==================  ============  ============  ============  ======
+Interface           Input delay   Output delay  Clock         Load
+==================  ============  ============  ============  ======
+Bitmap              380 ps        380 ps        ``clk``       5 fF
+Descriptors         475 ps        475 ps        ``clk``       10 fF
+Register ring       3.6 ns        3.6 ns        ``ring_clk``  5 fF
+Scan data           40% of the    40% of the    ``clk``       5 fF
+                    period        period
+==================  ============  ============  ============  ======
 
-3. Clocks
+Every budget has a minimum of 0 ps, so each side must hold its data until
+the clock edge at the block's mean arrival has passed. The scan budget is
+4.0 ns at the 10 ns shift period. In shift mode the ring ports are timed
+on ``clk``.
+
+4. Clocks
 =========
 
-``clk`` runs at up to 1.05 GHz and ``ring_clk`` at up to 125 MHz, with no
-phase relation. In test mode (``test_mode`` = 1) the ring domain is
-clocked from ``clk``, and scan shift runs at 100 MHz on ``clk``. The core
-clock's insertion delay inside the block is given by the runs record
-together with its spread, so that the parent can balance the clock
-generator's other loads to it.
+``clk`` runs at up to 1.05 GHz (952 ps) and ``ring_clk`` at 125 MHz (8 ns),
+with no phase relation. In test mode (``test_mode`` = 1) the ring domain is
+clocked from ``clk``, and scan shift runs at 100 MHz on ``clk``.
 
-4. Bring-up
+The insertion delay from the ``clk`` pin to the registers, as each check
+measured it, is given in the table below.
+
+=========================================  ================================  ==========================
+Figure                                     Value                             Source
+=========================================  ================================  ==========================
+Clock latency and skew in sign-off         281.3 ps, 19.3 ps                 run R08 (as R07)
+Insertion at SS with the 5% late derate,   303.9 ps mean, 315.3 ps max,      ``make routed-targets``,
+``clk`` driven by ``BUFx4_ASAP7_75t_R``    20.4 ps spread, 11,107 registers  R08 build
+SRAM clock pins, as above                  246.6 to 256.8 ps                 build of ``fbdb1b7``
+=========================================  ================================  ==========================
+
+The Liberty views carry the insertion as clock-tree-path arcs on ``clk``
+and ``ring_clk``. Their values at a clock slew of 0 ps, without derates, are
+given in the table below (build of ``fbdb1b7``). The pin capacitance of
+``clk`` is 3.9 fF at SS.
+
+========  ==========================  ==========================
+Corner    ``clk`` min / max           ``ring_clk`` min / max
+========  ==========================  ==========================
+SS        211.4 / 286.9 ps            130.5 / 155.9 ps
+TT        167.4 / 224.1 ps            99.7 / 118.5 ps
+FF        143.8 / 193.2 ps            83.3 / 98.6 ps
+========  ==========================  ==========================
+
+The port budgets count from the block's registers, not from its pin, so the
+top must balance its own registers on the bitmap and descriptor links
+against the block's mean register arrival and not against the pin. That
+arrival is 281.3 ps after the pin in sign-off (R08), and 303.9 ps at SS
+with the late derate in the project's own check. A clock tree builder that
+reads the views' clock-tree-path arcs balances against them by itself. The
+ring link needs the same for ``ring_clk``, although its 8 ns period leaves
+ample room. The top's skew between its link registers and the block's mean
+arrival comes out of the budgets of section 3.
+
+5. Timing views and constraints
+===============================
+
+Each SDC holds one sign-off mode and stands alone. It was written in
+OpenROAD after the mode's project constraints had been read on the final
+DEF with the SPEF of all three corners and propagated clocks, so every port
+budget is a number with a reference pin, and the file holds no ``source``
+line and no procedure call. The reference pin of each clock is the
+register nearest the mean arrival at all three corners. Sign-off picks one
+at each corner, and the hand-off check found every endpoint at SS within
+1.3 ps of the project's constraints. Each driver names the cell alone, so
+that each corner's library supplies it. The contents of the two files are
+given in the table below.
+
+==================  ======================================  ======================================
+Item                ``vrd_func.sdc``                        ``vrd_shift.sdc``
+==================  ======================================  ======================================
+``clk``             952 ps, propagated                      10 ns, propagated
+``ring_clk``        8 ns, propagated                        8 ns, unused: the clock mux gives the
+                                                            ring domain ``clk``
+Uncertainty         30 ps setup, 8 ps hold                  30 ps setup, 8 ps hold
+Case analysis       ``test_mode`` = 0, ``scan_en`` = 0      ``test_mode`` = 1, ``scan_en`` = 1
+Reference pins      ``u_desc_out.g_slot[2].entry[3]``       ``u_verifier.todo[29]``
+                    (``clk``), ``u_ring_node.reg_cols[5]``  (``clk``, also for the ring ports)
+                    (``ring_clk``)
+Resets              max delay 952 ps (``rst_n``) and 8 ns   max delay 10 ns on both, latency
+                    (``ring_rst_n``), latency ignored, no   ignored, no hold check
+                    hold check
+Crossings           ``clk`` to ``ring_clk`` and back: max   none, one clock
+                    delay 952 ps, latency ignored, no hold
+                    check
+Derates             5% early and late on cells and nets,    as func
+                    10% on the SRAMs
+==================  ======================================  ======================================
+
+The Liberty views hold the functional mode only. Shift timing at the top is
+done with ``vrd.v``, the SPEF and ``vrd_shift.sdc``. With ``scan_en`` held
+high, OpenSTA passes no clock edge through the kit's clock gates, so the
+registers behind them are left untimed in shift mode there. Sign-off times
+them.
+
+The views were compared with the routed netlist under ``vrd_func.sdc`` with
+its 5% derates applied on both sides, so the top must read them with the
+same derates on cells and nets. A Liberty arc counts from the clock pin, so
+the bounds that leave the clock latency out (the resets and the crossings
+of the table above) have no form in the views. The setup arcs on ``rst_n``
+and ``ring_rst_n`` credit the clock's insertion, and the top must bound
+both resets by its own constraints. A view may be tighter than the block,
+since each arc takes the worst path from its port. On the ring ports the
+views were up to 12.5 ps tighter (hold of ``ring_out_ready`` at SS), and the
+cause was not traced.
+
+6. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters
+only a two-flop synchronizer of its own domain (``u_core_reset_sync``,
+``u_ring_reset_sync``), which resets that domain synchronously. Each reset
+must be held low for at least three cycles of its domain's clock while that
+clock runs.
+
+Both resets are asserted together at power-up, and can be released in
+either order. A configuration handover between the domains is cleared only
+when both domains are in reset at once, so a reset of one domain alone
+leaves an open handover to complete with the snapshot it holds (interface
+specification, section 10). ``bitmap_ready`` rises only after both resets
+have ended and the core has taken its first configuration, about 40 ns
+later (interface specification, section 8).
+
+7. Power
+========
+
+The grid runs from the M1 and M2 rails to VDD and VSS pins on M9. The top
+must connect to these M9 straps, because the kit has no metal above M9.
+The straps of the grid are given in the table below.
+
+=======  ==========  ========  ========  ====================================
+Layer    Direction   Width     Pitch     Use
+=======  ==========  ========  ========  ====================================
+M1, M2   horizontal  0.018 um  row       rails over the standard-cell rows
+M5       vertical    0.12 um   10.8 um   core straps; 5.4 um over the SRAMs,
+                                         down to their M4 supply pins
+M6       horizontal  0.288 um  10.8 um   core straps
+M7       vertical    0.544 um  21.6 um   core straps
+M8       horizontal  1.6 um    32.4 um   core straps
+M9       vertical    1.6 um    32.4 um   nine VDD and nine VSS pins, y 2.15
+                                         to 193.87 um
+=======  ==========  ========  ========  ====================================
+
+The first VSS pin lies at x 5.36 to 6.96 um and the first VDD pin at x 8.56
+to 10.16 um, each repeating every 32.4 um. The block draws 46.0 mW in the
+workload run of R08 (as R07), 32.5 mW of it in the SRAMs.
+
+The static IR drop limit of the specification is 3% on each rail, from the
+supply to the cells. The block uses 1.98% (13.9 mV at TT) in run R08, with
+every M9 strap fed as an ideal supply, which is sign-off's default. The top
+therefore has 1.02% (7.1 mV) for its drop from the bumps to these pins,
+since the two drops add. A top grid that feeds the straps at a few points
+only also raises the drop inside the block above 1.98%.
+
+8. Bring-up
 ===========
 
 After both resets, the block loads the register defaults into the core
@@ -74,11 +250,106 @@ found again only after 20 to 35 frames of film content, depending on its
 frame rate. Every frame returns a header and an end-of-list descriptor, so
 the codec router can count lists without reading registers.
 
-5. Test
+9. Test
 =======
 
 The block has 16 scan chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``. Each chain inverts, because the kit's scan flop has an
-inverted output only. With ``test_mode`` and ``scan_en`` high every flop
-shifts on ``clk``, and the memories are held off. The chain lengths are in
-``build/vrd/reports/scan_chains.tsv``.
+``scan_out[15:0]``, with 11,396 scan flops and seven lockup latches. With
+``test_mode`` and ``scan_en`` high every flop shifts on ``clk``, and the
+memories are held off. A bit driven into a chain of n flops leaves it n
+cycles later. Every scan flop passes its bit inverted, because the kit's
+scan flop has an inverted output only, so the chains of 713 flops return
+their data inverted and those of 712 return it true. The shift bench of
+run R08 checked all 16 chains this way.
+
+Chains 5 to 11 open with flops of the ring domain, which in test mode hang
+on the ring branch of the clock mux. A lockup latch passes each of them on
+to the core flops, and every chain ends on a core flop. The chains of the
+build of ``fbdb1b7`` (``build/vrd/reports/scan_chains.tsv``) are given in
+the table below.
+
+=====  =====  =================================================  =================================================  =====================
+Chain  Flops  Head (behind ``scan_in``)                          Tail (ahead of ``scan_out``)                       Lockup latch
+=====  =====  =================================================  =================================================  =====================
+0      712    ``u_core_reset_sync.meta``                         ``u_scorer.g_tile[0].u_tile_scorer.high_s1[21]``
+1      712    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[25]``    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[35]``
+2      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s2[42]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s3[42]``
+3      713    ``u_scorer.g_tile[0].u_tile_scorer.score_s3[44]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s3[45]``
+4      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s4[43]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s4[38]``
+5      712    ``u_cdc.config_snapshot[25]``                      ``u_cdc.cfg_changes_min[0]``                       ``scan_lockup_5_20``
+6      712    ``u_ring_node.reg_changes_max[4]``                 ``u_cdc.cfg_score_min[3]``                         ``scan_lockup_6_92``
+7      713    ``u_ring_node.entry_data_0[1]``                    ``u_verifier.stage2_word[50]``                     ``scan_lockup_7_56``
+8      712    ``u_ring_node.entry_data_0[16]``                   ``u_verifier.stage3_count[3][4]``                  ``scan_lockup_8_25``
+9      712    ``u_ring_reset_sync.meta``                         ``u_cdc.u_status_ack_sync.q``                      ``scan_lockup_9_52``
+10     712    ``u_cdc.u_core_reset_seen_sync.meta``              ``u_cdc.status_snapshot[25]``                      ``scan_lockup_10_22``
+11     713    ``u_cdc.ring_restart``                             ``u_cdc.status_snapshot[21]``                      ``scan_lockup_11_22``
+12     712    ``u_frame_ctrl.status_dropped[3]``                 ``u_verifier.rect_push_data[31]``
+13     712    ``u_verifier.stage2_tag[13]``                      ``u_verifier.stage3_last``
+14     712    ``u_verifier.judge_prev_limit[9]``                 ``u_verifier.judge_prev_limit[16]``
+15     713    ``u_verifier.prev_total[3]``                       ``u_verifier.prev_total[1]``
+=====  =====  =================================================  =================================================  =====================
+
+Synthesis added a suffix to each register name (``$_DFF_P_``, or
+``$_DFFE_PP_`` for chain 15), which the table leaves out. The latch
+``scan_lockup_k_p`` stands ahead of flop p of chain k, the first core flop
+of that chain. ``scan_out[k]`` lies 2 um east of ``scan_in[k]`` on the south
+edge.
+
+10. Estimates and views of limited scope
+========================================
+
+The kit gives the SRAMs (``fakeram7_256x256``, ``fakeram7_128x64``,
+``fakeram_256x64``) a typical Liberty view, a LEF and no drawing. The
+following are therefore estimates or incomplete:
+
+* timing through the SRAMs at every corner, which uses the typical view
+  with a 10% derate,
+* the power of 46.0 mW and the IR drop of 1.98% (R08), which rest on the
+  stated SRAM power of 3.0 mW for each history bank and 1.0 mW for each
+  other macro,
+* the GDS, whose SRAM cells are empty, so the top must stream the SRAM
+  drawings in under the master names,
+* DRC and LVS of R08, which treated the SRAMs as black boxes and ran the DRC
+  deck on 120 of the die's 600 windows.
+
+The Liberty views model the functional mode alone and leave out the bounds
+that ignore clock latency (section 5).
+
+11. Check of the views
+======================
+
+``make handoff-check`` reads the views with OpenROAD, OpenSTA and KLayout
+only, writes ``build/vrd/reports/handoff_check.txt`` and fails on any miss.
+On the views of the build of ``fbdb1b7`` all 21 items passed, in 7 minutes
+at 8 threads, with the results given in the table below.
+
+==================================  ==============================================================
+Item                                Result
+==================================  ==============================================================
+Files                               17 of 17 present
+SPEF                                SS, TT and FF equal but for the date; every net with a load
+                                    annotated at each corner. 155 drivers have none, since
+                                    nothing is wired to them (121 ties, 32 unused SRAM read
+                                    bits, 2 adder carries).
+LEF                                 read without warnings; macro of class BLOCK, 291.654 x
+                                    196.020 um, every port a pin, VDD and VSS on M9
+GDS                                 one top cell ``vrd`` inside the LEF outline, empty cells
+                                    only for the three SRAM masters
+SDC, both modes                     no Tcl, every budget a number, every input budgeted or held,
+                                    read on ``vrd.v`` without warnings or unmatched objects
+SDC against the project's           same statements but for the reference pins; every endpoint
+                                    at SS within 1.15 ps (func setup) and 1.24 ps (shift hold)
+Liberty, each corner                read without warnings, 255 pins, at the voltage and
+                                    temperature of the kit's cells of that corner
+Ports, each corner                  setup, hold and clock-to-output of every port at input slews
+                                    of 0 and 40 ps against ``vrd.v`` with that corner's SPEF:
+                                    views at most 0.37 ps looser and 12.49 ps tighter (SS)
+==================================  ==============================================================
+
+The view may be at most 1 ps looser than the block and 15 ps tighter. The
+check was seen to fail on a planted fault: ``make handoff-fault`` lowers
+the SS view's setup tables of ``bitmap_valid`` by 40 ps in a copy of the
+views, and the check reported that port 39.97 ps looser than the block and
+failed. Not checked by it are the LEF pin shapes against the GDS, antenna
+data, the views' power, a second extraction, and DRC and LVS, which are
+sign-off's.

@@ -69,7 +69,9 @@ layout. Other targets:
 | Target | What it does |
 |---|---|
 | `make flow` | RTL to routed, extracted GDS, with the correlation and floorplan checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/vrd/handoff/` |
+| `make handoff` | GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode, technology set-up, margins and manifest in `build/vrd/handoff/` |
+| `make handoff-check` | the hand-off views read and timed in the open tools, as the top would |
+| `make handoff-fault` | the hand-off check on a copy with one Liberty arc planted too loose, which it must fail |
 | `make routed-targets` | Vt mix, insertion and skew on the extracted block |
 | `make capture-timing` | scan capture timing between the clock domains |
 | `make scan-shift` | shift simulation through all 16 chains of the routed netlist |
@@ -96,5 +98,5 @@ The ASAP7 kit and its platform are read where they are installed.
 | `doc/interface.rst` | ports, algorithm, descriptors, registers, crossing, resets |
 | `doc/design_review.rst` | findings of the plan review and the test of each |
 | `doc/verification.rst` | bench runs, mutants and the project's own checks |
-| `doc/integration.rst` | hand-off views, pin budgets, clocks and bring-up |
+| `doc/integration.rst` | hand-off views, pins and budgets, clocks, constraints, resets, power, scan and the check of the views |
 | `runs/runs.rst` | the table of runs and the stage margins |
