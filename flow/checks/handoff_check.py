@@ -20,7 +20,8 @@ CHECKS = Path(__file__).resolve().parent
 
 # A view may be this much looser than the block (ps): the rounding of its
 # tables. It may be tighter by more, since each arc takes the worst of every
-# path from its port, crossings that the block's exceptions relax included.
+# path from its port; the ring ports came out up to 12.5 ps tighter, for a
+# cause not traced.
 OPTIMISM_PS = 1.0
 PESSIMISM_PS = 15.0
 
