@@ -26,10 +26,10 @@ export VRD_NETLIST := $(BUILD)/synth/vrd.v
 
 # Open tools: OpenRCX extraction, pictures and the hand-off constraints in
 # OpenROAD, GDS in KLayout
-run_extraction = openroad -no_init -exit $(1)
+run_extraction  = openroad -no_init -exit $(1)
 run_open_timing = openroad -no_init -exit $(1)
-run_picture    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
-run_klayout    = klayout -zz -r $(1) $(2)
+run_picture     = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
+run_klayout     = klayout -zz -r $(1) $(2)
 
 CONSTRAINTS := $(sort $(wildcard flow/constraints/*.sdc))
 SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
