@@ -12,7 +12,9 @@ Malahide-VRD integration notes
 ``vrd`` is one flat hard block on the ASAP7 kit. It holds its ten SRAM
 macros, its clock trees and its own power grid up to M9. The outline is
 291.654 x 196.020 um (57,170 um2), with a core of 287.3 x 191.7 um. Signals
-are routed on M1 to M7, and M8 and M9 carry only the grid. The block was
+are routed on M1 to M7, and M8 and M9 carry only the grid. The top may
+route over the block on M8 and M9 only, clear of the block's straps, which
+the LEF obstructs on those layers (about 15% of the area). The block was
 signed off in run R08 (commit ``a3009a1``) with +52.4 ps of setup slack at
 SS in the functional mode and +21.3 ps of hold slack at FF.
 
