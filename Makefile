@@ -24,17 +24,20 @@ export VRD_SDC     := $(SDC)
 export VRD_THREADS := $(THREADS)
 export VRD_NETLIST := $(BUILD)/synth/vrd.v
 
-# Open tools: OpenRCX extraction and pictures in OpenROAD, GDS in KLayout
-run_extraction = openroad -no_init -exit $(1)
-run_picture    = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
-run_klayout    = klayout -zz -r $(1) $(2)
+# Open tools: OpenRCX extraction, pictures and the hand-off constraints in
+# OpenROAD, GDS in KLayout
+run_extraction  = openroad -no_init -exit $(1)
+run_open_timing = openroad -no_init -exit $(1)
+run_picture     = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
+run_klayout     = klayout -zz -r $(1) $(2)
 
 CONSTRAINTS := $(sort $(wildcard flow/constraints/*.sdc))
 SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
         detail-place cts groute route extract correlation eco final handoff \
-        flow ci-flow check equivalence capture-timing worst-paths routed-targets versions clean FORCE
+        handoff-check handoff-fault flow ci-flow check equivalence capture-timing \
+        worst-paths routed-targets versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -201,18 +204,39 @@ final: $(FINAL_FILES) $(FINAL)/vrd.png
 
 HANDOFF := $(BUILD)/handoff
 CORNERS := SS TT FF
+MODES   := func shift
 
-$(eval $(call stamp,handoff,flow/scripts/handoff.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb,$(THREADS)))
+$(eval $(call stamp,handoff_lef,flow/scripts/handoff.tcl $(SCRIPTS) $(FINAL)/vrd.odb,$(THREADS)))
 
-$(HANDOFF)/vrd.lef: $(STAMP)/handoff.md5
-	@mkdir -p $(@D)
+$(HANDOFF)/vrd.lef: $(STAMP)/handoff_lef.md5
+	@mkdir -p $(@D) $(LOGS)
 	VRD_HANDOFF=$(HANDOFF) $(call run_layout,flow/scripts/handoff.tcl) > $(LOGS)/handoff.log 2>&1
 
-$(HANDOFF)/vrd.sdc: $(HANDOFF)/vrd.lef
+# The kit's extraction rules hold one model, so TT takes the extraction
+# that SS and FF hold
+$(HANDOFF)/vrd.gds:     $(FINAL)/vrd.gds
+$(HANDOFF)/vrd.v:       $(FINAL)/vrd.v
+$(HANDOFF)/vrd.SS.spef: $(FINAL)/vrd.SS.spef
+$(HANDOFF)/vrd.TT.spef: $(FINAL)/vrd.SS.spef
+$(HANDOFF)/vrd.FF.spef: $(FINAL)/vrd.FF.spef
+$(HANDOFF)/tech/tech.tcl:     $(TECH)/tech.tcl
+$(HANDOFF)/tech/rc.tcl:       $(TECH)/rc.tcl
+$(HANDOFF)/tech/dont_use.txt: $(TECH)/dont_use.txt
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/,vrd.gds vrd.v $(foreach corner,$(CORNERS),vrd.$(corner).spef) \
+                  tech/tech.tcl tech/rc.tcl tech/dont_use.txt)
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The margins are handed off only once the correlation has passed
+$(HANDOFF)/margins.rst: $(BUILD)/reports/correlation.passed
+	@mkdir -p $(@D)
+	cp $(BUILD)/reports/margins.rst $@
 
 # $(call timing_view,CORNER): Liberty of the block, in a session of its own
+# with the corner's libraries and parasitics
 define timing_view
-$$(eval $$(call stamp,handoff_$(1),flow/scripts/timing_view.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb $(FINAL)/vrd.SS.spef,$(THREADS)))
+$$(eval $$(call stamp,handoff_$(1),flow/scripts/timing_view.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.odb $(HANDOFF)/vrd.$(1).spef,$(THREADS)))
 
 $(HANDOFF)/vrd_$(1).lib: $(STAMP)/handoff_$(1).md5
 	@mkdir -p $$(@D)
@@ -221,15 +245,55 @@ endef
 
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
-$(HANDOFF)/vrd.gds: $(FINAL)/vrd.gds
-$(HANDOFF)/vrd.v:   $(FINAL)/vrd.v
-$(HANDOFF)/vrd.SS.spef: $(FINAL)/vrd.SS.spef
-$(HANDOFF)/vrd.FF.spef: $(FINAL)/vrd.FF.spef
-$(HANDOFF)/vrd.gds $(HANDOFF)/vrd.v $(HANDOFF)/vrd.SS.spef $(HANDOFF)/vrd.FF.spef:
-	@mkdir -p $(@D)
-	cp $< $@
+# $(call mode_constraints,MODE): the mode's constraints with every port
+# budget resolved, read in the open timer on the final block with the
+# parasitics of every corner
+define mode_constraints
+$$(eval $$(call stamp,handoff_$(1),flow/scripts/handoff_sdc.tcl $(SCRIPTS) $(CONSTRAINTS) $(FINAL)/vrd.def $(foreach corner,$(CORNERS),$(HANDOFF)/vrd.$(corner).spef),$(THREADS)))
 
-handoff: $(addprefix $(HANDOFF)/,vrd.gds vrd.lef vrd.v vrd.sdc vrd.SS.spef vrd.FF.spef $(foreach corner,$(CORNERS),vrd_$(corner).lib))
+$(HANDOFF)/vrd_$(1).sdc: $(STAMP)/handoff_$(1).md5
+	@mkdir -p $$(@D)
+	VRD_HANDOFF=$(HANDOFF) VRD_MODE=$(1) $$(call run_open_timing,flow/scripts/handoff_sdc.tcl) > $(LOGS)/handoff_$(1).log 2>&1
+endef
+
+$(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
+
+$(HANDOFF)/tech/cells.tcl: flow/scripts/handoff_cells.tcl $(TECH)/tech.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	tclsh flow/scripts/handoff_cells.tcl $(TECH)/tech.tcl flow/settings.tcl $@
+
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/margins.rst $(HANDOFF)/vrd.lef $(HANDOFF)/tech/cells.tcl \
+                 $(foreach corner,$(CORNERS),$(HANDOFF)/vrd_$(corner).lib) \
+                 $(foreach mode,$(MODES),$(HANDOFF)/vrd_$(mode).sdc)
+
+$(HANDOFF)/MANIFEST.txt: flow/scripts/handoff_manifest.tcl $(HANDOFF_VIEWS)
+	tclsh flow/scripts/handoff_manifest.tcl $(BUILD) $(TECH) $(HANDOFF) $(LAYOUT_TOOL)
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# ----------------------------------------------------------------------------
+#  Hand-off check
+# ----------------------------------------------------------------------------
+
+HANDOFF_CHECK := python3 flow/checks/handoff_check.py --tech-mk $(TECH)/tech.mk \
+                 --constraints flow/constraints --threads $(THREADS)
+
+# The views read and timed in the open tools, as the top reads them. The
+# report stays when the check fails; only a pass leaves the mark.
+$(eval $(call stamp,handoff_check,$(sort $(wildcard flow/checks/handoff_*)) $(CONSTRAINTS) $(TECH)/tech.mk $(HANDOFF)/MANIFEST.txt,$(THREADS)))
+
+$(BUILD)/reports/handoff_check.passed: $(STAMP)/handoff_check.md5
+	@mkdir -p $(@D)
+	$(HANDOFF_CHECK) --handoff $(HANDOFF) --work $(BUILD)/handoff_check --report $(@D)/handoff_check.txt
+	touch $@
+
+handoff-check: $(BUILD)/reports/handoff_check.passed
+
+# The planted fault: a copy of the views with one Liberty arc too loose,
+# which the check must fail on
+handoff-fault: $(HANDOFF)/MANIFEST.txt
+	python3 tests/faults/liberty_arc.py $(HANDOFF) $(BUILD)/handoff_fault $(BUILD)/reports/handoff_fault.txt -- \
+	    $(HANDOFF_CHECK) --work $(BUILD)/handoff_fault_check --corners SS --only views
 
 flow: final correlation check
 
@@ -352,7 +416,7 @@ FORCE:
 # The project's own checks first, then the sign-off command on the same
 # build; the verdict is the command's last line
 .PHONY: signoff readme-picture
-signoff: flow handoff routed-targets capture-timing worst-paths scan-shift sim-reset-x
+signoff: flow handoff handoff-check routed-targets capture-timing worst-paths scan-shift sim-reset-x
 	signoff run signoff/vrd.toml
 
 # The README's picture, made small from the routed block's
