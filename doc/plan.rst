@@ -341,8 +341,9 @@ south strip.
 The block has full scan in 16 muxed-D chains balanced within 2% in flop
 count. Flops are swapped for scan flops after the floorplan and stitched by
 placement after global placement, with heads and tails on the south edge.
-The kit's scan flop has only an inverted output, so each chain inverts, and
-the shift simulation allows for it. A chain that crosses between the core
+The kit's scan flop has only an inverted output, so a chain with an odd
+number of flops inverts (the 713-flop chains), and the shift simulation
+allows for it. A chain that crosses between the core
 tree and the ring branch of ``vrd_clock_mux`` passes a lockup latch.
 
 Scan capture runs with ``test_mode`` = 1 and ``scan_en`` = 0, so one pulse
