@@ -4,17 +4,23 @@
 # ============================================================================
 #
 # tools/equivalence.sh WORK NETLIST STAGES TECH_DIR PARAMS THREADS RTL...
+#
+# STAGES is the folder of synthesize -stages; words.v lies beside it.
 
 set -euo pipefail
 work=$1 netlist=$2 stages=$3 tech=$4 params=$5 threads=$6
 shift 6
 rtl=("$@")
+tools=$(dirname "$(readlink -f "$0")")
+words=$(dirname "$stages")/words.v
+
+[[ -f $words ]] || { echo "equivalence: no $words; synthesize again" >&2; exit 1; }
 
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$work"
 work=$(readlink -f "$work")
-rm -rf "$work/in" "$work/out"
-mkdir -p "$work/in" "$work/out"
+rm -rf "$work/in" "$work/out" "$work"/*.yaml
+mkdir -p "$work/in" "$work/out/outputs" "$work/out/registers"
 
 libs=$(tclsh <<<"source $tech/tech.tcl; puts [join [concat \$libs(SS) \$macro_libs]]")
 lib_words=()
@@ -22,35 +28,92 @@ for lib in $libs; do lib_words+=(--lib "$lib"); done
 param_words=()
 for pair in ${params//,/ }; do param_words+=(-G "$pair"); done
 
+# ----------------------------------------------------------------------------
+#  Inputs
+# ----------------------------------------------------------------------------
+
 # Reference without scan_out, which only the stitched netlist drives
 gatesyn ref --top vrd "${lib_words[@]}" "${param_words[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}"
 
-# Netlist copy without scan_out
-perl -0pe 's/,\s*scan_out\);/);/; s/^\s*output \[15:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = [^;]*;\n//mg' \
-    "$netlist" > "$work/in/net.v"
+# scan_out leaves the port list and stays a wire, since the routed netlist
+# drives it by buffers and the stitched one by assigns
+without_scan_out() {
+    perl -0pe 's/,\s*scan_out\);/);/; s/^\s*wire \[15:0\] scan_out;\n//m;
+               s/^(\s*)output (\[15:0\]) scan_out;/$1wire $2 scan_out;/m' "$1"
+}
+without_scan_out "$netlist" > "$work/in/net.v"
+without_scan_out "$words" > "$work/in/words.v"
 cp -r "$(readlink -f "$stages")" "$work/in/stages"
 
+# The lockup latches only hand scan bits on, and with scan_en at 0 nothing
+# reads them. The golden has nothing to pair them with, so the paired job
+# reads each as a wire from D to Q; the free job keeps them.
+perl -ne '
+    if (/^\s*\w+\s+scan_lockup_\w+\s*\(/ .. /\);\s*$/) {
+        $cell .= $_;
+        next unless /\);\s*$/;
+        my ($d) = $cell =~ /\.D\(([^()]*)\)/;
+        my ($q) = $cell =~ /\.Q\(([^()]*)\)/;
+        print "  assign $q = $d ;\n";
+        $cell = "";
+        next;
+    }
+    print;' "$work/in/net.v" > "$work/in/net_paired.v"
+latches=$(grep -c 'scan_lockup_\S* *(' "$work/in/net.v" || true)
+wires=$(grep -c '^  assign scan_lockup_' "$work/in/net_paired.v" || true)
+if [[ $latches != "$wires" ]]; then
+    echo "equivalence: $latches lockup latches, $wires read as wires" >&2
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+#  Jobs
+# ----------------------------------------------------------------------------
+
 lib_list=$(printf "'%s', " $libs)
-cat > "$work/job.yaml" <<JOB
+
+# job NAME GOLDEN CANDIDATE: what both jobs share
+job() {
+    cat <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['$2', 'in/ref.v.boxes']
+  - ['$3', 'in/ref.v.boxes']
 verilog_design1_top: 'vrd'
 verilog_design2_top: 'vrd'
 liberty_files: [${lib_list%, }]
-mode: replace
 golden_x: free
-coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-report_json: 'out/report.json'
-log_file: 'out/eqcheck.log'
+report_json: 'out/$1/report.json'
+log_file: 'out/$1/eqcheck.log'
 threads: $threads
 budget_wall_s: 3600
 JOB
+}
 
+# Outputs and macro pins against the plain reading of the RTL, registers free
+{ job outputs in/ref.v in/net.v; echo "mode: replace"; echo "coarse_cells: true"; } > "$work/outputs.yaml"
+
+# Every register's next state, one to one by name, against the RTL as
+# synthesis read it
+{ job registers in/words.v in/net_paired.v; echo "registers: paired"; echo "coarse_cells: words"; } > "$work/registers.yaml"
+
+# ----------------------------------------------------------------------------
+#  Proofs
+# ----------------------------------------------------------------------------
+
+# The paired job runs first: it names the point and the cell of a fault
+# within a minute, where the free job can search to the end of its budget.
 cd "$work"
-eqcheck --config job.yaml
+for name in registers outputs; do
+    echo "== $name"
+    code=0
+    eqcheck --config $name.yaml || code=$?
+    if ! python3 "$tools/equivalence_report.py" out/$name/report.json $code $name; then
+        [[ $name == registers ]] && echo "outputs: not run, since the registers job failed"
+        exit 1
+    fi
+done

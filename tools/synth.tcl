@@ -46,7 +46,9 @@ read_sdc -read_dir /opt/signoff $sdc
 #  Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort high -stages $out/stages
+# words.v is the RTL as read, with the flip-flops of the netlist under their
+# names: the golden of the register-paired equivalence job
+synthesize -effort high -stages $out/stages -words $out/words.v
 
 report_results                       > $out/reports/results.txt
 report_cell_usage                    > $out/reports/cells.txt
