@@ -34,7 +34,7 @@ SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
         detail-place cts groute route extract correlation eco final handoff \
-        flow ci-flow check equivalence capture-timing routed-targets versions clean FORCE
+        flow ci-flow check equivalence equivalence-final capture-timing routed-targets versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -247,15 +247,29 @@ $(BUILD)/reports/targets.txt: $(STAMP)/targets.md5
 	@mkdir -p $(LOGS)
 	VRD_STAGE=8_detail_place $(call run_layout,flow/checks/check_targets.tcl) > $(LOGS)/targets.log 2>&1
 
-$(eval $(call stamp,equivalence,tools/equivalence.sh $(RTL_FILES) $(BUILD)/7_scan_stitch.odb $(BUILD)/synth/vrd.v $(TECH)/tech.tcl,$(PARAMS) $(RTL_FILES)))
+# $(call equivalence,NAME,NETLIST): the netlist against the RTL, outputs
+# with registers free and every register paired by name
+EQUIVALENCE_INPUTS := tools/equivalence.sh tools/equivalence_report.py $(RTL_FILES) $(BUILD)/synth/vrd.v $(BUILD)/synth/words.v $(TECH)/tech.tcl
 
-$(BUILD)/equivalence/passed: $(STAMP)/equivalence.md5
+define equivalence
+$$(eval $$(call stamp,$(1),$(EQUIVALENCE_INPUTS) $(2),$(PARAMS) $(RTL_FILES)))
+
+$(BUILD)/$(1)/passed: $(STAMP)/$(1).md5
 	@mkdir -p $(LOGS)
-	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/7_scan_stitch.v,$(BUILD)/synth/stages) > $(LOGS)/equivalence.log 2>&1
-	touch $@
+	@rm -f $$@
+	$$(call run_equivalence,$(BUILD)/$(1),$(2),$(BUILD)/synth/stages) > $(LOGS)/$(1).log 2>&1
+	touch $$@
+endef
+
+$(BUILD)/synth/words.v: $(BUILD)/synth/vrd.v
+$(BUILD)/7_scan_stitch.v: $(BUILD)/7_scan_stitch.odb
+
+$(eval $(call equivalence,equivalence,$(BUILD)/7_scan_stitch.v))
+$(eval $(call equivalence,equivalence_final,$(FINAL)/vrd.v))
 
 check: $(BUILD)/reports/targets.txt
 equivalence: $(BUILD)/equivalence/passed
+equivalence-final: $(BUILD)/equivalence_final/passed
 
 # Scan capture clocks both domains from clk, with the crossings timed as
 # ordinary paths. The report stays when the check fails; only a pass leaves
@@ -298,7 +312,7 @@ FORCE:
 # The project's own checks first, then the sign-off command on the same
 # build; the verdict is the command's last line
 .PHONY: signoff readme-picture
-signoff: flow handoff routed-targets capture-timing scan-shift sim-reset-x
+signoff: flow handoff routed-targets capture-timing equivalence-final scan-shift sim-reset-x
 	signoff run signoff/vrd.toml
 
 # The README's picture, made small from the routed block's
