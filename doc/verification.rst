@@ -91,7 +91,8 @@ Clock insertion and skew    ``make routed-targets``,                    ``slow_c
 Capture-mode timing         ``make capture-timing``,                    ``slow_ring_branch``
                             ``make recheck-capture-timing``
 Flow checks                 ``make ci-flow``                            none
-Equivalence                 ``make equivalence``                        none
+Equivalence                 ``make equivalence``,                       none, planted by hand
+                            ``make equivalence-final``
 Correlation and margins     ``make correlation``,                       ``low_placement_margin``
                             ``make margin-test``
 ==========================  ==========================================  ======================
@@ -126,11 +127,19 @@ Fault                  Planted input                                            
 margin``               set to 1 ps, far below the stage's measured optimism.
 =====================  ===========================================================  ======================================
 
-The flow checks and equivalence have no fault entry yet. Each was seen to
-fail once by hand, and those runs cannot be repeated. The flow checks
-failed on an unmatched query, on clocks only, on overlapping macros and on
-a disconnected supply pin, and equivalence on an AND gate swapped for an OR
-gate. The margin test was run by hand with the planted margin on the
+The flow checks and equivalence have no fault entry. The flow checks were
+seen to fail once by hand, on an unmatched query, on clocks only, on
+overlapping macros and on a disconnected supply pin, and those runs cannot
+be repeated. Equivalence is planted by hand with
+``tests/faults/swapped_gate.py``, which turns the AND gate before
+``u_scorer.g_tile[0].u_tile_scorer.low_s1[0]`` into an OR gate in the
+stitched or the routed netlist. ``make equivalence`` and ``make
+equivalence-final`` each failed on it in 15 s, naming that register, and
+passed again on the restored netlists. A job cut short by its time budget
+and a report edited to show one open, undecided or uncompared point failed
+as well. It has no entry in the sign-off configuration because the make
+targets would rebuild the planted netlist in a copy that lacks the large
+built files. The margin test was run by hand with the planted margin on the
 tables of R12's last build: 994 of the 1,000 endpoints missed the 1 ps
 margin at detailed placement, and the test printed ``FAIL margins: 994
 misses``.
