@@ -11,49 +11,77 @@ closing at 1.05 GHz.
 
 ![Routed vrd: eight history banks in two columns per side, the data path in the centre](runs/images/vrd_routed.png)
 
-The block is signed off: the whole sign-off run R07 on the build of
-commit `c45cc8f` ended in SIGNOFF PASS, and the project's own checks
-passed on the same build (`runs/R07_signoff_third.rst`). `make signoff`
-from an empty build on commit `a3009a1` rebuilt the block and passed
-again with the same figures (run R08, `runs/R08_signoff_clean.rst`). No item is
-pending. The RTL is frozen as it stands since commit `3612663`.
+The block is signed off as release 1.0. `make signoff` from a clean
+checkout of commit `851efc0` with an empty build ended in SIGNOFF
+PASS (run R15, `runs/R15_release.rst`), and the project's own checks,
+the global-route correlation and the stage-margin test passed on the same
+build. The RTL is frozen as it stands since commit `3612663`, and the
+outline is held by the specification's goal on the die area.
 
 ## Targets
 
-The table gives each target with the figure measured on the signed-off
-build of commit `c45cc8f`, and the run that measured it. Figures that rest
-on the typical-only SRAM views (timing through the macros, power, IR drop)
-are estimates.
+The table gives each target with the figure of the release run R15 on
+commit `851efc0`. Run R14, on the same flow inputs at commit
+`da14da3`, gave every sign-off figure equal. Figures that rest on the
+typical-only SRAM views (timing through the macros, power, IR drop) are
+estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured, R15 | Check |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.952 ns | setup +52.4 ps | sign-off R07 |
-| Hold, also at FF | >= 0 | +21.3 ps at FF (worst mode) | sign-off R07 |
-| Clock insertion at SS | <= 350 ps | 315.3 ps max | `make routed-targets`, R07 build |
-| Clock skew at SS | <= 80 ps | 20.4 ps | `make routed-targets`, R07 build |
-| Classification | <= 2,200 cycles | 2,093 cycles | bench `test=workload`, R07 |
-| Descriptor list | <= 16,000 cycles | 2,698 (workload), 14,452 (worst case) | bench `test=workload`, `test=stripes`, R07 |
-| Floorplan | 1.5:1, 54% start | core 287.3 x 191.7 um, 53.9% start | `make check`, R07 build |
-| Scan | 16 chains within 2% | 16 chains of 712 to 713 flops | `make check`, `make scan-shift`, R07 build |
-| SLVT share | <= 28% of instances | 3.0% of logic cells | `make routed-targets`, R07 build |
-| Static IR drop | <= 3% per rail | 1.98% (estimate) | sign-off R07 |
-| Correlation, p95 and bias | <= 20 ps, < 5 ps | 17.2 ps, 0.0 ps | `make correlation`, R07 build |
-| Capture-mode hold at FF | >= 0 | +24.6 ps | `make capture-timing`, R08 build |
+| Core clock, setup at SS | 0.952 ns | +58.5 ps (func), TNS 0 | sign-off |
+| Setup at TT and FF | >= 0 | +200.6 ps and +270.8 ps (func) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +51.7, +33.3, +20.4 ps (worst mode) | sign-off |
+| Shift mode, setup at SS | >= 0 | +4,848.3 ps | sign-off |
+| Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | sign-off goal |
+| Clock insertion at SS | <= 350 ps | 324.5 ps max, 310.5 ps mean | `make routed-targets` |
+| Clock skew at SS | <= 80 ps | 24.7 ps (sign-off: latency 287.3 ps, skew 27.3 ps) | `make routed-targets` |
+| Classification | <= 2,200 cycles | 2,093 cycles | bench `test=workload` |
+| Descriptor list | <= 16,000 cycles | 2,698 (workload), 14,452 (worst case) | bench `test=workload`, `test=stripes` |
+| Floorplan | 1.5:1, 54% start | core 287.3 x 191.7 um, 54.2% start | `make check` |
+| Scan | 16 chains within 2% | 16 chains of 712 to 713 flops, 4,108 bits shifted, 0 mismatches | `make check`, `make scan-shift` |
+| SLVT share | <= 28% of instances | 3.0% of 70,581 logic cells | `make routed-targets` |
+| Static IR drop | <= 3% per rail | 1.80% (estimate) | sign-off |
+| Power | (reported) | 46.5 mW, 32.5 mW of it in the macros (estimate) | sign-off |
+| Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | 15.8 ps, -1.7 ps | `make correlation` |
+| Stage margins | no endpoint of the 1,000 worst below its stage slack less its margin | 0 misses at every stage | `make correlation` |
+| Capture-mode hold at FF | >= 0 | +17.8 ps every path, +26.7 ps core to ring, +27.4 ps ring to core | `make capture-timing` |
+| Equivalence, RTL to routed netlist | every compare point proved | 25,444 points register by register, 2,652 at outputs and macro pins | `make equivalence-final` |
+
+The stage margins (ps) and the error of each stage's slack against
+extraction over the 1,000 worst setup endpoints of R15 are given below. The
+margins were written from builds R10 and R13 before this run
+(`doc/plan.rst`, section 9.3, and `doc/correlation.rst`).
+
+| Stage | Margin | Bias | P95 error | Worst optimism | Misses |
+|---|---|---|---|---|---|
+| Synthesis | 185 | -17.5 | 115.5 | +171.5 | 0 |
+| Floorplan | 410 | +222.6 | 343.1 | +407.0 | 0 |
+| Global placement | 225 | +14.7 | 70.1 | +102.4 | 0 |
+| Detailed placement | 160 | +0.2 | 68.3 | +107.0 | 0 |
+| Clock tree | 110 | -14.9 | 79.8 | +47.3 | 0 |
+| Global route | 40 | -1.6 | 15.8 | +36.6 | 0 |
 
 ## Open points
 
-- `TILES_PER_CYCLE` = 8 is not built. At 4 the block has 55,348 placed
-  cells with fill and taps left out, against the planned 50,000, so the
-  parameter stays at 4 (`runs/R01_first_synthesis.rst`).
+- The block has 70,581 placed logic cells against the planned 50,000 at
+  `TILES_PER_CYCLE` = 4 (44,058 after synthesis). The slew limit of
+  120 ps that the correlation needed added about 12,000 buffers at
+  placement. Eight tiles per cycle is not built.
+- Placement-stage slack lies within 68 ps of extraction at the 95th
+  percentile (bias 0.2 ps), not the tens of ps aimed at. The rest is
+  mostly hold buffers on register paths that also have short branches.
+- Global route leaves 2 gcell edges over the adjusted capacity, each with
+  free tracks, and detailed routing ends with no violation.
+- The sign-off command's rtl check leaves 845 of 36,586 register next
+  states (counts, sums and products in the tile scorers, the verifier and
+  the bitmap input) to random cycles. The project's register-paired proof
+  proves all of them (`tools/README.rst`).
 - Two mutants survive, and no input at the ports can reveal either
   (`doc/verification.rst`, section 2).
-- The stage margins before the clock tree are large, because the early
-  stages time with ideal clocks and before hold repair (`runs/runs.rst`).
 - The DRC deck ran on a fifth of the die's windows, the macros are black
   boxes in DRC and LVS, and the kit has no device-level LVS deck.
-- The capture-mode hold figure of the R08 build (+24.6 ps) differs from
-  the +18.8 ps recorded for R07, although every sign-off figure is equal;
-  the cause was not traced (`runs/R08_signoff_clean.rst`).
+- The ECO stage found nothing to repair, so its repair path has not been
+  exercised on a real violation.
 
 ## Use
 
@@ -77,6 +105,9 @@ layout. Other targets:
 | `make scan-shift` | shift simulation through all 16 chains of the routed netlist |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in each simulator |
 | `make sim-reset-x` | four-state reset simulation of the control outputs |
+| `make correlation`, `make margin-test` | global-route correlation and the stage-margin test |
+| `make worst-paths` | the worst setup and hold paths of each mode, with their delay shares |
+| `make equivalence`, `make equivalence-final` | the stitched and the routed netlist proved against the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
 `build/` is best made a link to a folder on a large disk before the first
@@ -84,10 +115,10 @@ build. Every stage is redone when the content of its inputs changes.
 
 ## Tools
 
-The project needs the `signoff` command, whose verdict alone is sign-off,
-and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, which also lists their versions and the step each one
-runs. OpenROAD, OpenSTA, OpenRCX, Verilator, Yosys and KLayout do the rest.
+The project needs the `signoff` command first, whose verdict alone is
+sign-off. It also needs the synthesis, layout, simulation and equivalence
+tools named in `tools/README.rst`, which lists their versions and the step
+each one runs. OpenROAD, OpenSTA, OpenRCX, Verilator, Yosys and KLayout do the rest.
 The ASAP7 kit and its platform are read where they are installed.
 
 ## Documents
@@ -99,4 +130,5 @@ The ASAP7 kit and its platform are read where they are installed.
 | `doc/design_review.rst` | findings of the plan review and the test of each |
 | `doc/verification.rst` | bench runs, mutants and the project's own checks |
 | `doc/integration.rst` | hand-off views, pins and budgets, clocks, constraints, resets, power, scan and the check of the views |
-| `runs/runs.rst` | the table of runs and the stage margins |
+| `doc/correlation.rst` | the correlation record of the release run |
+| `runs/runs.rst` | the table of runs and a record of each |
