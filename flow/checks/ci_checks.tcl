@@ -24,13 +24,16 @@ set block [ord::get_db_block]
 #  Constraints that match nothing
 # ----------------------------------------------------------------------------
 
-# Each query of the constraints is watched while they are read
+# Each query of the constraints is watched while they are read. A design
+# limit on [current_design] makes the reader try the design's name as a
+# clock and a port first, which is no query of the constraints.
 set empty_queries {}
+set design_name [$block getName]
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query watched_$query
     proc $query {args} [format {
         set found [watched_%1$s {*}$args]
-        if {![llength $found]} { lappend ::empty_queries "%1$s $args" }
+        if {![llength $found] && [lindex $args end] ne $::design_name} { lappend ::empty_queries "%1$s $args" }
         return $found
     } $query]
 }
