@@ -12,17 +12,20 @@ Malahide-VRD integration notes
 ``vrd`` is one flat hard block on the ASAP7 kit. It holds its ten SRAM
 macros, its clock trees and its own power grid up to M9. The outline is
 291.654 x 196.020 um (57,170 um2), with a core of 287.3 x 191.7 um. Signals
-are routed on M1 to M7, and M8 and M9 carry only the grid. The top may
+are routed on M2 to M7, and M8 and M9 carry only the grid. The top may
 route over the block on M8 and M9 only, clear of the block's straps, which
 the LEF obstructs on those layers (about 15% of the area). The block was
-signed off in run R08 (commit ``a3009a1``) with +52.4 ps of setup slack at
-SS in the functional mode and +21.3 ps of hold slack at FF.
+signed off in the release run R15 (commit ``851efc0``) with +58.5 ps of
+setup slack at SS in the functional mode. Its worst hold slack is +20.4 ps
+at FF in shift mode, and +21.7 ps at FF in the functional mode.
 
-Every figure below names the run or build that gave it. Sign-off figures
-come from run R08, which repeated those of R07 exactly. The hand-off views
-and the figures read from them come from the build of the flow of commit
-``fbdb1b7``, whose project checks (insertion, spread, correlation and
-capture timing) give the figures of R08's build.
+Every figure below names the run or build that gave it. R15 was built from a
+clean checkout with an empty build, and run R14 (the build of the flow of
+``ce2bb57`` with the configuration of ``da14da3``) gave the same figures. A
+figure marked "R15 (as R14)" was read from the files of R15 and found equal
+in those of R14. The hand-off views and the project's own checks (insertion,
+spread, correlation, capture timing and the hand-off check) were made in the
+build of R15 and, but for the dates they carry, equal those of R14's build.
 
 2. Hand-off views
 =================
@@ -64,18 +67,18 @@ as the top would (section 11).
 ===================
 
 The pin sides follow the neighbors of the block. The positions in the table
-below are read from the LEF of the build of ``fbdb1b7``, in um from the
-lower left corner of the outline.
+below are read from the LEF of R15 (as R14), in um from the lower left
+corner of the outline.
 
 ===================================  ======  =====  ====================================
 Pins                                 Edge    Layer  Position
 ===================================  ======  =====  ====================================
-``bitmap_*``                         north   M5     x 134.5 to 147.3
-``desc_*``                           east    M4     y 5.3 to 13.8, within the south strip
-``clk``, ``rst_n``                   south   M5     x 5.2 and 7.2, at the southwest corner
+``bitmap_*``                         north   M5     x 134.4 to 160.8
+``desc_*``                           east    M4     y 13.2 to 21.5, within the south strip
+``clk``, ``rst_n``                   south   M5     x 5.1 and 7.2, at the southwest corner
 ``scan_in[k]``, ``scan_out[k]``      south   M5     one pair every 18 um from x 10.1 to 281.5
-``ring_*``, ``test_mode``            south   M5     x 132.0 to 156.0
-``scan_en``                          south   M5     x 166.9
+``ring_*``, ``test_mode``            south   M5     x 153.9 to 178.9
+``scan_en``                          south   M5     x 154.3
 ``VDD``, ``VSS``                     top     M9     straps over the whole block (section 7)
 ===================================  ======  =====  ====================================
 
@@ -112,69 +115,66 @@ measured it, is given in the table below.
 =========================================  ================================  ==========================
 Figure                                     Value                             Source
 =========================================  ================================  ==========================
-Clock latency and skew in sign-off         281.3 ps, 19.3 ps                 run R08 (as R07)
-Insertion at SS with the 5% late derate,   303.9 ps mean, 315.3 ps max,      ``make routed-targets``,
-``clk`` driven by ``BUFx4_ASAP7_75t_R``    20.4 ps spread, 11,107 registers  R08 build
-SRAM clock pins, as above                  246.6 to 256.8 ps                 build of ``fbdb1b7``
+Clock latency and skew in sign-off         287.3 ps, 27.3 ps                 run R15 (as R14)
+Insertion at SS with the 5% late derate,   310.5 ps mean, 324.5 ps max,      ``make routed-targets``,
+``clk`` driven by ``BUFx4_ASAP7_75t_R``    24.7 ps spread, 11,107 registers  R15 (as R14)
+SRAM clock pins, as above                  243.0 to 259.3 ps                 as above
 =========================================  ================================  ==========================
 
 The Liberty views carry the insertion as clock-tree-path arcs on ``clk``
-and ``ring_clk``. Their values at a clock slew of 0 ps, without derates, are
-given in the table below (build of ``fbdb1b7``). The pin capacitance of
-``clk`` is 3.9 fF at SS.
+and ``ring_clk``. Their values for a rising edge at a clock slew of 0 ps,
+without derates, are given in the table below (R15, as R14). The pin
+capacitance of ``clk`` is 3.9 fF at SS.
 
 ========  ==========================  ==========================
 Corner    ``clk`` min / max           ``ring_clk`` min / max
 ========  ==========================  ==========================
-SS        211.4 / 286.9 ps            130.5 / 155.9 ps
-TT        167.4 / 224.1 ps            99.7 / 118.5 ps
-FF        143.8 / 193.2 ps            83.3 / 98.6 ps
+SS        208.1 / 295.7 ps            133.8 / 158.7 ps
+TT        165.3 / 232.7 ps            101.4 / 119.8 ps
+FF        143.1 / 200.8 ps            83.6 / 99.1 ps
 ========  ==========================  ==========================
 
 The port budgets count from the block's registers, not from its pin, so the
 top must balance its own registers on the bitmap and descriptor links
 against the block's mean register arrival and not against the pin. That
-arrival is 281.3 ps after the pin in sign-off (R08), and 303.9 ps at SS
-with the late derate in the project's own check. A clock tree builder that
-reads the views' clock-tree-path arcs balances against them by itself. The
-ring link needs the same for ``ring_clk``, although its 8 ns period leaves
-ample room. The top's skew between its link registers and the block's mean
-arrival comes out of the budgets of section 3.
+arrival is 287.3 ps after the pin in sign-off (R15, as R14), and 310.5 ps at
+SS with the late derate in the project's own check. A clock tree builder
+that reads the views' clock-tree-path arcs balances against them by itself.
+The ring link needs the same for ``ring_clk``, although its 8 ns period
+leaves ample room. The top's skew between its link registers and the block's
+mean arrival comes out of the budgets of section 3.
 
 5. Timing views and constraints
 ===============================
 
 Each SDC holds one sign-off mode and stands alone. It was written in
-OpenROAD after the mode's project constraints had been read on the final
-DEF with the SPEF of all three corners and propagated clocks, so every port
+OpenROAD after the mode's project constraints had been read on the final DEF
+with the SPEF of all three corners and propagated clocks, so every port
 budget is a number with a reference pin, and the file holds no ``source``
-line and no procedure call. The reference pin of each clock is the
-register nearest the mean arrival at all three corners. Sign-off picks one
-at each corner, and the hand-off check found every endpoint at SS within
-1.3 ps of the project's constraints. Each driver names the cell alone, so
-that each corner's library supplies it. The contents of the two files are
-given in the table below.
+line and no procedure call. The reference pin of each clock is the register
+nearest the mean arrival at all three corners. Sign-off picks one at each
+corner, and the hand-off check of R15 (as R14) found every endpoint at SS
+within 0.61 ps of the project's constraints. Each driver names the cell
+alone, so that each corner's library supplies it. The contents of the two
+files are given in the table below.
 
-==================  ======================================  ======================================
-Item                ``vrd_func.sdc``                        ``vrd_shift.sdc``
-==================  ======================================  ======================================
-``clk``             952 ps, propagated                      10 ns, propagated
-``ring_clk``        8 ns, propagated                        8 ns, unused: the clock mux gives the
-                                                            ring domain ``clk``
-Uncertainty         30 ps setup, 8 ps hold                  30 ps setup, 8 ps hold
-Case analysis       ``test_mode`` = 0, ``scan_en`` = 0      ``test_mode`` = 1, ``scan_en`` = 1
-Reference pins      ``u_desc_out.g_slot[2].entry[3]``       ``u_verifier.todo[29]``
-                    (``clk``), ``u_ring_node.reg_cols[5]``  (``clk``, also for the ring ports)
-                    (``ring_clk``)
-Resets              max delay 952 ps (``rst_n``) and 8 ns   max delay 10 ns on both, latency
-                    (``ring_rst_n``), latency ignored, no   ignored, no hold check
-                    hold check
-Crossings           ``clk`` to ``ring_clk`` and back: max   none, one clock
-                    delay 952 ps, latency ignored, no hold
-                    check
-Derates             5% early and late on cells and nets,    as func
-                    10% on the SRAMs
-==================  ======================================  ======================================
+==================  ===================================================  ======================================
+Item                ``vrd_func.sdc``                                     ``vrd_shift.sdc``
+==================  ===================================================  ======================================
+``clk``             952 ps, propagated                                   10 ns, propagated
+``ring_clk``        8 ns, propagated                                     8 ns, unused: the clock mux gives the
+                                                                         ring domain ``clk``
+Uncertainty         30 ps setup, 8 ps hold                               30 ps setup, 8 ps hold
+Case analysis       ``test_mode`` = 0, ``scan_en`` = 0                   ``test_mode`` = 1, ``scan_en`` = 1
+Reference pins      ``u_scorer.g_tile[0].u_tile_scorer.cadence_s6[0]``   ``u_grower.settle_next[10]``
+                    (``clk``), ``u_cdc.ring_frame[4]`` (``ring_clk``)    (``clk``, also for the ring ports)
+Resets              max delay 952 ps (``rst_n``) and 8 ns                max delay 10 ns on both, latency
+                    (``ring_rst_n``), latency ignored, no hold check     ignored, no hold check
+Crossings           ``clk`` to ``ring_clk`` and back: max delay          none, one clock
+                    952 ps, latency ignored, no hold check
+Derates             5% early and late on cells and nets, 10% on the      as func
+                    SRAMs
+==================  ===================================================  ======================================
 
 The Liberty views hold the functional mode only. Shift timing at the top is
 done with ``vrd.v``, the SPEF and ``vrd_shift.sdc``. With ``scan_en`` held
@@ -189,9 +189,10 @@ the bounds that leave the clock latency out (the resets and the crossings
 of the table above) have no form in the views. The setup arcs on ``rst_n``
 and ``ring_rst_n`` credit the clock's insertion, and the top must bound
 both resets by its own constraints. A view may be tighter than the block,
-since each arc takes the worst path from its port. On the ring ports the
-views were up to 12.5 ps tighter (hold of ``ring_out_ready`` at SS), and the
-cause was not traced.
+since each arc takes the worst path from its port. In R15 (as R14) the
+views were more than 1 ps tighter on ``desc_ready`` and on some of the ring
+ports, by up to 11.2 ps (hold of ``ring_out_ready`` at SS), and the cause
+was not traced.
 
 6. Resets
 =========
@@ -231,15 +232,17 @@ M9       vertical    1.6 um    32.4 um   nine VDD and nine VSS pins, y 2.15
 =======  ==========  ========  ========  ====================================
 
 The first VSS pin lies at x 5.36 to 6.96 um and the first VDD pin at x 8.56
-to 10.16 um, each repeating every 32.4 um. The block draws 46.0 mW in the
-workload run of R08 (as R07), 32.5 mW of it in the SRAMs.
+to 10.16 um, each repeating every 32.4 um (LEF of R15, as R14). The block
+draws 46.5 mW at TT in the workload run of R15 (as R14), 32.5 mW of it in
+the SRAMs.
 
 The static IR drop limit of the specification is 3% on each rail, from the
-supply to the cells. The block uses 1.98% (13.9 mV at TT) in run R08, with
-every M9 strap fed as an ideal supply, which is sign-off's default. The top
-therefore has 1.02% (7.1 mV) for its drop from the bumps to these pins,
-since the two drops add. A top grid that feeds the straps at a few points
-only also raises the drop inside the block above 1.98%.
+supply to the cells. The block uses 1.80% (12.6 mV at TT) on VSS and 1.75%
+(12.2 mV) on VDD in run R15 (as R14), with every M9 strap fed as an ideal
+supply, which is sign-off's default. The top therefore has 1.20% (8.4 mV)
+for its drop from the bumps to these pins, since the two drops add. A top
+grid that feeds the straps at a few points only also raises the drop inside
+the block above 1.80%.
 
 8. Bring-up
 ===========
@@ -256,46 +259,45 @@ the codec router can count lists without reading registers.
 =======
 
 The block has 16 scan chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, with 11,396 scan flops and seven lockup latches. With
+``scan_out[15:0]``, with 11,396 scan flops and six lockup latches. With
 ``test_mode`` and ``scan_en`` high every flop shifts on ``clk``, and the
 memories are held off. A bit driven into a chain of n flops leaves it n
 cycles later. Every scan flop passes its bit inverted, because the kit's
 scan flop has an inverted output only, so the chains of 713 flops return
-their data inverted and those of 712 return it true. The shift bench of
-run R08 checked all 16 chains this way.
+their data inverted and those of 712 return it true. The shift bench on
+the netlist of R15 (as R14) checked all 16 chains this way, with 4,108 bits
+over 969 cycles of 10 ns and no mismatch.
 
-Chains 5 to 11 open with flops of the ring domain, which in test mode hang
+Chains 8 to 13 open with flops of the ring domain, which in test mode hang
 on the ring branch of the clock mux. A lockup latch passes each of them on
-to the core flops, and every chain ends on a core flop. The chains of the
-build of ``fbdb1b7`` (``build/vrd/reports/scan_chains.tsv``) are given in
-the table below.
+to the core flops, and every chain ends on a core flop. The chains of R15
+(as R14) are given in the table below.
 
 =====  =====  =================================================  =================================================  =====================
 Chain  Flops  Head (behind ``scan_in``)                          Tail (ahead of ``scan_out``)                       Lockup latch
 =====  =====  =================================================  =================================================  =====================
-0      712    ``u_core_reset_sync.meta``                         ``u_scorer.g_tile[0].u_tile_scorer.high_s1[21]``
-1      712    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[25]``    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[35]``
-2      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s2[42]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s3[42]``
-3      713    ``u_scorer.g_tile[0].u_tile_scorer.score_s3[44]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s3[45]``
-4      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s4[43]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s4[38]``
-5      712    ``u_cdc.config_snapshot[25]``                      ``u_cdc.cfg_changes_min[0]``                       ``scan_lockup_5_20``
-6      712    ``u_ring_node.reg_changes_max[4]``                 ``u_cdc.cfg_score_min[3]``                         ``scan_lockup_6_92``
-7      713    ``u_ring_node.entry_data_0[1]``                    ``u_verifier.stage2_word[50]``                     ``scan_lockup_7_56``
-8      712    ``u_ring_node.entry_data_0[16]``                   ``u_verifier.stage3_count[3][4]``                  ``scan_lockup_8_25``
-9      712    ``u_ring_reset_sync.meta``                         ``u_cdc.u_status_ack_sync.q``                      ``scan_lockup_9_52``
-10     712    ``u_cdc.u_core_reset_seen_sync.meta``              ``u_cdc.status_snapshot[25]``                      ``scan_lockup_10_22``
-11     713    ``u_cdc.ring_restart``                             ``u_cdc.status_snapshot[21]``                      ``scan_lockup_11_22``
-12     712    ``u_frame_ctrl.status_dropped[3]``                 ``u_verifier.rect_push_data[31]``
-13     712    ``u_verifier.stage2_tag[13]``                      ``u_verifier.stage3_last``
-14     712    ``u_verifier.judge_prev_limit[9]``                 ``u_verifier.judge_prev_limit[16]``
-15     713    ``u_verifier.prev_total[3]``                       ``u_verifier.prev_total[1]``
+0      712    ``u_scorer.g_tile[1].u_tile_scorer.score_s3[29]``  ``u_scorer.g_tile[1].u_tile_scorer.score_s3[40]``
+1      712    ``u_scorer.g_tile[1].u_tile_scorer.score_s4[35]``  ``u_scorer.g_tile[0].u_tile_scorer.high_s1[27]``
+2      712    ``u_scorer.g_tile[0].u_tile_scorer.high_s1[11]``   ``u_scorer.g_tile[0].u_tile_scorer.high_s1[12]``
+3      713    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[16]``    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[12]``
+4      712    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[13]``    ``u_scorer.g_tile[0].u_tile_scorer.score_s2[15]``
+5      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s2[14]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s2[23]``
+6      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s3[20]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s3[16]``
+7      713    ``u_scorer.g_tile[0].u_tile_scorer.score_s3[5]``   ``u_cdc.cfg_score_tol[4]``
+8      712    ``u_cdc.config_snapshot[27]``                      ``u_cdc.cfg_score_min[1]``                         ``scan_lockup_8_39``
+9      712    ``u_ring_node.entry_data_1[39]``                   ``u_verifier.stage2_word[6]``                      ``scan_lockup_9_69``
+10     712    ``u_ring_node.reg_score_min[3]``                   ``u_cdc.status_snapshot[5]``                       ``scan_lockup_10_73``
+11     713    ``u_ring_node.entry_data_1[40]``                   ``u_cdc.status_snapshot[6]``                       ``scan_lockup_11_53``
+12     712    ``u_cdc.ring_rect_count[2]``                       ``u_cdc.status_snapshot[22]``                      ``scan_lockup_12_40``
+13     712    ``u_cdc.ring_dropped[2]``                          ``u_cdc.cfg_prev_eighths[1]``                      ``scan_lockup_13_15``
+14     712    ``u_verifier.area[7]``                             ``u_verifier.judge_prev_limit[0]``
+15     713    ``u_verifier.judge_prev_limit[4]``                 ``u_verifier.judge_prev_limit[6]``
 =====  =====  =================================================  =================================================  =====================
 
-Synthesis added a suffix to each register name (``$_DFF_P_``, or
-``$_DFFE_PP_`` for chain 15), which the table leaves out. The latch
-``scan_lockup_k_p`` stands ahead of flop p of chain k, the first core flop
-of that chain. ``scan_out[k]`` lies 2 um east of ``scan_in[k]`` on the south
-edge.
+Synthesis added a suffix to each register name (``$_DFF_P_``), which the
+table leaves out. The latch ``scan_lockup_k_p`` stands ahead of flop p of
+chain k, the first core flop of that chain. ``scan_out[k]`` lies 2 um east
+of ``scan_in[k]`` on the south edge.
 
 10. Estimates and views of limited scope
 ========================================
@@ -306,13 +308,13 @@ following are therefore estimates or incomplete:
 
 * timing through the SRAMs at every corner, which uses the typical view
   with a 10% derate,
-* the power of 46.0 mW and the IR drop of 1.98% (R08), which rest on the
-  stated SRAM power of 3.0 mW for each history bank and 1.0 mW for each
-  other macro,
+* the power of 46.5 mW and the IR drop of 1.80% (R15, as R14), which rest
+  on the stated SRAM power of 3.0 mW for each history bank and 1.0 mW for
+  each other macro,
 * the GDS, whose SRAM cells are empty, so the top must stream the SRAM
   drawings in under the master names,
-* DRC and LVS of R08, which treated the SRAMs as black boxes and ran the DRC
-  deck on 120 of the die's 600 windows.
+* DRC and LVS of R15 (as R14), which treated the SRAMs as black boxes and
+  ran the DRC deck on 120 of the die's 600 windows.
 
 The Liberty views model the functional mode alone and leave out the bounds
 that ignore clock latency (section 5).
@@ -322,36 +324,40 @@ that ignore clock latency (section 5).
 
 ``make handoff-check`` reads the views with OpenROAD, OpenSTA and KLayout
 only, writes ``build/vrd/reports/handoff_check.txt`` and fails on any miss.
-On the views of the build of ``fbdb1b7`` all 21 items passed, in 7 minutes
-at 8 threads, with the results given in the table below.
+On the views of R15 all 21 items passed, in 7 minutes at 8 threads, with the
+results given in the table below. The check of R14 gave the same results.
 
 ==================================  ==============================================================
 Item                                Result
 ==================================  ==============================================================
 Files                               17 of 17 present
 SPEF                                SS, TT and FF equal but for the date; every net with a load
-                                    annotated at each corner. 155 drivers have none, since
+                                    annotated at each corner. 158 drivers have none, since
                                     nothing is wired to them (121 ties, 32 unused SRAM read
-                                    bits, 2 adder carries).
+                                    bits, 2 adder carries, one buffer and two inverters).
 LEF                                 read without warnings; macro of class BLOCK, 291.654 x
                                     196.020 um, every port a pin, VDD and VSS on M9
 GDS                                 one top cell ``vrd`` inside the LEF outline, empty cells
                                     only for the three SRAM masters
-SDC, both modes                     no Tcl, every budget a number, every input budgeted or held,
-                                    read on ``vrd.v`` without warnings or unmatched objects
-SDC against the project's           same statements but for the reference pins; every endpoint
-                                    at SS within 1.15 ps (func setup) and 1.24 ps (shift hold)
+SDC, both modes                     783 statements (func) and 778 (shift), no Tcl, every budget
+                                    a number, every input budgeted or held, read on ``vrd.v``
+                                    without warnings or unmatched objects
+SDC against the project's           same statements but for the reference pins; each of the
+                                    36,798 endpoints at SS within 0.16 ps (setup) and 0.19 ps
+                                    (hold) in func, and 0.61 ps and 0.29 ps in shift
 Liberty, each corner                read without warnings, 255 pins, at the voltage and
                                     temperature of the kit's cells of that corner
 Ports, each corner                  setup, hold and clock-to-output of every port at input slews
-                                    of 0 and 40 ps against ``vrd.v`` with that corner's SPEF:
-                                    views at most 0.37 ps looser and 12.49 ps tighter (SS)
+                                    of 0 and 40 ps (1,452 figures) against ``vrd.v`` with that
+                                    corner's SPEF: views at most 0.31, 0.25 and 0.19 ps looser
+                                    and 11.18, 6.22 and 5.55 ps tighter at SS, TT and FF
 ==================================  ==============================================================
 
 The view may be at most 1 ps looser than the block and 15 ps tighter. The
-check was seen to fail on a planted fault: ``make handoff-fault`` lowers
-the SS view's setup tables of ``bitmap_valid`` by 40 ps in a copy of the
-views, and the check reported that port 39.97 ps looser than the block and
-failed. Not checked by it are the LEF pin shapes against the GDS, antenna
-data, the views' power, a second extraction, and DRC and LVS, which are
-sign-off's.
+check was seen to fail on a planted fault in the views of the build of
+``fbdb1b7``: ``make handoff-fault`` lowers the SS view's setup tables of
+``bitmap_valid`` by 40 ps in a copy of the views, and the check reported
+that port 39.97 ps looser than the block and failed. The fault was not
+planted in the views of R14 or R15. Not checked by it are the LEF pin shapes
+against the GDS, antenna data, the views' power, a second extraction, and
+DRC and LVS, which are sign-off's.
