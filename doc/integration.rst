@@ -15,12 +15,14 @@ macros, its clock trees and its own power grid up to M9. The outline is
 are routed on M2 to M7, and M8 and M9 carry only the grid. The top may
 route over the block on M8 and M9 only, clear of the block's straps, which
 the LEF obstructs on those layers (about 15% of the area). The block was
-signed off in the release run R15 (commit ``851efc0``) with +58.5 ps of
-setup slack at SS in the functional mode. Its worst hold slack is +20.4 ps
+signed off in run R15 (commit ``851efc0``) and again in the release run
+R16 (commit ``a1d66da``, tag ``v1.0``), with +58.5 ps of setup slack at SS
+in the functional mode. Its worst hold slack is +20.4 ps
 at FF in shift mode, and +21.7 ps at FF in the functional mode.
 
-Every figure below names the run or build that gave it. R15 was built from a
-clean checkout with an empty build, and run R14 (the build of the flow of
+Every figure below names the run or build that gave it. R15 and R16 were
+built from clean checkouts with empty builds, R16's figures and reports
+equal R15's, and run R14 (the build of the flow of
 ``ce2bb57`` with the configuration of ``da14da3``) gave the same figures. A
 figure marked "R15 (as R14)" was read from the files of R15 and found equal
 in those of R14. The hand-off views and the project's own checks (insertion,

@@ -166,8 +166,10 @@ Fault                  Clean copy                          Planted copy
 The sign-off command refuses ``--only`` together with ``--release``, and
 without ``--release`` it plants ``unreset_fill`` alone (caught in 13 s).
 The six release faults were therefore planted by ``--only faults`` on a
-copy of the configuration without their release flags. No release run has
-been made with these faults.
+copy of the configuration without their release flags. The release run
+R16 (commit ``a1d66da``) then planted all eight faults, the seven above and
+``low_placement_margin``, and caught each (``PASS faults 8 of 8 items
+passed``).
 
 4. Not covered
 ==============

@@ -37,6 +37,7 @@ R12    work tree   extraction, 5 builds    +39.5    0      not     not kept  0  
 R13    ``d5f8730`` extraction              +58.6    0      +21.7   2         0      not kept     ``R13_margins_hold.rst``
 R14    ``da14da3`` sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R14_signoff_record.rst``
 R15    ``851efc0`` sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R15_signoff_clean.rst``
+R16    ``a1d66da`` release, PASS          +58.5    0      +20.4   2         0      8,946        ``R16_release.rst``
 =====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 2. Stage margins

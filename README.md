@@ -11,22 +11,23 @@ closing at 1.05 GHz.
 
 ![Routed vrd: eight history banks in two columns per side, the data path in the centre](runs/images/vrd_routed.png)
 
-The block is signed off as release 1.0. `make signoff` from a clean
-checkout of commit `851efc0` with an empty build ended in SIGNOFF
-PASS (run R15, `runs/R15_release.rst`), and the project's own checks,
-the global-route correlation and the stage-margin test passed on the same
-build. The RTL is frozen as it stands since commit `3612663`, and the
+The block is signed off as release 1.0 (tag `v1.0`, commit `a1d66da`).
+`make signoff` from a clean checkout of that commit with an empty build
+ended in SIGNOFF PASS (run R16, `runs/R16_release.rst`), and the project's
+own checks, the global-route correlation and the stage-margin test passed
+on the same build. `signoff run signoff/vrd.toml --release` on that build
+passed too, with all eight planted faults caught. The RTL is frozen as it stands since commit `3612663`, and the
 outline is held by the specification's goal on the die area.
 
 ## Targets
 
-The table gives each target with the figure of the release run R15 on
-commit `851efc0`. Run R14, on the same flow inputs at commit
-`da14da3`, gave every sign-off figure equal. Figures that rest on the
+The table gives each target with the figure of the release run R16 on
+commit `a1d66da`. Runs R14 (`da14da3`) and R15 (`851efc0`), on the same
+flow inputs, gave every figure equal. Figures that rest on the
 typical-only SRAM views (timing through the macros, power, IR drop) are
 estimates.
 
-| Target | Limit | Measured, R15 | Check |
+| Target | Limit | Measured, R16 | Check |
 |---|---|---|---|
 | Core clock, setup at SS | 0.952 ns | +58.5 ps (func), TNS 0 | sign-off |
 | Setup at TT and FF | >= 0 | +200.6 ps and +270.8 ps (func) | sign-off |
@@ -48,7 +49,7 @@ estimates.
 | Equivalence, RTL to routed netlist | every compare point proved | 25,444 points register by register, 2,652 at outputs and macro pins | `make equivalence-final` |
 
 The stage margins (ps) and the error of each stage's slack against
-extraction over the 1,000 worst setup endpoints of R15 are given below. The
+extraction over the 1,000 worst setup endpoints of R16 are given below. The
 margins were written from builds R10 and R13 before this run
 (`doc/plan.rst`, section 9.3, and `doc/correlation.rst`).
 
@@ -72,8 +73,8 @@ margins were written from builds R10 and R13 before this run
   mostly hold buffers on register paths that also have short branches.
 - Global route leaves 2 gcell edges over the adjusted capacity, each with
   free tracks, and detailed routing ends with no violation.
-- The sign-off command's rtl check leaves 845 of 36,586 register next
-  states (counts, sums and products in the tile scorers, the verifier and
+- The sign-off command's rtl check leaves 846 of 36,588 register next
+  states (R16) (counts, sums and products in the tile scorers, the verifier and
   the bitmap input) to random cycles. The project's register-paired proof
   proves all of them (`tools/README.rst`).
 - Two mutants survive, and no input at the ports can reveal either
