@@ -53,3 +53,15 @@ buffers behind ``history_d[26]`` of scorer tile 2 on its way to
 ``high_s1[12]``. Global route left 2 gcell edges over the adjusted
 capacity, each with free tracks, and detailed routing ended with no
 violation. Worst extracted hold was +21.7 ps at FF in the flow's timing.
+
+3. Floorplan taken from the masters
+===================================
+
+From ``dcd4510`` on, the floorplan reads every macro's size, pin edge and
+pin pitch from the masters in the database in place of typed figures. It
+was checked before this run on the build of ``3db0527``: the floorplan
+rebuilt with the new script gave a ``2_floorplan.def`` and ``.odb``
+identical byte for byte to the old ones, and the stages rebuilt from them
+through detailed placement gave identical DEF and databases and the same
+scan chains. R13 and later builds therefore carry the floorplan of R08 but
+for the frozen outline, which also equals it.
