@@ -19,6 +19,11 @@ export VRD_CTS_OPTIONS := -max_skew 80
 # under its target.
 export VRD_REPAIR_OPTIONS := -few_cells
 
+# The placer's seed. The stage margins come from builds placed with other
+# seeds than the sign-off build's, so that their test on that build can fail.
+PLACE_SEED ?= 1
+export VRD_PLACE_OPTIONS := -random_seed $(PLACE_SEED)
+
 # $(call run_layout,SCRIPT)
 run_layout = $(LAYOUT_TOOL) -no_init -exit $(1)
 

@@ -44,6 +44,7 @@ set_design_rules -same_polarity
 # uncertainty, and is taken out again for the slack table, which holds the
 # stage's own estimate
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+set_dont_use $hold_buffers
 set ::stage_margin $setup_margin(synth)
 read_sdc -read_dir /opt/signoff $sdc
 
