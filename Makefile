@@ -87,7 +87,7 @@ synth: $(BUILD)/synth/vrd.v
 
 # $(call layout_stage,TARGET,ODB,SCRIPT,INPUTS)
 define layout_stage
-$$(eval $$(call stamp,$(2),flow/scripts/$(3).tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(4),$(THREADS)))
+$$(eval $$(call stamp,$(2),flow/scripts/$(3).tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl $(4),$(THREADS) $(PLACE_SEED)))
 
 $(BUILD)/$(2).odb: $(STAMP)/$(2).md5
 	@mkdir -p $(LOGS)
@@ -109,7 +109,7 @@ $(eval $(call layout_stage,groute,10_groute,global_route,$(BUILD)/9_cts.odb))
 $(eval $(call layout_stage,route,11_route,detail_route,$(BUILD)/10_groute.odb))
 
 # DEFs that a stage's recipe writes beside its database
-$(foreach stage,11_route 13_eco,$(eval $(BUILD)/$(stage).def: $(BUILD)/$(stage).odb))
+$(foreach stage,6_place 7_scan_stitch 8_detail_place 9_cts 10_groute 11_route 13_eco,$(eval $(BUILD)/$(stage).def: $(BUILD)/$(stage).odb))
 $(BUILD)/13_eco.v: $(BUILD)/13_eco.odb
 
 # ----------------------------------------------------------------------------
@@ -143,7 +143,7 @@ CORRELATION = python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --st
 # Stage slack against the final block's extraction, and the margin test
 # against the written margins. The report stays when the check fails; only a
 # pass leaves the mark.
-$(eval $(call stamp,correlation,flow/checks/correlation.py flow/settings.tcl $(BUILD)/slack/13_eco_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
+$(eval $(call stamp,correlation,flow/checks/correlation.py flow/settings.tcl $(BUILD)/slack/12_extracted.tsv $(BUILD)/slack/13_eco_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
 
 $(BUILD)/reports/correlation.passed: $(STAMP)/correlation.md5
 	$(CORRELATION)
@@ -295,7 +295,7 @@ handoff-fault: $(HANDOFF)/MANIFEST.txt
 	python3 tests/faults/liberty_arc.py $(HANDOFF) $(BUILD)/handoff_fault $(BUILD)/reports/handoff_fault.txt -- \
 	    $(HANDOFF_CHECK) --work $(BUILD)/handoff_fault_check --corners SS --only views
 
-flow: final correlation check
+flow: final correlation check cell-count
 
 # ----------------------------------------------------------------------------
 #  Checks
@@ -319,6 +319,18 @@ $(eval $(call stamp,targets,flow/checks/check_targets.tcl $(SCRIPTS) $(BUILD)/8_
 $(BUILD)/reports/targets.txt: $(STAMP)/targets.md5
 	@mkdir -p $(LOGS)
 	VRD_STAGE=8_detail_place $(call run_layout,flow/checks/check_targets.tcl) > $(LOGS)/targets.log 2>&1
+
+# Cells by class at every stage, from the stages' layouts and the lists of
+# cells that each step added
+COUNTED := $(foreach stage,6_place 7_scan_stitch 8_detail_place 9_cts 10_groute 11_route 13_eco,$(BUILD)/$(stage).def)
+$(eval $(call stamp,cell_count,flow/checks/cell_count.py $(TECH)/tech.mk $(BUILD)/synth/vrd.v $(COUNTED),))
+
+$(BUILD)/reports/cell_count.txt: $(STAMP)/cell_count.md5
+	@mkdir -p $(@D)
+	python3 flow/checks/cell_count.py --build $(BUILD) --tech-mk $(TECH)/tech.mk --report $@
+
+.PHONY: cell-count
+cell-count: $(BUILD)/reports/cell_count.txt
 
 # $(call equivalence,NAME,NETLIST): the netlist against the RTL, outputs
 # with registers free and every register paired by name

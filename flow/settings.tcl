@@ -19,7 +19,11 @@ set bitmap_pin_span    60.0
 set south_strip        26.0
 
 # Placement
-set place_density      0.62
+# At 0.62 the bank read data into the scorer were among the 1,000 worst
+# endpoints, on chains of slew buffers that global routing read about 10%
+# heavier than extraction, and its slack missed the correlation by a bias
+# of -11 ps. Spread wider, those paths left the worst 1,000.
+set place_density      0.50
 set port_buffer        BUFx2_ASAP7_75t_R
 # Hold buffers are slow by design and serve hold repair alone
 set hold_buffers       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -64,9 +68,9 @@ set setup_margin(cts)          110
 set setup_margin(groute)       40
 set setup_margin(eco)          0
 
-# Hold read 8 to 10 ps worse in sign-off than in the flow on the first
-# routed block, so hold gets 25 ps over the flow's figure.
-set hold_margin          25
+set hold_margin(cts)    5
+set hold_margin(groute) 5
+set hold_margin(eco)    0
 
 # Routing. Capacity taken off each layer at global route, the lowest
 # layers most because pin access crowds them. With 0.5 on M2 and 0.3 on M3,

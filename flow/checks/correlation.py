@@ -47,18 +47,19 @@ def read_table(path):
     return slacks
 
 
-# Written margins are the setup_margin lines of the flow's settings
-def read_margins(path):
+# Written margins are the setup_margin or hold_margin lines of the flow's
+# settings
+def read_margins(path, kind="setup"):
     if not path.is_file():
         raise BadInput(f"{path}: no such settings file")
     margins = {}
     for line in path.read_text().splitlines():
-        found = re.match(r"\s*set\s+setup_margin\((\w+)\)\s+(\S+)", line)
+        found = re.match(rf"\s*set\s+{kind}_margin\((\w+)\)\s+(\S+)", line)
         if found:
             try:
                 margins[found.group(1)] = float(found.group(2))
             except ValueError:
-                raise BadInput(f"{path}: setup_margin({found.group(1)}) {found.group(2)!r} is no number") from None
+                raise BadInput(f"{path}: {kind}_margin({found.group(1)}) {found.group(2)!r} is no number") from None
     return margins
 
 
@@ -95,6 +96,8 @@ def main():
     parser.add_argument("--bias-limit", type=float, default=5.0)
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--margins", type=Path)
+    parser.add_argument("--routed", default="12_extracted")
+    parser.add_argument("--hold-stages", nargs="+", default=["9_cts", "10_groute"])
     args = parser.parse_args()
 
     try:
@@ -115,6 +118,14 @@ def main():
         missing = [STAGES[stage][0] for stage in args.stages if stage != "11_route" and STAGES[stage][0] not in written]
         if missing:
             raise BadInput(f"{args.settings}: no setup_margin({missing[0]})")
+        routed_hold = read_table(args.slack_dir / f"{args.routed}.hold.tsv")
+        hold_stages = {stage: read_table(args.slack_dir / f"{stage}.hold.tsv") for stage in args.hold_stages}
+        hold_written = read_margins(args.settings, "hold")
+        missing = [STAGES[stage][0] for stage in args.hold_stages if STAGES[stage][0] not in hold_written]
+        if missing:
+            raise BadInput(f"{args.settings}: no hold_margin({missing[0]})")
+        if len(routed_hold) < args.worst:
+            raise BadInput(f"{args.routed}.hold: {len(routed_hold)} endpoints, fewer than the {args.worst} to compare")
     except BadInput as fault:
         print(f"FAIL correlation: {fault}", file=sys.stderr)
         return 2
@@ -188,6 +199,39 @@ def main():
     for name in scan_inputs[:10]:
         stage_text = "  ".join(f"{stage} {stages[stage][name]:.1f}" for stage in stages if name in stages[stage])
         lines.append(f"  {name} extracted {extracted[name]:.1f}; {stage_text}")
+
+    # Hold: each stage's hold slack against the routed block's extracted hold
+    # slack before the ECO, over its worst endpoints. An endpoint misses when
+    # it met the stage's hold margin and fails hold once extracted.
+    hold_ranked = sorted(routed_hold, key=lambda name: (routed_hold[name], name))[:args.worst]
+    lines += ["", f"Hold margin test: worst {len(hold_ranked)} hold endpoints of {args.routed}, extracted slack",
+              f"from {routed_hold[hold_ranked[0]]:.1f} to {routed_hold[hold_ranked[-1]]:.1f} ps, every mode at FF. An endpoint misses",
+              "when its extracted slack is below its slack at the stage less the stage's written hold margin.", "",
+              f"{'stage':<16} {'matched':>8} {'bias':>8} {'p95 |err|':>10} {'p95 opt':>8} {'worst opt':>10} {'worst pess':>11} {'margin':>7} {'misses':>7}"]
+    hold_misses = 0
+    hold_miss_lines = []
+    for stage, slacks in hold_stages.items():
+        key = STAGES[stage][0]
+        matched = [name for name in hold_ranked if name in slacks]
+        if not matched:
+            raise SystemExit(f"FAIL correlation: {stage} holds none of the worst hold endpoints")
+        optimism = [slacks[name] - routed_hold[name] for name in matched]
+        margin = hold_written[key]
+        misses = [name for name in matched if routed_hold[name] < slacks[name] - margin]
+        hold_misses += len(misses)
+        for name in sorted(misses, key=lambda name: routed_hold[name] - slacks[name])[:5]:
+            hold_miss_lines.append(f"  {stage}: {name} stage {slacks[name]:.1f}, extracted {routed_hold[name]:.1f}, "
+                                   f"optimism {slacks[name] - routed_hold[name]:+.1f} ps over a margin of {margin:.0f}")
+        lines.append(
+            f"{stage:<16} {len(matched):>8} {sum(optimism) / len(optimism):>+8.1f} "
+            f"{percentile([abs(value) for value in optimism], 0.95):>10.1f} {percentile(optimism, 0.95):>+8.1f} "
+            f"{max(optimism):>+10.1f} {min(optimism):>+11.1f} {margin:>7.0f} {len(misses):>7}")
+        rows.append((f"{STAGES[stage][1]}, hold", str(len(matched)), f"{sum(optimism) / len(optimism):+.1f}",
+                     f"{percentile([abs(value) for value in optimism], 0.95):.1f}",
+                     f"{percentile(optimism, 0.95):+.1f}", f"{max(optimism):+.1f}", f"{margin:.0f}", str(len(misses))))
+    lines += [""] + (hold_miss_lines or ["  no endpoint misses its hold margin"])
+    misses_total += hold_misses
+
     margins_met = misses_total == 0
     lines += ["", f"{'PASS' if margins_met else 'FAIL'} margins: {misses_total} misses",
               "", f"{'PASS' if correlated and margins_met else 'FAIL'} correlation and margins"]

@@ -26,17 +26,19 @@ proc read_views {{corners SS}} {
     }
 }
 
+# The hold buffers are barred from every step but hold repair. Design and
+# setup repair and port buffering would otherwise take them as the smallest
+# buffers at hand, and the tree would take them as delay.
 proc set_wire_values {} {
     source $::tech_dir/rc.tcl
     set_dont_use $::dont_use
+    set_dont_use $::hold_buffers
 }
 
-# Design repair without the hold buffers, which it would otherwise place
-# on long wires as the smallest buffers at hand
-proc repair_wires {} {
-    set_dont_use $::hold_buffers
-    repair_design
+proc repair_hold {margin} {
     unset_dont_use $::hold_buffers
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_buffers
 }
 
 proc set_layers {} {
@@ -55,14 +57,34 @@ proc load_stage {stage {corners SS}} {
     set_layers
 }
 
-# Scan capture as a second mode, timed at FF only, so that hold repair
-# covers it too. Its port budgets follow the built tree.
-proc add_capture_mode {} {
-    read_sdc -mode capture [file join $::flow_dir constraints capture.sdc]
-    set_mode capture
-    set_propagated_clock [all_clocks]
-    define_scene capture_FF -mode capture -liberty [concat $::libs(FF) $::macro_libs]
+# The test modes join the flow's mode, timed at FF only, so that hold
+# repair covers them too. Scan capture times the crossings between the
+# core and ring domains as paths of clk, and scan shift the chain links of
+# the ring domain, which the core clock reaches through the clock mux in
+# both. Their port budgets follow the built tree.
+proc add_test_modes {} {
+    foreach mode {capture shift} {
+        read_sdc -mode $mode [file join $::flow_dir constraints $mode.sdc]
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        define_scene ${mode}_FF -mode $mode -liberty [concat $::libs(FF) $::macro_libs]
+    }
     set_mode flow
+}
+
+# Instances that each step adds are listed by step, for the count of cells
+# by class (reports/STAGE.added.tsv)
+proc mark_cells {} {
+    set ::cells_before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set ::cells_before [$inst getName] 1 }
+}
+
+proc note_added_cells {step} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name]} { lappend ::added_cells [list $name $step] }
+    }
+    mark_cells
 }
 
 # Setup slack of every endpoint at SS, one line each. Where FF is loaded as
@@ -86,6 +108,28 @@ proc write_slack {stage} {
         puts $file "[get_full_name $pin]\t[format %.1f $slack]"
     }
     close $file
+
+    # Hold slack once the tree is built, the worst of the loaded corners and
+    # modes
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    set modes {flow}
+    foreach scene [sta::scenes] {
+        if {[regexp {^(\w+)_FF$} [$scene name] -> mode]} { lappend modes $mode }
+    }
+    array set hold {}
+    foreach mode $modes {
+        set_mode $mode
+        foreach pin [lsort -unique $endpoints] {
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || abs($slack) > 1e20} continue
+            set name [get_full_name $pin]
+            if {![info exists hold($name)] || $slack < $hold($name)} { set hold($name) $slack }
+        }
+    }
+    set_mode flow
+    set file [open $::build_dir/slack/$stage.hold.tsv w]
+    foreach name [lsort [array names hold]] { puts $file "$name\t[format %.1f $hold($name)]" }
+    close $file
 }
 
 # Instances of each threshold flavour, for the SLVT cap
@@ -100,6 +144,15 @@ proc write_vt_mix {stage} {
         puts $file [format "%-3s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
     }
     close $file
+}
+
+# Worst hold slack in ps over every scene, test modes included
+proc worst_hold {} {
+    set worst 1e30
+    foreach scene [sta::scenes] {
+        set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene $scene min])}]
+    }
+    return $worst
 }
 
 # Worst slack in ps of one corner, max for setup and min for hold
@@ -124,6 +177,12 @@ proc report_corner_slack {title channel} {
 }
 
 proc save_stage {stage} {
+    file mkdir $::build_dir/reports
+    set file [open $::build_dir/reports/$stage.added.tsv w]
+    if {[info exists ::added_cells]} {
+        foreach entry $::added_cells { puts $file [join $entry \t] }
+    }
+    close $file
     write_db  $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
     write_slack $stage

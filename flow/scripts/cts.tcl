@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 8_detail_place {SS FF}
+mark_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -125,6 +126,144 @@ if {$feed_net ne $clock_net && [llength [$feed_net getITerms]] == 2} {
         $trunk_input connect $clock_net
     }
 }
+
+# ----------------------------------------------------------------------------
+#  Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Each chain keeps its flops, but its core flops are put in order of their
+# clock leaf, so that most links join two flops of one leaf net. Such a
+# link meets hold by the flop's own clock-to-output, where a link between
+# leaves has to cover their skew with a hold buffer. The ring-domain head
+# and its lockup latch stay as they are.
+proc next_scan_load {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" && [string match SDF* $master]} { return [list $inst QN] }
+        if {$pin eq "D" && [string match DLL* $master]} { return [list $inst Q] }
+        if {[regexp {^(BUF|INV)} $master]} {
+            set found [next_scan_load [[$inst findITerm Y] getNet]]
+            if {[llength $found]} { return $found }
+        }
+    }
+    return {}
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Up the west half of the chain's stripe and down the east half, as the
+# stitching does
+proc serpentine {x y middle top} { expr {$x < $middle ? $y : 2 * $top - $y} }
+
+set core_top [expr {[$core yMax] / double($dbu)}]
+set report [open $build_dir/reports/scan_chains.tsv w]
+puts $report "chain\tposition\tinstance\tdomain"
+set links_same_leaf 0
+set links_total 0
+set removed_buffers 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set elements {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+        set next [next_scan_load $net]
+        if {![llength $next]} break
+        lassign $next inst output
+        lappend elements $inst
+        set net [[$inst findITerm $output] getNet]
+    }
+    set latch [lsearch -regexp [lmap inst $elements { [$inst getMaster] getName }] {^DLL}]
+    set head [lrange $elements 0 $latch]
+    set flops [lrange $elements [expr {$latch + 1}] end]
+
+    # Leaf groups in the order of their centres along the stripe
+    set xs [lsort -real [lmap inst $flops { lindex [centre $inst] 0 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    array unset group
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        lappend group([[$inst findITerm CLK] getNet]) [list $inst [serpentine $x $y $middle $core_top]]
+    }
+    set groups {}
+    foreach leaf [array names group] {
+        set keys [lmap entry $group($leaf) { lindex $entry 1 }]
+        lappend groups [list $leaf [expr {[tcl::mathop::+ {*}$keys] / [llength $keys]}]]
+    }
+    set order {}
+    foreach entry [lsort -real -index 1 $groups] {
+        foreach member [lsort -real -index 1 $group([lindex $entry 0])] { lappend order [lindex $member 0] }
+    }
+    # A synchronizer's first stage never stands last ahead of the scan output
+    if {[llength $order] > 1 && [regexp {meta} [[lindex $order end] getName]]} {
+        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    # Tail: the scan output's port buffer, or the port itself
+    set tail_port [$block findBTerm "scan_out\[$chain\]"]
+    set tail_sink ""
+    foreach iterm [[$tail_port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set tail_sink [[$iterm getInst] findITerm A] }
+    }
+
+    # Rewire: the first flop takes the net of the old first scan input
+    set old_nets {}
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        lappend old_nets [$scan_input getNet]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    if {$tail_sink ne ""} {
+        lappend old_nets [$tail_sink getNet]
+        $tail_sink disconnect
+        $tail_sink connect $previous
+    } else {
+        $tail_port disconnect
+        $tail_port connect $previous
+    }
+
+    # Buffers left without a load on the old links are taken out
+    set pending $old_nets
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength [$net getBTerms]]} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$loads || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+        lappend pending [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed_buffers
+    }
+
+    set position 0
+    foreach inst $head {
+        if {![string match DLL* [[$inst getMaster] getName]]} { puts $report "$chain\t$position\t[$inst getName]\tring"; incr position }
+    }
+    foreach inst $order {
+        puts $report "$chain\t$position\t[$inst getName]\tcore"
+        incr position
+    }
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        incr links_total
+        if {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} { incr links_same_leaf }
+    }
+}
+close $report
+puts "scan order: $links_same_leaf of $links_total core links within one clock leaf, $removed_buffers buffers taken out"
+
+note_added_cells "clock tree"
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -183,11 +322,13 @@ report_clock_skew -scenes SS > $build_dir/reports/9_cts.skew.txt
 # Setup is repaired at SS and hold at FF in the same session, so that hold
 # cells are priced against setup at once. Hold also covers scan capture,
 # where the ring ports are timed against clk.
-add_capture_mode
+add_test_modes
 estimate_parasitics -placement
 report_corner_slack "before repair" stdout
 repair_timing -setup -setup_margin $setup_margin(cts) {*}$::env(VRD_REPAIR_OPTIONS)
-repair_timing -hold -hold_margin $hold_margin
+note_added_cells "setup repair"
+repair_hold $hold_margin(cts)
+note_added_cells "hold repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 7_scan_stitch
+mark_cells
 
 # ----------------------------------------------------------------------------
 #  Port buffers
@@ -12,7 +13,7 @@ load_stage 7_scan_stitch
 # Every switching port gets a buffer of its own, scan ports included, so
 # this follows the stitching. Each buffer starts on its pin and is legalized
 # beside it. Clock ports are left to the tree.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Inputs that buffer_ports passes by, such as those under case analysis,
 # get one by insert_buffer
@@ -46,6 +47,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} continue
     if {![port_is_buffered $bterm]} { lappend unbuffered $name }
 }
+note_added_cells "port buffers"
 puts "port buffers: $added added by insert_buffer, [llength $unbuffered] ports left unbuffered [lrange $unbuffered 0 4]"
 
 # ----------------------------------------------------------------------------
@@ -55,6 +57,7 @@ puts "port buffers: $added added by insert_buffer, [llength $unbuffered] ports l
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin(detail_place) {*}$::env(VRD_REPAIR_OPTIONS)
+note_added_cells "setup repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,13 +5,20 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage 11_route {SS FF}
+add_test_modes
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/spef/11_route.$corner.spef
 }
 set block [ord::get_db_block]
+mark_cells
 
 # Database, DEF and a netlist without filler and tap cells
 proc write_eco {} {
+    set file [open $::build_dir/reports/13_eco.added.tsv w]
+    if {[info exists ::added_cells]} {
+        foreach entry $::added_cells { puts $file [join $entry \t] }
+    }
+    close $file
     write_db  $::build_dir/13_eco.odb
     write_def $::build_dir/13_eco.def
     set physical {}
@@ -27,10 +34,10 @@ proc write_eco {} {
 
 report_corner_slack "extracted" stdout
 set setup_worst [expr {min([worst_slack_at SS max], [worst_slack_at FF max])}]
-set hold_worst [expr {min([worst_slack_at SS min], [worst_slack_at FF min])}]
+set hold_worst [worst_hold]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
 
-if {$setup_worst >= 0 && $hold_worst >= 0} {
+if {$setup_worst >= 0 && $hold_worst >= $hold_margin(eco)} {
     puts "eco: nothing violates, the routed block is kept as it is"
     write_eco
     exit 0
@@ -63,7 +70,9 @@ foreach net [$block getNets] { set pins_before([$net getName]) [net_pins $net] }
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin(eco) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+note_added_cells "setup repair"
+repair_hold $hold_margin(eco)
+note_added_cells "hold repair"
 
 # Cells that kept their size are locked, so only new and resized cells move
 set locked {}

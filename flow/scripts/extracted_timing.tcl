@@ -7,6 +7,7 @@ set stage $::env(VRD_STAGE)
 set table $::env(VRD_TABLE)
 set ::clock_tree_built 1
 load_stage $stage {SS FF}
+add_test_modes
 
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/spef/$stage.$corner.spef

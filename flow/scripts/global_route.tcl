@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage 9_cts {SS FF}
+mark_cells
 
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -19,12 +20,15 @@ report_corner_slack "routed" stdout
 #  Repair
 # ----------------------------------------------------------------------------
 
-add_capture_mode
+add_test_modes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_wires
+repair_design
+note_added_cells "design repair"
 repair_timing -setup -setup_margin $setup_margin(groute) {*}$::env(VRD_REPAIR_OPTIONS)
-repair_timing -hold -hold_margin $hold_margin
+note_added_cells "setup repair"
+repair_hold $hold_margin(groute)
+note_added_cells "hold repair"
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_place
+mark_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -152,6 +153,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $report
 global_connect
+note_added_cells scan
 
 set lengths [lmap chain $chains { llength $chain }]
 set shortest [tcl::mathfunc::min {*}$lengths]
