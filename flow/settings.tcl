@@ -27,6 +27,7 @@ set place_density      0.50
 set port_buffer        BUFx2_ASAP7_75t_R
 # Hold buffers are slow by design and serve hold repair alone
 set hold_buffers       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffers_on_branch {HB1xp67_ASAP7_75t_R}
 
 # Scan
 set scan_chains        16

@@ -35,8 +35,55 @@ proc set_wire_values {} {
     set_dont_use $::hold_buffers
 }
 
-proc repair_hold {margin} {
+# Where a short path and a long one end on the same pin, a hold cell on
+# that pin delays both. Each functional path under the hold margin first
+# gets its cells on the input of its own path with the most setup slack,
+# which is the short branch where the two part, and only where that input
+# keeps the setup margin with the cells' slow-corner delay. What is left,
+# and the test modes, go to the layout tool's hold repair.
+proc hold_on_branches {hold_margin setup_margin} {
+    set cell_delay 60
+    set cell_gain  15
+    set done [dict create]
+    set inserted 0
+    set moved 0
+    set ends [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
+    foreach end $ends {
+        set deficit [expr {$hold_margin - 1e12 * [$end slack]}]
+        set cells [expr {min(3, int(ceil($deficit / $cell_gain)))}]
+        set pins [[$end path] pins]
+        set best ""
+        set best_slack -1e30
+        foreach pin $pins {
+            if {[$pin is_top_level_port]} break
+            set name [get_full_name $pin]
+            if {[get_property $pin direction] eq "output"} {
+                if {[get_property [get_cells -of_objects $pin] is_sequential]} break
+                continue
+            }
+            if {[get_property $pin is_register_clock]} break
+            set slack [get_property $pin slack_max]
+            if {$slack > $best_slack + 1.0} {
+                set best $name
+                set best_slack $slack
+            }
+        }
+        if {$best eq "" || $best eq [get_full_name [lindex $pins 0]] || [dict exists $done $best]} continue
+        if {$best_slack < $setup_margin + $cells * $cell_delay} continue
+        dict set done $best 1
+        for {set index 0} {$index < $cells} {incr index} {
+            insert_buffer -buffer_cell [lindex $::hold_buffers_on_branch 0] -load_pins [list [get_pins $best]] \
+                -buffer_name hold_branch -net_name hold_branch_net
+            incr inserted
+        }
+        incr moved
+    }
+    puts "hold on branches: $inserted hold cells on $moved branches"
+}
+
+proc repair_hold {margin {setup_margin 0}} {
     unset_dont_use $::hold_buffers
+    hold_on_branches $margin $setup_margin
     repair_timing -hold -hold_margin $margin
     set_dont_use $::hold_buffers
 }
@@ -70,6 +117,15 @@ proc add_test_modes {} {
         define_scene ${mode}_FF -mode $mode -liberty [concat $::libs(FF) $::macro_libs]
     }
     set_mode flow
+}
+
+# Extracted parasitics of a stage for every scene, the test modes' scenes
+# included, which read_spef leaves unannotated otherwise
+proc read_parasitics {stage} {
+    foreach scene [sta::scenes] {
+        set corner [expr {[string match *FF [$scene name]] ? "FF" : "SS"}]
+        read_spef -corner [$scene name] $::build_dir/spef/$stage.$corner.spef
+    }
 }
 
 # Instances that each step adds are listed by step, for the count of cells

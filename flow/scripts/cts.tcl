@@ -327,7 +327,7 @@ estimate_parasitics -placement
 report_corner_slack "before repair" stdout
 repair_timing -setup -setup_margin $setup_margin(cts) {*}$::env(VRD_REPAIR_OPTIONS)
 note_added_cells "setup repair"
-repair_hold $hold_margin(cts)
+repair_hold $hold_margin(cts) $setup_margin(cts)
 note_added_cells "hold repair"
 detailed_placement
 check_placement -verbose

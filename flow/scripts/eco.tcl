@@ -6,9 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 load_stage 11_route {SS FF}
 add_test_modes
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/spef/11_route.$corner.spef
-}
+read_parasitics 11_route
 set block [ord::get_db_block]
 mark_cells
 
@@ -71,7 +69,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin(eco) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 note_added_cells "setup repair"
-repair_hold $hold_margin(eco)
+repair_hold $hold_margin(eco) $setup_margin(eco)
 note_added_cells "hold repair"
 
 # Cells that kept their size are locked, so only new and resized cells move

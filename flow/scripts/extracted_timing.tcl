@@ -9,9 +9,7 @@ set ::clock_tree_built 1
 load_stage $stage {SS FF}
 add_test_modes
 
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/spef/$stage.$corner.spef
-}
+read_parasitics $stage
 
 # Every driver with a load must carry extracted values. Unconnected outputs
 # and drivers of one-pin nets, such as unused carry outputs and spare ties,

@@ -27,7 +27,7 @@ repair_design
 note_added_cells "design repair"
 repair_timing -setup -setup_margin $setup_margin(groute) {*}$::env(VRD_REPAIR_OPTIONS)
 note_added_cells "setup repair"
-repair_hold $hold_margin(groute)
+repair_hold $hold_margin(groute) $setup_margin(groute)
 note_added_cells "hold repair"
 detailed_placement
 global_route -end_incremental
