@@ -69,6 +69,11 @@ set setup_margin(cts)          110
 set setup_margin(groute)       40
 set setup_margin(eco)          0
 
+# Setup slack that the block keeps at sign-off, the figure of release 1.0
+# rounded up. Global route repairs to its margin plus this goal, so that an
+# endpoint that meets the margin test ends at least this far from failing.
+set setup_goal                 60
+
 set hold_margin(cts)    5
 set hold_margin(groute) 5
 set hold_margin(eco)    0
