@@ -440,11 +440,13 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # The project's own checks first, then the sign-off command on the same
-# build; the verdict is the command's last line
+# build; the verdict is the command's last line. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv where the figures have moved.
+SIGNOFF_ARGS ?=
 .PHONY: signoff readme-picture
 signoff: flow handoff handoff-check routed-targets capture-timing worst-paths equivalence-final \
          scan-shift sim-reset-x
-	signoff run signoff/vrd.toml
+	signoff run signoff/vrd.toml $(SIGNOFF_ARGS)
 
 # The README's picture, made small from the routed block's
 readme-picture: $(FINAL)/vrd.png
