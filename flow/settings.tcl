@@ -74,8 +74,8 @@ set setup_margin(eco)          0
 # endpoint that meets the margin test ends at least this far from failing.
 set setup_goal                 60
 
-set hold_margin(cts)    5
-set hold_margin(groute) 5
+set hold_margin(cts)    15
+set hold_margin(groute) 15
 set hold_margin(eco)    0
 
 # Routing. Capacity taken off each layer at global route, the lowest
