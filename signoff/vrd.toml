@@ -161,4 +161,19 @@ says    = "FAIL margins"
 release = true
 needs   = ["build/vrd/slack/1_synth.tsv", "build/vrd/slack/2_floorplan.tsv", "build/vrd/slack/6_place.tsv",
            "build/vrd/slack/8_detail_place.tsv", "build/vrd/slack/9_cts.tsv", "build/vrd/slack/10_groute.tsv",
-           "build/vrd/slack/11_route.tsv", "build/vrd/slack/13_eco_extracted.tsv"]
+           "build/vrd/slack/11_route.tsv", "build/vrd/slack/13_eco_extracted.tsv",
+           "build/vrd/slack/9_cts.hold.tsv", "build/vrd/slack/10_groute.hold.tsv", "build/vrd/slack/12_extracted.tsv",
+           "build/vrd/slack/12_extracted.hold.tsv"]
+
+# Hold margin, the global-route hold margin set below its optimism
+[[fault]]
+name    = "low_route_hold_margin"
+build   = "python3 tests/faults/low_route_hold_margin.py"
+command = "make margin-test"
+says    = "FAIL margins"
+release = true
+needs   = ["build/vrd/slack/1_synth.tsv", "build/vrd/slack/2_floorplan.tsv", "build/vrd/slack/6_place.tsv",
+           "build/vrd/slack/8_detail_place.tsv", "build/vrd/slack/9_cts.tsv", "build/vrd/slack/10_groute.tsv",
+           "build/vrd/slack/11_route.tsv", "build/vrd/slack/13_eco_extracted.tsv",
+           "build/vrd/slack/9_cts.hold.tsv", "build/vrd/slack/10_groute.hold.tsv", "build/vrd/slack/12_extracted.tsv",
+           "build/vrd/slack/12_extracted.hold.tsv"]

@@ -98,6 +98,9 @@ def main():
     parser.add_argument("--margins", type=Path)
     parser.add_argument("--routed", default="12_extracted")
     parser.add_argument("--hold-stages", nargs="+", default=["9_cts", "10_groute"])
+    # The tree's hold is repaired again at global route, so it is reported
+    # and not tested
+    parser.add_argument("--hold-tested", nargs="+", default=["10_groute"])
     args = parser.parse_args()
 
     try:
@@ -217,7 +220,8 @@ def main():
             raise SystemExit(f"FAIL correlation: {stage} holds none of the worst hold endpoints")
         optimism = [slacks[name] - routed_hold[name] for name in matched]
         margin = hold_written[key]
-        misses = [name for name in matched if routed_hold[name] < slacks[name] - margin]
+        tested = stage in args.hold_tested
+        misses = [name for name in matched if routed_hold[name] < slacks[name] - margin] if tested else []
         hold_misses += len(misses)
         for name in sorted(misses, key=lambda name: routed_hold[name] - slacks[name])[:5]:
             hold_miss_lines.append(f"  {stage}: {name} stage {slacks[name]:.1f}, extracted {routed_hold[name]:.1f}, "
@@ -225,10 +229,11 @@ def main():
         lines.append(
             f"{stage:<16} {len(matched):>8} {sum(optimism) / len(optimism):>+8.1f} "
             f"{percentile([abs(value) for value in optimism], 0.95):>10.1f} {percentile(optimism, 0.95):>+8.1f} "
-            f"{max(optimism):>+10.1f} {min(optimism):>+11.1f} {margin:>7.0f} {len(misses):>7}")
+            f"{max(optimism):>+10.1f} {min(optimism):>+11.1f} {margin:>7.0f} {len(misses) if tested else '-':>7}")
         rows.append((f"{STAGES[stage][1]}, hold", str(len(matched)), f"{sum(optimism) / len(optimism):+.1f}",
                      f"{percentile([abs(value) for value in optimism], 0.95):.1f}",
-                     f"{percentile(optimism, 0.95):+.1f}", f"{max(optimism):+.1f}", f"{margin:.0f}", str(len(misses))))
+                     f"{percentile(optimism, 0.95):+.1f}", f"{max(optimism):+.1f}", f"{margin:.0f}",
+                     str(len(misses)) if tested else "-"))
     lines += [""] + (hold_miss_lines or ["  no endpoint misses its hold margin"])
     misses_total += hold_misses
 
