@@ -181,14 +181,15 @@ proc wire_resistance {metal} {
     return [lindex [rules_table [list $metal res]] 0 3]
 }
 
-# Signal wires are taken with a neighbour on every third track on each
-# side. The routed layers of the block are 7 to 25% filled, and at every
-# second track global route read the long wires of the bank read paths
-# about 10% heavier than extraction. Clock wires, whose rule doubles their
-# spacing, are taken the same.
+# Signal wires are taken with their neighbours two and a half pitches away
+# on each side. The routed layers of the block are 7 to 25% filled. With
+# neighbours at two pitches, global route read the long wires of the bank
+# read paths about 10% heavier than extraction (mean error -8.5 ps over the
+# 1,000 worst endpoints), and at three pitches lighter (+8 ps). Clock
+# wires, whose rule doubles their spacing, are taken at three pitches.
 foreach number {1 2 3 4 5 6 7} {
     set width $rule_width([list $number 0 0])
-    set signal_spacing [expr {3 * $pitch(M$number) - $width}]
+    set signal_spacing [expr {2.5 * $pitch(M$number) - $width}]
     set clock_spacing [expr {3 * $pitch(M$number) - $width}]
     set resistance [wire_resistance $number]
     lappend rc_lines [format "set_layer_rc -layer M%d -resistance %.5g -capacitance %.5g" \
