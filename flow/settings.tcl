@@ -61,12 +61,12 @@ set clock_insertion    350
 # R13, rounded up to 5 ps (the plan, section 9.3). Synthesis takes its
 # margin as uncertainty, the repairs as their target. Floorplan and global
 # placement repair no timing, so theirs are only tested.
-set setup_margin(synth)        185
+set setup_margin(synth)        145
 set setup_margin(floorplan)    410
-set setup_margin(place)        225
-set setup_margin(detail_place) 160
-set setup_margin(cts)          110
-set setup_margin(groute)       40
+set setup_margin(place)        175
+set setup_margin(detail_place) 145
+set setup_margin(cts)          115
+set setup_margin(groute)       60
 set setup_margin(eco)          0
 
 # Setup slack that the block keeps at sign-off, the figure of release 1.0
@@ -74,8 +74,8 @@ set setup_margin(eco)          0
 # endpoint that meets the margin test ends at least this far from failing.
 set setup_goal                 60
 
-set hold_margin(cts)    15
-set hold_margin(groute) 15
+set hold_margin(cts)    10
+set hold_margin(groute) 10
 set hold_margin(eco)    0
 
 # Routing. Capacity taken off each layer at global route, the lowest

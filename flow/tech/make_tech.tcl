@@ -181,19 +181,23 @@ proc wire_resistance {metal} {
     return [lindex [rules_table [list $metal res]] 0 3]
 }
 
-# Signal wires are taken with their neighbours two and a half pitches away
-# on each side. The routed layers of the block are 7 to 25% filled. With
-# neighbours at two pitches, global route read the long wires of the bank
-# read paths about 10% heavier than extraction (mean error -8.5 ps over the
-# 1,000 worst endpoints), and at three pitches lighter (+8 ps). Clock
-# wires, whose rule doubles their spacing, are taken at three pitches.
+# Signal wires are taken with a neighbour on every second track on each
+# side, as in a half-filled layer, and their capacitance is then scaled by
+# 0.96. The routed layers of the block are 7 to 25% filled, and unscaled
+# the global-route estimate read the long wires of the bank read paths
+# about 10% heavier than extraction (mean error -8.5 ps over the 1,000
+# worst endpoints of two placements). Scaled by about 0.91 and 0.93 it
+# read them lighter (+8 and +5.6 ps), and 0.96 lies where the error
+# crosses zero. Clock wires keep one more track clear, since the clock
+# tree's rule doubles their spacing, and are not scaled.
+set capacitance_scale 0.96
 foreach number {1 2 3 4 5 6 7} {
     set width $rule_width([list $number 0 0])
-    set signal_spacing [expr {2.5 * $pitch(M$number) - $width}]
+    set signal_spacing [expr {2 * $pitch(M$number) - $width}]
     set clock_spacing [expr {3 * $pitch(M$number) - $width}]
     set resistance [wire_resistance $number]
     lappend rc_lines [format "set_layer_rc -layer M%d -resistance %.5g -capacitance %.5g" \
-        $number $resistance [wire_capacitance $number $signal_spacing]]
+        $number $resistance [expr {$capacitance_scale * [wire_capacitance $number $signal_spacing]}]]
     set clock_rc(M$number) [list $resistance [wire_capacitance $number $clock_spacing]]
 }
 
