@@ -93,8 +93,8 @@ Capture-mode timing         ``make capture-timing``,                    ``slow_r
 Flow checks                 ``make ci-flow``                            none
 Equivalence                 ``make equivalence``,                       none, planted by hand
                             ``make equivalence-final``
-Correlation and margins     ``make correlation``,                       ``low_placement_margin``
-                            ``make margin-test``
+Correlation and margins     ``make correlation``,                       ``low_placement_margin``,
+                            ``make margin-test``                        ``low_route_hold_margin``
 ==========================  ==========================================  ======================
 
 Each fault is planted by the sign-off command in a copy of the project and
@@ -125,6 +125,8 @@ Fault                  Planted input                                            
                        clocked late in scan capture.
 ``low_placement_       The detailed-placement margin in ``flow/settings.tcl``       ``FAIL margins``
 margin``               set to 1 ps, far below the stage's measured optimism.
+``low_route_hold_      The global-route hold margin in ``flow/settings.tcl`` set    ``FAIL margins``
+margin``               to 2 ps, below the stage's measured hold optimism.
 =====================  ===========================================================  ======================================
 
 The flow checks and equivalence have no fault entry. The flow checks were
@@ -143,6 +145,11 @@ built files. The margin test was run by hand with the planted margin on the
 tables of R12's last build: 994 of the 1,000 endpoints missed the 1 ps
 margin at detailed placement, and the test printed ``FAIL margins: 994
 misses``.
+
+The hold-margin fault was run by hand on the tables of the seed-3 build
+of run R18: 25 of the 1,000 worst hold endpoints missed the 2 ps margin at
+global route, and the test printed ``FAIL margins: 25 misses``, where the
+written margins left none.
 
 The seven faults were run on the build of ``3db0527`` with the checks of
 ``33de7ae``. All seven were caught, every check passed on the clean copy,

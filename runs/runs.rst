@@ -38,14 +38,20 @@ R13    ``d5f8730`` extraction              +58.6    0      +21.7   2         0  
 R14    ``da14da3`` sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R14_signoff_record.rst``
 R15    ``851efc0`` sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R15_signoff_clean.rst``
 R16    ``a1d66da`` release, PASS          +58.5    0      +20.4   2         0      8,946        ``R16_release.rst``
+R17    work tree   extraction, 5 trials    +32.8    0      not     not kept  0      7,802 to     ``R17_area_trials.rst``
+                                           to                kept                       7,856
+                                           +97.4
+R18    ``eabaa28`` extraction, 2 builds    +78.4,   0      +11.0,  17, 6     0      7,897,       ``R18_margin_basis.rst``
+                                           +88.9           +8.6                         7,759
 =====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 2. Stage margins
 ================
 
-The setup margin of each stage, from synthesis to global route, is derived
-in the plan (section 9.3) from builds R10 and R13 and stands in
-``flow/settings.tcl``. ``make correlation`` tests every stage against it
+The setup margin of each stage, from synthesis to global route, and the
+hold margin of global route are derived in the plan (sections 9.4 and 9.5)
+from the two builds of R18 and stand in ``flow/settings.tcl``. Release 1.0
+took its margins from builds R10 and R13. ``make correlation`` tests every stage against it
 on the final block's extraction, and writes the figures to
 ``build/vrd/reports/margins.rst``. The figures of the closing run are
 given in its record.
