@@ -341,6 +341,11 @@ south strip.
 The block has full scan in 16 muxed-D chains balanced within 2% in flop
 count. Flops are swapped for scan flops after the floorplan and stitched by
 placement after global placement, with heads and tails on the south edge.
+Once the clock tree is built, each chain keeps its flops, but its core
+flops are put in order of their clock leaf, so that about 94% of the links
+join two flops of one leaf net. Such a link meets hold by the flop's own
+clock-to-output, and only the links between leaves and the ring-domain
+head need hold cells.
 The kit's scan flop has only an inverted output, so a chain with an odd
 number of flops inverts (the 713-flop chains), and the shift simulation
 allows for it. A chain that crosses between the core
@@ -351,8 +356,11 @@ of ``clk`` clocks both sides of ``vrd_cdc``. Neither signed-off mode times
 hold between the two domains in that state, since ``func`` treats them as
 asynchronous and ``shift`` disables the functional paths. A capture-mode
 timing check of the project's own (``clk`` at 10 ns, the crossings timed as
-ordinary paths) is therefore run at SS and FF on the extracted parasitics,
-and the flow repairs hold on those paths.
+ordinary paths) is therefore run at SS and FF on the extracted parasitics.
+The flow's hold repairs after the tree, at global route and in the ECO time
+both test modes at FF beside the functional one: capture for the crossings,
+and shift for the chain links of the ring domain, which the core clock
+reaches through the clock mux only in test mode.
 
 9. Timing correlation and margins
 =================================
@@ -401,49 +409,113 @@ not count the port budgets from the clock source. Scan-input paths exist
 only from scan stitching on, and take hold buffers after the tree, so they
 are listed apart and kept out of the margin test.
 
-Two rules of the flow keep the later stages from undoing what the earlier
-ones measured. Slew is held to 120 ps, because long nets behind weak
-drivers had reached 200 ps, where the wire estimates' errors moved a path
-by up to 60 ps against extraction. Each setup repair from detailed
-placement on changes only the cells of paths under its target. A repair
-that resized every cell for slack and area gave back, after the tree, up
-to 220 ps that placement had counted.
+Five rules of the flow keep the later stages from undoing what the
+earlier ones measured, and the block from cells it does not need.
 
-9.3 Margins
------------
+- Slew is held to 120 ps. Long nets behind weak drivers had reached
+  200 ps, where the wire estimates' errors moved a path by up to 60 ps
+  against extraction. Without the limit the global-route error doubled in
+  the build of run R17 (p95 41.0 ps against 26.7 ps).
+- Each setup repair from detailed placement on changes only the cells of
+  paths under its target. A repair that resized every cell for slack and
+  area gave back, after the tree, up to 220 ps that placement had counted.
+- The placer keeps none of the buffers of its own timing passes, which it
+  puts in at a rough placement. Design repair on the spread placement
+  needs about half as many.
+- Hold cells (``HB1xp67`` to ``HB4xp67``) serve hold repair alone. Every
+  other step, synthesis included, is barred from them.
+- Where a short path and a long one end on the same pin, the hold cells
+  go first on the input of the path with the most setup slack, where that
+  input keeps its setup margin with the cells' delay at SS. The rest is
+  left to the layout tool's hold repair.
+
+9.3 Wire estimates
+------------------
+
+The per-layer RC of the estimates comes from the kit's extraction rules,
+for a wire with a neighbour on every third track on each side and the
+layers above and below half filled. The routed layers of the block are 7
+to 25% filled. With a neighbour on every second track, global route read
+the long M6 wires of the bank read paths about 10% heavier than
+extraction, and its slack missed the correlation by a mean bias of
+-8.5 ps on two placements of the same flow (run R18).
+
+9.4 Setup margins
+-----------------
 
 Each stage's setup margin is the largest worst optimism of its slack over
 the extracted slack of the same endpoint, taken over the 1,000 worst
 extracted setup endpoints other than scan inputs in two builds, and rounded
-up to 5 ps. R10 (``2b693f6``) was the first build with the allowances
-above. R13 (the flow of ``d5f8730``) added the slew limit, the bitmap valid
-allowance and the repair rule. The figures of both builds and the margins
-are given in the table below, in ps.
+up to 5 ps. The two builds (run R18) ran the flow of ``eabaa28`` with
+the placer's seeds 2 and 3. The sign-off build uses seed 1, so none of its
+layouts is among them, and every stage's test on it can fail. Synthesis
+and the floorplan stage time the same netlist in all three builds, but the
+extracted slack that they are held against differs. The figures of both
+builds and the margins are given in the table below, in ps.
 
-==================  ===================  ===================  ======
-Stage               R10 bias, p95,       R13 bias, p95,       Margin
-                    worst optimism       worst optimism
-==================  ===================  ===================  ======
-Synthesis           -124, 264, +181      -18, 116, +172       185
-Floorplan           +136, 252, +342      +223, 343, +407      410
-Global placement    +74, 180, +223       +15, 70, +102        225
-Detailed placement  +38, 106, +157       +0, 68, +107         160
-Clock tree          +9, 69, +109         -15, 80, +47         110
-Global route        +2, 23, +39          -2, 16, +37          40
-==================  ===================  ===================  ======
+==================  ====================  ====================  ======
+Stage               Seed 2 bias, p95,     Seed 3 bias, p95,     Margin
+                    worst optimism        worst optimism
+==================  ====================  ====================  ======
+Synthesis           -145, 252, +65        -73, 195, +117        120
+Floorplan           +96, 190, +273        +165, 303, +371       375
+Global placement    -30, 151, +135        -15, 109, +155        155
+Detailed placement  -28, 139, +130        -7, 77, +147          150
+Clock tree          -35, 138, +63         -24, 94, +45          65
+Global route        +4, 18, +34           -1, 16, +28           35
+==================  ====================  ====================  ======
 
 The margins stand in ``flow/settings.tcl`` as ``setup_margin(STAGE)``.
 Synthesis adds its margin to the setup uncertainty, and the repairs of
-detailed placement, clock tree and global route take theirs as the setup
-margin to reach. Floorplan and global placement repair no timing, so their
-margins are tested only. Synthesis times unbuffered nets by fan-out with
-ideal clocks, and the floorplan stage times the netlist before placement
-with almost no wire, which is why both lie so far from extraction. The
-first stage whose margin can steer closure is detailed placement, whose
-slack meets extraction with a bias of 0 ps and a 95th percentile of 68 ps
-in R13.
+detailed placement and clock tree take theirs as the setup slack to reach.
+Global route repairs to its margin plus the block's setup goal of 60 ps,
+the sign-off figure of release 1.0 rounded up, so that an endpoint that
+meets its margin test ends at least 60 ps from failing. Floorplan and
+global placement repair no timing, so their margins are tested only.
+Synthesis times unbuffered nets by fan-out with ideal clocks, and the
+floorplan stage times the netlist before placement with almost no wire,
+which is why both lie so far from extraction.
 
-9.4 Tests
+9.5 Hold margins
+----------------
+
+The flow's hold slack was compared with sign-off's on the same extracted
+block. On release 1.0 they agreed within 0.03 ps at the 95th percentile
+in the functional mode at FF. Sign-off had read hold 8 to 10 ps worse
+than the flow on the first routed block because the flow then timed only
+the functional mode. Scan capture joined hold repair at once, and scan
+shift joins it now (section 8). With both test modes timed, the flow's
+extracted hold at FF reads no more than 0.11 ps better than sign-off's
+over sign-off's 1,000 worst hold endpoints of the seed-2 build of run R18,
+every mode and corner (``signoff run --only slack``, worst hold +11.06 ps
+against the flow's +11.0 ps). The ECO therefore repairs with no hold
+margin.
+
+The hold margin of global route is taken as the setup margins are: the
+largest worst optimism of its hold slack at FF, over every mode, against
+the extracted hold slack of the routed block before the ECO, over its
+1,000 worst hold endpoints in the two builds of run R18, rounded up to
+5 ps. The tree stage takes the same margin. Its hold is repaired again at
+global route, and the larger errors that it shows come from the setup
+repair and the routes of that stage, not from its estimate. The figures
+are given in the table below, in ps.
+
+==================  ====================  ====================  ======
+Stage, hold         Seed 2 bias, p95,     Seed 3 bias, p95,     Margin
+                    worst optimism        worst optimism
+==================  ====================  ====================  ======
+Clock tree          +0.1, 2.3, +45.0      +0.1, 1.8, +37.4      10
+Global route        +0.0, 1.7, +5.6       +0.0, 1.7, +4.1       10
+==================  ====================  ====================  ======
+
+Scan inputs make up 886 and 936 of the 1,000 worst hold endpoints, and
+all of the 20 worst, and their error lies within the margin. Paths into
+the macros read up to 11.8 ps optimistic at global route over all 2,275
+macro inputs, more than the margin, but their hold stays far from failing
+(+16.1 ps at the least). They are given no margin of their own, and a
+build in which they came near the margin would need one.
+
+9.6 Tests
 ---------
 
 Over the 1,000 worst extracted setup endpoints, the global-route estimate
@@ -452,12 +524,14 @@ mean bias under 5 ps. The margin test then takes each stage in turn: for
 every one of the 1,000 worst extracted endpoints other than scan inputs,
 the extracted slack must be at least the stage's slack less the stage's
 written margin. An endpoint that fails this at the placement stage would
-be one that met its placement margin and failed after extraction. The test
-reads the margins from the settings and never derives them from the build
-under test, so it can fail on a block that meets timing. ``make
-correlation`` runs both tests on the final block's extraction
-(``build/vrd/reports/correlation.txt``), and ``make margin-test`` runs them
-on the tables at hand.
+be one that met its placement margin and failed after extraction. The hold
+test does the same for the global-route stage over the 1,000 worst hold
+endpoints of the routed block before the ECO, every mode at FF, and
+reports the tree stage beside it. The test reads the margins from the
+settings and never derives them from the build under test, so it can fail
+on a block that meets timing. ``make correlation`` runs both tests on the
+final block's extraction (``build/vrd/reports/correlation.txt``), and
+``make margin-test`` runs them on the tables at hand.
 
 10. Sign-off
 ============
