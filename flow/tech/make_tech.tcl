@@ -183,14 +183,15 @@ proc wire_resistance {metal} {
 
 # Signal wires are taken with a neighbour on every second track on each
 # side, as in a half-filled layer, and their capacitance is then scaled by
-# 0.96. The routed layers of the block are 7 to 25% filled, and unscaled
+# 0.97. The routed layers of the block are 7 to 25% filled, and unscaled
 # the global-route estimate read the long wires of the bank read paths
 # about 10% heavier than extraction (mean error -8.5 ps over the 1,000
 # worst endpoints of two placements). Scaled by about 0.91 and 0.93 it
-# read them lighter (+8 and +5.6 ps), and 0.96 lies where the error
-# crosses zero. Clock wires keep one more track clear, since the clock
-# tree's rule doubles their spacing, and are not scaled.
-set capacitance_scale 0.96
+# read them lighter (+8 and +5.6 ps), and at 0.96 three placements read
+# +3.9, -1.3 and +5.8 ps. 0.97 brings their mean to about zero. Clock
+# wires keep one more track clear, since the clock tree's rule doubles
+# their spacing, and are not scaled.
+set capacitance_scale 0.97
 foreach number {1 2 3 4 5 6 7} {
     set width $rule_width([list $number 0 0])
     set signal_spacing [expr {2 * $pitch(M$number) - $width}]
