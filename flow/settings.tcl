@@ -57,16 +57,16 @@ set clock_insertion    350
 
 # Setup margins, ps: how far each stage's slack may stand above the
 # extracted slack of the same endpoint. Each is the largest worst optimism
-# of the stage over the 1,000 worst extracted endpoints of the two builds
-# of run R18 (the flow of eabaa28, placer seeds 2 and 3), rounded up to
+# of the stage over the 1,000 worst extracted endpoints of the four builds
+# of run R18 (the flow of 2637ac1, placer seeds 2 to 5), rounded up to
 # 5 ps (the plan, section 9.4). The sign-off build uses seed 1. Synthesis
 # takes its margin as uncertainty, the repairs as their target. Floorplan
 # and global placement repair no timing, so theirs are only tested.
-set setup_margin(synth)        120
-set setup_margin(floorplan)    375
-set setup_margin(place)        155
-set setup_margin(detail_place) 150
-set setup_margin(cts)          65
+set setup_margin(synth)        205
+set setup_margin(floorplan)    460
+set setup_margin(place)        145
+set setup_margin(detail_place) 115
+set setup_margin(cts)          115
 set setup_margin(groute)       35
 set setup_margin(eco)          0
 
@@ -77,12 +77,12 @@ set setup_goal                 60
 
 # Hold margins, ps, at FF over the functional and both test modes. Global
 # route's is its largest worst optimism against the routed block's
-# extraction over its 1,000 worst hold endpoints in the builds of R18,
+# extraction over its 1,000 worst hold endpoints in the four builds of R18,
 # rounded up to 5 ps. The tree takes the same, since its hold is repaired
 # again at global route. The ECO repairs on the extraction itself, which
 # sign-off reads alike (the plan, section 9.5).
-set hold_margin(cts)    10
-set hold_margin(groute) 10
+set hold_margin(cts)    20
+set hold_margin(groute) 20
 set hold_margin(eco)    0
 
 # Routing. Capacity taken off each layer at global route, the lowest
