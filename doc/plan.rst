@@ -433,37 +433,41 @@ earlier ones measured, and the block from cells it does not need.
 ------------------
 
 The per-layer RC of the estimates comes from the kit's extraction rules,
-for a wire with a neighbour on every third track on each side and the
-layers above and below half filled. The routed layers of the block are 7
-to 25% filled. With a neighbour on every second track, global route read
-the long M6 wires of the bank read paths about 10% heavier than
-extraction, and its slack missed the correlation by a mean bias of
--8.5 ps on two placements of the same flow (run R18).
+for a wire with a neighbour on every second track on each side and the
+layers above and below half filled, and the signal wires' capacitance is
+then scaled by 0.97. The routed layers of the block are 7 to 25% filled.
+Unscaled, global route read the long M6 wires of the bank read paths
+about 10% heavier than extraction, and its slack missed the correlation
+by a mean bias of -8.5 ps on two placements. The factor was taken where
+the mean error of the placements crossed zero (run R18, section 1). It is
+a fit to this block's routing, and a block routed much more densely would
+need it taken again.
 
 9.4 Setup margins
 -----------------
 
 Each stage's setup margin is the largest worst optimism of its slack over
 the extracted slack of the same endpoint, taken over the 1,000 worst
-extracted setup endpoints other than scan inputs in two builds, and rounded
-up to 5 ps. The two builds (run R18) ran the flow of ``eabaa28`` with
-the placer's seeds 2 and 3. The sign-off build uses seed 1, so none of its
-layouts is among them, and every stage's test on it can fail. Synthesis
-and the floorplan stage time the same netlist in all three builds, but the
-extracted slack that they are held against differs. The figures of both
-builds and the margins are given in the table below, in ps.
+extracted setup endpoints other than scan inputs in four builds, and
+rounded up to 5 ps. The four builds (run R18) ran the flow of ``2637ac1``
+with the placer's seeds 2 to 5. The sign-off build uses seed 1, so none of
+its layouts is among them, and every stage's test on it can fail.
+Synthesis and the floorplan stage time nearly the same netlist in all of
+them, but the extracted slack that they are held against differs. A first
+basis of two builds was too narrow: the first sign-off build then missed
+the tree's margin by 19.8 ps at one endpoint (run R19). The worst optimism
+of each build and the margins are given in the table below, in ps.
 
-==================  ====================  ====================  ======
-Stage               Seed 2 bias, p95,     Seed 3 bias, p95,     Margin
-                    worst optimism        worst optimism
-==================  ====================  ====================  ======
-Synthesis           -145, 252, +65        -73, 195, +117        120
-Floorplan           +96, 190, +273        +165, 303, +371       375
-Global placement    -30, 151, +135        -15, 109, +155        155
-Detailed placement  -28, 139, +130        -7, 77, +147          150
-Clock tree          -35, 138, +63         -24, 94, +45          65
-Global route        +4, 18, +34           -1, 16, +28           35
-==================  ====================  ====================  ======
+==================  ======  ======  ======  ======  ======
+Stage               Seed 2  Seed 3  Seed 4  Seed 5  Margin
+==================  ======  ======  ======  ======  ======
+Synthesis           +105    +111    +150    +202    205
+Floorplan           +374    +378    +406    +456    460
+Global placement    +143    +126    +101    +111    145
+Detailed placement  +112    +98     +82     +106    115
+Clock tree          +78     +82     +56     +112    115
+Global route        +29     +23     +34     +25     35
+==================  ======  ======  ======  ======  ======
 
 The margins stand in ``flow/settings.tcl`` as ``setup_margin(STAGE)``.
 Synthesis adds its margin to the setup uncertainty, and the repairs of
@@ -486,34 +490,32 @@ than the flow on the first routed block because the flow then timed only
 the functional mode. Scan capture joined hold repair at once, and scan
 shift joins it now (section 8). With both test modes timed, the flow's
 extracted hold at FF reads no more than 0.11 ps better than sign-off's
-over sign-off's 1,000 worst hold endpoints of the seed-2 build of run R18,
-every mode and corner (``signoff run --only slack``, worst hold +11.06 ps
-against the flow's +11.0 ps). The ECO therefore repairs with no hold
+over sign-off's 1,000 worst hold endpoints of a seed-2 build of the flow
+of ``eabaa28`` (run R18, section 1), every mode and corner (``signoff run
+--only slack``, worst hold +11.06 ps against the flow's +11.0 ps). The ECO therefore repairs with no hold
 margin.
 
 The hold margin of global route is taken as the setup margins are: the
 largest worst optimism of its hold slack at FF, over every mode, against
 the extracted hold slack of the routed block before the ECO, over its
-1,000 worst hold endpoints in the two builds of run R18, rounded up to
+1,000 worst hold endpoints in the four builds of run R18, rounded up to
 5 ps. The tree stage takes the same margin. Its hold is repaired again at
 global route, and the larger errors that it shows come from the setup
 repair and the routes of that stage, not from its estimate. The figures
 are given in the table below, in ps.
 
-==================  ====================  ====================  ======
-Stage, hold         Seed 2 bias, p95,     Seed 3 bias, p95,     Margin
-                    worst optimism        worst optimism
-==================  ====================  ====================  ======
-Clock tree          +0.1, 2.3, +45.0      +0.1, 1.8, +37.4      10
-Global route        +0.0, 1.7, +5.6       +0.0, 1.7, +4.1       10
-==================  ====================  ====================  ======
+==================  ======  ======  ======  ======  ======
+Stage, hold         Seed 2  Seed 3  Seed 4  Seed 5  Margin
+==================  ======  ======  ======  ======  ======
+Clock tree          +45.2   +32.9   +29.2   +29.3   20
+Global route        +9.7    +10.1   +15.1   +4.8    20
+==================  ======  ======  ======  ======  ======
 
-Scan inputs make up 886 and 936 of the 1,000 worst hold endpoints, and
-all of the 20 worst, and their error lies within the margin. Paths into
-the macros read up to 11.8 ps optimistic at global route over all 2,275
-macro inputs, more than the margin, but their hold stays far from failing
-(+16.1 ps at the least). They are given no margin of their own, and a
-build in which they came near the margin would need one.
+Scan inputs make up most of the 1,000 worst hold endpoints (886 and 936
+in the two builds of ``eabaa28``), and all of the 20 worst. Paths into the
+macros read up to 11.8 ps optimistic at global route over all 2,275 macro
+inputs in those builds, within the margin, and their hold stayed far from
+failing (+16.1 ps at the least). No class is given a margin of its own.
 
 9.6 Tests
 ---------

@@ -41,8 +41,9 @@ R16    ``a1d66da`` release, PASS          +58.5    0      +20.4   2         0   
 R17    work tree   extraction, 5 trials    +32.8    0      not     not kept  0      7,802 to     ``R17_area_trials.rst``
                                            to                kept                       7,856
                                            +97.4
-R18    ``eabaa28`` extraction, 2 builds    +78.4,   0      +11.0,  17, 6     0      7,897,       ``R18_margin_basis.rst``
-                                           +88.9           +8.6                         7,759
+R18    ``2637ac1`` extraction, 4 builds    +14.5    0      +2.8    7 to 21   0      7,771 to     ``R18_margin_basis.rst``
+                                           to                to                         7,785
+                                           +103.1            +10.3
 =====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 2. Stage margins
@@ -50,7 +51,7 @@ R18    ``eabaa28`` extraction, 2 builds    +78.4,   0      +11.0,  17, 6     0  
 
 The setup margin of each stage, from synthesis to global route, and the
 hold margin of global route are derived in the plan (sections 9.4 and 9.5)
-from the two builds of R18 and stand in ``flow/settings.tcl``. Release 1.0
+from the four builds of R18 and stand in ``flow/settings.tcl``. Release 1.0
 took its margins from builds R10 and R13. ``make correlation`` tests every stage against it
 on the final block's extraction, and writes the figures to
 ``build/vrd/reports/margins.rst``. The figures of the closing run are
