@@ -14,20 +14,17 @@ macros, its clock trees and its own power grid up to M9. The outline is
 291.654 x 196.020 um (57,170 um2), with a core of 287.3 x 191.7 um. Signals
 are routed on M2 to M7, and M8 and M9 carry only the grid. The top may
 route over the block on M8 and M9 only, clear of the block's straps, which
-the LEF obstructs on those layers (about 15% of the area). The block was
-signed off in run R15 (commit ``851efc0``) and again in the release run
-R16 (commit ``a1d66da``, tag ``v1.0``), with +58.5 ps of setup slack at SS
-in the functional mode. Its worst hold slack is +20.4 ps
-at FF in shift mode, and +21.7 ps at FF in the functional mode.
+the LEF obstructs on those layers (about 15% of the area). Release 1.1 was
+signed off in run R19 (commit ``a5c3a72``, tag ``v1.1``), with @SO_SETUP_SS@ ps
+of setup slack at SS in the functional mode and a worst hold slack of
+@SO_HOLD_WORST@. It has the pins, outline, grid, modes and
+constraints of release 1.0 (run R16, tag ``v1.0``) and 53,810 placed cells
+against that release's 70,581.
 
-Every figure below names the run or build that gave it. R15 and R16 were
-built from clean checkouts with empty builds, R16's figures and reports
-equal R15's, and run R14 (the build of the flow of
-``ce2bb57`` with the configuration of ``da14da3``) gave the same figures. A
-figure marked "R15 (as R14)" was read from the files of R15 and found equal
-in those of R14. The hand-off views and the project's own checks (insertion,
-spread, correlation, capture timing and the hand-off check) were made in the
-build of R15 and, but for the dates they carry, equal those of R14's build.
+Every figure below is that of run R19, which was built from a clean
+checkout with an empty build. The hand-off views and the project's own
+checks (insertion, spread, correlation, capture timing and the hand-off
+check) were made in the same build.
 
 2. Hand-off views
 =================
@@ -69,7 +66,7 @@ as the top would (section 11).
 ===================
 
 The pin sides follow the neighbors of the block. The positions in the table
-below are read from the LEF of R15 (as R14), in um from the lower left
+below are read from the LEF of R19, in um from the lower left
 corner of the outline.
 
 ===================================  ======  =====  ====================================
@@ -117,29 +114,29 @@ measured it, is given in the table below.
 =========================================  ================================  ==========================
 Figure                                     Value                             Source
 =========================================  ================================  ==========================
-Clock latency and skew in sign-off         287.3 ps, 27.3 ps                 run R15 (as R14)
-Insertion at SS with the 5% late derate,   310.5 ps mean, 324.5 ps max,      ``make routed-targets``,
-``clk`` driven by ``BUFx4_ASAP7_75t_R``    24.7 ps spread, 11,107 registers  R15 (as R14)
-SRAM clock pins, as above                  243.0 to 259.3 ps                 as above
+Clock latency and skew in sign-off         @SO_LAT@, @SO_SKEW@                 run R19
+Insertion at SS with the 5% late derate,   308.1 ps mean, 318.2 ps max,      ``make routed-targets``,
+``clk`` driven by ``BUFx4_ASAP7_75t_R``    19.2 ps spread, 11,107 registers  R19
+SRAM clock pins, as above                  242.4 to 259.9 ps                 as above
 =========================================  ================================  ==========================
 
 The Liberty views carry the insertion as clock-tree-path arcs on ``clk``
 and ``ring_clk``. Their values for a rising edge at a clock slew of 0 ps,
-without derates, are given in the table below (R15, as R14). The pin
+without derates, are given in the table below (R19). The pin
 capacitance of ``clk`` is 3.9 fF at SS.
 
 ========  ==========================  ==========================
 Corner    ``clk`` min / max           ``ring_clk`` min / max
 ========  ==========================  ==========================
-SS        208.1 / 295.7 ps            133.8 / 158.7 ps
-TT        165.3 / 232.7 ps            101.4 / 119.8 ps
-FF        143.1 / 200.8 ps            83.6 / 99.1 ps
+SS        207.6 / 289.7 ps            127.5 / 156.9 ps
+TT        165.5 / 227.2 ps            97.6 / 118.6 ps
+FF        143.5 / 194.6 ps            81.4 / 97.5 ps
 ========  ==========================  ==========================
 
 The port budgets count from the block's registers, not from its pin, so the
 top must balance its own registers on the bitmap and descriptor links
 against the block's mean register arrival and not against the pin. That
-arrival is 287.3 ps after the pin in sign-off (R15, as R14), and 310.5 ps at
+arrival is @SO_LAT@ after the pin in sign-off (R19), and 308.1 ps at
 SS with the late derate in the project's own check. A clock tree builder
 that reads the views' clock-tree-path arcs balances against them by itself.
 The ring link needs the same for ``ring_clk``, although its 8 ns period
@@ -155,8 +152,8 @@ with the SPEF of all three corners and propagated clocks, so every port
 budget is a number with a reference pin, and the file holds no ``source``
 line and no procedure call. The reference pin of each clock is the register
 nearest the mean arrival at all three corners. Sign-off picks one at each
-corner, and the hand-off check of R15 (as R14) found every endpoint at SS
-within 0.61 ps of the project's constraints. Each driver names the cell
+corner, and the hand-off check of R19 found every endpoint at SS within
+1.40 ps of the project's constraints. Each driver names the cell
 alone, so that each corner's library supplies it. The contents of the two
 files are given in the table below.
 
@@ -191,10 +188,9 @@ the bounds that leave the clock latency out (the resets and the crossings
 of the table above) have no form in the views. The setup arcs on ``rst_n``
 and ``ring_rst_n`` credit the clock's insertion, and the top must bound
 both resets by its own constraints. A view may be tighter than the block,
-since each arc takes the worst path from its port. In R15 (as R14) the
-views were more than 1 ps tighter on ``desc_ready`` and on some of the ring
-ports, by up to 11.2 ps (hold of ``ring_out_ready`` at SS), and the cause
-was not traced.
+since each arc takes the worst path from its port. In R19 the views were
+more than 1 ps tighter on some of the ring ports, by up to 9.98 ps (hold
+of ``ring_out_ready`` at SS), and the cause was not traced.
 
 6. Resets
 =========
@@ -267,34 +263,36 @@ memories are held off. A bit driven into a chain of n flops leaves it n
 cycles later. Every scan flop passes its bit inverted, because the kit's
 scan flop has an inverted output only, so the chains of 713 flops return
 their data inverted and those of 712 return it true. The shift bench on
-the netlist of R15 (as R14) checked all 16 chains this way, with 4,108 bits
-over 969 cycles of 10 ns and no mismatch.
+the netlist of R19 checked all 16 chains this way, with 4,108 bits over
+969 cycles of 10 ns and no mismatch. The core flops of each chain are in
+order of their clock leaf, and 10,372 of the 11,091 links between core
+flops join two flops of one leaf.
 
 Chains 8 to 13 open with flops of the ring domain, which in test mode hang
 on the ring branch of the clock mux. A lockup latch passes each of them on
-to the core flops, and every chain ends on a core flop. The chains of R15
-(as R14) are given in the table below.
+to the core flops, and every chain ends on a core flop. The chains of R19
+are given in the table below.
 
-=====  =====  =================================================  =================================================  =====================
-Chain  Flops  Head (behind ``scan_in``)                          Tail (ahead of ``scan_out``)                       Lockup latch
-=====  =====  =================================================  =================================================  =====================
-0      712    ``u_scorer.g_tile[1].u_tile_scorer.score_s3[29]``  ``u_scorer.g_tile[1].u_tile_scorer.score_s3[40]``
-1      712    ``u_scorer.g_tile[1].u_tile_scorer.score_s4[35]``  ``u_scorer.g_tile[0].u_tile_scorer.high_s1[27]``
-2      712    ``u_scorer.g_tile[0].u_tile_scorer.high_s1[11]``   ``u_scorer.g_tile[0].u_tile_scorer.high_s1[12]``
-3      713    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[16]``    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[12]``
-4      712    ``u_scorer.g_tile[0].u_tile_scorer.low_s1[13]``    ``u_scorer.g_tile[0].u_tile_scorer.score_s2[15]``
-5      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s2[14]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s2[23]``
-6      712    ``u_scorer.g_tile[0].u_tile_scorer.score_s3[20]``  ``u_scorer.g_tile[0].u_tile_scorer.score_s3[16]``
-7      713    ``u_scorer.g_tile[0].u_tile_scorer.score_s3[5]``   ``u_cdc.cfg_score_tol[4]``
-8      712    ``u_cdc.config_snapshot[27]``                      ``u_cdc.cfg_score_min[1]``                         ``scan_lockup_8_39``
-9      712    ``u_ring_node.entry_data_1[39]``                   ``u_verifier.stage2_word[6]``                      ``scan_lockup_9_69``
-10     712    ``u_ring_node.reg_score_min[3]``                   ``u_cdc.status_snapshot[5]``                       ``scan_lockup_10_73``
-11     713    ``u_ring_node.entry_data_1[40]``                   ``u_cdc.status_snapshot[6]``                       ``scan_lockup_11_53``
-12     712    ``u_cdc.ring_rect_count[2]``                       ``u_cdc.status_snapshot[22]``                      ``scan_lockup_12_40``
-13     712    ``u_cdc.ring_dropped[2]``                          ``u_cdc.cfg_prev_eighths[1]``                      ``scan_lockup_13_15``
-14     712    ``u_verifier.area[7]``                             ``u_verifier.judge_prev_limit[0]``
-15     713    ``u_verifier.judge_prev_limit[4]``                 ``u_verifier.judge_prev_limit[6]``
-=====  =====  =================================================  =================================================  =====================
+=====  =====  =======================================================  =======================================================  =====================
+Chain  Flops  Head (behind ``scan_in``)                                Tail (ahead of ``scan_out``)                             Lockup latch
+=====  =====  =======================================================  =======================================================  =====================
+0      712    ``u_scorer.g_tile[0].u_tile_scorer.high_s1[30]``         ``u_scorer.g_tile[0].u_tile_scorer.high_s1[27]``
+1      712    ``u_scorer.g_tile[1].u_tile_scorer.updated[5]``          ``u_scorer.g_tile[0].u_tile_scorer.history_s2[22]``
+2      712    ``u_scorer.g_tile[0].u_tile_scorer.high_s1[48]``         ``u_scorer.g_tile[0].u_tile_scorer.phase_value_s7[19]``
+3      713    ``u_scorer.captured[93]``                                ``u_scorer.g_tile[0].u_tile_scorer.history_d[33]``
+4      712    ``u_scorer.g_tile[0].u_tile_scorer.changes_high_s1[1]``  ``u_cdc.cfg_score_tol[5]``
+5      712    ``u_scorer.g_tile[1].u_tile_scorer.changes_low_s1[0]``   ``u_scorer.g_tile[0].u_tile_scorer.history_d[52]``
+6      712    ``u_scorer.g_tile[0].u_tile_scorer.changes_s5[3]``       ``u_video_map.write_data_q[0]``
+7      713    ``u_scorer.g_tile[0].u_tile_scorer.cadence_s1[5]``       ``u_video_map.write_data_q[33]``
+8      712    ``u_cdc.config_snapshot[43]``                            ``u_verifier.stage2_tag[9]``                             ``scan_lockup_8_112``
+9      712    ``u_ring_node.entry_data_1[8]``                          ``u_cdc.cfg_rows[3]``                                    ``scan_lockup_9_62``
+10     712    ``u_cdc.config_snapshot[3]``                             ``u_verifier.stage3_count[0][0]``                        ``scan_lockup_10_42``
+11     713    ``u_ring_node.entry_data_1[47]``                         ``u_grower.dropped_runs[1]``                             ``scan_lockup_11_36``
+12     712    ``u_cdc.ring_dropped[1]``                                ``u_verifier.row_base[10]``                              ``scan_lockup_12_27``
+13     712    ``u_cdc.ring_frame[11]``                                 ``u_verifier.rect_push_data[22]``                        ``scan_lockup_13_10``
+14     712    ``u_frame_ctrl.status_rect_count[4]``                    ``u_verifier.area[3]``
+15     713    ``u_verifier.area[10]``                                  ``u_desc_out.g_slot[3].entry[22]``
+=====  =====  =======================================================  =======================================================  =====================
 
 Synthesis added a suffix to each register name (``$_DFF_P_``), which the
 table leaves out. The latch ``scan_lockup_k_p`` stands ahead of flop p of
@@ -326,17 +324,16 @@ that ignore clock latency (section 5).
 
 ``make handoff-check`` reads the views with OpenROAD, OpenSTA and KLayout
 only, writes ``build/vrd/reports/handoff_check.txt`` and fails on any miss.
-On the views of R15 all 21 items passed, in 7 minutes at 8 threads, with the
-results given in the table below. The check of R14 gave the same results.
+On the views of R19 all 21 items passed, with the results given in the
+table below.
 
 ==================================  ==============================================================
 Item                                Result
 ==================================  ==============================================================
 Files                               17 of 17 present
 SPEF                                SS, TT and FF equal but for the date; every net with a load
-                                    annotated at each corner. 158 drivers have none, since
-                                    nothing is wired to them (121 ties, 32 unused SRAM read
-                                    bits, 2 adder carries, one buffer and two inverters).
+                                    annotated at each corner. 154 drivers of one-pin nets have
+                                    none, since nothing is wired to them.
 LEF                                 read without warnings; macro of class BLOCK, 291.654 x
                                     196.020 um, every port a pin, VDD and VSS on M9
 GDS                                 one top cell ``vrd`` inside the LEF outline, empty cells
@@ -345,14 +342,14 @@ SDC, both modes                     783 statements (func) and 778 (shift), no Tc
                                     a number, every input budgeted or held, read on ``vrd.v``
                                     without warnings or unmatched objects
 SDC against the project's           same statements but for the reference pins; each of the
-                                    36,798 endpoints at SS within 0.16 ps (setup) and 0.19 ps
-                                    (hold) in func, and 0.61 ps and 0.29 ps in shift
+                                    36,795 endpoints at SS within 0.89 ps (setup) and 1.40 ps
+                                    (hold) in func, and 0.00 ps in shift
 Liberty, each corner                read without warnings, 255 pins, at the voltage and
                                     temperature of the kit's cells of that corner
 Ports, each corner                  setup, hold and clock-to-output of every port at input slews
                                     of 0 and 40 ps (1,452 figures) against ``vrd.v`` with that
-                                    corner's SPEF: views at most 0.31, 0.25 and 0.19 ps looser
-                                    and 11.18, 6.22 and 5.55 ps tighter at SS, TT and FF
+                                    corner's SPEF: views at most 0.30, 0.19 and 0.15 ps looser
+                                    and 9.98, 7.02 and 5.79 ps tighter at SS, TT and FF
 ==================================  ==============================================================
 
 The view may be at most 1 ps looser than the block and 15 ps tighter. The
@@ -360,6 +357,6 @@ check was seen to fail on a planted fault in the views of the build of
 ``fbdb1b7``: ``make handoff-fault`` lowers the SS view's setup tables of
 ``bitmap_valid`` by 40 ps in a copy of the views, and the check reported
 that port 39.97 ps looser than the block and failed. The fault was not
-planted in the views of R14 or R15. Not checked by it are the LEF pin shapes
+planted in the views of R19. Not checked by it are the LEF pin shapes
 against the GDS, antenna data, the views' power, a second extraction, and
 DRC and LVS, which are sign-off's.

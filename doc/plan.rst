@@ -87,13 +87,13 @@ write-back.
 
 The memories are given in the table below.
 
-================  ===================  ======  ======================================
-Instance          Macro                Count   Contents
-================  ===================  ======  ======================================
-bitmap buffer     ``fakeram7_128x64``  1       one frame's bitmap, 128 beats
-history banks     ``fakeram7_256x256`` 8       histories and cadence states
-video map         ``fakeram_256x64``   1       video bits, two frame halves
-================  ===================  ======  ======================================
+================  ====================  ======  ======================================
+Instance          Macro                 Count   Contents
+================  ====================  ======  ======================================
+bitmap buffer     ``fakeram7_128x64``   1       one frame's bitmap, 128 beats
+history banks     ``fakeram7_256x256``  8       histories and cadence states
+video map         ``fakeram_256x64``    1       video bits, two frame halves
+================  ====================  ======  ======================================
 
 The macros have typical-only Liberty views, so every figure that depends on
 their timing or power is an estimate.

@@ -104,30 +104,30 @@ planted by a script of ``tests/faults`` through ``make plant-fault``, and
 the faults that read a built layout are planted only at a release. The
 planted inputs are listed in the table below.
 
-=====================  ===========================================================  ======================================
-Fault                  Planted input                                                Printed on failure
-=====================  ===========================================================  ======================================
-``turned_bank``        The inner west bank mirrored in place in the placed          ``west bank 1 pins face east,
-                       database, so that its pins face the centre.                  not west``
-``uneven_chains``      Fifteen flops from the middle of chain 0 spliced into        ``FAIL scan_chains``
-                       chain 1 in the placed database, by three scan inputs
-                       moved to other nets. Every flop stays on a chain.
-``cut_scan_link``      The scan input of the middle flop of chain 5 tied low in     ``chain 5 cycle``
-                       the routed netlist.
-``unreset_fill``       The reset of the fill count of ``vrd_desc_out`` removed      ``BENCH FAIL desc_valid unknown``
-                       from the RTL by a patch.
-``slvt_swap``          RVT logic cells of the routed database swapped for their     ``FAIL vt_mix``
-                       SLVT twins until SLVT is five points over its limit.
-``slow_clock_leaf``    The clock buffer that drives the most registers (64)         ``FAIL clock_insertion``
-                       swapped for ``HB1xp67_ASAP7_75t_R`` in the routed database.
-``slow_ring_branch``   The buffer behind the ring clock mux swapped for             ``FAIL core_to_ring hold at FF``
-                       ``HB1xp67_ASAP7_75t_R``, so that the ring registers are
-                       clocked late in scan capture.
-``low_placement_       The detailed-placement margin in ``flow/settings.tcl``       ``FAIL margins``
-margin``               set to 1 ps, far below the stage's measured optimism.
-``low_route_hold_      The global-route hold margin in ``flow/settings.tcl`` set    ``FAIL margins``
-margin``               to 2 ps, below the stage's measured hold optimism.
-=====================  ===========================================================  ======================================
+==========================  ===========================================================  ======================================
+Fault                       Planted input                                                Printed on failure
+==========================  ===========================================================  ======================================
+``turned_bank``             The inner west bank mirrored in place in the placed          ``west bank 1 pins face east,
+                            database, so that its pins face the centre.                  not west``
+``uneven_chains``           Fifteen flops from the middle of chain 0 spliced into        ``FAIL scan_chains``
+                            chain 1 in the placed database, by three scan inputs
+                            moved to other nets. Every flop stays on a chain.
+``cut_scan_link``           The scan input of the middle flop of chain 5 tied low in     ``chain 5 cycle``
+                            the routed netlist.
+``unreset_fill``            The reset of the fill count of ``vrd_desc_out`` removed      ``BENCH FAIL desc_valid unknown``
+                            from the RTL by a patch.
+``slvt_swap``               RVT logic cells of the routed database swapped for their     ``FAIL vt_mix``
+                            SLVT twins until SLVT is five points over its limit.
+``slow_clock_leaf``         The clock buffer that drives the most registers (64)         ``FAIL clock_insertion``
+                            swapped for ``HB1xp67_ASAP7_75t_R`` in the routed database.
+``slow_ring_branch``        The buffer behind the ring clock mux swapped for             ``FAIL core_to_ring hold at FF``
+                            ``HB1xp67_ASAP7_75t_R``, so that the ring registers are
+                            clocked late in scan capture.
+``low_placement_margin``    The detailed-placement margin in ``flow/settings.tcl``       ``FAIL margins``
+                            set to 1 ps, far below the stage's measured optimism.
+``low_route_hold_margin``   The global-route hold margin in ``flow/settings.tcl`` set    ``FAIL margins``
+                            to 2 ps, below the stage's measured hold optimism.
+==========================  ===========================================================  ======================================
 
 The flow checks and equivalence have no fault entry. The flow checks were
 seen to fail once by hand, on an unmatched query, on clocks only, on

@@ -15,36 +15,36 @@ of the last stage reached. Overflow counts global-route edges over the
 adjusted capacity, and DRC the router's violations. Area is the cell area
 without macros.
 
-=====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
-Run    Commit      Stage reached           WNS      TNS    Hold    Overflow  DRC    Area (um2)   Record
-=====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
-R01    work tree   detailed placement      +91.6    0      -45.4   not run   -      not kept     ``R01_first_synthesis.rst``
-R02    ``90bc75a`` extraction              +61.1    0      +11.1   1         0      7,560        ``R02_first_route.rst``
-R03    ``eed7ed5`` extraction              +75.1    0      +13.2   not kept  0      not kept     ``R03_rc_from_rules.rst``
-R04    ``90bc75a`` sign-off, FAIL          +61.2    0      +1.9    1         0      7,560        ``R04_signoff_first.rst``
-R05    ``2e84460`` extraction              +102.1   0      +14.9   0         0      7,811        ``R05_first_findings_closed.rst``
-R06    ``2e84460`` sign-off, FAIL          +102.2   0      +14.9   0         0      7,811        ``R06_signoff_second.rst``
-R07    ``c45cc8f`` sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R07_signoff_third.rst``
-R08    ``a3009a1`` sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R08_signoff_clean.rst``
-R09    ``fbdb1b7`` extraction, capture     +56.1    0      +18.8   0         0      not kept     ``R09_capture_repeat.rst``
-R10    ``2b693f6`` extraction              +53.7    0      +16.1   not kept  0      not kept     ``R10_estimates_before_tree.rst``
-R11    work tree   extraction, 5 trials    +37.2    0      not     not kept  0      not kept     ``R11_repair_after_tree.rst``
-                                           to                kept
-                                           +56.5
-R12    work tree   extraction, 5 builds    +39.5    0      not     not kept  0      not kept     ``R12_margins_and_limits.rst``
-                                           to                kept
-                                           +59.7
-R13    ``d5f8730`` extraction              +58.6    0      +21.7   2         0      not kept     ``R13_margins_hold.rst``
-R14    ``da14da3`` sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R14_signoff_record.rst``
-R15    ``851efc0`` sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R15_signoff_clean.rst``
-R16    ``a1d66da`` release, PASS          +58.5    0      +20.4   2         0      8,946        ``R16_release.rst``
-R17    work tree   extraction, 5 trials    +32.8    0      not     not kept  0      7,802 to     ``R17_area_trials.rst``
-                                           to                kept                       7,856
-                                           +97.4
-R18    ``2637ac1`` extraction, 4 builds    +14.5    0      +2.8    7 to 21   0      7,771 to     ``R18_margin_basis.rst``
-                                           to                to                         7,785
-                                           +103.1            +10.3
-=====  ==========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
+=====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
+Run    Commit       Stage reached           WNS      TNS    Hold    Overflow  DRC    Area (um2)   Record
+=====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
+R01    work tree    detailed placement      +91.6    0      -45.4   not run   -      not kept     ``R01_first_synthesis.rst``
+R02    ``90bc75a``  extraction              +61.1    0      +11.1   1         0      7,560        ``R02_first_route.rst``
+R03    ``eed7ed5``  extraction              +75.1    0      +13.2   not kept  0      not kept     ``R03_rc_from_rules.rst``
+R04    ``90bc75a``  sign-off, FAIL          +61.2    0      +1.9    1         0      7,560        ``R04_signoff_first.rst``
+R05    ``2e84460``  extraction              +102.1   0      +14.9   0         0      7,811        ``R05_first_findings_closed.rst``
+R06    ``2e84460``  sign-off, FAIL          +102.2   0      +14.9   0         0      7,811        ``R06_signoff_second.rst``
+R07    ``c45cc8f``  sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R07_signoff_third.rst``
+R08    ``a3009a1``  sign-off, PASS          +52.4    0      +21.3   0         0      7,785        ``R08_signoff_clean.rst``
+R09    ``fbdb1b7``  extraction, capture     +56.1    0      +18.8   0         0      not kept     ``R09_capture_repeat.rst``
+R10    ``2b693f6``  extraction              +53.7    0      +16.1   not kept  0      not kept     ``R10_estimates_before_tree.rst``
+R11    work tree    extraction, 5 trials    +37.2    0      not     not kept  0      not kept     ``R11_repair_after_tree.rst``
+                                            to                kept
+                                            +56.5
+R12    work tree    extraction, 5 builds    +39.5    0      not     not kept  0      not kept     ``R12_margins_and_limits.rst``
+                                            to                kept
+                                            +59.7
+R13    ``d5f8730``  extraction              +58.6    0      +21.7   2         0      not kept     ``R13_margins_hold.rst``
+R14    ``da14da3``  sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R14_signoff_record.rst``
+R15    ``851efc0``  sign-off, PASS          +58.5    0      +20.4   2         0      8,946        ``R15_signoff_clean.rst``
+R16    ``a1d66da``  release, PASS           +58.5    0      +20.4   2         0      8,946        ``R16_release.rst``
+R17    work tree    extraction, 5 trials    +32.8    0      not     not kept  0      7,802 to     ``R17_area_trials.rst``
+                                            to              kept                     7,856
+                                            +97.4
+R18    ``2637ac1``  extraction, 4 builds    +14.5    0      +2.8    7 to 21   0      7,771 to     ``R18_margin_basis.rst``
+                                            to              to                       7,785
+                                            +103.1          +10.3
+=====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 2. Stage margins
 ================

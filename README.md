@@ -11,78 +11,97 @@ closing at 1.05 GHz.
 
 ![Routed vrd: eight history banks in two columns per side, the data path in the centre](runs/images/vrd_routed.png)
 
-The block is signed off as release 1.0 (tag `v1.0`, commit `a1d66da`).
+The block is signed off as release 1.1 (tag `v1.1`, commit `@COMMIT@`).
 `make signoff` from a clean checkout of that commit with an empty build
-ended in SIGNOFF PASS (run R16, `runs/R16_release.rst`), and the project's
-own checks, the global-route correlation and the stage-margin test passed
-on the same build. `signoff run signoff/vrd.toml --release` on that build
-passed too, with all eight planted faults caught. The RTL is frozen as it stands since commit `3612663`, and the
+ended in SIGNOFF PASS (run R19, `runs/R19_release_1_1.rst`), and the
+project's own checks, the global-route correlation and the margin test
+passed on the same build. `signoff run signoff/vrd.toml --release` on that
+build passed too, with all nine planted faults caught. Release 1.1 keeps
+the function, the RTL and the outline of release 1.0 and recovers area:
+53,810 placed cells against 70,581, 1,437 hold cells against 13,744.
+Release 1.0 (tag `v1.0`, commit `a1d66da`, run R16) stays buildable from
+its tag. The RTL is frozen as it stands since commit `3612663`, and the
 outline is held by the specification's goal on the die area.
 
 ## Targets
 
-The table gives each target with the figure of the release run R16 on
-commit `a1d66da`. Runs R14 (`da14da3`) and R15 (`851efc0`), on the same
-flow inputs, gave every figure equal. Figures that rest on the
-typical-only SRAM views (timing through the macros, power, IR drop) are
-estimates.
+The table gives each target with the figures of the release runs R19
+(v1.1) and R16 (v1.0). Figures that rest on the typical-only SRAM views
+(timing through the macros, power, IR drop) are estimates.
 
-| Target | Limit | Measured, R16 | Check |
-|---|---|---|---|
-| Core clock, setup at SS | 0.952 ns | +58.5 ps (func), TNS 0 | sign-off |
-| Setup at TT and FF | >= 0 | +200.6 ps and +270.8 ps (func) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +51.7, +33.3, +20.4 ps (worst mode) | sign-off |
-| Shift mode, setup at SS | >= 0 | +4,848.3 ps | sign-off |
-| Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | sign-off goal |
-| Clock insertion at SS | <= 350 ps | 324.5 ps max, 310.5 ps mean | `make routed-targets` |
-| Clock skew at SS | <= 80 ps | 24.7 ps (sign-off: latency 287.3 ps, skew 27.3 ps) | `make routed-targets` |
-| Classification | <= 2,200 cycles | 2,093 cycles | bench `test=workload` |
-| Descriptor list | <= 16,000 cycles | 2,698 (workload), 14,452 (worst case) | bench `test=workload`, `test=stripes` |
-| Floorplan | 1.5:1, 54% start | core 287.3 x 191.7 um, 54.2% start | `make check` |
-| Scan | 16 chains within 2% | 16 chains of 712 to 713 flops, 4,108 bits shifted, 0 mismatches | `make check`, `make scan-shift` |
-| SLVT share | <= 28% of instances | 3.0% of 70,581 logic cells | `make routed-targets` |
-| Static IR drop | <= 3% per rail | 1.80% (estimate) | sign-off |
-| Power | (reported) | 46.5 mW, 32.5 mW of it in the macros (estimate) | sign-off |
-| Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | 15.8 ps, -1.7 ps | `make correlation` |
-| Stage margins | no endpoint of the 1,000 worst below its stage slack less its margin | 0 misses at every stage | `make correlation` |
-| Capture-mode hold at FF | >= 0 | +17.8 ps every path, +26.7 ps core to ring, +27.4 ps ring to core | `make capture-timing` |
-| Equivalence, RTL to routed netlist | every compare point proved | 25,444 points register by register, 2,652 at outputs and macro pins | `make equivalence-final` |
+| Target | Limit | v1.1, R19 | v1.0, R16 | Check |
+|---|---|---|---|---|
+| Placed cells (no macros, taps or fill) | <= 55,000 | 53,810 | 70,581 | `make cell-count` |
+| Hold cells | <= 3,000 | 1,437 | 13,744 | `make cell-count` |
+| Cell area | <= 8,300 um2 | @SO_AREA@ um2 | 8,946.1 um2 | sign-off |
+| Core clock, setup at SS | 0.952 ns, >= +58.5 ps | @SO_SETUP_SS@ ps (func), TNS 0 | +58.5 ps (func), TNS 0 | sign-off |
+| Setup at TT and FF | >= 0 | @SO_SETUP_TTFF@ (func) | +200.6 ps and +270.8 ps (func) | sign-off |
+| Hold at SS, TT and FF | >= 0 | @SO_HOLD@ (worst mode) | +51.7, +33.3, +20.4 ps (worst mode) | sign-off |
+| Shift mode, setup at SS | >= 0 | @SO_SHIFT@ | +4,848.3 ps | sign-off |
+| Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | sign-off goal |
+| Clock insertion at SS | <= 350 ps | 318.2 ps max, 308.1 ps mean | 324.5 ps max, 310.5 ps mean | `make routed-targets` |
+| Clock skew at SS | <= 80 ps | 19.2 ps (sign-off: latency @SO_LAT@, skew @SO_SKEW@) | 24.7 ps (sign-off: latency 287.3 ps, skew 27.3 ps) | `make routed-targets` |
+| Classification | <= 2,200 cycles | 2,093 cycles | 2,093 cycles | bench `test=workload` |
+| Descriptor list | <= 16,000 cycles | 2,698 (workload), 14,452 (worst case) | 2,698, 14,452 | bench `test=workload`, `test=stripes` |
+| Floorplan | 1.5:1, 54% start | core 287.3 x 191.7 um, 54.2% start | the same | `make check` |
+| Scan | 16 chains within 2% | 16 chains of 712 to 713 flops, 4,108 bits shifted, 0 mismatches | the same | `make check`, `make scan-shift` |
+| SLVT share | <= 28% of instances | 3.5% of 53,810 logic cells | 3.0% of 70,581 | `make routed-targets` |
+| Static IR drop | <= 3% per rail | @SO_IR@ (estimate) | 1.80% (estimate) | sign-off |
+| Power | <= 46.5 mW (v1.0) | @SO_POWER@ (estimate) | 46.5 mW, 32.5 mW in the macros (estimate) | sign-off |
+| Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | 18.5 ps, -0.4 ps | 15.8 ps, -1.7 ps | `make correlation` |
+| Setup and hold margins | no endpoint of the 1,000 worst below its stage slack less its margin | 0 misses at every stage, setup and hold | 0 misses (setup only) | `make correlation` |
+| Capture-mode hold at FF | >= 0 | +17.6 ps every path, +22.9 ps core to ring, +19.1 ps ring to core | +17.8, +26.7, +27.4 ps | `make capture-timing` |
+| Equivalence, RTL to routed netlist | every compare point proved | 25,444 points register by register, 2,652 at outputs and macro pins | the same counts | `make equivalence-final` |
 
 The stage margins (ps) and the error of each stage's slack against
-extraction over the 1,000 worst setup endpoints of R16 are given below. The
-margins were written from builds R10 and R13 before this run
-(`doc/plan.rst`, section 9.3, and `doc/correlation.rst`).
+extraction over the 1,000 worst endpoints of R19 are given below (setup,
+and hold over the routed block's worst hold endpoints). The
+margins were written from the two builds of R18 before this run
+(`doc/plan.rst`, sections 9.4 and 9.5, and `doc/correlation.rst`).
 
 | Stage | Margin | Bias | P95 error | Worst optimism | Misses |
 |---|---|---|---|---|---|
-| Synthesis | 185 | -17.5 | 115.5 | +171.5 | 0 |
-| Floorplan | 410 | +222.6 | 343.1 | +407.0 | 0 |
-| Global placement | 225 | +14.7 | 70.1 | +102.4 | 0 |
-| Detailed placement | 160 | +0.2 | 68.3 | +107.0 | 0 |
-| Clock tree | 110 | -14.9 | 79.8 | +47.3 | 0 |
-| Global route | 40 | -1.6 | 15.8 | +36.6 | 0 |
+| Synthesis | 205 | -9.5 | 144.3 | +175.0 | 0 |
+| Floorplan | 460 | +226.1 | 355.5 | +391.0 | 0 |
+| Global placement | 145 | -19.3 | 127.6 | +72.4 | 0 |
+| Detailed placement | 115 | -11.6 | 117.4 | +77.6 | 0 |
+| Clock tree | 115 | -18.9 | 106.3 | +62.3 | 0 |
+| Global route | 35 | -0.4 | 18.5 | +24.1 | 0 |
+| Global route, hold | 20 | +0.2 | 1.2 | +9.2 | 0 |
 
 ## Open points
 
-- The block has 70,581 placed logic cells against the planned 50,000 at
-  `TILES_PER_CYCLE` = 4 (44,058 after synthesis). The slew limit of
-  120 ps that the correlation needed added about 12,000 buffers at
-  placement. Eight tiles per cycle is not built.
-- Placement-stage slack lies within 68 ps of extraction at the 95th
-  percentile (bias 0.2 ps), not the tens of ps aimed at. The rest is
-  mostly hold buffers on register paths that also have short branches.
-- Global route leaves 2 gcell edges over the adjusted capacity, each with
-  free tracks, and detailed routing ends with no violation.
-- The sign-off command's rtl check leaves 846 of 36,588 register next
-  states (R16) (counts, sums and products in the tile scorers, the verifier and
-  the bitmap input) to random cycles. The project's register-paired proof
-  proves all of them (`tools/README.rst`).
+- The block has 53,810 placed cells against about 50,000 planned at
+  `TILES_PER_CYCLE` = 4 (44,344 after synthesis). Design repair adds 7,137
+  buffers for the slew limit of 120 ps and the load limits, which the
+  global-route correlation needs (run R17). Eight tiles per cycle is not
+  built.
+- The global-route correlation rests on a capacitance factor of 0.97 that
+  was fitted to this block's routing (`doc/plan.rst`, section 9.3). Over
+  four other placements of the same flow its p95 ran from 15.6 to 21.6 ps
+  (run R18), so the criterion of 20 ps lies within the spread of the
+  placements. The sign-off build read 18.5 ps.
+- The result depends on the placement draw. Of the four placements of R18,
+  one ended with +14.5 ps of setup slack on the tile scorers' count trees,
+  where detailed placement could not repair them; the sign-off placement
+  ended at @SO_SETUP_SS@ ps.
+- Placement-stage slack lies within 117 ps of extraction at the 95th
+  percentile (bias -11.6 ps), not the tens of ps aimed at.
+- The hold margin of 20 ps leaves a wall of endpoints at +17.6 to +21 ps
+  of hold at FF, and 877 of the 1,437 hold cells sit on scan inputs.
+- Paths into the macros read up to 11.8 ps optimistic in hold at global
+  route and have no margin of their own; their hold stays above +16 ps.
+- Global route leaves 12 gcell edges over the adjusted capacity, and
+  detailed routing ends with no violation.
+- The sign-off command's rtl check leaves @SO_RTL@ register next states to
+  random cycles. The project's register-paired proof proves all of them
+  (`tools/README.rst`).
 - Two mutants survive, and no input at the ports can reveal either
   (`doc/verification.rst`, section 2).
 - The DRC deck ran on a fifth of the die's windows, the macros are black
   boxes in DRC and LVS, and the kit has no device-level LVS deck.
-- The ECO stage found nothing to repair, so its repair path has not been
-  exercised on a real violation.
+- The ECO stage found nothing to repair in R18 and R19, so its repair path
+  has not been exercised on a real violation.
 
 ## Use
 
@@ -106,7 +125,8 @@ layout. Other targets:
 | `make scan-shift` | shift simulation through all 16 chains of the routed netlist |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in each simulator |
 | `make sim-reset-x` | four-state reset simulation of the control outputs |
-| `make correlation`, `make margin-test` | global-route correlation and the stage-margin test |
+| `make correlation`, `make margin-test` | global-route correlation and the setup and hold margin tests |
+| `make cell-count` | placed cells by class and by the step that added them, at every stage |
 | `make worst-paths` | the worst setup and hold paths of each mode, with their delay shares |
 | `make equivalence`, `make equivalence-final` | the stitched and the routed netlist proved against the RTL |
 | `make signoff` | the whole sign-off run and the project's own checks |
