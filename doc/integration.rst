@@ -15,9 +15,9 @@ macros, its clock trees and its own power grid up to M9. The outline is
 are routed on M2 to M7, and M8 and M9 carry only the grid. The top may
 route over the block on M8 and M9 only, clear of the block's straps, which
 the LEF obstructs on those layers (about 15% of the area). Release 1.1 was
-signed off in run R19 (commit ``a5c3a72``, tag ``v1.1``), with @SO_SETUP_SS@ ps
+signed off in run R19 (commit ``a5c3a72``, tag ``v1.1``), with +72.5 ps
 of setup slack at SS in the functional mode and a worst hold slack of
-@SO_HOLD_WORST@. It has the pins, outline, grid, modes and
++17.6 ps at FF in both modes. It has the pins, outline, grid, modes and
 constraints of release 1.0 (run R16, tag ``v1.0``) and 53,810 placed cells
 against that release's 70,581.
 
@@ -114,7 +114,7 @@ measured it, is given in the table below.
 =========================================  ================================  ==========================
 Figure                                     Value                             Source
 =========================================  ================================  ==========================
-Clock latency and skew in sign-off         @SO_LAT@, @SO_SKEW@                 run R19
+Clock latency and skew in sign-off         285.2 ps, 19.1 ps                 run R19
 Insertion at SS with the 5% late derate,   308.1 ps mean, 318.2 ps max,      ``make routed-targets``,
 ``clk`` driven by ``BUFx4_ASAP7_75t_R``    19.2 ps spread, 11,107 registers  R19
 SRAM clock pins, as above                  242.4 to 259.9 ps                 as above
@@ -136,7 +136,7 @@ FF        143.5 / 194.6 ps            81.4 / 97.5 ps
 The port budgets count from the block's registers, not from its pin, so the
 top must balance its own registers on the bitmap and descriptor links
 against the block's mean register arrival and not against the pin. That
-arrival is @SO_LAT@ after the pin in sign-off (R19), and 308.1 ps at
+arrival is 285.2 ps after the pin in sign-off (R19), and 308.1 ps at
 SS with the late derate in the project's own check. A clock tree builder
 that reads the views' clock-tree-path arcs balances against them by itself.
 The ring link needs the same for ``ring_clk``, although its 8 ns period
@@ -230,17 +230,16 @@ M9       vertical    1.6 um    32.4 um   nine VDD and nine VSS pins, y 2.15
 =======  ==========  ========  ========  ====================================
 
 The first VSS pin lies at x 5.36 to 6.96 um and the first VDD pin at x 8.56
-to 10.16 um, each repeating every 32.4 um (LEF of R15, as R14). The block
-draws 46.5 mW at TT in the workload run of R15 (as R14), 32.5 mW of it in
-the SRAMs.
+to 10.16 um, each repeating every 32.4 um (LEF of R19). The block draws
+46.3 mW at TT in the workload run of R19, 32.5 mW of it in the SRAMs.
 
 The static IR drop limit of the specification is 3% on each rail, from the
-supply to the cells. The block uses 1.80% (12.6 mV at TT) on VSS and 1.75%
-(12.2 mV) on VDD in run R15 (as R14), with every M9 strap fed as an ideal
-supply, which is sign-off's default. The top therefore has 1.20% (8.4 mV)
-for its drop from the bumps to these pins, since the two drops add. A top
-grid that feeds the straps at a few points only also raises the drop inside
-the block above 1.80%.
+supply to the cells. The block uses 1.70% (11.9 mV at TT) on VSS and 1.57%
+(11.0 mV) on VDD in run R19, with every M9 strap fed as an ideal supply,
+which is sign-off's default. The top therefore has 1.30% (9.1 mV) for its
+drop from the bumps to these pins, since the two drops add. A top grid
+that feeds the straps at a few points only also raises the drop inside
+the block above 1.70%.
 
 8. Bring-up
 ===========
@@ -308,12 +307,12 @@ following are therefore estimates or incomplete:
 
 * timing through the SRAMs at every corner, which uses the typical view
   with a 10% derate,
-* the power of 46.5 mW and the IR drop of 1.80% (R15, as R14), which rest
+* the power of 46.3 mW and the IR drop of 1.70% (R19), which rest
   on the stated SRAM power of 3.0 mW for each history bank and 1.0 mW for
   each other macro,
 * the GDS, whose SRAM cells are empty, so the top must stream the SRAM
   drawings in under the master names,
-* DRC and LVS of R15 (as R14), which treated the SRAMs as black boxes and
+* DRC and LVS of R19, which treated the SRAMs as black boxes and
   ran the DRC deck on 120 of the die's 600 windows.
 
 The Liberty views model the functional mode alone and leave out the bounds

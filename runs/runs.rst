@@ -44,6 +44,7 @@ R17    work tree    extraction, 5 trials    +32.8    0      not     not kept  0 
 R18    ``2637ac1``  extraction, 4 builds    +14.5    0      +2.8    7 to 21   0      7,771 to     ``R18_margin_basis.rst``
                                             to              to                       7,785
                                             +103.1          +10.3
+R19    ``a5c3a72``  release, PASS           +72.5    0      +17.6   12        0      7,846        ``R19_release_1_1.rst``
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 2. Stage margins

@@ -11,11 +11,13 @@ closing at 1.05 GHz.
 
 ![Routed vrd: eight history banks in two columns per side, the data path in the centre](runs/images/vrd_routed.png)
 
-The block is signed off as release 1.1 (tag `v1.1`, commit `@COMMIT@`).
-`make signoff` from a clean checkout of that commit with an empty build
-ended in SIGNOFF PASS (run R19, `runs/R19_release_1_1.rst`), and the
-project's own checks, the global-route correlation and the margin test
-passed on the same build. `signoff run signoff/vrd.toml --release` on that
+The block is signed off as release 1.1 (tag `v1.1`). `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit `a5c3a72` with an
+empty build ended in SIGNOFF PASS (run R19, `runs/R19_release_1_1.rst`),
+and the project's own checks, the global-route correlation and the margin
+test passed on the same build. The record of sign-off figures was renewed
+in that run, because the figures moved, and the tagged commit adds it and
+the documents to `a5c3a72`, whose flow inputs it keeps. `signoff run signoff/vrd.toml --release` on that
 build passed too, with all nine planted faults caught. Release 1.1 keeps
 the function, the RTL and the outline of release 1.0 and recovers area:
 53,810 placed cells against 70,581, 1,437 hold cells against 13,744.
@@ -33,21 +35,21 @@ The table gives each target with the figures of the release runs R19
 |---|---|---|---|---|
 | Placed cells (no macros, taps or fill) | <= 55,000 | 53,810 | 70,581 | `make cell-count` |
 | Hold cells | <= 3,000 | 1,437 | 13,744 | `make cell-count` |
-| Cell area | <= 8,300 um2 | @SO_AREA@ um2 | 8,946.1 um2 | sign-off |
-| Core clock, setup at SS | 0.952 ns, >= +58.5 ps | @SO_SETUP_SS@ ps (func), TNS 0 | +58.5 ps (func), TNS 0 | sign-off |
-| Setup at TT and FF | >= 0 | @SO_SETUP_TTFF@ (func) | +200.6 ps and +270.8 ps (func) | sign-off |
-| Hold at SS, TT and FF | >= 0 | @SO_HOLD@ (worst mode) | +51.7, +33.3, +20.4 ps (worst mode) | sign-off |
-| Shift mode, setup at SS | >= 0 | @SO_SHIFT@ | +4,848.3 ps | sign-off |
+| Cell area | <= 8,300 um2 | 7,845.6 um2 | 8,946.1 um2 | sign-off |
+| Core clock, setup at SS | 0.952 ns, >= +58.5 ps | +72.5 ps (func), TNS 0 | +58.5 ps (func), TNS 0 | sign-off |
+| Setup at TT and FF | >= 0 | +208.4 ps and +279.2 ps (func) | +200.6 ps and +270.8 ps (func) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +46.5, +30.1, +17.6 ps (worst mode) | +51.7, +33.3, +20.4 ps (worst mode) | sign-off |
+| Shift mode, setup at SS | >= 0 | +4,842.6 ps | +4,848.3 ps | sign-off |
 | Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | sign-off goal |
 | Clock insertion at SS | <= 350 ps | 318.2 ps max, 308.1 ps mean | 324.5 ps max, 310.5 ps mean | `make routed-targets` |
-| Clock skew at SS | <= 80 ps | 19.2 ps (sign-off: latency @SO_LAT@, skew @SO_SKEW@) | 24.7 ps (sign-off: latency 287.3 ps, skew 27.3 ps) | `make routed-targets` |
+| Clock skew at SS | <= 80 ps | 19.2 ps (sign-off: latency 285.2 ps, skew 19.1 ps) | 24.7 ps (sign-off: latency 287.3 ps, skew 27.3 ps) | `make routed-targets` |
 | Classification | <= 2,200 cycles | 2,093 cycles | 2,093 cycles | bench `test=workload` |
 | Descriptor list | <= 16,000 cycles | 2,698 (workload), 14,452 (worst case) | 2,698, 14,452 | bench `test=workload`, `test=stripes` |
 | Floorplan | 1.5:1, 54% start | core 287.3 x 191.7 um, 54.2% start | the same | `make check` |
 | Scan | 16 chains within 2% | 16 chains of 712 to 713 flops, 4,108 bits shifted, 0 mismatches | the same | `make check`, `make scan-shift` |
 | SLVT share | <= 28% of instances | 3.5% of 53,810 logic cells | 3.0% of 70,581 | `make routed-targets` |
-| Static IR drop | <= 3% per rail | @SO_IR@ (estimate) | 1.80% (estimate) | sign-off |
-| Power | <= 46.5 mW (v1.0) | @SO_POWER@ (estimate) | 46.5 mW, 32.5 mW in the macros (estimate) | sign-off |
+| Static IR drop | <= 3% per rail | 1.70% (estimate) | 1.80% (estimate) | sign-off |
+| Power | <= 46.5 mW (v1.0) | 46.3 mW, 32.5 mW in the macros (estimate) | 46.5 mW, 32.5 mW in the macros (estimate) | sign-off |
 | Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | 18.5 ps, -0.4 ps | 15.8 ps, -1.7 ps | `make correlation` |
 | Setup and hold margins | no endpoint of the 1,000 worst below its stage slack less its margin | 0 misses at every stage, setup and hold | 0 misses (setup only) | `make correlation` |
 | Capture-mode hold at FF | >= 0 | +17.6 ps every path, +22.9 ps core to ring, +19.1 ps ring to core | +17.8, +26.7, +27.4 ps | `make capture-timing` |
@@ -84,7 +86,7 @@ margins were written from the two builds of R18 before this run
 - The result depends on the placement draw. Of the four placements of R18,
   one ended with +14.5 ps of setup slack on the tile scorers' count trees,
   where detailed placement could not repair them; the sign-off placement
-  ended at @SO_SETUP_SS@ ps.
+  ended at +72.5 ps.
 - Placement-stage slack lies within 117 ps of extraction at the 95th
   percentile (bias -11.6 ps), not the tens of ps aimed at.
 - The hold margin of 20 ps leaves a wall of endpoints at +17.6 to +21 ps
@@ -93,7 +95,7 @@ margins were written from the two builds of R18 before this run
   route and have no margin of their own; their hold stays above +16 ps.
 - Global route leaves 12 gcell edges over the adjusted capacity, and
   detailed routing ends with no violation.
-- The sign-off command's rtl check leaves @SO_RTL@ register next states to
+- The sign-off command's rtl check leaves 825 of 36,585 register next states to
   random cycles. The project's register-paired proof proves all of them
   (`tools/README.rst`).
 - Two mutants survive, and no input at the ports can reveal either
