@@ -17,8 +17,9 @@ empty build ended in SIGNOFF PASS (run R19, `runs/R19_release_1_1.rst`),
 and the project's own checks, the global-route correlation and the margin
 test passed on the same build. The record of sign-off figures was renewed
 in that run, because the figures moved, and the tagged commit adds it and
-the documents to `a5c3a72`, whose flow inputs it keeps. `signoff run signoff/vrd.toml --release` on that
-build passed too, with all nine planted faults caught. Release 1.1 keeps
+the documents to `a5c3a72`, whose flow inputs it keeps. `signoff run
+signoff/vrd.toml --release` on that build passed too, with all nine
+planted faults caught. Release 1.1 keeps
 the function, the RTL and the outline of release 1.0 and recovers area:
 53,810 placed cells against 70,581, 1,437 hold cells against 13,744.
 Release 1.0 (tag `v1.0`, commit `a1d66da`, run R16) stays buildable from
@@ -58,7 +59,7 @@ The table gives each target with the figures of the release runs R19
 The stage margins (ps) and the error of each stage's slack against
 extraction over the 1,000 worst endpoints of R19 are given below (setup,
 and hold over the routed block's worst hold endpoints). The
-margins were written from the two builds of R18 before this run
+margins were written from the four builds of R18 before this run
 (`doc/plan.rst`, sections 9.4 and 9.5, and `doc/correlation.rst`).
 
 | Stage | Margin | Bias | P95 error | Worst optimism | Misses |
@@ -92,11 +93,12 @@ margins were written from the two builds of R18 before this run
 - The hold margin of 20 ps leaves a wall of endpoints at +17.6 to +21 ps
   of hold at FF, and 877 of the 1,437 hold cells sit on scan inputs.
 - Paths into the macros read up to 11.8 ps optimistic in hold at global
-  route and have no margin of their own; their hold stays above +16 ps.
+  route in the builds of `eabaa28`, and have no margin of their own. Their
+  hold stayed above +16 ps there.
 - Global route leaves 12 gcell edges over the adjusted capacity, and
   detailed routing ends with no violation.
-- The sign-off command's rtl check leaves 825 of 36,585 register next states to
-  random cycles. The project's register-paired proof proves all of them
+- The sign-off command's rtl check leaves 825 of 36,585 register next
+  states to random cycles. The project's register-paired proof proves all of them
   (`tools/README.rst`).
 - Two mutants survive, and no input at the ports can reveal either
   (`doc/verification.rst`, section 2).
