@@ -42,7 +42,15 @@ It took 43 minutes, 20 of them in the sign-off command. The closing lines of ``m
 
 ``signoff run signoff/vrd.toml --release`` ended::
 
-@RELEASE@
+    PASS  faults       9 of 9 items passed, 140 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vrd: 30 passed; not applicable: frozen, antenna, rebuilt,
+    levels
+
+It took 25 minutes. All nine faults of the configuration were planted in
+copies of the project and its build, the eight of release 1.0 and the
+global-route hold margin, and each was caught. The record check passed
+against the record that the first run wrote.
 
 2. Before and after
 ===================
