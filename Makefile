@@ -459,3 +459,148 @@ readme-picture: $(FINAL)/vrd.png
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+#  Release 1.2: functional ECO on the signed-off block
+# ----------------------------------------------------------------------------
+
+# The frozen block's sources stay as released. The patches of eco/ are
+# applied to a copy, which the frozen synthesis script and settings
+# synthesize into a build of its own.
+ECO_SRC     := build/eco/src
+ECO_BUILD   := build/vrd_eco
+ECO_STAMP   := build/stamps_eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL_FILES) model/vrd_model_pkg.sv $(sort $(wildcard tb/*.sv tb/models/*.sv)) tb/pending design.json
+ECO_RTL      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STAMP=$(ECO_STAMP) RTL_FILES="$(ECO_RTL)"
+
+.PHONY: eco-source eco-synth
+
+$(eval $(call stamp,eco_source,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_PATCHES)))
+
+$(ECO_SRC)/design.json: $(STAMP)/eco_source.md5
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+
+eco-source: $(ECO_SRC)/design.json
+
+eco-synth: eco-source
+	$(ECO_MAKE) $(ECO_BUILD)/synth/vrd.v
+
+# Bench runs of the patched copy, the neighbor minimum's run added
+ECO_SIM_MAKE = $(MAKE) --no-print-directory SIM_DIR=build/eco/sim \
+               SIM_RTL="$(strip $(filter %_pkg.sv,$(ECO_RTL)) $(filter-out %_pkg.sv,$(ECO_RTL)))" \
+               SIM_MODELS="$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))" \
+               SIM_BENCH="$(addprefix $(ECO_SRC)/,model/vrd_model_pkg.sv tb/vrd_tb_pkg.sv tb/vrd_tb.sv)" \
+               SIM_RUNS="$(SIM_RUNS) test=neighbor_min"
+
+.PHONY: eco-sim eco-sim-verilator
+
+eco-sim: eco-source
+	$(ECO_SIM_MAKE) sim
+
+eco-sim-verilator: eco-source
+	$(ECO_SIM_MAKE) sim-verilator
+
+# The ECO's own stages, which the checks of its build do not repeat
+ifeq ($(BUILD),build/vrd)
+
+# The patch: the changed registers' fan-in cones of the new netlist, cut at
+# registers and at nets proved equal to nets of the frozen block.
+# ECO_FAULT names a register whose old cone is left in place, for the
+# planted fault of the equivalence.
+ECO_FAULT ?=
+ECO_LIBS   = $(shell tclsh flow/tech/print_libs.tcl $(TECH)/tech.tcl)
+ECO_ENV    = VRD_BUILD=$(ECO_BUILD) VRD_ECO_PATCH=$(ECO_BUILD)/eco/patch.tcl \
+             VRD_ECO_CHAINS=$(BUILD)/reports/scan_chains.tsv VRD_ECO_START=$(FINAL)/vrd.odb
+
+.PHONY: eco-patch eco-layout eco-checks
+
+$(eval $(call stamp,eco_cones,flow/scripts/eco_cones.py flow/settings.tcl $(TECH)/tech.tcl $(FINAL)/vrd.v $(FINAL)/vrd.def \
+        $(BUILD)/reports/scan_chains.tsv $(ECO_BUILD)/synth/vrd.v,$(ECO_FAULT)))
+$(STAMP)/eco_cones.md5: eco-synth
+
+$(ECO_BUILD)/eco/patch.tcl: $(STAMP)/eco_cones.md5
+	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	python3 flow/scripts/eco_cones.py --frozen $(FINAL)/vrd.v --frozen-def $(FINAL)/vrd.def --new $(ECO_BUILD)/synth/vrd.v \
+	    --liberty $(ECO_LIBS) --settings flow/settings.tcl --chains $(BUILD)/reports/scan_chains.tsv \
+	    --work $(@D) --patch $(@D)/patch.json --report $(ECO_BUILD)/reports/eco_cones.txt --keep-old '$(ECO_FAULT)' \
+	    > $(ECO_BUILD)/logs/eco_cones.log 2>&1
+
+eco-patch: $(ECO_BUILD)/eco/patch.tcl
+
+# Rounds on the routed block: round 0 patches, repairs the patch's nets
+# and routes them; every round is extracted, and the next one repairs on
+# that extraction until it meets the targets
+ECO_ROUNDS := 0 1 2 3 4
+
+$(eval $(call stamp,eco_rounds,flow/scripts/eco_round.tcl flow/scripts/extract.tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl \
+        $(TECH)/rc.tcl $(FINAL)/vrd.odb $(BUILD)/reports/scan_chains.tsv $(ECO_BUILD)/eco/patch.tcl,$(THREADS) $(ECO_FAULT)))
+$(STAMP)/eco_rounds.md5: $(ECO_BUILD)/eco/patch.tcl
+
+$(ECO_BUILD)/eco/met: $(STAMP)/eco_rounds.md5
+	@rm -f $@ $(ECO_BUILD)/eco_*.odb
+	@set -e; for round in $(ECO_ROUNDS); do \
+	  echo "eco round $$round"; \
+	  $(ECO_ENV) VRD_ECO_ROUND=$$round VRD_ECO_LAST=$(lastword $(ECO_ROUNDS)) \
+	    $(call run_layout,flow/scripts/eco_round.tcl) > $(ECO_BUILD)/logs/eco_$$round.log 2>&1 \
+	    || { grep -E '^eco|Error' $(ECO_BUILD)/logs/eco_$$round.log; exit 1; }; \
+	  grep -E '^eco' $(ECO_BUILD)/logs/eco_$$round.log; \
+	  if [ -f $@ ]; then break; fi; \
+	  VRD_BUILD=$(ECO_BUILD) VRD_STAGE=eco_$$round $(call run_extraction,flow/scripts/extract.tcl) > $(ECO_BUILD)/logs/eco_$$round.extract.log 2>&1; \
+	done
+	@test -f $@
+
+# The round that met the targets is the ECO's final block
+ECO_FINAL := $(ECO_BUILD)/final
+
+$(ECO_FINAL)/vrd.odb: $(ECO_BUILD)/eco/met
+	@mkdir -p $(@D)
+	round=$$(awk '{print $$2}' $<); \
+	for view in def v; do cp $(ECO_BUILD)/eco_$$round.$$view $(@D)/vrd.$$view; done; \
+	for corner in SS FF; do cp $(ECO_BUILD)/spef/eco_$$round.$$corner.spef $(@D)/vrd.$$corner.spef; done; \
+	cp $(ECO_BUILD)/eco_$$round.odb $@
+
+$(ECO_FINAL)/vrd.def $(ECO_FINAL)/vrd.v $(ECO_FINAL)/vrd.SS.spef $(ECO_FINAL)/vrd.FF.spef: $(ECO_FINAL)/vrd.odb
+
+$(eval $(call stamp,eco_gds,flow/scripts/merge_gds.py $(TECH)/tech.mk $(ECO_FINAL)/vrd.def,))
+$(STAMP)/eco_gds.md5: $(ECO_FINAL)/vrd.def
+
+$(ECO_FINAL)/vrd.gds: $(STAMP)/eco_gds.md5
+	$(call run_klayout,flow/scripts/merge_gds.py,-rd def_file=$(ECO_FINAL)/vrd.def -rd gds_file=$@ -rd tech_mk=$(TECH)/tech.mk -rd top=vrd) > $(ECO_BUILD)/logs/final.gds.log 2>&1
+
+$(eval $(call stamp,eco_picture,flow/scripts/picture.tcl $(ECO_FINAL)/vrd.def,))
+$(STAMP)/eco_picture.md5: $(ECO_FINAL)/vrd.def
+
+$(ECO_FINAL)/vrd.png: $(STAMP)/eco_picture.md5
+	VRD_DEF=$(ECO_FINAL)/vrd.def VRD_PICTURE=$@ $(call run_picture,flow/scripts/picture.tcl) > $(ECO_BUILD)/logs/picture.log 2>&1
+
+eco-layout: $(ECO_FINAL)/vrd.gds $(ECO_FINAL)/vrd.png
+
+# The project's own checks on the ECO block, by the frozen block's rules in
+# the ECO's build. Its final views are taken as they stand (-o). The
+# hand-off carries the frozen block's margins, whose correlation the ECO
+# does not repeat.
+ECO_AS_BUILT := $(addprefix -o ,$(addprefix $(ECO_FINAL)/vrd.,odb def v gds SS.spef FF.spef) $(ECO_BUILD)/handoff/margins.rst)
+ECO_CHECKS   := routed-targets capture-timing worst-paths equivalence-final handoff handoff-check
+
+$(ECO_BUILD)/handoff/margins.rst: $(HANDOFF)/margins.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-checks: eco-layout $(ECO_BUILD)/handoff/margins.rst
+	$(ECO_MAKE) SIM_DIR=build/eco/sim $(ECO_AS_BUILT) $(ECO_CHECKS) scan-shift
+	$(ECO_SIM_MAKE) sim-reset-x
+
+# The ECO's planted fault: the first decision bit of the neighbor rule keeps
+# its old cone. The frozen block is taken as it stands (-o).
+FROZEN_AS_BUILT := $(addprefix -o ,$(addprefix $(FINAL)/vrd.,odb def v) $(BUILD)/reports/scan_chains.tsv)
+
+.PHONY: eco-fault-layout
+eco-fault-layout:
+	$(MAKE) --no-print-directory $(FROZEN_AS_BUILT) ECO_FAULT='u_coincidence.decision_video[0]' $(ECO_FINAL)/vrd.def
+
+endif
