@@ -5,14 +5,14 @@
 set -euo pipefail
 
 missing=()
-for tool in make python3 verilator yosys openroad sta signoff; do
+for tool in make patch z3 python3 verilator yosys openroad sta signoff; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     missing+=("$tool")
   fi
 done
 
 # Debian packages that the flow and the checks use
-packages=(make)
+packages=(make patch z3)
 if [ "${#missing[@]}" -gt 0 ]; then
   echo "install: missing ${missing[*]}"
   if command -v apt-get >/dev/null 2>&1; then
@@ -21,7 +21,7 @@ if [ "${#missing[@]}" -gt 0 ]; then
   fi
 fi
 
-for tool in make python3 verilator yosys openroad sta signoff; do
+for tool in make patch z3 python3 verilator yosys openroad sta signoff; do
   command -v "$tool" >/dev/null 2>&1 || { echo "install: $tool is not available"; exit 1; }
 done
 
