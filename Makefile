@@ -440,13 +440,21 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # The project's own checks first, then the sign-off command on the same
-# build; the verdict is the command's last line. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv where the figures have moved.
-SIGNOFF_ARGS ?=
-.PHONY: signoff readme-picture
-signoff: flow handoff handoff-check routed-targets capture-timing worst-paths equivalence-final \
-         scan-shift sim-reset-x
+# build, for the frozen block of release 1.1 and then for the ECO of
+# release 1.2; each verdict is the command's last line. SIGNOFF_ARGS and
+# ECO_SIGNOFF_ARGS (--record renews runs/signoff.csv where the figures
+# have moved) go to one configuration each.
+SIGNOFF_ARGS     ?=
+ECO_SIGNOFF_ARGS ?=
+.PHONY: signoff signoff-frozen signoff-eco readme-picture
+signoff-frozen: flow handoff handoff-check routed-targets capture-timing worst-paths equivalence-final \
+                scan-shift sim-reset-x
 	signoff run signoff/vrd.toml $(SIGNOFF_ARGS)
+
+signoff-eco: signoff-frozen eco-checks eco-sim
+	signoff run signoff/vrd_eco.toml $(ECO_SIGNOFF_ARGS)
+
+signoff: signoff-eco
 
 # The README's picture, made small from the routed block's
 readme-picture: $(FINAL)/vrd.png
@@ -578,7 +586,19 @@ $(STAMP)/eco_picture.md5: $(ECO_FINAL)/vrd.def
 $(ECO_FINAL)/vrd.png: $(STAMP)/eco_picture.md5
 	VRD_DEF=$(ECO_FINAL)/vrd.def VRD_PICTURE=$@ $(call run_picture,flow/scripts/picture.tcl) > $(ECO_BUILD)/logs/picture.log 2>&1
 
-eco-layout: $(ECO_FINAL)/vrd.gds $(ECO_FINAL)/vrd.png
+# The ECO's cells on the whole block and on the region of the ring node,
+# the crossing and the coincidence unit, which hold them
+ECO_PICTURE_AREA := 125 0 195 165
+
+$(eval $(call stamp,eco_cells_picture,flow/scripts/eco_picture.tcl $(ECO_FINAL)/vrd.def,$(ECO_PICTURE_AREA)))
+$(STAMP)/eco_cells_picture.md5: $(ECO_FINAL)/vrd.def
+
+$(ECO_FINAL)/eco_cells.png: $(STAMP)/eco_cells_picture.md5
+	VRD_DEF=$(ECO_FINAL)/vrd.def VRD_START_CELLS=$(ECO_BUILD)/eco/start_cells.txt VRD_PICTURE=$@ \
+	  VRD_ZOOM=$(ECO_FINAL)/eco_region.png VRD_AREA="$(ECO_PICTURE_AREA)" \
+	  $(call run_picture,flow/scripts/eco_picture.tcl) > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+
+eco-layout: $(ECO_FINAL)/vrd.gds $(ECO_FINAL)/vrd.png $(ECO_FINAL)/eco_cells.png
 
 # The project's own checks on the ECO block, by the frozen block's rules in
 # the ECO's build. Its final views are taken as they stand (-o). The

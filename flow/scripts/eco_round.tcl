@@ -84,6 +84,12 @@ if {$round == 0} {
         return $::new_net($name)
     }
 
+    # Layout names escape the brackets of bus registers, as the frozen
+    # block's do
+    proc layout_name {name} {
+        string map [list "\[" "\\\[" "\]" "\\\]"] $name
+    }
+
     proc place_near {inst x y} {
         $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
         $inst setPlacementStatus PLACED
@@ -104,6 +110,8 @@ if {$round == 0} {
     set flops {}
     foreach flop $patch_flops {
         lassign $flop name master neighbor_name domain pins
+        set name [layout_name $name]
+        set neighbor_name [layout_name $neighbor_name]
         set neighbor [$block findInst $neighbor_name]
         set inst [odb::dbInst_create $block [$db findMaster $master] $name]
         dict for {pin reference} $pins { [$inst findITerm $pin] connect [patch_net $reference] }
@@ -190,7 +198,7 @@ if {$round == 0} {
     array set followers {}
     foreach entry $flops {
         lassign $entry name neighbor domain
-        lappend followers([string map {\\ {}} $inserted_after($name)]) [list $name $domain]
+        lappend followers($inserted_after($name)) [list $name $domain]
     }
     set position 0
     set chain -1
@@ -208,7 +216,7 @@ if {$round == 0} {
             set chain $row_chain
             set position 0
         }
-        write_row $file $chain [string map {\\ {}} $name] $domain
+        write_row $file $chain $name $domain
     }
     close $file
     puts [format "eco: %d cells copied, %d flops added, %d frozen cells removed" $copied [llength $flops] $removed]
@@ -253,6 +261,17 @@ puts "eco: [array size patch_net] start nets of the patch, $held nets kept out o
 # Where that meets the targets, the round changes nothing.
 if {$round > 0} {
     read_parasitics eco_[expr {$round - 1}]
+
+    # Every loaded driver must carry extracted values
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    foreach line [split $annotation \n] {
+        set pin [get_pins -quiet [string trim $line]]
+        if {[llength $pin] != 1} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend missing [get_full_name $pin] }
+    }
+    if {[llength $missing]} { error "eco round $round: [llength $missing] loaded drivers lack extracted parasitics: [lrange $missing 0 4]" }
     set setup_worst [expr {min([worst_slack_at SS max], [worst_slack_at FF max])}]
     set hold_worst [worst_hold]
     puts [format "eco round %d: extracted worst setup %.1f ps, worst hold %.1f ps" $round $setup_worst $hold_worst]
