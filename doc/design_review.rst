@@ -2,9 +2,9 @@
 .. design_review.rst    Findings of the plan review and their cover
 .. ===========================================================================
 
-=========================
+==========================
 Malahide-VRD design review
-=========================
+==========================
 
 1. Scope
 ========
@@ -33,13 +33,13 @@ R-1    A toggle handshake whose request and         serious   The configuration 
 R-2    Two tiles per cycle take 4,080 cycles to     serious   ``TILES_PER_CYCLE`` is 4 or 8 only.            ``test=workload`` figures classify_cycles and
        score a full frame, against 2,200.                                                                    descriptor_cycles; ``test=worst_grower``.
 R-3    Buffering the next bitmap early delays its   serious   ``bitmap_ready`` stays low from the last beat  ``test=workload`` sends frames back to back and
-       scoring until the previous list is done,              until the end-of-list is transferred.          measures each frame from its own first beat.
+       scoring until the previous list is done,               until the end-of-list is transferred.          measures each frame from its own first beat.
        which breaks both cycle targets.
 R-4    At eight tiles per cycle both words of a     moderate  Even banks west, odd banks east, and the       The bank conflict assertion in the RTL, active
        cycle would need one side's read bus.                  write-back distance is not a multiple of 4     in every run.
                                                               or 8.
 R-5    A configuration taken while two frames are   moderate  One frame in flight, handovers only between    ``test=backpressure``: a size write during long
-       in flight decodes a buffered bitmap or a               frames, and every unit uses the              descriptor back-pressure.
+       in flight decodes a buffered bitmap or a               frames, and every unit uses the                descriptor back-pressure.
        stalled verifier with the wrong size.                  configuration taken at the first beat.
 R-6    A gap on the bitmap link moves a read onto   moderate  The reader, bank reads, scorer and             ``test=gaps`` with random gaps and the bank
        the bank being written back.                           write-back advance under one enable.           conflict assertion.
@@ -78,3 +78,49 @@ R-16   Scan capture clocks both domains from        moderate  A capture-mode tim
                                                               extracted parasitics, and flow repair of       that mode as well.
                                                               those paths.
 =====  ===========================================  ========  =============================================  ==============================================
+
+3. Review of the neighbor-minimum ECO
+=====================================
+
+Release 1.2 adds the programmable neighbor minimum of revision 2 as a
+functional ECO on the routed block of release 1.1. The ECO plan was
+reviewed the same way, by working cases through it, before the change was
+made. The review read the requirements, the plan, the ECO plan, and the
+specification, RTL, flow and last run of release 1.1. Each row of the
+table below gives a failing case that the review showed, its fix in the
+ECO plan and the specification, and the run of release 1.2 that must
+cover it.
+
+=====  ===========================================  ========  =============================================  ==============================================
+ID     Failing case                                 Severity  Fix                                            Cover
+=====  ===========================================  ========  =============================================  ==============================================
+ER-1   Software of release 1.1 writes ``SCORE``     serious   The field value 0 selects the minimum of 2,    The twelve bench runs of release 1.1 on the
+       with bits 22:20 clear. With the field read             and 1 to 7 select themselves. ``SCORE``        patched design, with their cycle figures
+       as the minimum itself, the core takes 0 and            still resets to ``0x00010108``.                unchanged (2,093 classification cycles, 2,698
+       every candidate is video.                                                                             and 14,452 descriptor cycles).
+ER-2   A one-tile-high strip has two matching       serious   The specification states the case the field    ``test=neighbor_min``: its strip and pair
+       neighbors per inner tile and a two-tile                serves (3 against one-tile-high strips on      frames at the minimums 1, 2 and 3.
+       player one per tile, so no minimum drops               large desktops) and leaves the choice to
+       the one and keeps the other.                           software.
+ER-3   After a write of 7 is taken, a ring reset    serious   A ring reset alone restores the register       ``test=neighbor_min``: a ring reset alone after
+       alone returns the register to 0 but opens              only. The core keeps its value until the       a write of 7, a frame, then a ``SCORE`` write
+       no handover, so the core keeps 7. The                  next handover, as for every other field.       and a frame.
+       first plan's test expected 2 and would
+       fail on a correct design.
+ER-4   The timing ECO stage repairs only negative   serious   Setup is repaired to the 60 ps goal and hold   The ECO's sign-off run (configuration
+       slack, so a copied path at +20 ps stays                to the 20 ps global-route margin on new and    ``vrd_eco``), and the capture-mode timing check
+       under the +58.5 ps target, and a new scan              changed nets. Extraction and timing follow     on the ECO database.
+       link repaired to +1 ps of hold can fail                the last route, and the round repeats until
+       after its own reroute.                                 the targets hold.
+ER-5   A copied cone cut at a frozen net loads its  serious   Every cell of the released layout is locked    The ECO's sign-off run, its frozen check
+       frozen driver, which design repair upsizes             and kept out of repair. A frozen driver that   (``cells_moved`` and ``cells_resized`` 0).
+       for the 120 ps slew limit and legalization             gains load is buffered on the new net.
+       moves, so the frozen check fails.
+=====  ===========================================  ========  =============================================  ==============================================
+
+Three lesser points were fixed in the ECO plan as well. No clock tree
+repair is allowed, because the frozen clock tree admits only the added
+flops. The new snapshot bits go at the top of the snapshot, so no
+existing register is renamed. The chain lengths and polarities of the
+integration notes change with the new flops, and are taken from the scan
+shift simulation of the ECO netlist.

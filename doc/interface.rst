@@ -21,6 +21,18 @@ Two clocks are used. ``clk`` is the core clock (0.952 ns) and ``ring_clk``
 is the register-ring clock (8 ns), asynchronous to ``clk``. In test mode
 (``test_mode`` = 1) the ring domain is clocked from ``clk``.
 
+The block exists in two revisions, which software tells apart by the
+``ID`` register (section 7.2). They differ only in the neighbor minimum
+of section 4.3, as the table below gives. Every other rule of this
+document holds for both.
+
+==========  ============  ==============  ==================================================
+Revision    Releases      ``ID``          Neighbor minimum
+==========  ============  ==============  ==================================================
+1           1.0, 1.1      ``0x56524401``  fixed at 2
+2           1.2           ``0x56524402``  set by ``NEIGHBOR_MIN``, 2 at the reset value
+==========  ============  ==============  ==================================================
+
 2. Ports
 ========
 
@@ -155,10 +167,28 @@ new ``stable``:
 4.3 Neighbor coincidence
 ------------------------
 
-A tile is video when it is a candidate and at least two of its in-frame
-eight neighbors are candidates with the same period and the same phase.
-Neighbors outside the frame (beyond row 0, row ``ROWS - 1``, column 0 or
-column ``COLS - 1``) never count.
+A tile is video when it is a candidate and at least ``minimum`` of its
+in-frame eight neighbors are candidates with the same period and the same
+phase. Neighbors outside the frame (beyond row 0, row ``ROWS - 1``, column
+0 or column ``COLS - 1``) never count.
+
+In revision 1 the minimum is always 2. In revision 2 it is set by the
+field ``NEIGHBOR_MIN`` of ``SCORE`` (section 7.2). The field value 0,
+which is its reset value, selects 2, the rule of revision 1, and the
+values 1 to 7 select themselves. A corner tile has three in-frame
+neighbors and an edge tile five, so at a minimum of 4 or more no corner
+tile is video, and at 6 or more no edge tile. The field reaches the core
+in the configuration snapshot with the other fields (section 8), so a
+new value takes effect at the first frame that starts after its
+handover.
+
+A minimum of 2 keeps a strip one tile high that changes at a steady
+cadence, such as an animated progress bar or a news ticker, because each
+inner tile of the strip has two matching neighbors. On large desktops,
+where a video window is many tiles high, software can raise the minimum
+to 3 to drop such strips. No value serves every case. At 3 a player two
+tiles high is dropped too, and at 1 a strip is kept and so is a pair of
+adjacent carets. The choice is left to software.
 
 4.4 Rectangle growth
 --------------------
@@ -322,11 +352,12 @@ and ignore writes. Writes to read-only registers are ignored.
 =======  ================  ====  ================  ======================================================
 Addr     Name              Type  Reset             Fields
 =======  ================  ====  ================  ======================================================
-0x00     ``ID``            RO    ``0x56524401``    block identifier
+0x00     ``ID``            RO    ``0x56524402``    block identifier, ``0x56524401`` in revision 1
 0x01     ``GEOMETRY``      RW    ``0x00004478``    6:0 ``COLS``, 14:8 ``ROWS``
 0x02     ``LAG_MASK``      RW    ``0x00000812``    15:0, bit ``k-1`` enables period ``k``
 0x03     ``SCORE``         RW    ``0x00010108``    5:0 ``SCORE_MIN``, 13:8 ``SCORE_TOL``,
-                                                   18:16 ``STABLE_MIN``
+                                                   18:16 ``STABLE_MIN``, 22:20 ``NEIGHBOR_MIN``
+                                                   (revision 2 only)
 0x04     ``CHANGES``       RW    ``0x00002008``    5:0 ``CHANGES_MIN``, 13:8 ``CHANGES_MAX``
 0x05     ``VERIFY``        RW    ``0x00000404``    3:0 ``CUR_EIGHTHS``, 11:8 ``PREV_EIGHTHS``
 0x10     ``STATUS``        RO    0                 15:0 last frame number, 16 error, 17 restart,
@@ -339,6 +370,13 @@ Unnamed bits of a register read 0. A ``GEOMETRY`` write outside the legal
 range is clamped: ``COLS`` to 4..120 and ``ROWS`` to 2..68, and the
 register reads back the clamped value. The defaults give periods 2, 5 and
 12, which are 30, 24 and 25 fps content on a 60 Hz desktop.
+
+A ``SCORE`` write keeps the bits of the write mask ``0x00773F3F`` in
+revision 2 and ``0x00073F3F`` in revision 1, and the reset value is the
+same in both. Bit 23 reads 0, as do bits 22:20 in revision 1. Software
+written for revision 1 writes ``SCORE`` with bits 22:20 clear, so on
+revision 2 it keeps the minimum of 2 and sees no change apart from
+``ID``.
 
 ``STATUS`` and ``STATUS_GEOM`` show the core's last status snapshot
 (section 8). ``COLS`` and ``ROWS`` in use are those of the configuration
@@ -361,6 +399,10 @@ domain and an acknowledge in the core domain.
 3. The ring side lowers the request when it sees the acknowledge, and the
    core lowers the acknowledge when it sees the request low. The snapshot
    cannot change until the acknowledge has been seen low.
+
+In revision 2 the snapshot carries ``NEIGHBOR_MIN`` in three more bits
+at its top, 68 bits against the 65 of revision 1, so every field of
+revision 1 keeps its place in it.
 
 Status crosses the other way in the same manner. The core opens a status
 handover after taking a configuration and after each end-of-list
@@ -428,3 +470,10 @@ acknowledge or the snapshot while a handover is open. Only a reset of both
 domains together clears them. After a ring reset alone the core can thus
 still take a snapshot written before the reset, and ``STATUS_GEOM`` shows
 which geometry the core uses.
+
+``NEIGHBOR_MIN`` follows the same rules as every other field. After a
+ring reset alone ``SCORE`` reads the field as 0, but the core keeps the
+minimum that it holds until the next handover, which software opens by
+writing a configuration register. After a core reset alone the register
+keeps its value, and the core takes it again by the fresh snapshot that
+it asks for before its next frame.

@@ -455,7 +455,11 @@ its layouts is among them, and every stage's test on it can fail.
 Synthesis and the floorplan stage time nearly the same netlist in all of
 them, but the extracted slack that they are held against differs. A first
 basis of two builds was too narrow: the first sign-off build then missed
-the tree's margin by 19.8 ps at one endpoint (run R19). The worst optimism
+the tree's margin by 19.8 ps at one endpoint (run R19). The four builds
+themselves repaired to those earlier two-build margins, written in
+``9151c19``. The margins therefore rest on a neighbouring flow (the flow
+of ``2637ac1`` with the margins of ``9151c19``) and not on the flow that
+was signed off (``a5c3a72``), whose margins they gave. The worst optimism
 of each build and the margins are given in the table below, in ps.
 
 ==================  ======  ======  ======  ======  ======
@@ -544,3 +548,204 @@ the locked ``signoff/vrd.limits.toml``. The mode names are ``func`` and
 not: utilization, insertion delay and skew, the Vt mix, scan balance and a
 shift simulation, a four-state reset simulation, and correlation and
 margins.
+
+11. Functional ECO
+==================
+
+Release 1.2 brings the block to revision 2, which adds the neighbor
+minimum (``NEIGHBOR_MIN``, bits 22:20 of ``SCORE``, interface
+specification, section 4.3) and the ``ID`` value ``0x56524402``. The
+change is made as a functional ECO on the routed, signed-off block of
+release 1.1. The released layout is kept, and only the fan-in cones of the
+registers whose next state changes are copied into it from a synthesis of
+the patched RTL. A later ECO follows the same steps with patches of its
+own. The functional ECO is not the flow's timing ECO stage
+(``13_eco``), which it leaves as it is.
+
+The steps are run by the make targets in the table below, in the order
+given. Each target first makes what it needs of the targets above it.
+
+===========================  ==============================================================
+Target                       Produces
+===========================  ==============================================================
+``make eco-source``          the patched copy of the RTL, model, testbench and design
+                             description in ``build/eco/src``
+``make eco-synth``           the netlist of the patched copy, ``build/vrd_eco/synth/vrd.v``
+``make eco-patch``           the patch (``build/vrd_eco/eco/patch.tcl`` and
+                             ``patch.json``) and its report ``reports/eco_cones.txt``
+``make eco-layout``          one database, DEF, netlist and extraction a round
+                             (``build/vrd_eco/eco_N``), and the met round as
+                             ``build/vrd_eco/final`` with its GDS, its picture and
+                             the pictures of the ECO's cells
+``make eco-checks``          the reports of the project's own checks on the ECO block,
+                             and the four-state reset simulation of the patched copy
+``make eco-sim``             the thirteen testbench runs of the patched copy in the
+                             four-state simulator (``build/eco/sim``)
+``make eco-sim-verilator``   the same thirteen runs in Verilator
+``make eco-fault-layout``    the ECO block with the planted fault ``old_decision_cone``
+===========================  ==============================================================
+
+11.1 Frozen start
+-----------------
+
+The start is the signed-off database of release 1.1 as the unchanged flow
+rebuilds it (``build/vrd/final``). Its RTL, testbench, reference model and
+scripts stay as released, and the patches never touch them. Its own
+sign-off (``signoff/vrd.toml``) must keep passing on it, with its run
+record unchanged. The ECO reads from the start its netlist,
+its placed DEF, its database and its scan chain list
+(``build/vrd/reports/scan_chains.tsv``). The cells and nets of the start
+are called start cells and start nets below.
+
+11.2 Patched copy and synthesis
+-------------------------------
+
+The changes of the release stand in four patches in ``eco/``. The patch
+``rtl.patch`` holds the RTL of revision 2, ``model.patch`` the reference
+model, ``tb.patch`` the testbench run of the neighbor minimum, and
+``design.patch`` the design description, which it points at the copy.
+``make eco-source`` copies ``rtl``, ``model``, ``tb`` and ``design.json``
+to ``build/eco/src`` and applies the patches there in name order. The copy
+is made again whenever a patch or a copied source changes.
+
+``make eco-synth`` synthesizes the copy with the frozen synthesis script
+and settings into ``build/vrd_eco/synth``. This netlist is the ECO
+configuration's synthesized netlist (``files.synth``) and the source of
+every copied cone.
+
+11.3 Patch
+----------
+
+``make eco-patch`` runs ``flow/scripts/eco_cones.py`` on the netlist of
+the start and the netlist of the patched copy. Both are simulated over
+8,192 random patterns. Registers, latches, clock gates, macro pins and
+ports are free variables, named alike in both netlists, so every net of
+either netlist has a value over the same inputs.
+
+The RTL changes in ``vrd_ring_node``, ``vrd_cdc`` and
+``vrd_coincidence``, and in the wiring of ``vrd``, which holds no register
+of its own. Only the registers of the three units can therefore take a new
+next state. A register of these units whose next state differs in
+simulation has changed. One whose next state agrees on every pattern is
+proved unchanged by the SMT solver (z3), or else counted as changed. An
+undecided pair also counts as changed, which only makes the patch larger.
+A register that exists only in the new netlist is a new flop. The
+registers of the other units have the same RTL, and are compared in
+simulation only. The equivalence of the routed ECO netlist to the patched
+RTL proves them later.
+
+The fan-in cone of each changed register is copied from the new netlist.
+A cone ends at registers and at nets of the frozen block with the same
+simulated value, where that value is not rare. A rare value takes one of
+the two values in fewer than 24 patterns, and cannot be told from a
+constant or from another rare function. Among equal frozen nets, the one
+whose driver is placed nearest the register is taken. Every cut is then
+proved equal by the solver. A refuted or undecided cut is barred, and the
+cones are drawn again until every cut holds. The frozen gates that only
+the old next states read are removed.
+
+Each new flop becomes the scan flop of the flow's scan-swap table
+(``scan_swap`` in ``flow/settings.tcl``). It is placed beside the frozen
+flop on the same clock net whose name has the longest start in common
+with its own, which is called its neighbour below. The report
+``reports/eco_cones.txt`` of the ECO build counts the changed, new and
+rewired registers, the copied cells, the cuts and the removed cells. It
+lists the changed registers, the new flops with their neighbours, the
+copied cells by master and the removed cells.
+
+11.4 Layout rounds
+------------------
+
+``make eco-layout`` runs ``flow/scripts/eco_round.tcl`` in rounds 0 to 4.
+Round 0 starts from the frozen database, and every later round from the
+database of the round before.
+
+Round 0 records the start cells and nets, removes the fillers and applies
+the patch. Copied gates are placed at the register whose cone holds them,
+or at the neighbour of a new flop. New flops are placed at their
+neighbour, on its clock leaf and its scan enable. Each new flop is
+linked into its neighbour's scan chain after it, and the chain list of
+the ECO build is rewritten to match. Every start cell, and every start net
+whose pins the patch did not change, is kept out of repair (dont-touch),
+and the start cells are locked during legalization. Clock nets are always
+kept. The round then repairs design rules, repairs setup to the flow's
+60 ps goal and hold to the 20 ps global-route margin, and legalizes. The
+wires of every net whose pins changed, or that reaches a new or moved
+cell, are destroyed and those nets are routed incrementally. The fillers
+are then placed again.
+
+Each round is extracted with OpenRCX, as the flow's final block is. The
+next round reads that extraction. Where the worst setup at SS and FF is
+at least the 60 ps goal and the worst hold at least 0 over every scene,
+the targets are met and the round changes nothing. Otherwise it repairs
+setup and hold on the extraction in the same way, and routes the changed
+nets again. Round 4
+only reads the extraction of round 3, and fails the build when the
+targets are still missed. The round whose extraction met the targets
+becomes ``build/vrd_eco/final``. Its GDS and picture are made from it, and
+two pictures mark the ECO's cells against the start cells, on the whole
+block and on the region of the ring node, the crossing and the
+coincidence unit.
+
+11.5 Checks and testbench
+-------------------------
+
+``make eco-checks`` runs the project's own checks in the ECO build by the
+frozen block's rules. These are the routed targets, the capture-mode
+timing, the worst paths, the equivalence of the routed ECO netlist to the
+patched RTL, the hand-off views and their check, and the scan shift with
+the rewritten chain list. The final views are taken as they stand, so no
+check remakes the layout. The hand-off takes the frozen block's margin
+table, because the ECO repeats no correlation. The correlation and margin
+tests are therefore not run on the ECO block, and neither are the
+floorplan targets and the scan balance (``make check``). The target also
+runs the four-state reset simulation of the patched copy.
+
+``make eco-sim`` and ``make eco-sim-verilator`` run the thirteen
+testbench runs of the patched copy, the twelve of release 1.1 and
+``test=neighbor_min`` (Malahide-VRD verification plan, section 4).
+
+11.6 Sign-off configuration
+---------------------------
+
+The ECO is signed off by ``signoff/vrd_eco.toml``. It includes the locked
+limits unchanged, and takes the patched copy's design description, bench
+and macro models, and the ECO build's synthesized netlist, DEF and GDS.
+The testbench holds twelve runs at most, and the twelve of release 1.1
+stay. The run of the neighbor minimum is therefore an extra bench of the
+same top, which counts for mutants and coverage in every run but a
+release.
+
+The ``[frozen]`` table names the start (``build/vrd/final/vrd.def``) and
+what the ECO must keep of it: the ports, pins, pin order, outline,
+placement and clock tree, and the layers M8, M9, V7 and V8. Its
+``except`` list holds the removed frozen cells, with its reason. The
+goals require that no start cell is moved or resized, and bound the added
+cells to twice the copied cones. They also hold the functional setup at
+SS to the sign-off figure of release 1.0, the bench's cycle figures to
+those of release 1.1 exactly, and bound the placed cells and the power.
+
+The planted fault ``old_decision_cone`` is built by
+``make eco-fault-layout``. It leaves the old cone of the first decision
+bit of the neighbor rule (``u_coincidence.decision_video[0]``) in place,
+so that this bit keeps the minimum of revision 1, and the equivalence
+must catch it. Like the other planted faults, it is planted by the
+sign-off command in a copy of the project, and only at a release.
+
+``make signoff-eco`` runs the sign-off of the frozen block, then
+``make eco-checks`` and ``make eco-sim``, and then the sign-off command on
+``signoff/vrd_eco.toml``. ``make signoff`` runs both sign-offs in that
+order.
+
+11.7 Limits
+-----------
+
+The ECO adds no clock-tree cell and repairs no tree, because the frozen
+clock tree admits only the added sinks. It never resizes or moves a start
+cell. A frozen driver that gains load from a copied cone is buffered on
+the new net instead. It never touches M8 and M9, which carry the power
+grid. The patch script stops where a clock-gate enable, a macro input or
+an output port that no changed register drives would change, and where a
+frozen register is missing from the new netlist, because such a change
+needs more than the cones of registers. The figures of the ECO of
+release 1.2 are given in its run record.

@@ -180,10 +180,133 @@ passed``). The release run of release 1.1 (run R19, the commit tagged
 ``v1.1``) planted all nine, with ``low_route_hold_margin``, and caught
 each (``PASS faults 9 of 9 items passed``).
 
-4. Not covered
+4. Revision 2
+=============
+
+4.1 Testbench of the patched copy
+---------------------------------
+
+Release 1.2 is verified on the patched copy of the RTL, reference model
+and testbench that the functional ECO builds (Malahide-VRD design
+specification, section 11). The twelve runs of section 1 are unchanged,
+with the cycle figures of release 1.1. In ``test=workload`` the header
+leaves 2,093 cycles after the first beat and the end-of-list 2,698 cycles
+after it, and in ``test=stripes`` the end-of-list leaves 14,452 cycles
+after it. The goals of the ECO's sign-off hold these three figures
+exactly. One run is added, ``test=neighbor_min``.
+
+``make eco-sim`` runs the thirteen runs in the four-state simulator and
+``make eco-sim-verilator`` in Verilator. In Verilator a run takes from
+0.3 to 2.8 s, and ``test=neighbor_min`` is the longest at 2.8 s. Sign-off's
+twelve runs take 8.3 s, and ``test=neighbor_min`` 2.5 s more. The
+four-state reset simulation of the patched copy (``test=resetx``) passes
+in the simulator.
+
+The sign-off bench holds twelve runs at most, so ``test=neighbor_min`` is
+an extra bench of the same top. The mutants and coverage take it in every
+run but a release, and at a release it does not count.
+
+4.2 The neighbor-minimum run
+----------------------------
+
+One 120 x 68 scene at the default settings holds six shapes of one 30 fps
+cadence, 31 candidate tiles in all. The shapes lock in 22 frames. They are
+given in the table below with the video tiles expected of each at the
+field values 0 to 7.
+
+==========  =====================================  =====  ============================
+Shape       Tiles                                  Count  Video tiles at values 0 to 7
+==========  =====================================  =====  ============================
+lone        column 40, row 30                      1      0 0 0 0 0 0 0 0
+pair        columns 79 to 80, row 30               2      0 2 0 0 0 0 0 0
+strip       columns 114 to 119, row 1              6      4 6 4 0 0 0 0 0
+L           column 60, rows 65 to 67, and          5      3 5 3 2 0 0 0 0
+            columns 61 to 62, row 67
+corner      columns 0 to 2, rows 0 to 2            9      9 9 9 9 5 5 1 1
+notched     columns 117 to 119, rows 65 to 67,     8      8 8 8 8 5 3 1 1
+            without column 117, row 65
+==========  =====================================  =====  ============================
+
+The strip ends at the right edge, the L lies on the bottom edge, the full
+block fills the top-left corner, and the notched block the bottom-right
+corner without its own top-left tile. A shape with video tiles gives one
+rectangle, except the L at the value 3, which gives two. Each checked frame
+is matched shape by shape against this table, which is the run's own and
+independent of the model, besides the bench's comparison of every
+descriptor with the patched model. The run also fails if the frame's
+candidate count is not 31, if any rectangle falls outside the shapes, if
+the values 0 and 2 give different maps, or if any two neighbouring values
+from 1 and 2 up to 5 and 6 give the same map.
+
+The steps of the run are given in the table below.
+
+====================  ==============================================================
+Step                  Checked
+====================  ==============================================================
+Identity              ``ID`` reads ``0x56524402``, and after an all-ones write
+                      ``SCORE`` reads ``0x00773F3F`` with bit 23 clear
+Sweep                 every field value from 0 to 7 in turn
+Write in mid-frame    a write of 1 while a frame is held after 40 beats. That frame
+                      still follows 7, and the frame after the handover follows 1.
+Ring reset alone      after a write of 7 and a frame, ``SCORE`` reads
+                      ``0x00010108``, the next frame still follows 7, and a
+                      ``SCORE`` write of 3 then takes effect
+Core reset alone      ``SCORE`` still holds the field value 3, and once the shapes
+                      have locked again the frames follow 3
+====================  ==============================================================
+
+Two frames are run after each handover. The first is checked against the
+model only, because its rectangles are verified against the map of the
+frame before, which followed the previous value. The second is also
+matched against the table.
+
+4.3 Faults of the neighbor minimum
+----------------------------------
+
+Each fault in the table below was made by hand in a scratch copy, and
+each failed ``test=neighbor_min``. The twelve runs of release 1.1 were run
+only on the last three faults, and passed on each.
+
+=================================================  ==========================================
+Fault                                              Caught
+=================================================  ==========================================
+``>= 2`` restored in ``vrd_coincidence``           descriptor mismatch in the sweep
+``NEIGHBOR_MIN`` reset to 7                        readback mismatch after the ring reset
+``>= 2`` in both the RTL and the model             by the shape table alone
+Coincidence fed from the ring register directly,   at the frame held in mid-write
+bypassing the snapshot
+Snapshot without the field                         in the sweep
+Field bit 0 stuck at 0                             in the sweep
+=================================================  ==========================================
+
+4.4 Mutants and coverage of the patched copy
+--------------------------------------------
+
+Sign-off of the patched copy with
+``--only lock,design,bench,mutants,coverage`` passed in every group. The
+all-modules draw caught 29 of 30 mutants and the control draw 19 of 20.
+The survivors are mutant 15 (the reset of ``last_cols`` in
+``vrd_frame_ctrl``) and mutant 97 (the reset of ``finishing`` in
+``vrd_video_map``), the same two as in release 1.1 (section 2). Every
+mutant drawn in the patched units (``vrd_ring_node``, ``vrd_cdc``,
+``vrd_coincidence`` and ``vrd``, eleven in all) was caught or set aside.
+No mutant of the default draw fell on the neighbor-minimum logic itself,
+so the test strength of that logic rests on the faults of section 4.3.
+The benches covered 99.8% of the lines (1,098 of 1,100) and 99.5% of the
+branches (420 of 422).
+
+5. Not covered
 ==============
 
 Eight tiles per cycle is not built and not tested. The bench does not
 check ``desc_data`` and ``ring_out_data`` while their valid is low, and
 does not require ``bitmap_ready`` to be high in any cycle. Exact latency is
 not specified and not checked, apart from the two cycle bounds.
+
+A second draw of mutants (``--seed 2``), made only to look for mutants on
+the neighbor-minimum logic, failed the all-modules bar with 23 of 30
+caught. Its survivors all lie in units that the ECO does not touch
+(``vrd_tile_scorer``, ``vrd_grower``, ``vrd_clock_mux`` and
+``vrd_bitmap_in``). They are not answered, and
+release 1.1 was not run on that seed for comparison. This is an open
+weakness of the testbench.
