@@ -532,7 +532,7 @@ $(eval $(call stamp,eco_cones,flow/scripts/eco_cones.py flow/settings.tcl $(TECH
 $(STAMP)/eco_cones.md5: eco-synth
 
 $(ECO_BUILD)/eco/patch.tcl: $(STAMP)/eco_cones.md5
-	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	@mkdir -p $(@D) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	python3 flow/scripts/eco_cones.py --frozen $(FINAL)/vrd.v --frozen-def $(FINAL)/vrd.def --new $(ECO_BUILD)/synth/vrd.v \
 	    --liberty $(ECO_LIBS) --settings flow/settings.tcl --chains $(BUILD)/reports/scan_chains.tsv \
 	    --work $(@D) --patch $(@D)/patch.json --report $(ECO_BUILD)/reports/eco_cones.txt --keep-old '$(ECO_FAULT)' \
