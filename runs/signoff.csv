@@ -15,3 +15,19 @@ vrd,setup_slack_ns,0.072541
 vrd,synth_cells,44344
 vrd,timed_endpoints,47814
 vrd,wire_length_um,582853
+vrd_eco,bench_classify_cycles,2093
+vrd_eco,bench_descriptor_cycles,2698
+vrd_eco,bench_stripes_descriptor_cycles,14452
+vrd_eco,cell_area_um2,7859.32
+vrd_eco,core_area_um2,55081.9
+vrd_eco,die_area_um2,57170
+vrd_eco,excepted_endpoints,274
+vrd_eco,exceptions,10
+vrd_eco,hold_slack_ns,0.017622
+vrd_eco,max_delays_ns,18.952
+vrd_eco,period_ns,0.952
+vrd_eco,power_mw,46.3502
+vrd_eco,setup_slack_ns,0.071209
+vrd_eco,synth_cells,44192
+vrd_eco,timed_endpoints,47850
+vrd_eco,wire_length_um,584860
