@@ -456,9 +456,11 @@ signoff-eco: signoff-frozen eco-checks eco-sim
 
 signoff: signoff-eco
 
-# The README's picture, made small from the routed block's
-readme-picture: $(FINAL)/vrd.png
+# The README's pictures, made small from the routed ECO block's
+readme-picture: build/vrd_eco/final/vrd.png build/vrd_eco/final/eco_cells.png
 	convert $< -resize 640x -strip -colors 64 runs/images/vrd_routed.png
+	convert build/vrd_eco/final/eco_cells.png -resize 640x -strip -colors 32 runs/images/vrd_eco_cells.png
+	convert build/vrd_eco/final/eco_region.png -resize 360x -strip -colors 64 runs/images/vrd_eco_region.png
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

@@ -15,10 +15,10 @@ macros, its clock trees and its own power grid up to M9. The outline is
 are routed on M2 to M7, and M8 and M9 carry only the grid. The top may
 route over the block on M8 and M9 only, clear of the block's straps, which
 the LEF obstructs on those layers (about 15% of the area). Release 1.1 was
-signed off in run R19 (commit ``a5c3a72``, tag ``v1.1``), with +72.5 ps
+signed off in run R19 (flow of ``a5c3a72``, release commit ``d35671b``), with +72.5 ps
 of setup slack at SS in the functional mode and a worst hold slack of
 +17.6 ps at FF in both modes. It has the pins, outline, grid, modes and
-constraints of release 1.0 (run R16, tag ``v1.0``) and 53,810 placed cells
+constraints of release 1.0 (run R16, commit ``a1d66da``) and 53,810 placed cells
 against that release's 70,581.
 
 Every figure below is that of run R19, which was built from a clean
@@ -359,3 +359,61 @@ that port 39.97 ps looser than the block and failed. The fault was not
 planted in the views of R19. Not checked by it are the LEF pin shapes
 against the GDS, antenna data, the views' power, a second extraction, and
 DRC and LVS, which are sign-off's.
+
+12. Release 1.2
+===============
+
+Release 1.2 is revision 2 of the block, made as a functional ECO on the
+routed database of release 1.1. Its outline, pins, pin order, grid (M8,
+M9 and their vias), clock tree and the places and sizes of every cell of
+release 1.1 are unchanged, so the hand-off views differ from those of
+release 1.1 only by the cells and wires of the patch. The register change
+is given in the table below. The specification (``doc/interface.rst``)
+describes both revisions.
+
+=========================  ========================  ========================
+Register                   Revision 1 (1.0, 1.1)     Revision 2 (1.2)
+=========================  ========================  ========================
+``ID`` (0x00)              0x56524401                0x56524402
+``SCORE`` (0x03) fields    5:0, 13:8, 18:16          5:0, 13:8, 18:16 and
+                                                     22:20 ``NEIGHBOR_MIN``
+``SCORE`` reset value      0x00010108                0x00010108
+``SCORE`` write mask       0x00073F3F                0x00773F3F
+Neighbor minimum           2                         ``NEIGHBOR_MIN``, where
+                                                     0 selects 2
+=========================  ========================  ========================
+
+Software written for revision 1 writes ``SCORE`` with bits 22:20 clear and
+gets the behaviour of release 1.1. The field reaches the core with the
+other configuration fields in the snapshot, and a ring reset alone leaves
+the core on the minimum it holds until the next handover.
+
+The nine new flops are scan flops in the chains of their neighbours, with
+no new lockup latch. The ring node's three (``reg_neighbor_min``) follow
+``reg_score_min[0]`` and the crossing's three core flops
+(``cfg_neighbor_min``) follow ``cfg_changes_max[0]`` in chain 8. The three
+new snapshot bits (``config_snapshot[67:65]``) follow
+``config_snapshot[60]`` in chain 9. The chains of the ECO netlist, as its
+scan shift simulation found them in run R21, are given in the table
+below. A chain returns its data inverted when it holds an odd number of
+flops.
+
+=====  =====  ==============  =====  =====  ==============
+Chain  Flops  Data out        Chain  Flops  Data out
+=====  =====  ==============  =====  =====  ==============
+0      712    true            8      718    true
+1      712    true            9      715    inverted
+2      712    true            10     712    true
+3      713    inverted        11     713    inverted
+4      712    true            12     712    true
+5      712    true            13     712    true
+6      712    true            14     712    true
+7      713    inverted        15     713    inverted
+=====  =====  ==============  =====  =====  ==============
+
+The chains hold 11,405 scan flops in all, from 712 to 718 a chain (0.8%
+apart, within the 2% of the specification). Chain 9 now returns its
+data inverted, where it returned it true in release 1.1, and every other
+chain keeps its polarity. The shift
+bench of R21 checked every chain with 4,179 bits over 974 cycles of 10 ns
+and no mismatch.

@@ -176,8 +176,8 @@ The six release faults were therefore planted by ``--only faults`` on a
 copy of the configuration without their release flags. The release run
 R16 (commit ``a1d66da``) then planted all eight faults, the seven above and
 ``low_placement_margin``, and caught each (``PASS faults 8 of 8 items
-passed``). The release run of release 1.1 (run R19, the commit tagged
-``v1.1``) planted all nine, with ``low_route_hold_margin``, and caught
+passed``). The release run of release 1.1 (run R19, commit
+``d35671b``) planted all nine, with ``low_route_hold_margin``, and caught
 each (``PASS faults 9 of 9 items passed``).
 
 4. Revision 2
