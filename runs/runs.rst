@@ -45,7 +45,15 @@ R18    ``2637ac1``  extraction, 4 builds    +14.5    0      +2.8    7 to 21   0 
                                             to              to                       7,785
                                             +103.1          +10.3
 R19    ``a5c3a72``  release, PASS           +72.5    0      +17.6   12        0      7,846        ``R19_release_1_1.rst``
+R20    work tree    ECO sign-off, FAIL      +71.3    0      +15.8   not kept  0      7,859        ``R20_eco_first.rst``
+R21    ``e9ff6ab``  ECO release, PASS       +71.2    0      +17.6   not kept  0      7,859        ``R21_release_1_2.rst``
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
+
+Runs R20 and R21 are those of the functional ECO of release 1.2, whose
+figures are those of the ECO block (``build/vrd_eco``) as the sign-off
+command read them. Its overflow is not kept, since the ECO routes only the
+changed nets incrementally. R21 also rebuilt release 1.1, with the figures
+of R19.
 
 2. Stage margins
 ================

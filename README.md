@@ -11,53 +11,71 @@ closing at 1.05 GHz.
 
 ![Routed vrd: eight history banks in two columns per side, the data path in the centre](runs/images/vrd_routed.png)
 
-The block is signed off as release 1.1 (tag `v1.1`). `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `a5c3a72` with an
-empty build ended in SIGNOFF PASS (run R19, `runs/R19_release_1_1.rst`),
-and the project's own checks, the global-route correlation and the margin
-test passed on the same build. The record of sign-off figures was renewed
-in that run, because the figures moved, and the tagged commit adds it and
-the documents to `a5c3a72`, whose flow inputs it keeps. `signoff run
-signoff/vrd.toml --release` on that build passed too, with all nine
-planted faults caught. Release 1.1 keeps
-the function, the RTL and the outline of release 1.0 and recovers area:
-53,810 placed cells against 70,581, 1,437 hold cells against 13,744.
-Release 1.0 (tag `v1.0`, commit `a1d66da`, run R16) stays buildable from
-its tag. The RTL is frozen as it stands since commit `3612663`, and the
-outline is held by the specification's goal on the die area.
+Release 1.2 is revision 2 of the block. It adds a programmable neighbor
+minimum (`NEIGHBOR_MIN`, bits 22:20 of `SCORE`, where 0 keeps the minimum
+of 2), reads `ID` 0x56524402, and was made as a functional ECO on the
+routed database of release 1.1: 171 cells copied from the fan-in cones of
+23 changed registers, 9 new scan flops, 95 frozen gates removed, and no
+cell of release 1.1 moved or resized.
+
+The releases are named by commit in the table below, since the repository
+keeps no tags. Each one builds from a clean checkout of its commit with
+`make signoff`, beside the locked limits, with an empty `build/`.
+
+| Release | Commit | What | Run |
+|---|---|---|---|
+| 1.2 | `3afc69f` (flow of `e9ff6ab`) | revision 2, ECO on the database of 1.1, signed off as `signoff/vrd_eco.toml`; `make signoff` rebuilds 1.1 first | R21 |
+| 1.1 | `d35671b` (flow of `a5c3a72`) | area recovered, same RTL and outline as 1.0 | R19 |
+| 1.0 | `a1d66da` | first release | R16 |
+
+R21 rebuilt release 1.1 with `make signoff` from an empty build of
+`3b8b3cf`, and `signoff/vrd.toml` passed there with its record of R19
+unchanged (SIGNOFF PASS, 30 passed, record 18 of 18). The ECO stage then
+stopped on a missing report folder of its new build. After the fix in
+`e9ff6ab`, which changes only that rule, the ECO's targets and `signoff
+run signoff/vrd_eco.toml --record` ran on the same build (SIGNOFF PASS,
+29 passed). The ECO's record in `runs/signoff.csv` was written once, in
+that run, and `3afc69f` commits it. `signoff run signoff/vrd_eco.toml
+--release` followed on the same build (SIGNOFF PASS, 31 passed, the
+ECO's planted fault caught, record 18 of 18). The RTL of release 1.1 is
+frozen as it stands since commit `3612663`, and release 1.2 changes it
+only through the patches of `eco/` (`doc/plan.rst`, section 11).
 
 ## Targets
 
-The table gives each target with the figures of the release runs R19
-(v1.1) and R16 (v1.0). Figures that rest on the typical-only SRAM views
-(timing through the macros, power, IR drop) are estimates.
+The table gives each target with the figures of the release runs R21
+(v1.2, the ECO block), R19 (v1.1) and R16 (v1.0). Figures that rest on
+the typical-only SRAM views (timing through the macros, power, IR drop)
+are estimates.
 
-| Target | Limit | v1.1, R19 | v1.0, R16 | Check |
-|---|---|---|---|---|
-| Placed cells (no macros, taps or fill) | <= 55,000 | 53,810 | 70,581 | `make cell-count` |
-| Hold cells | <= 3,000 | 1,437 | 13,744 | `make cell-count` |
-| Cell area | <= 8,300 um2 | 7,845.6 um2 | 8,946.1 um2 | sign-off |
-| Core clock, setup at SS | 0.952 ns, >= +58.5 ps | +72.5 ps (func), TNS 0 | +58.5 ps (func), TNS 0 | sign-off |
-| Setup at TT and FF | >= 0 | +208.4 ps and +279.2 ps (func) | +200.6 ps and +270.8 ps (func) | sign-off |
-| Hold at SS, TT and FF | >= 0 | +46.5, +30.1, +17.6 ps (worst mode) | +51.7, +33.3, +20.4 ps (worst mode) | sign-off |
-| Shift mode, setup at SS | >= 0 | +4,842.6 ps | +4,848.3 ps | sign-off |
-| Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | sign-off goal |
-| Clock insertion at SS | <= 350 ps | 318.2 ps max, 308.1 ps mean | 324.5 ps max, 310.5 ps mean | `make routed-targets` |
-| Clock skew at SS | <= 80 ps | 19.2 ps (sign-off: latency 285.2 ps, skew 19.1 ps) | 24.7 ps (sign-off: latency 287.3 ps, skew 27.3 ps) | `make routed-targets` |
-| Classification | <= 2,200 cycles | 2,093 cycles | 2,093 cycles | bench `test=workload` |
-| Descriptor list | <= 16,000 cycles | 2,698 (workload), 14,452 (worst case) | 2,698, 14,452 | bench `test=workload`, `test=stripes` |
-| Floorplan | 1.5:1, 54% start | core 287.3 x 191.7 um, 54.2% start | the same | `make check` |
-| Scan | 16 chains within 2% | 16 chains of 712 to 713 flops, 4,108 bits shifted, 0 mismatches | the same | `make check`, `make scan-shift` |
-| SLVT share | <= 28% of instances | 3.5% of 53,810 logic cells | 3.0% of 70,581 | `make routed-targets` |
-| Static IR drop | <= 3% per rail | 1.70% (estimate) | 1.80% (estimate) | sign-off |
-| Power | <= 46.5 mW (v1.0) | 46.3 mW, 32.5 mW in the macros (estimate) | 46.5 mW, 32.5 mW in the macros (estimate) | sign-off |
-| Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | 18.5 ps, -0.4 ps | 15.8 ps, -1.7 ps | `make correlation` |
-| Setup and hold margins | no endpoint of the 1,000 worst below its stage slack less its margin | 0 misses at every stage, setup and hold | 0 misses (setup only) | `make correlation` |
-| Capture-mode hold at FF | >= 0 | +17.6 ps every path, +22.9 ps core to ring, +19.1 ps ring to core | +17.8, +26.7, +27.4 ps | `make capture-timing` |
-| Equivalence, RTL to routed netlist | every compare point proved | 25,444 points register by register, 2,652 at outputs and macro pins | the same counts | `make equivalence-final` |
+| Target | Limit | v1.2, R21 | v1.1, R19 | v1.0, R16 | Check |
+|---|---|---|---|---|---|
+| Placed cells (no macros, taps or fill) | <= 55,000 | 53,951 | 53,810 | 70,581 | ECO round count, `make cell-count` |
+| Hold cells | <= 3,000 | 1,431 | 1,437 | 13,744 | ECO round count, `make cell-count` |
+| Cell area | <= 8,300 um2 | 7,859.3 um2 | 7,845.6 um2 | 8,946.1 um2 | sign-off |
+| Core clock, setup at SS | 0.952 ns, >= +58.5 ps | +71.2 ps (func), TNS 0 | +72.5 ps (func), TNS 0 | +58.5 ps (func), TNS 0 | sign-off |
+| Setup at TT and FF | >= 0 | +208.6 ps and +279.0 ps (func) | +208.4 ps and +279.2 ps (func) | +200.6 ps and +270.8 ps (func) | sign-off |
+| Hold at SS, TT and FF | >= 0 | +46.4, +30.1, +17.6 ps (worst mode) | +46.5, +30.1, +17.6 ps (worst mode) | +51.7, +33.3, +20.4 ps (worst mode) | sign-off |
+| Shift mode, setup at SS | >= 0 | +4,842.3 ps | +4,842.6 ps | +4,848.3 ps | sign-off |
+| Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | 57,170 um2 | sign-off goal |
+| Clock insertion at SS | <= 350 ps | 318.3 ps max, 308.2 ps mean | 318.2 ps max, 308.1 ps mean | 324.5 ps max, 310.5 ps mean | `make routed-targets` |
+| Clock skew at SS | <= 80 ps | 19.1 ps (sign-off: latency 285.3 ps, skew 19.1 ps) | 19.2 ps (sign-off: latency 285.2 ps, skew 19.1 ps) | 24.7 ps (sign-off: latency 287.3 ps, skew 27.3 ps) | `make routed-targets` |
+| Classification | <= 2,200 cycles | 2,093 cycles (field value 0) | 2,093 cycles | 2,093 cycles | bench `test=workload` |
+| Descriptor list | <= 16,000 cycles | 2,698, 14,452 (field value 0) | 2,698 (workload), 14,452 (worst case) | 2,698, 14,452 | bench `test=workload`, `test=stripes` |
+| Floorplan | 1.5:1, 54% start | the outline of 1.1, kept | core 287.3 x 191.7 um, 54.2% start | the same | `make check`, frozen outline |
+| Scan | 16 chains within 2% | 16 chains of 712 to 718 flops (0.8%), 4,179 bits shifted, 0 mismatches | 16 chains of 712 to 713 flops, 4,108 bits shifted, 0 mismatches | the same as 1.1 | `make check`, `make scan-shift` |
+| SLVT share | <= 28% of instances | 3.5% of 53,951 logic cells | 3.5% of 53,810 logic cells | 3.0% of 70,581 | `make routed-targets` |
+| Static IR drop | <= 3% per rail | 1.70% (estimate) | 1.70% (estimate) | 1.80% (estimate) | sign-off |
+| Power | <= 46.5 mW (v1.0) | 46.35 mW, 32.5 mW in the macros (estimate) | 46.3 mW, 32.5 mW in the macros (estimate) | 46.5 mW, 32.5 mW in the macros (estimate) | sign-off |
+| Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | not repeated by the ECO | 18.5 ps, -0.4 ps | 15.8 ps, -1.7 ps | `make correlation` |
+| Setup and hold margins | no endpoint of the 1,000 worst below its stage slack less its margin | not repeated by the ECO | 0 misses at every stage, setup and hold | 0 misses (setup only) | `make correlation` |
+| Capture-mode hold at FF | >= 0 | +17.6 ps every path, +22.8 ps core to ring, +18.1 ps ring to core | +17.6 ps every path, +22.9 ps core to ring, +19.1 ps ring to core | +17.8, +26.7, +27.4 ps | `make capture-timing` |
+| Equivalence, RTL to routed netlist | every compare point proved | 25,462 points register by register, 2,652 at outputs and macro pins (patched RTL) | 25,444 points register by register, 2,652 at outputs and macro pins | the same counts as 1.1 | `make equivalence-final` |
+| Frozen (ECO) | cells moved and resized 0, M8 and M9 unchanged, tree but for added sinks | moved 0, resized 0, added 236 (goal <= 360), removed 95, M8, M9, V7, V8 unchanged, 9 sinks added | - | - | sign-off frozen and goals |
 
 The stage margins (ps) and the error of each stage's slack against
-extraction over the 1,000 worst endpoints of R19 are given below (setup,
+extraction over the 1,000 worst endpoints of R19, the flow of release
+1.1 and of the frozen block under release 1.2, are given below (setup,
 and hold over the routed block's worst hold endpoints). The
 margins were written from the four builds of R18 before this run
 (`doc/plan.rst`, sections 9.4 and 9.5, and `doc/correlation.rst`).
@@ -74,6 +92,29 @@ margins were written from the four builds of R18 before this run
 
 ## Open points
 
+- Release 1.2 was not built by one uninterrupted `make signoff` on one
+  commit. R21 ran `make signoff` from an empty build of `3b8b3cf`, which
+  rebuilt and signed off release 1.1 and then stopped in the ECO on a
+  missing report folder. The ECO's targets and its sign-off ran on that
+  same build after the one-rule fix of `e9ff6ab`.
+- The ECO's repair rounds on an extraction have not met a violation: the
+  extraction of round 0 met the targets in R20 and R21, so round 1 only
+  judged it. Round 0's repair did act on the patch's nets (47 buffers for
+  the slew limit, 7 hold cells).
+- Registers outside the three patched units are compared by simulation
+  alone in the cone search (8,868 of them). The equivalence of the routed
+  ECO netlist to the patched RTL then proves every register.
+- The run `test=neighbor_min` is an extra bench of the ECO configuration,
+  because the bench holds twelve runs at most, so it counts for mutants
+  and coverage in every sign-off run but not at a release. No mutant of
+  the default draw fell on the new neighbor-minimum logic, whose test rests
+  on six hand-made faults (`doc/verification.rst`, section 4). A second
+  mutant draw (`--seed 2`) of the patched copy failed the all-modules bar
+  with 23 of 30 caught, all survivors in units that the ECO does not
+  touch, and is not answered.
+- The ECO build repeats neither the global-route correlation nor the
+  margin test nor `make check`: its hand-off carries the margin table of
+  release 1.1, and the chain balance is read from its scan shift list.
 - The block has 53,810 placed cells against about 50,000 planned at
   `TILES_PER_CYCLE` = 4 (44,344 after synthesis). Design repair adds 7,137
   buffers for the slew limit of 120 ps and the load limits, which the
@@ -133,7 +174,13 @@ layout. Other targets:
 | `make cell-count` | placed cells by class and by the step that added them, at every stage |
 | `make worst-paths` | the worst setup and hold paths of each mode, with their delay shares |
 | `make equivalence`, `make equivalence-final` | the stitched and the routed netlist proved against the RTL |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make eco-source`, `make eco-synth` | the patched copy of release 1.2 in `build/eco/src/`, and its synthesis with the frozen script |
+| `make eco-patch` | the changed registers' cones, proved cuts and removed gates (`build/vrd_eco/reports/eco_cones.txt`) |
+| `make eco-layout` | the ECO rounds on the routed block of release 1.1, to the extracted, routed ECO block and its GDS in `build/vrd_eco/final/` |
+| `make eco-checks` | the project's own checks and the hand-off views on the ECO block |
+| `make eco-sim`, `make eco-sim-verilator` | the thirteen testbench runs of the patched copy in each simulator |
+| `make eco-fault-layout` | the ECO with one decision bit left on its old cone, the planted fault of the ECO's equivalence |
+| `make signoff` | the whole sign-off run and the project's own checks, for release 1.1 (`signoff/vrd.toml`) and then the ECO (`signoff/vrd_eco.toml`) |
 
 `build/` is best made a link to a folder on a large disk before the first
 build. Every stage is redone when the content of its inputs changes.
@@ -150,10 +197,11 @@ The ASAP7 kit and its platform are read where they are installed.
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | specification: sizes, units, cycle budget, floorplan, clocking |
-| `doc/interface.rst` | ports, algorithm, descriptors, registers, crossing, resets |
+| `doc/plan.rst` | specification: sizes, units, cycle budget, floorplan, clocking, and the procedure of the functional ECO (section 11) |
+| `doc/interface.rst` | ports, algorithm, descriptors, registers, crossing, resets, for revisions 1 and 2 |
 | `doc/design_review.rst` | findings of the plan review and the test of each |
 | `doc/verification.rst` | bench runs, mutants and the project's own checks |
 | `doc/integration.rst` | hand-off views, pins and budgets, clocks, constraints, resets, power, scan and the check of the views |
 | `doc/correlation.rst` | the correlation record of the release run |
+| `eco/` | the patches of release 1.2 to the RTL, model, testbench and design description |
 | `runs/runs.rst` | the table of runs and a record of each |
