@@ -13,8 +13,9 @@ The block ``vrd`` receives one dirty bitmap per desktop frame from the
 damage tracker and returns a list of 48-bit descriptors, one for each
 screen rectangle that shows film-rate video. Its registers are reached
 over a daisy-chained register ring. Everything below is observable at the
-ports, and the reference model (``model/vrd_model_pkg.sv``) implements it
-exactly. Where two requests can meet on one resource, the outcome is given
+ports, and the reference model implements it exactly: revision 1 in
+``model/vrd_model_pkg.sv``, revision 2 in the same model with
+``eco/model.patch`` applied. Where two requests can meet on one resource, the outcome is given
 in section 9.
 
 Two clocks are used. ``clk`` is the core clock (0.952 ns) and ``ring_clk``
