@@ -88,8 +88,10 @@ reviewed the same way, by working cases through it, before the change was
 made. The review read the requirements, the plan, the ECO plan, and the
 specification, RTL, flow and last run of release 1.1. Each row of the
 table below gives a failing case that the review showed, its fix in the
-ECO plan and the specification, and the run of release 1.2 that must
-cover it.
+ECO plan and the specification, and the run of release 1.2 that covers
+it. Every cover passed in the release run R21, where the ECO's sign-off
+ran the bench runs, the frozen check and the goals, and ``make
+eco-checks`` the capture timing.
 
 =====  ===========================================  ========  =============================================  ==============================================
 ID     Failing case                                 Severity  Fix                                            Cover
