@@ -79,6 +79,7 @@ module vrd #(
   logic [5:0]  cfg_changes_max;
   logic [3:0]  cfg_cur_eighths;
   logic [3:0]  cfg_prev_eighths;
+  logic [2:0]  cfg_neighbor_min;
   logic        cfg_fresh;
   logic        cfg_taken;
   logic        cfg_take_ok;
@@ -100,6 +101,7 @@ module vrd #(
   logic [5:0]  reg_changes_max;
   logic [3:0]  reg_cur_eighths;
   logic [3:0]  reg_prev_eighths;
+  logic [2:0]  reg_neighbor_min;
   logic        reg_written;
   logic [31:0] reg_status;
   logic [31:0] reg_status_geom;
@@ -126,6 +128,7 @@ module vrd #(
     .reg_changes_max  (reg_changes_max),
     .reg_cur_eighths  (reg_cur_eighths),
     .reg_prev_eighths (reg_prev_eighths),
+    .reg_neighbor_min (reg_neighbor_min),
     .reg_written      (reg_written),
     .reg_status       (reg_status),
     .reg_status_geom  (reg_status_geom)
@@ -146,6 +149,7 @@ module vrd #(
     .cfg_changes_max   (cfg_changes_max),
     .cfg_cur_eighths   (cfg_cur_eighths),
     .cfg_prev_eighths  (cfg_prev_eighths),
+    .cfg_neighbor_min  (cfg_neighbor_min),
     .cfg_fresh         (cfg_fresh),
     .cfg_taken         (cfg_taken),
     .status_send       (status_send),
@@ -166,6 +170,7 @@ module vrd #(
     .reg_changes_max   (reg_changes_max),
     .reg_cur_eighths   (reg_cur_eighths),
     .reg_prev_eighths  (reg_prev_eighths),
+    .reg_neighbor_min  (reg_neighbor_min),
     .reg_written       (reg_written),
     .reg_status        (reg_status),
     .reg_status_geom   (reg_status_geom)
@@ -396,6 +401,7 @@ module vrd #(
     .frame_start    (beat_first),
     .cfg_cols       (cfg_cols),
     .cfg_rows       (cfg_rows),
+    .cfg_neighbor_min (cfg_neighbor_min),
     .tile_valid     (tile_valid),
     .tile_keys      (tile_keys),
     .tile_last      (tile_last),

@@ -18,6 +18,7 @@ module vrd_cdc (
   output logic [5:0]    cfg_changes_max,
   output logic [3:0]    cfg_cur_eighths,
   output logic [3:0]    cfg_prev_eighths,
+  output logic [2:0]    cfg_neighbor_min,
   output logic          cfg_fresh,
   output logic          cfg_taken,
   input  logic          status_send,
@@ -40,6 +41,7 @@ module vrd_cdc (
   input  logic [5:0]    reg_changes_max,
   input  logic [3:0]    reg_cur_eighths,
   input  logic [3:0]    reg_prev_eighths,
+  input  logic [2:0]    reg_neighbor_min,
   input  logic          reg_written,
   output logic [31:0]   reg_status,
   output logic [31:0]   reg_status_geom
@@ -49,10 +51,12 @@ module vrd_cdc (
   //  Configuration fields
   // ==========================================================================
 
-  // Packed as {cols, rows, lag_mask, score_min, score_tol, stable_min,
-  // changes_min, changes_max, cur_eighths, prev_eighths}
-  localparam int          CONFIG_BITS    = 65;
-  localparam logic [64:0] CONFIG_DEFAULT = {7'd120, 7'd68, 16'h0812, 6'd8, 6'd1, 3'd1,
+  // Packed as {neighbor_min, cols, rows, lag_mask, score_min, score_tol,
+  // stable_min, changes_min, changes_max, cur_eighths, prev_eighths}. The
+  // neighbor minimum of revision 2 stands on top, so the bits below keep
+  // the places they had in revision 1.
+  localparam int          CONFIG_BITS    = 68;
+  localparam logic [67:0] CONFIG_DEFAULT = {3'd0, 7'd120, 7'd68, 16'h0812, 6'd8, 6'd1, 3'd1,
                                             6'd8, 6'd32, 4'd4, 4'd4};
 
   // Packed as {frame, error, restart, dropped, rect_count, cols, rows}
@@ -171,9 +175,9 @@ module vrd_cdc (
     if (ring_both_reset) begin
       config_snapshot <= CONFIG_DEFAULT;
     end else begin
-      config_snapshot <= {reg_cols, reg_rows, reg_lag_mask, reg_score_min, reg_score_tol,
-                          reg_stable_min, reg_changes_min, reg_changes_max, reg_cur_eighths,
-                          reg_prev_eighths};
+      config_snapshot <= {reg_neighbor_min, reg_cols, reg_rows, reg_lag_mask, reg_score_min,
+                          reg_score_tol, reg_stable_min, reg_changes_min, reg_changes_max,
+                          reg_cur_eighths, reg_prev_eighths};
     end
   end
 
@@ -222,11 +226,13 @@ module vrd_cdc (
 
   always_ff @(posedge config_clk) begin
     if (rst) begin
-      {cfg_cols, cfg_rows, cfg_lag_mask, cfg_score_min, cfg_score_tol, cfg_stable_min,
-       cfg_changes_min, cfg_changes_max, cfg_cur_eighths, cfg_prev_eighths} <= CONFIG_DEFAULT;
+      {cfg_neighbor_min, cfg_cols, cfg_rows, cfg_lag_mask, cfg_score_min, cfg_score_tol,
+       cfg_stable_min, cfg_changes_min, cfg_changes_max, cfg_cur_eighths,
+       cfg_prev_eighths} <= CONFIG_DEFAULT;
     end else begin
-      {cfg_cols, cfg_rows, cfg_lag_mask, cfg_score_min, cfg_score_tol, cfg_stable_min,
-       cfg_changes_min, cfg_changes_max, cfg_cur_eighths, cfg_prev_eighths} <= config_snapshot;
+      {cfg_neighbor_min, cfg_cols, cfg_rows, cfg_lag_mask, cfg_score_min, cfg_score_tol,
+       cfg_stable_min, cfg_changes_min, cfg_changes_max, cfg_cur_eighths,
+       cfg_prev_eighths} <= config_snapshot;
     end
   end
 

@@ -9,6 +9,7 @@ module vrd_coincidence (
   input  logic          frame_start,
   input  logic [6:0]    cfg_cols,
   input  logic [6:0]    cfg_rows,
+  input  logic [2:0]    cfg_neighbor_min,
   input  logic          tile_valid,
   input  logic [31:0]   tile_keys,
   input  logic          tile_last,
@@ -50,6 +51,7 @@ module vrd_coincidence (
   logic [7:0]                    agree;
   logic [7:0]                    own;
   logic [3:0]                    match_count;
+  logic [3:0]                    neighbor_min;
 
   // Frame geometry
   always_ff @(posedge clk) begin
@@ -151,6 +153,9 @@ module vrd_coincidence (
   assign top_ok    = decide_row != 7'd0;
 
   // Neighbour rule
+  // The field value 0 keeps the minimum of revision 1
+  assign neighbor_min = (cfg_neighbor_min == 3'd0) ? 4'd2 : {1'b0, cfg_neighbor_min};
+
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       own        = same[t+1];
@@ -164,7 +169,7 @@ module vrd_coincidence (
       agree[7] = (right_ok | (t != 3)) & (below[t+2] == own);
       match_count = 4'(agree[0]) + 4'(agree[1]) + 4'(agree[2]) + 4'(agree[3])
                   + 4'(agree[4]) + 4'(agree[5]) + 4'(agree[6]) + 4'(agree[7]);
-      video[t] = (own != KEY_NONE) & (match_count >= 4'd2);
+      video[t] = (own != KEY_NONE) & (match_count >= neighbor_min);
     end
   end
 

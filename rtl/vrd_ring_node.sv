@@ -28,6 +28,7 @@ module vrd_ring_node #(
   output logic [5:0]    reg_changes_max,
   output logic [3:0]    reg_cur_eighths,
   output logic [3:0]    reg_prev_eighths,
+  output logic [2:0]    reg_neighbor_min,
   output logic          reg_written,
   input  logic [31:0]   reg_status,
   input  logic [31:0]   reg_status_geom
@@ -46,7 +47,7 @@ module vrd_ring_node #(
   localparam logic [7:0]  ADDR_STATUS      = 8'h10;
   localparam logic [7:0]  ADDR_STATUS_GEOM = 8'h11;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5652_4401;
+  localparam logic [31:0] ID_VALUE         = 32'h5652_4402;
 
   localparam logic [6:0]  COLS_MIN         = 7'd4;
   localparam logic [6:0]  COLS_MAX         = 7'd120;
@@ -183,10 +184,12 @@ module vrd_ring_node #(
       reg_score_min  <= 6'd8;
       reg_score_tol  <= 6'd1;
       reg_stable_min <= 3'd1;
+      reg_neighbor_min <= 3'd0;
     end else begin
       reg_score_min  <= in_value[5:0];
       reg_score_tol  <= in_value[13:8];
       reg_stable_min <= in_value[18:16];
+      reg_neighbor_min <= in_value[22:20];
     end
   end
 
@@ -225,13 +228,13 @@ module vrd_ring_node #(
   always_comb begin
     geometry_value = {17'd0, reg_rows, 1'b0, reg_cols};
     lag_mask_value = {16'd0, reg_lag_mask};
-    score_value    = {13'd0, reg_stable_min, 2'd0, reg_score_tol, 2'd0, reg_score_min};
+    score_value    = {9'd0, reg_neighbor_min, 1'b0, reg_stable_min, 2'd0, reg_score_tol, 2'd0, reg_score_min};
     changes_value  = {18'd0, reg_changes_max, 2'd0, reg_changes_min};
     verify_value   = {20'd0, reg_prev_eighths, 4'd0, reg_cur_eighths};
     if (in_kind[0]) begin
       geometry_value = {17'd0, write_rows, 1'b0, write_cols};
       lag_mask_value = in_value & 32'h0000_FFFF;
-      score_value    = in_value & 32'h0007_3F3F;
+      score_value    = in_value & 32'h0077_3F3F;
       changes_value  = in_value & 32'h0000_3F3F;
       verify_value   = in_value & 32'h0000_0F0F;
     end
