@@ -440,27 +440,30 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # The project's own checks first, then the sign-off command on the same
-# build, for the frozen block of release 1.1 and then for the ECO of
-# release 1.2; each verdict is the command's last line. SIGNOFF_ARGS and
-# ECO_SIGNOFF_ARGS (--record renews runs/signoff.csv where the figures
-# have moved) go to one configuration each.
-SIGNOFF_ARGS     ?=
-ECO_SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-frozen signoff-eco readme-picture
-signoff-frozen: flow handoff handoff-check routed-targets capture-timing worst-paths equivalence-final \
-                scan-shift sim-reset-x
+# build; the verdict is the command's last line. SIGNOFF_ARGS (--record
+# renews runs/signoff.csv) goes to the command.
+SIGNOFF_ARGS ?=
+.PHONY: signoff readme-picture
+signoff: flow handoff handoff-check routed-targets capture-timing worst-paths equivalence-final \
+         scan-shift sim-reset-x
 	signoff run signoff/vrd.toml $(SIGNOFF_ARGS)
 
-signoff-eco: signoff-frozen eco-checks eco-sim
-	signoff run signoff/vrd_eco.toml $(ECO_SIGNOFF_ARGS)
-
-signoff: signoff-eco
-
-# The README's pictures, made small from the routed ECO block's
-readme-picture: build/vrd_eco/final/vrd.png build/vrd_eco/final/eco_cells.png
+# The README's picture, made small from the routed block's
+readme-picture: $(FINAL)/vrd.png
 	convert $< -resize 640x -strip -colors 64 runs/images/vrd_routed.png
-	convert build/vrd_eco/final/eco_cells.png -resize 640x -strip -colors 32 runs/images/vrd_eco_cells.png
-	convert build/vrd_eco/final/eco_region.png -resize 360x -strip -colors 64 runs/images/vrd_eco_region.png
+
+# Sign-off's mutant check at the default draw and two more, each in a
+# folder of its own
+MUTANT_SEEDS := default 2 3
+.PHONY: mutant-draws
+mutant-draws:
+	@mkdir -p build/signoff
+	@set -e; for seed in $(MUTANT_SEEDS); do \
+	  out=build/signoff/mutants-$$seed; \
+	  signoff run signoff/vrd.toml --only design,bench,mutants -j $(THREADS) \
+	    $$( [ $$seed = default ] || echo --seed $$seed ) --out $$out > $$out.log 2>&1 || { tail -n 20 $$out.log; exit 1; }; \
+	  echo "draw $$seed: $$(tail -n 1 $$out.log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 #  Continuous integration
@@ -471,12 +474,13 @@ ci:
 	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
-#  Release 1.2: functional ECO on the signed-off block
+#  Functional ECO on the signed-off block
 # ----------------------------------------------------------------------------
 
-# The frozen block's sources stay as released. The patches of eco/ are
-# applied to a copy, which the frozen synthesis script and settings
-# synthesize into a build of its own.
+# The signed-off block's sources stay as released. The patches of eco/ are
+# applied to a copy, which the block's synthesis script and settings
+# synthesize into a build of its own. The stage last ran for release 1.2
+# (commit 3afc69f), whose patches are part of the RTL since release 1.3.
 ECO_SRC     := build/eco/src
 ECO_BUILD   := build/vrd_eco
 ECO_STAMP   := build/stamps_eco
@@ -490,6 +494,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STAMP=$(ECO_STAMP
 $(eval $(call stamp,eco_source,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_PATCHES)))
 
 $(ECO_SRC)/design.json: $(STAMP)/eco_source.md5
+	@test -n "$(ECO_PATCHES)" || { echo "eco: eco/ holds no patch, so the functional ECO has nothing to apply"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
@@ -500,12 +505,11 @@ eco-source: $(ECO_SRC)/design.json
 eco-synth: eco-source
 	$(ECO_MAKE) $(ECO_BUILD)/synth/vrd.v
 
-# Bench runs of the patched copy, the neighbor minimum's run added
+# Bench runs of the patched copy
 ECO_SIM_MAKE = $(MAKE) --no-print-directory SIM_DIR=build/eco/sim \
                SIM_RTL="$(strip $(filter %_pkg.sv,$(ECO_RTL)) $(filter-out %_pkg.sv,$(ECO_RTL)))" \
                SIM_MODELS="$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv))" \
-               SIM_BENCH="$(addprefix $(ECO_SRC)/,model/vrd_model_pkg.sv tb/vrd_tb_pkg.sv tb/vrd_tb.sv)" \
-               SIM_RUNS="$(SIM_RUNS) test=neighbor_min"
+               SIM_BENCH="$(addprefix $(ECO_SRC)/,model/vrd_model_pkg.sv tb/vrd_tb_pkg.sv tb/vrd_tb.sv)"
 
 .PHONY: eco-sim eco-sim-verilator
 
@@ -617,8 +621,8 @@ eco-checks: eco-layout $(ECO_BUILD)/handoff/margins.rst
 	$(ECO_MAKE) SIM_DIR=build/eco/sim $(ECO_AS_BUILT) $(ECO_CHECKS) scan-shift
 	$(ECO_SIM_MAKE) sim-reset-x
 
-# The ECO's planted fault: the first decision bit of the neighbor rule keeps
-# its old cone. The frozen block is taken as it stands (-o).
+# The planted fault of release 1.2's patch: the first decision bit of the
+# neighbor rule keeps its old cone. The frozen block is taken as it stands (-o).
 FROZEN_AS_BUILT := $(addprefix -o ,$(addprefix $(FINAL)/vrd.,odb def v) $(BUILD)/reports/scan_chains.tsv)
 
 .PHONY: eco-fault-layout

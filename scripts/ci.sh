@@ -34,8 +34,6 @@ signoff_step() {
 }
 
 step rtl-bench     signoff_step --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
-step eco-source    make eco-source
-step eco-bench     signoff run signoff/vrd_eco.toml --only lock,design,bench,mutants --out build/ci/signoff-eco-function
 step flow          make ci-flow
 step early         signoff_step --early build/vrd/7_scan_stitch.def
 
