@@ -13,10 +13,9 @@ The block ``vrd`` receives one dirty bitmap per desktop frame from the
 damage tracker and returns a list of 48-bit descriptors, one for each
 screen rectangle that shows film-rate video. Its registers are reached
 over a daisy-chained register ring. Everything below is observable at the
-ports, and the reference model implements it exactly: revision 1 in
-``model/vrd_model_pkg.sv``, revision 2 in the same model with
-``eco/model.patch`` applied. Where two requests can meet on one resource, the outcome is given
-in section 9.
+ports, and the reference model ``model/vrd_model_pkg.sv`` implements
+revision 2 exactly, and its release 1.1 version revision 1. Where two
+requests can meet on one resource, the outcome is given in section 9.
 
 Two clocks are used. ``clk`` is the core clock (0.952 ns) and ``ring_clk``
 is the register-ring clock (8 ns), asynchronous to ``clk``. In test mode
@@ -31,7 +30,7 @@ document holds for both.
 Revision    Releases      ``ID``          Neighbor minimum
 ==========  ============  ==============  ==================================================
 1           1.0, 1.1      ``0x56524401``  fixed at 2
-2           1.2           ``0x56524402``  set by ``NEIGHBOR_MIN``, 2 at the reset value
+2           1.2, 1.3      ``0x56524402``  set by ``NEIGHBOR_MIN``, 2 at the reset value
 ==========  ============  ==============  ==================================================
 
 2. Ports

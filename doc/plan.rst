@@ -552,15 +552,21 @@ margins.
 11. Functional ECO
 ==================
 
-Release 1.2 brings the block to revision 2, which adds the neighbor
+Release 1.2 brought the block to revision 2, which adds the neighbor
 minimum (``NEIGHBOR_MIN``, bits 22:20 of ``SCORE``, interface
 specification, section 4.3) and the ``ID`` value ``0x56524402``. The
-change is made as a functional ECO on the routed, signed-off block of
-release 1.1. The released layout is kept, and only the fan-in cones of the
-registers whose next state changes are copied into it from a synthesis of
-the patched RTL. A later ECO follows the same steps with patches of its
-own. The functional ECO is not the flow's timing ECO stage
-(``13_eco``), which it leaves as it is.
+change was made as a functional ECO on the routed, signed-off block of
+release 1.1. The released layout was kept, and only the fan-in cones of
+the registers whose next state changed were copied into it from a
+synthesis of the patched RTL. The functional ECO is not the flow's timing
+ECO stage (``13_eco``), which it leaves as it is.
+
+Release 1.3 takes revision 2 into the RTL and builds it through the whole
+flow, so main holds no patch. The stage stays for the next ECO on the
+signed-off block, whose patches are placed in ``eco/``. While ``eco/``
+holds none, every target below stops with a plain message. The stage last
+ran for release 1.2 (commit ``3afc69f``), which builds from its own
+commit.
 
 The steps are run by the make targets in the table below, in the order
 given. Each target first makes what it needs of the targets above it.
@@ -579,16 +585,17 @@ Target                       Produces
                              the pictures of the ECO's cells
 ``make eco-checks``          the reports of the project's own checks on the ECO block,
                              and the four-state reset simulation of the patched copy
-``make eco-sim``             the thirteen testbench runs of the patched copy in the
-                             four-state simulator (``build/eco/sim``)
-``make eco-sim-verilator``   the same thirteen runs in Verilator
-``make eco-fault-layout``    the ECO block with the planted fault ``old_decision_cone``
+``make eco-sim``             the testbench runs of the patched copy in the four-state
+                             simulator (``build/eco/sim``)
+``make eco-sim-verilator``   the same runs in Verilator
+``make eco-fault-layout``    the ECO block with release 1.2's planted fault
+                             ``old_decision_cone``
 ===========================  ==============================================================
 
 11.1 Frozen start
 -----------------
 
-The start is the signed-off database of release 1.1 as the unchanged flow
+The start is the signed-off database of the release as the unchanged flow
 rebuilds it (``build/vrd/final``). Its RTL, testbench, reference model and
 scripts stay as released, and the patches never touch them. Its own
 sign-off (``signoff/vrd.toml``) must keep passing on it, with its run
@@ -600,10 +607,10 @@ are called start cells and start nets below.
 11.2 Patched copy and synthesis
 -------------------------------
 
-The changes of the release stand in four patches in ``eco/``. The patch
-``rtl.patch`` holds the RTL of revision 2, ``model.patch`` the reference
+The changes stand in patches in ``eco/``. In release 1.2 the patch
+``rtl.patch`` held the RTL of revision 2, ``model.patch`` the reference
 model, ``tb.patch`` the testbench run of the neighbor minimum, and
-``design.patch`` the design description, which it points at the copy.
+``design.patch`` the design description, which it pointed at the copy.
 ``make eco-source`` copies ``rtl``, ``model``, ``tb`` and ``design.json``
 to ``build/eco/src`` and applies the patches there in name order. The copy
 is made again whenever a patch or a copied source changes.
@@ -622,10 +629,10 @@ the start and the netlist of the patched copy. Both are simulated over
 ports are free variables, named alike in both netlists, so every net of
 either netlist has a value over the same inputs.
 
-The RTL changes in ``vrd_ring_node``, ``vrd_cdc`` and
+In release 1.2 the RTL changed in ``vrd_ring_node``, ``vrd_cdc`` and
 ``vrd_coincidence``, and in the wiring of ``vrd``, which holds no register
-of its own. Only the registers of the three units can therefore take a new
-next state. A register of these units whose next state differs in
+of its own. Only the registers of the three units could therefore take a
+new next state, and the script names these units. A register of these units whose next state differs in
 simulation has changed. One whose next state agrees on every pattern is
 proved unchanged by the SMT solver (z3), or else counted as changed. An
 undecided pair also counts as changed, which only makes the patch larger.
@@ -701,41 +708,45 @@ tests are therefore not run on the ECO block, and neither are the
 floorplan targets and the scan balance (``make check``). The target also
 runs the four-state reset simulation of the patched copy.
 
-``make eco-sim`` and ``make eco-sim-verilator`` run the thirteen
-testbench runs of the patched copy, the twelve of release 1.1 and
-``test=neighbor_min`` (Malahide-VRD verification plan, section 4).
+``make eco-sim`` and ``make eco-sim-verilator`` run the testbench runs of
+the patched copy. In release 1.2 these were the twelve runs of release 1.1
+and ``test=neighbor_min``, whose checks release 1.3 moved into the twelve
+(Malahide-VRD verification plan, section 4).
 
 11.6 Sign-off configuration
 ---------------------------
 
-The ECO is signed off by ``signoff/vrd_eco.toml``. It includes the locked
-limits unchanged, and takes the patched copy's design description, bench
-and macro models, and the ECO build's synthesized netlist, DEF and GDS.
-The testbench holds twelve runs at most, and the twelve of release 1.1
-stay. The run of the neighbor minimum is therefore an extra bench of the
-same top, which counts for mutants and coverage in every run but a
-release.
+The ECO of release 1.2 was signed off by ``signoff/vrd_eco.toml`` (commit
+``3afc69f``), and a later ECO writes a configuration of its own on that
+pattern. It included the locked limits unchanged, and took the patched
+copy's design description, bench and macro models, and the ECO build's
+synthesized netlist, DEF and GDS. The testbench holds twelve runs at most,
+and the twelve of release 1.1 stayed. The run of the neighbor minimum was
+therefore an extra bench of the same top, which counts for mutants and
+coverage in every run but a release.
 
-The ``[frozen]`` table names the start (``build/vrd/final/vrd.def``) and
+Its ``[frozen]`` table named the start (``build/vrd/final/vrd.def``) and
 what the ECO must keep of it: the ports, pins, pin order, outline,
 placement and clock tree, and the layers M8, M9, V7 and V8. Its
-``except`` list holds the removed frozen cells, with its reason. The
-goals require that no start cell is moved or resized, and bound the added
-cells to twice the copied cones. They also hold the functional setup at
-SS to the sign-off figure of release 1.0, the bench's cycle figures to
-those of release 1.1 exactly, and bound the placed cells and the power.
+``except`` list held the removed frozen cells, with its reason. The
+goals required that no start cell was moved or resized, and bounded the
+added cells to twice the copied cones. They also held the functional
+setup at SS to the sign-off figure of release 1.0, the bench's cycle
+figures to those of release 1.1 exactly, and bounded the placed cells and
+the power.
 
 The planted fault ``old_decision_cone`` is built by
 ``make eco-fault-layout``. It leaves the old cone of the first decision
 bit of the neighbor rule (``u_coincidence.decision_video[0]``) in place,
 so that this bit keeps the minimum of revision 1, and the equivalence
-must catch it. Like the other planted faults, it is planted by the
+had to catch it. Like the other planted faults, it is planted by the
 sign-off command in a copy of the project, and only at a release.
 
-``make signoff-eco`` runs the sign-off of the frozen block, then
-``make eco-checks`` and ``make eco-sim``, and then the sign-off command on
-``signoff/vrd_eco.toml``. ``make signoff`` runs both sign-offs in that
-order.
+In release 1.2, ``make signoff`` ran the sign-off of the frozen block,
+then ``make eco-checks`` and ``make eco-sim``, and then the sign-off
+command on ``signoff/vrd_eco.toml``. Since release 1.3 it signs off
+``signoff/vrd.toml`` alone, and an ECO's configuration is run on the ECO
+build by the sign-off command after ``make eco-checks``.
 
 11.7 Limits
 -----------
