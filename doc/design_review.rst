@@ -91,7 +91,10 @@ table below gives a failing case that the review showed, its fix in the
 ECO plan and the specification, and the run of release 1.2 that covers
 it. Every cover passed in the release run R21, where the ECO's sign-off
 ran the bench runs, the frozen check and the goals, and ``make
-eco-checks`` the capture timing.
+eco-checks`` the capture timing. The checks of ER-2 and ER-3 ran there in
+a run of their own. They are now part of ``test=cadence`` and
+``test=reset`` (Malahide-VRD verification plan, section 4.2), which pass
+in sign-off's bench step.
 
 =====  ===========================================  ========  =============================================  ==============================================
 ID     Failing case                                 Severity  Fix                                            Cover
@@ -100,12 +103,12 @@ ER-1   Software of release 1.1 writes ``SCORE``     serious   The field value 0 
        with bits 22:20 clear. With the field read             and 1 to 7 select themselves. ``SCORE``        patched design, with their cycle figures
        as the minimum itself, the core takes 0 and            still resets to ``0x00010108``.                unchanged (2,093 classification cycles, 2,698
        every candidate is video.                                                                             and 14,452 descriptor cycles).
-ER-2   A one-tile-high strip has two matching       serious   The specification states the case the field    ``test=neighbor_min``: its strip and pair
-       neighbors per inner tile and a two-tile                serves (3 against one-tile-high strips on      frames at the minimums 1, 2 and 3.
-       player one per tile, so no minimum drops               large desktops) and leaves the choice to
+ER-2   A one-tile-high strip has two matching       serious   The specification states the case the field    ``test=cadence``: the strip and pair frames of
+       neighbors per inner tile and a two-tile                serves (3 against one-tile-high strips on      its neighbor-minimum sweep at the minimums 1,
+       player one per tile, so no minimum drops               large desktops) and leaves the choice to       2 and 3.
        the one and keeps the other.                           software.
-ER-3   After a write of 7 is taken, a ring reset    serious   A ring reset alone restores the register       ``test=neighbor_min``: a ring reset alone after
-       alone returns the register to 0 but opens              only. The core keeps its value until the       a write of 7, a frame, then a ``SCORE`` write
+ER-3   After a write of 7 is taken, a ring reset    serious   A ring reset alone restores the register       ``test=reset``: a ring reset alone after a
+       alone returns the register to 0 but opens              only. The core keeps its value until the       write of 7, a frame, then a ``SCORE`` write
        no handover, so the core keeps 7. The                  next handover, as for every other field.       and a frame.
        first plan's test expected 2 and would
        fail on a correct design.

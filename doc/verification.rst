@@ -27,10 +27,12 @@ Run                     Content
 ======================  ==================================================================
 ``test=workload``       64 back-to-back 120 x 68 frames: film windows at 30, 24 and 25 fps,
                         typing, scrolling, a caret and a spinner. Prints the cycle figures.
-``test=small`` (2)      register accesses, then six small geometries with window edges at
+``test=small`` (2)      register accesses with the ``ID`` value and the ``SCORE`` readback
+                        after all ones, then six small geometries with window edges at
                         every column position modulo 4
 ``test=reset``          each reset alone in mid-traffic after odd and even handover counts,
-                        a ring reset inside an open handover, both resets
+                        a ring reset inside an open handover, both resets, then the
+                        neighbor minimum across a ring reset alone and a core reset alone
 ``test=midreset``       a core reset at beat 60 of 128, and core resets swept over every
                         phase of a frame, including each of the 40 cycles before the header
 ``test=count``          early and late ``bitmap_last``, a 128-beat bitmap at 8 x 8
@@ -41,7 +43,8 @@ Run                     Content
                         settling merges into high entries
 ``test=stripes``        one-column stripes at 120 x 68, the grower's worst case
 ``test=cadence``        a missed change at 30 fps, 24 fps tiles two frames apart, and
-                        windows whose scores sit at the candidate bounds
+                        windows whose scores sit at the candidate bounds, then the
+                        neighbor-minimum sweep on six shapes and a write in mid-frame
 ======================  ==================================================================
 
 2. Mutants and coverage
@@ -183,36 +186,36 @@ each (``PASS faults 9 of 9 items passed``).
 4. Revision 2
 =============
 
-4.1 Testbench of the patched copy
----------------------------------
+4.1 Testbench of revision 2
+---------------------------
 
-Release 1.2 is verified on the patched copy of the RTL, reference model
-and testbench that the functional ECO builds (Malahide-VRD design
-specification, section 11). The twelve runs of section 1 are unchanged,
-with the cycle figures of release 1.1. In ``test=workload`` the header
+The RTL, reference model and testbench hold revision 2, whose neighbor
+minimum is set by bits 22:20 of ``SCORE`` (Malahide-VRD interface
+specification, section 4.3). Its checks are part of three of the twelve
+runs of section 1, and no run is added. In ``test=small`` they are part of
+the register checks, and in ``test=reset`` and ``test=cadence`` they follow
+every other step of the run. ``test=workload`` and ``test=stripes`` are
+unchanged and run at the field value 0. In ``test=workload`` the header
 leaves 2,093 cycles after the first beat and the end-of-list 2,698 cycles
 after it, and in ``test=stripes`` the end-of-list leaves 14,452 cycles
 after it. The goals of the ECO's sign-off hold these three figures
-exactly. One run is added, ``test=neighbor_min``.
+exactly.
 
-``make eco-sim`` runs the thirteen runs in the four-state simulator and
-``make eco-sim-verilator`` in Verilator. In Verilator a run takes from
-0.3 to 2.8 s, and ``test=neighbor_min`` is the longest at 2.8 s. Sign-off's
-twelve runs take 8.3 s, and ``test=neighbor_min`` 2.5 s more. The
-four-state reset simulation of the patched copy (``test=resetx``) passes
-in the simulator.
+In sign-off's bench step the twelve runs take 10.7 s together in
+Verilator. ``test=reset`` is the longest at 2.0 s, followed by
+``test=workload`` at 1.8 s and ``test=cadence`` at 1.7 s. Sign-off's bench
+and coverage steps pass, and the twelve runs cover 99.8% of the RTL's
+lines (1,098 of 1,100) and 99.5% of its branches (420 of 422). The
+four-state reset simulation (``test=resetx``) passes in the simulator.
 
-The sign-off bench holds twelve runs at most, so ``test=neighbor_min`` is
-an extra bench of the same top. The mutants and coverage take it in every
-run but a release, and at a release it does not count.
-
-4.2 The neighbor-minimum run
-----------------------------
+4.2 The neighbor-minimum checks
+-------------------------------
 
 One 120 x 68 scene at the default settings holds six shapes of one 30 fps
-cadence, 31 candidate tiles in all. The shapes lock in 22 frames. They are
-given in the table below with the video tiles expected of each at the
-field values 0 to 7.
+cadence, 31 candidate tiles in all. The shapes lock in 22 frames, which
+``test=cadence`` and ``test=reset`` each run before their own steps. The
+shapes are given in the table below with the video tiles expected of each
+at the field values 0 to 7.
 
 ==========  =====================================  =====  ============================
 Shape       Tiles                                  Count  Video tiles at values 0 to 7
@@ -231,29 +234,31 @@ The strip ends at the right edge, the L lies on the bottom edge, the full
 block fills the top-left corner, and the notched block the bottom-right
 corner without its own top-left tile. A shape with video tiles gives one
 rectangle, except the L at the value 3, which gives two. Each checked frame
-is matched shape by shape against this table, which is the run's own and
+is matched shape by shape against this table, which is the bench's own and
 independent of the model, besides the bench's comparison of every
-descriptor with the patched model. The run also fails if the frame's
-candidate count is not 31, if any rectangle falls outside the shapes, if
-the values 0 and 2 give different maps, or if any two neighbouring values
-from 1 and 2 up to 5 and 6 give the same map.
+descriptor with the model. A checked frame also fails if its candidate
+count is not 31 or if any rectangle falls outside the shapes. After the
+sweep, ``test=cadence`` fails if the values 0 and 2 give different maps,
+or if any two neighbouring values from 1 and 2 up to 5 and 6 give the
+same map.
 
-The steps of the run are given in the table below.
+The checks are given in the table below with the run that holds each.
 
-====================  ==============================================================
-Step                  Checked
-====================  ==============================================================
-Identity              ``ID`` reads ``0x56524402``, and after an all-ones write
-                      ``SCORE`` reads ``0x00773F3F`` with bit 23 clear
-Sweep                 every field value from 0 to 7 in turn
-Write in mid-frame    a write of 1 while a frame is held after 40 beats. That frame
-                      still follows 7, and the frame after the handover follows 1.
-Ring reset alone      after a write of 7 and a frame, ``SCORE`` reads
-                      ``0x00010108``, the next frame still follows 7, and a
-                      ``SCORE`` write of 3 then takes effect
-Core reset alone      ``SCORE`` still holds the field value 3, and once the shapes
-                      have locked again the frames follow 3
-====================  ==============================================================
+====================  =====================  ==============================================================
+Step                  Run                    Checked
+====================  =====================  ==============================================================
+Identity              ``test=small`` (2)     ``ID`` reads ``0x56524402`` with the defaults, and after an
+                                             all-ones write ``SCORE`` reads ``0x00773F3F`` with bit 23 clear
+Sweep                 ``test=cadence``       every field value from 0 to 7 in turn
+Write in mid-frame    ``test=cadence``       a write of 1 while a frame is held after 40 beats. That frame
+                                             still follows 7, the last value of the sweep, and the frame
+                                             after the handover follows 1.
+Ring reset alone      ``test=reset``         after a write of 7 and a frame, ``SCORE`` reads
+                                             ``0x00010108``, the next frame still follows 7, and a
+                                             ``SCORE`` write of 3 then takes effect
+Core reset alone      ``test=reset``         ``SCORE`` still holds the field value 3, and once the shapes
+                                             have locked again the frames follow 3
+====================  =====================  ==============================================================
 
 Two frames are run after each handover. The first is checked against the
 model only, because its rectangles are verified against the map of the
@@ -263,21 +268,32 @@ matched against the table.
 4.3 Faults of the neighbor minimum
 ----------------------------------
 
-Each fault in the table below was made by hand in a scratch copy, and
-each failed ``test=neighbor_min``. The twelve runs of release 1.1 were run
-only on the last three faults, and passed on each.
+Each fault in the table below was made by hand in a scratch copy of the
+RTL, and of the model as well for the third, and the twelve runs were run
+on it in Verilator. Every fault failed ``test=cadence`` and
+``test=reset``, and the reset value of 7 failed four more runs. Verilator
+ends a run at its first failure, so the table gives the first failure of
+each failed run, in the order of the runs. Every other run passed.
 
-=================================================  ==========================================
-Fault                                              Caught
-=================================================  ==========================================
-``>= 2`` restored in ``vrd_coincidence``           descriptor mismatch in the sweep
-``NEIGHBOR_MIN`` reset to 7                        readback mismatch after the ring reset
-``>= 2`` in both the RTL and the model             by the shape table alone
-Coincidence fed from the ring register directly,   at the frame held in mid-write
-bypassing the snapshot
-Snapshot without the field                         in the sweep
-Field bit 0 stuck at 0                             in the sweep
-=================================================  ==========================================
+=============================================  ======================  ==========================================================
+Fault                                          Runs failed             First failure
+=============================================  ======================  ==========================================================
+``>= 2`` restored in ``vrd_coincidence``       ``test=cadence``,       descriptor mismatch at the value 1 of the sweep, and in
+                                               ``test=reset``          the first frame after the write of 7
+``NEIGHBOR_MIN`` reset to 7                    ``test=small`` (2),     ring message mismatch at the first ``SCORE`` read, which
+                                               ``test=reset``,         gives ``0x00710108``, and at the ``SCORE`` read after the
+                                               ``test=workload``,      ring reset, descriptor mismatch in frame 17, and ring
+                                               ``test=stress`` seed 1  message mismatch at a ``SCORE`` read
+``>= 2`` in both the RTL and the model         ``test=cadence``,       the shape table alone: at the value 1 of the sweep the pair
+                                               ``test=reset``          has no rectangle, and at 7 before the ring reset the strip
+                                                                       has one of 4 tiles
+Ring register fed to the coincidence directly  ``test=cadence``,       descriptor mismatch at the frame held in mid-write, and in
+                                               ``test=reset``          the first frame after the ring reset
+Snapshot without the field                     ``test=cadence``,       descriptor mismatch at the value 1 of the sweep, and in
+                                               ``test=reset``          the first frame after the write of 7
+Field bit 0 stuck at 0 in ``vrd_coincidence``  ``test=cadence``,       descriptor mismatch at the value 1 of the sweep, and in
+                                               ``test=reset``          the second frame after the ``SCORE`` write of 3
+=============================================  ======================  ==========================================================
 
 4.4 Mutants and coverage of the patched copy
 --------------------------------------------

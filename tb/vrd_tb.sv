@@ -947,6 +947,8 @@ module vrd_tb;
     for (int addr = 0; addr < 6; addr++) ring_read(8'(addr), value);
     ring_read(ADDR_STATUS, value);
     ring_read(ADDR_STATUS_GEOM, value);
+    ring_read(ADDR_ID, value);
+    if (value !== 32'h5652_4402) fail($sformatf("ID reads %08h", value));
 
     // Read-only and unlisted addresses
     ring_write(ADDR_ID, 32'hffff_ffff);
@@ -965,6 +967,9 @@ module vrd_tb;
     ring_write(ADDR_GEOMETRY, 32'h8000_4478);
     ring_write(ADDR_LAG_MASK, 32'hffff_ffff);
     ring_write(ADDR_SCORE, 32'hffff_ffff);
+    ring_read(ADDR_SCORE, value);
+    if (value[23] !== 1'b0) fail($sformatf("SCORE bit 23 reads 1 (%08h)", value));
+    if (value !== 32'h0077_3f3f) fail($sformatf("SCORE reads %08h after all ones", value));
     ring_write(ADDR_CHANGES, 32'hffff_ffff);
     ring_write(ADDR_VERIFY, 32'hffff_ffff);
     for (int addr = 1; addr < 6; addr++) ring_read(8'(addr), value);
@@ -1160,6 +1165,9 @@ module vrd_tb;
     run_scene(scene, 0, 1, 0);
     settle();
     check_status();
+
+    // Neighbor minimum across each reset alone
+    neighbor_resets();
   endtask
 
   // R-7: core reset at beat 60 of a full-size bitmap, then resets swept
@@ -1484,7 +1492,7 @@ module vrd_tb;
     check_status();
   endtask
 
-  // Tolerance and phase rules of the cadence
+  // Tolerance and phase rules of the cadence, and the neighbor minimum
   task automatic test_cadence();
     vrd_scene scene;
     watchdog_ns = 2_000_000.0;
@@ -1533,6 +1541,9 @@ module vrd_tb;
     run_scene(scene, 0, 64, 0);
     settle();
     check_status();
+
+    // Neighbor minimum of the coincidence, on shapes of one cadence
+    neighbor_sweep();
   endtask
 
   // ==========================================================================
@@ -1618,32 +1629,23 @@ module vrd_tb;
     return 1'b1;
   endfunction
 
-  task automatic test_neighbor_min();
-    vrd_scene  scene;
-    bit [31:0] value;
-    int        frame;
-    int        maps [8][SHAPES][2];
-    int        map [SHAPES][2];
-    watchdog_ns = 2_000_000.0;
-    startup();
-
-    // Identity and the unnamed bits of SCORE
-    ring_read(ADDR_ID, value);
-    if (value !== 32'h5652_4402) fail($sformatf("ID reads %08h", value));
-    ring_write(ADDR_SCORE, 32'hffff_ffff);
-    ring_read(ADDR_SCORE, value);
-    if (value[23] !== 1'b0) fail($sformatf("SCORE bit 23 reads 1 (%08h)", value));
-    if (value !== 32'h0077_3f3f) fail($sformatf("SCORE reads %08h after all ones", value));
-
-    // Lock with the defaults
-    ring_write(ADDR_SCORE, neighbor_score(0));
-    wait_handover();
-    scene = neighbor_scene();
+  // Locks the shapes at the defaults and returns the next frame
+  task automatic lock_neighbor_scene(vrd_scene scene, output int frame);
+    configure(120, 68, RESET_LAG_MASK, neighbor_score(0), RESET_CHANGES, RESET_VERIFY);
     frame = 0;
     run_scene(scene, frame, 22, 0);
     frame += 22;
+  endtask
 
-    // Every field value
+  // Every field value on the shapes, then a write in mid-frame
+  task automatic neighbor_sweep();
+    vrd_scene scene;
+    int       frame;
+    int       maps [8][SHAPES][2];
+    int       map [SHAPES][2];
+    scene = neighbor_scene();
+    lock_neighbor_scene(scene, frame);
+
     for (int field = 0; field < 8; field++) begin
       ring_write(ADDR_SCORE, neighbor_score(field));
       wait_handover();
@@ -1672,6 +1674,16 @@ module vrd_tb;
     check_neighbor_frame(7, "frame of the write", map);
     wait_handover();
     run_neighbor_frames(scene, frame, 1, "after the handover", map);
+  endtask
+
+  // The field across a ring reset alone and a core reset alone
+  task automatic neighbor_resets();
+    vrd_scene  scene;
+    bit [31:0] value;
+    int        frame;
+    int        map [SHAPES][2];
+    scene = neighbor_scene();
+    lock_neighbor_scene(scene, frame);
 
     // A ring reset clears the field, while the core keeps 7 until
     // the next handover
@@ -1737,7 +1749,6 @@ module vrd_tb;
       "table":     test_table();
       "stripes":   test_stripes();
       "cadence":   test_cadence();
-      "neighbor_min": test_neighbor_min();
       "resetx":    test_resetx();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
