@@ -15,9 +15,15 @@ export VRD_CTS_OPTIONS := -max_skew 80
 
 # laypnr's repair sizes every cell for slack and area unless -few_cells is
 # given. After placement that gave back slack which the earlier stages had
-# counted, by up to 220 ps, so each repair changes only the cells of paths
-# under its target.
+# counted, by up to 220 ps, so the repairs on placement wires change only
+# the cells of paths under their target. On placement wires -few_cells
+# changes no cell at all (run R22).
 export VRD_REPAIR_OPTIONS := -few_cells
+
+# The repair on global routes takes every move. With -few_cells it left
+# one build's scorer paths 44 ps short at global route, where the full
+# repair met the target with 10 buffers and 3,059 resized cells (run R22).
+export VRD_ROUTE_REPAIR_OPTIONS :=
 
 # The placer's seed. The stage margins come from builds placed with other
 # seeds than the sign-off build's, so that their test on that build can fail.
