@@ -188,13 +188,13 @@ proc wire_resistance {metal} {
 # about 10% heavier than extraction (mean error -8.5 ps over the 1,000
 # worst endpoints of two placements). Scaled by about 0.91 and 0.93 it
 # read them lighter (+8 and +5.6 ps), and at 0.96 three placements read
-# +3.9, -1.3 and +5.8 ps. 0.97 brought their mean to about zero while
-# global route repaired a few cells at a time. With the full repair there,
-# five placements read +5.2 to +5.7 ps at 0.97 (run R22), and 0.99 takes
-# back that bias at about 2.8 ps for each step of 0.01. Clock wires keep
-# one more track clear, since the clock tree's rule doubles their spacing,
-# and are not scaled.
-set capacitance_scale 0.99
+# +3.9, -1.3 and +5.8 ps. 0.97 brings their mean to about zero. With the
+# full repair at global route five placements read +5.2 to +5.7 ps, and
+# 0.99 raised that to +6.6 ps and the placed cells by 2,700 (run R22), so
+# the bias is the repair's and the factor stays. Clock wires keep one more
+# track clear, since the clock tree's rule doubles their spacing, and are
+# not scaled.
+set capacitance_scale 0.97
 foreach number {1 2 3 4 5 6 7} {
     set width $rule_width([list $number 0 0])
     set signal_spacing [expr {2 * $pitch(M$number) - $width}]
