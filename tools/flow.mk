@@ -20,10 +20,12 @@ export VRD_CTS_OPTIONS := -max_skew 80
 # changes no cell at all (run R22).
 export VRD_REPAIR_OPTIONS := -few_cells
 
-# The repair on global routes takes every move. With -few_cells it left
-# one build's scorer paths 44 ps short at global route, where the full
-# repair met the target with 10 buffers and 3,059 resized cells (run R22).
-export VRD_ROUTE_REPAIR_OPTIONS :=
+# On global routes a second setup repair follows the first, by sizing
+# alone. -few_cells left one build's scorer paths 44 ps short there, where
+# sizing met the target with 3,059 cells resized. The full repair met it
+# too, but went on to buffer a scan input that no move can mend and added
+# up to 2,500 buffers (run R22).
+export VRD_ROUTE_REPAIR_OPTIONS := -sequence size,vt_swap
 
 # The placer's seed. The stage margins come from builds placed with other
 # seeds than the sign-off build's, so that their test on that build can fail.
