@@ -25,6 +25,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 note_added_cells "design repair"
+repair_timing -setup -setup_margin [expr {$setup_margin(groute) + $setup_goal}] {*}$::env(VRD_REPAIR_OPTIONS)
+note_added_cells "setup repair"
+
+# What the first repair leaves under the target is resized
 repair_timing -setup -setup_margin [expr {$setup_margin(groute) + $setup_goal}] {*}$::env(VRD_ROUTE_REPAIR_OPTIONS)
 note_added_cells "setup repair"
 repair_hold $hold_margin(groute) $setup_margin(groute)
