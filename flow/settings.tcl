@@ -58,17 +58,17 @@ set clock_insertion    350
 # Setup margins, ps: how far each stage's slack may stand above the
 # extracted slack of the same endpoint. Each is the largest worst optimism
 # of the stage over the 1,000 worst extracted endpoints of four builds with
-# placer seeds 2 to 5, rounded up to 5 ps (the plan, section 9.4): run R18
-# for all but global route, whose margin was raised from 35 to the builds
-# of run R22. The sign-off build uses seed 1. Synthesis takes its margin
+# placer seeds 2 to 5, rounded up to 5 ps (the plan, section 9.4): run R18,
+# with detailed placement and global route raised to the builds of run
+# R22, round 4. The sign-off build uses seed 1. Synthesis takes its margin
 # as uncertainty, the repairs as their target. Floorplan and global
 # placement repair no timing, so theirs are only tested.
 set setup_margin(synth)        205
 set setup_margin(floorplan)    460
 set setup_margin(place)        145
-set setup_margin(detail_place) 115
+set setup_margin(detail_place) 125
 set setup_margin(cts)          115
-set setup_margin(groute)       45
+set setup_margin(groute)       55
 set setup_margin(eco)          0
 
 # Setup slack that the block keeps at sign-off, the figure of release 1.0
