@@ -73,9 +73,19 @@ the sender holds valid and data until the transfer. The block never lowers
 ``ring_out_valid`` and ``ring_out_data`` behave alike. ``bitmap_ready``
 and ``ring_in_ready`` may fall without a transfer.
 
-``test_mode`` and ``scan_en`` are 0 in functional operation. In RTL
-simulation ``scan_out`` is constant 0. The scan chains exist only in the
-netlist after scan insertion.
+The data outputs are defined in every cycle. While ``desc_valid`` is low,
+``desc_data`` holds the last descriptor transferred, or 0 if none has been
+transferred since the core reset. The ring node keeps its two messages in
+two places that are used in turn, and ``ring_out_data`` always shows the
+place that sends next. While ``ring_out_valid`` is low, it therefore shows
+the last message but one that has left the node since the ring reset, or 0
+if fewer than two have left. Section 10 gives both outputs during the
+resets.
+
+``test_mode`` and ``scan_en`` are 0 in functional operation. With
+``test_mode`` at 1 the ring ports are sampled and launched on ``clk``, and
+``ring_clk`` is ignored. In RTL simulation ``scan_out`` is constant 0.
+The scan chains exist only in the netlist after scan insertion.
 
 3. Frame geometry
 =================
@@ -445,8 +455,19 @@ Configuration write during a frame  The frame keeps the configuration taken at i
 
 Each reset input passes a two-flop synchronizer in its own domain, so a
 reset takes effect at the second rising edge of that domain's clock after
-the input falls and ends at the second edge after it rises. The outcome of
-each reset is given in the table below.
+the input falls and ends at the second edge after it rises. The outputs
+that the table below names low are low in every cycle from the edge at
+which the reset takes effect to the edge at which it ends, the first of
+these cycles included.
+
+The data registers are cleared one edge later. ``desc_data`` and
+``ring_out_data`` are 0 from the second cycle of the reset of their
+domain. In the first cycle, ``desc_data`` still shows either its value of
+section 2 or a descriptor that the reset drops, and ``ring_out_data``
+shows the oldest message held in the node, which the reset drops, or its
+value of section 2 when the node holds none.
+
+The outcome of each reset is given in the table below.
 
 ===================  ====================================  ==============================================
 Case                 During the reset                      First cycle after it ends

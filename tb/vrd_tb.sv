@@ -139,6 +139,7 @@ module vrd_tb;
   bit  last_taken;
   bit  desc_pending;
   bit  [47:0] desc_pending_data;
+  bit  [47:0] desc_held_data;
   int  first_beat_cycle;
   int  frames_started;
   int  frames_done;
@@ -193,6 +194,8 @@ module vrd_tb;
   int  ring_current_id;
   bit  ring_out_pending;
   bit  [47:0] ring_out_pending_data;
+  bit  [47:0] ring_sent_last;
+  bit  [47:0] ring_sent_before;
   int  ring_accepted;
   int  ring_returned;
   int  ring_held;
@@ -215,6 +218,7 @@ module vrd_tb;
     last_taken          = 1'b0;
     desc_pending        = 1'b0;
     desc_pending_data   = '0;
+    desc_held_data      = '0;
     first_beat_cycle    = 0;
     frames_started      = 0;
     frames_done         = 0;
@@ -244,6 +248,8 @@ module vrd_tb;
     ring_current_id     = 0;
     ring_out_pending    = 1'b0;
     ring_out_pending_data = '0;
+    ring_sent_last      = '0;
+    ring_sent_before    = '0;
     ring_accepted       = 0;
     ring_returned       = 0;
     ring_held           = 0;
@@ -299,6 +305,11 @@ module vrd_tb;
     endcase
   endfunction
 
+  function automatic bit next_descriptor(bit [47:0] value);
+    if (desc_expected.size() == 0) return 1'b0;
+    return ((value ^ desc_expected[0].data) & desc_expected[0].mask) == 48'd0;
+  endfunction
+
   // ==========================================================================
   //  Core domain: bitmap driver, descriptor sink and port rules
   // ==========================================================================
@@ -313,16 +324,26 @@ module vrd_tb;
     in_reset    = !core_sync2;
     first_after = core_was_in_reset && !in_reset;
 
-    // The edge that the reset reaches first still samples the last cycle of
-    // the registered outputs, so a transfer there stands. Outputs must be low
-    // from the next edge to the edge at which the reset ends.
-    if (in_reset && core_was_in_reset) begin
+    // The outputs are low from the first edge that samples the synchronized
+    // reset to the edge at which it ends. The register behind desc_data clears
+    // one edge later, so the first edge may still show a dropped descriptor.
+    if (in_reset && (core_was_in_reset || core_armed)) begin
       if (bitmap_ready !== 1'b0) fail("bitmap_ready not low during core reset");
       if (desc_valid !== 1'b0) fail("desc_valid not low during core reset");
+      if (core_was_in_reset) begin
+        if (desc_data !== 48'd0) fail($sformatf("desc_data %s during core reset", hex48(desc_data)));
+      end else if (desc_data !== desc_held_data && !next_descriptor(desc_data)) begin
+        fail($sformatf("desc_data %s as the core reset starts, neither the last descriptor %s nor the next",
+                       hex48(desc_data), hex48(desc_held_data)));
+      end
     end else if (core_armed) begin
       if ($isunknown(bitmap_ready)) fail("bitmap_ready unknown");
       if ($isunknown(desc_valid)) fail("desc_valid unknown");
       if (desc_valid === 1'b1 && $isunknown(desc_data)) fail("desc_data unknown while valid");
+      if (desc_valid === 1'b0 && desc_data !== desc_held_data) begin
+        fail($sformatf("desc_data %s while desc_valid is low, last descriptor %s", hex48(desc_data),
+                       hex48(desc_held_data)));
+      end
 
       if (first_after) begin
         if (bitmap_ready !== 1'b0) fail("bitmap_ready high in the first cycle after a core reset");
@@ -378,7 +399,8 @@ module vrd_tb;
           fail($sformatf("unexpected descriptor %s (%s)", hex48(desc_data),
                          describe_descriptor(desc_data)));
         end else begin
-          head = desc_expected.pop_front();
+          head           = desc_expected.pop_front();
+          desc_held_data = desc_data;
           if (verbose) $display("%0t descriptor %s", $time, describe_descriptor(desc_data));
           if (((desc_data ^ head.data) & head.mask) != 48'd0) begin
             fail($sformatf("descriptor mismatch in frame %0d: got %s (%s), expected %s (%s)",
@@ -417,6 +439,7 @@ module vrd_tb;
       model.reset_core(1'b0);
       if (frame_open) frames_dropped++;
       desc_expected.delete();
+      desc_held_data     = '0;
       frame_open         = 1'b0;
       last_taken         = 1'b0;
       desc_pending       = 1'b0;
@@ -483,7 +506,8 @@ module vrd_tb;
     return mask;
   endfunction
 
-  always @(posedge ring_clk) begin : ring_domain
+  // Rests in test mode, where the ring domain runs on clk
+  always @(posedge ring_clk) if (test_mode !== 1'b1) begin : ring_domain
     bit               in_reset;
     bit               first_after;
     vrd_ring_post_t   post;
@@ -493,13 +517,35 @@ module vrd_tb;
     in_reset    = !ring_sync2;
     first_after = ring_was_in_reset && !in_reset;
 
-    if (in_reset && ring_was_in_reset) begin
+    // As in the core domain, the outputs are low from the first edge of the
+    // reset, and both places are cleared one edge later
+    if (in_reset && (ring_was_in_reset || ring_armed)) begin
       if (ring_in_ready !== 1'b0) fail("ring_in_ready not low during ring reset");
       if (ring_out_valid !== 1'b0) fail("ring_out_valid not low during ring reset");
+      if (ring_was_in_reset) begin
+        if (ring_out_data !== 48'd0) begin
+          fail($sformatf("ring_out_data %s during ring reset", hex48(ring_out_data)));
+        end
+      end else if (ring_held > 0) begin
+        if (((ring_out_data ^ ring_expected[0].data) & ring_expected[0].mask) != 48'd0) begin
+          fail($sformatf("ring_out_data %s as the ring reset starts, expected the held message %s",
+                         hex48(ring_out_data), hex48(ring_expected[0].data)));
+        end
+      end else if (ring_out_data !== ring_sent_before) begin
+        fail($sformatf("ring_out_data %s as the ring reset starts, expected %s", hex48(ring_out_data),
+                       hex48(ring_sent_before)));
+      end
     end else if (ring_armed) begin
       if ($isunknown(ring_in_ready)) fail("ring_in_ready unknown");
       if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
       if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) fail("ring_out_data unknown while valid");
+
+      // An empty node shows the place that sends next, which still holds the
+      // message sent two transfers back
+      if (ring_out_valid === 1'b0 && ring_out_data !== ring_sent_before) begin
+        fail($sformatf("ring_out_data %s while ring_out_valid is low, expected %s", hex48(ring_out_data),
+                       hex48(ring_sent_before)));
+      end
 
       if (first_after && ring_in_ready !== 1'b1) fail("ring_in_ready low in the first cycle after a ring reset");
       if (ring_held < 2 && !in_reset && ring_in_ready !== 1'b1) begin
@@ -542,6 +588,8 @@ module vrd_tb;
           end
           ring_response[head.id % RESPONSE_SLOTS] = ring_out_data;
           ring_seen[head.id % RESPONSE_SLOTS]     = 1'b1;
+          ring_sent_before = ring_sent_last;
+          ring_sent_last   = ring_out_data;
           ring_returned++;
           ring_held--;
         end
@@ -559,6 +607,8 @@ module vrd_tb;
       ring_expected.delete();
       ring_held        = 0;
       ring_out_pending = 1'b0;
+      ring_sent_last   = '0;
+      ring_sent_before = '0;
       status_known     = 1'b0;
     end
 
@@ -1168,6 +1218,9 @@ module vrd_tb;
 
     // Neighbor minimum across each reset alone
     neighbor_resets();
+
+    check_status_across_reset();
+    check_test_mode();
   endtask
 
   // R-7: core reset at beat 60 of a full-size bitmap, then resets swept
@@ -1409,6 +1462,8 @@ module vrd_tb;
     poll_geometry(24, 10, "geometry after second held frame");
     next_scene = small_scene(24, 10, 1);
     run_scene(next_scene, 0, 12, 0);
+
+    check_queue_full_at_close();
   endtask
 
   // More runs than table entries
@@ -1472,6 +1527,8 @@ module vrd_tb;
     run_scene(scene, 0, 12, 0);
     settle();
     check_status();
+
+    check_table_staircase();
   endtask
 
   // Worst case of growth: one-column stripes across the full desktop
@@ -1542,8 +1599,199 @@ module vrd_tb;
     settle();
     check_status();
 
+    check_long_periods();
+
     // Neighbor minimum of the coincidence, on shapes of one cadence
     neighbor_sweep();
+  endtask
+
+  // ==========================================================================
+  //  Corner cases added to the runs
+  // ==========================================================================
+
+  // Periods 15 and 16 with five changes a period. Their scores sit at the
+  // top lags, and their phases come from the upper half of the rotations.
+  task automatic check_long_periods();
+    vrd_scene scene;
+    configure(16, 7, 32'h0000_ffff, 32'h0000_0005, 32'h0000_2801, 32'h0000_0000);
+    scene = new(16, 7);
+    scene.video(0, 0, 7, 2, 16, 16'h1851, 0, 0);
+    scene.video(8, 4, 15, 6, 15, 16'h4231, 0, 0);
+    rect_log.delete();
+    run_scene(scene, 0, 64, 0);
+    if (rect_log.size() == 0) fail("long periods gave no rectangle");
+    settle();
+    check_status();
+  endtask
+
+  // A staircase of 2x2 blocks, one a row. Each block takes a new entry with
+  // the last run of its first row, and the next row's first run grows it
+  // while that entry is still being written. Block k ends on row k + 2, so
+  // the entries hold bottom rows of both parities.
+  task automatic check_table_staircase();
+    vrd_scene scene;
+    configure(96, 34, RESET_LAG_MASK, 32'h0000_0102, 32'h0000_2002, 32'h0000_0202);
+    scene = new(96, 34);
+    for (int block = 0; block < 32; block++) begin
+      scene.video(3 * block, block + 1, 3 * block + 1, block + 2, 2, PATTERN_30FPS, 0, 0);
+    end
+    run_scene(scene, 0, 12, 0);
+    rect_log.delete();
+    run_scene(scene, 12, 1, 0);
+    if (rect_log.size() != 32) fail($sformatf("staircase gave %0d rectangles, not 32", rect_log.size()));
+    settle();
+    check_status();
+  endtask
+
+  // Four rectangles behind the header fill the output stage and the queue,
+  // so the end-of-list waits at the close of the frame for a free place
+  task automatic check_queue_full_at_close();
+    vrd_scene scene;
+    configure(16, 8, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    scene = new(16, 8);
+    scene.video(0, 0, 1, 1, 2, PATTERN_30FPS, 0, 0);
+    scene.video(6, 1, 7, 2, 2, PATTERN_30FPS, 0, 0);
+    scene.video(12, 0, 13, 1, 2, PATTERN_30FPS, 0, 0);
+    scene.video(3, 5, 4, 6, 2, PATTERN_30FPS, 0, 0);
+    run_scene(scene, 0, 12, 0);
+    rect_log.delete();
+    desc_hold_until = cycle + 3000;
+    run_scene(scene, 12, 1, 0);
+    if (rect_log.size() != 4) fail($sformatf("held frame gave %0d rectangles, not 4", rect_log.size()));
+    settle();
+    check_status();
+  endtask
+
+  // The core sends status only after it has taken a configuration, so
+  // STATUS_GEOM reads across a short core reset show the old status or the
+  // new one, never the geometry of the reset values. The resets are stepped
+  // over the ring clock and the handshake, whose phases decide how long the
+  // core waits for its configuration. The first old status counts one
+  // rectangle, and the new one none.
+  task automatic check_status_across_reset();
+    vrd_scene  scene;
+    bit [31:0] old_status;
+    bit [31:0] new_status;
+    bit [31:0] value;
+    int        first;
+    int        reads;
+    configure(12, 6, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    scene = new(12, 6);
+    scene.video(4, 2, 5, 3, 2, PATTERN_30FPS, 0, 0);
+    run_scene(scene, 0, 12, 0);
+    settle();
+    new_status = 32'h0000_060c;
+    reads      = 24;
+    for (int step = 0; step < 32; step++) begin
+      ring_read(ADDR_STATUS_GEOM, old_status);
+      first = ring_next_id;
+      for (int i = 0; i < reads; i++) ring_send(KIND_READ, 6'(RING_NODE), ADDR_STATUS_GEOM, 32'd0);
+      repeat (2) @(posedge ring_clk);
+      repeat (step) @(posedge clk);
+      core_reset(3);
+      ring_drain();
+      for (int i = 0; i < reads; i++) begin
+        value = ring_response[(first + i) % RESPONSE_SLOTS][31:0];
+        if (value != old_status && value != new_status) begin
+          fail($sformatf("STATUS_GEOM read %0d across core reset %0d shows %08h, expected %08h or %08h",
+                         i, step, value, old_status, new_status));
+        end
+      end
+      if (value != new_status) fail($sformatf("STATUS_GEOM still shows %08h after core reset %0d", value, step));
+    end
+    settle();
+    check_status();
+  endtask
+
+  // Test mode clocks the ring domain from clk while ring_clk keeps running.
+  // The ring agent rests, and messages are offered and taken on clk here.
+  // The clock source changes while both resets are held and both clocks
+  // are low.
+  task automatic check_test_mode();
+    bit [47:0] messages[$];
+    bit [47:0] expected[$];
+    bit [47:0] head;
+    int        taken;
+    int        waited;
+
+    wait_idle(200000);
+    ring_drain();
+    fork
+      core_reset_on();
+      ring_reset_on();
+    join
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    model.reset_ring();
+    status_known = 1'b0;
+    repeat (4) @(posedge clk);
+    fork
+      core_reset_off();
+      ring_reset_off();
+    join
+    wait_bitmap_ready(400);
+    if (!model.core_cfg_valid) model.take_snapshot();
+
+    // Register traffic at the clk rate
+    for (int addr = 0; addr < 6; addr++) begin
+      messages.push_back(ring_message(KIND_READ, 6'(RING_NODE), 8'(addr), 32'd0));
+    end
+    messages.push_back(ring_message(KIND_WRITE, 6'(RING_NODE), ADDR_GEOMETRY, 32'h0000_0a18));
+    messages.push_back(ring_message(KIND_READ, 6'(RING_NODE), ADDR_GEOMETRY, 32'd0));
+    messages.push_back(ring_message(KIND_READ, 6'd7, ADDR_ID, 32'h1234_5678));
+    messages.push_back(ring_message(KIND_WRITE, 6'(RING_NODE), ADDR_VERIFY, 32'hffff_0306));
+    messages.push_back(ring_message(KIND_WRITE_RESP, 6'(RING_NODE), ADDR_SCORE, 32'h0bad_cafe));
+    messages.push_back(ring_message(KIND_READ, 6'(RING_NODE), ADDR_VERIFY, 32'd0));
+    for (int i = 0; i < 12; i++) begin
+      messages.push_back(ring_message(KIND_READ, 6'(RING_NODE), 8'(i % 6), 32'd0));
+    end
+
+    ring_out_ready = 1'b1;
+    taken          = 0;
+    fork
+      begin
+        foreach (messages[i]) begin
+          @(negedge clk);
+          ring_in_valid = 1'b1;
+          ring_in_data  = messages[i];
+          @(posedge clk);
+          waited = 0;
+          while (ring_in_ready !== 1'b1 && waited < 100) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited == 100) begin
+            fail($sformatf("test mode: ring message %0d never accepted", i));
+            break;
+          end
+          expected.push_back(model.ring_access(messages[i]));
+        end
+        @(negedge clk);
+        ring_in_valid = 1'b0;
+      end
+      begin
+        for (int cycles = 0; cycles < 2000 && taken < messages.size(); cycles++) begin
+          @(posedge clk);
+          if (ring_out_valid === 1'b1) begin
+            if (expected.size() == 0) begin
+              fail($sformatf("test mode: unexpected ring message %s", hex48(ring_out_data)));
+            end else begin
+              head = expected.pop_front();
+              if (ring_out_data !== head) begin
+                fail($sformatf("test mode: ring message %0d is %s, expected %s", taken,
+                               hex48(ring_out_data), hex48(head)));
+              end
+            end
+            taken++;
+          end
+        end
+      end
+    join
+    if (taken != messages.size()) begin
+      fail($sformatf("test mode: %0d of %0d ring messages returned", taken, messages.size()));
+    end
   endtask
 
   // ==========================================================================
