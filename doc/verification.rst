@@ -50,25 +50,77 @@ Run                     Content
 2. Mutants and coverage
 =======================
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. In the
-run of ``f6804b6`` the benches caught 29 of 30 and 19 of 20, and covered
-99.8% of the RTL's lines and 99.5% of its branches. The two survivors are
-listed in the table below with the reason that no input can reveal them.
+Sign-off draws 30 mutants over all modules and 20 in control logic, and
+``--seed N`` draws others. ``make mutant-draws`` runs the check at the
+default draw and with seeds 2 and 3. The figures of each draw before and
+after the checks added in release 1.3 are given in the table below. The
+draws before ran on the revision 2 bench with the neighbor-minimum checks
+still in a run of their own. The draws after ran on the new checks before
+they were merged with the neighbor-minimum checks of section 4 in
+``d5bc3ec``.
+
+=========  ========================  ========================  ========================
+Draw       All modules, before       All modules, after        Control, before / after
+=========  ========================  ========================  ========================
+default    29 of 30                  29 of 30                  19 / 19 of 20
+seed 2     23 of 30 (fails the bar)  28 of 30                  19 / 19 of 20
+seed 3     25 of 30 (fails the bar)  29 of 30                  16 / 19 of 20
+=========  ========================  ========================  ========================
+
+The checks added to the runs are given in the table below. Together they
+catch the survivors 1, 19, 22, 26 and 31 of seed 2 and 0, 8, 29, 30, 97,
+100 and 107 of seed 3. Which check catches which survivor was not
+recorded.
+
+===================================  ===============================
+Check                                Run
+===================================  ===============================
+``desc_data`` and ``ring_out_data``  every run
+in every cycle (interface
+specification, sections 2 and 10)
+Ring ports in test mode, on ``clk``  ``test=reset``
+Status across short core resets      ``test=reset``
+Long cadence periods (15 and 16)     ``test=cadence``
+Staircase of table entries           ``test=table``
+A full queue at the frame's close    ``test=sizewrite``
+===================================  ===============================
+
+The survivors of the three draws after the new checks are given in the
+table below. The first two stand with the reason that no input can reveal
+them. The other five are not answered in this release.
 
 ========================================  =========================================================
-Survivor                                  Reason
+Survivor                                  Reason or state
 ========================================  =========================================================
-``vrd_video_map.sv`` line 81, reset of    Only a one-cycle reset on the last decision leaves
-``finishing`` ignored                     ``finishing`` set. The stray ``map_done`` then comes in
+default 97, ``vrd_video_map.sv`` line     Only a one-cycle reset on the last decision leaves
+81, reset of ``finishing`` ignored        ``finishing`` set. The stray ``map_done`` then comes in
                                           the third cycle after the reset, while the frame
                                           controller is still idle, and the idle state ignores it.
                                           The earliest first beat is in that same cycle. The reset
                                           sweep of ``test=midreset`` produces this case.
-``vrd_frame_ctrl.sv`` line 203, reset     ``last_cols`` is read only when a first beat is accepted.
-value of ``last_cols`` inverted           The first frame after a core reset always restarts the
-                                          histories, whatever ``last_cols`` holds, and then
+default 15, ``vrd_frame_ctrl.sv`` line    ``last_cols`` is read only when a first beat is accepted.
+203, reset value of ``last_cols``         The first frame after a core reset always restarts the
+inverted                                  histories, whatever ``last_cols`` holds, and then
                                           overwrites it.
+seed 2: 27, ``vrd_grower.sv`` line 345,   not answered
+``row_y == 0`` stuck at 0
+seed 2: 28, ``vrd_grower.sv`` line 279,   not answered
+``fetch_count[1]`` inverted on return
+to idle
+seed 2: 95, ``vrd_bitmap_in.sv`` line     not answered
+96, ``check_valid`` stuck at 1 in
+``late_end``
+seed 3: 24, ``vrd_verifier.sv`` line      not answered
+338, reset value of ``stage1_valid``
+inverted
+seed 3: 90, ``vrd_verifier.sv`` line      not answered
+449, ``verify_start`` stuck at 0 in
+the clear of ``pending``
 ========================================  =========================================================
+
+Coverage on that bench was 99.8% of the RTL's lines (1,098
+of 1,100) and 99.5% of its branches (420 of 422), as in release 1.2. The
+lines not reached are two of ``vrd_frame_ctrl``.
 
 3. The project's own checks
 ===========================
@@ -315,14 +367,11 @@ branches (420 of 422).
 ==============
 
 Eight tiles per cycle is not built and not tested. The bench does not
-check ``desc_data`` and ``ring_out_data`` while their valid is low, and
-does not require ``bitmap_ready`` to be high in any cycle. Exact latency is
-not specified and not checked, apart from the two cycle bounds.
+require ``bitmap_ready`` to be high in any cycle. Exact latency is not
+specified and not checked, apart from the two cycle bounds.
 
-A second draw of mutants (``--seed 2``), made only to look for mutants on
-the neighbor-minimum logic, failed the all-modules bar with 23 of 30
-caught. Its survivors all lie in units that the ECO does not touch
-(``vrd_tile_scorer``, ``vrd_grower``, ``vrd_clock_mux`` and
-``vrd_bitmap_in``). They are not answered, and
-release 1.1 was not run on that seed for comparison. This is an open
-weakness of the testbench.
+Five survivors of the draws of seeds 2 and 3 are not answered (section 2).
+Each draw still meets both bars. The three draws were run on the bench
+before the neighbor-minimum checks joined the twelve runs, and were not
+repeated on the merged bench of release 1.3, apart from the default draw,
+which every sign-off run makes.
