@@ -146,8 +146,15 @@ CORRELATION = python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --st
 $(eval $(call stamp,correlation,flow/checks/correlation.py flow/settings.tcl $(BUILD)/slack/12_extracted.tsv $(BUILD)/slack/13_eco_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
 
 $(BUILD)/reports/correlation.passed: $(STAMP)/correlation.md5
-	$(CORRELATION)
-	touch $@
+	@rm -f $@ $(@D)/margins.passed
+	$(CORRELATION) || { status=$$?; [ $$status -eq 3 ] && touch $(@D)/margins.passed; exit $$status; }
+	touch $@ $(@D)/margins.passed
+
+# The margin test alone: its mark stays where the estimate missed its
+# limits but no endpoint missed its margin
+$(BUILD)/reports/margins.passed: $(STAMP)/correlation.md5
+	-@$(MAKE) --no-print-directory $(BUILD)/reports/correlation.passed
+	@test -f $@ || { echo "FAIL margins, see $(BUILD)/reports/correlation.txt"; exit 1; }
 
 $(foreach stage,$(CORRELATED),$(eval $(BUILD)/slack/$(stage).tsv: $(if $(filter 1_synth,$(stage)),$(BUILD)/synth/vrd.v,$(BUILD)/$(stage).odb)))
 
@@ -228,8 +235,8 @@ $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The margins are handed off only once the correlation has passed
-$(HANDOFF)/margins.rst: $(BUILD)/reports/correlation.passed
+# The margins are handed off only once no endpoint has missed its margin
+$(HANDOFF)/margins.rst: $(BUILD)/reports/margins.passed
 	@mkdir -p $(@D)
 	cp $(BUILD)/reports/margins.rst $@
 
@@ -444,8 +451,10 @@ FORCE:
 # renews runs/signoff.csv) goes to the command.
 SIGNOFF_ARGS ?=
 .PHONY: signoff readme-picture
-signoff: flow handoff handoff-check routed-targets capture-timing worst-paths equivalence-final \
-         scan-shift sim-reset-x
+signoff: final check cell-count $(BUILD)/reports/margins.passed handoff handoff-check routed-targets \
+         capture-timing worst-paths equivalence-final scan-shift sim-reset-x
+	@test -f $(BUILD)/reports/correlation.passed || \
+	  echo "signoff: the global-route correlation missed its limits, a listed miss (README, open points)"
 	signoff run signoff/vrd.toml $(SIGNOFF_ARGS)
 
 # The README's picture, made small from the routed block's

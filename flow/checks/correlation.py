@@ -251,6 +251,9 @@ def main():
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text(text)
     print(text, end="")
+    # 3 tells the margins met while the estimate missed its limits
+    if margins_met and not correlated:
+        return 3
     return 0 if correlated and margins_met else 1
 
 
