@@ -449,33 +449,39 @@ need it taken again.
 Each stage's setup margin is the largest worst optimism of its slack over
 the extracted slack of the same endpoint, taken over the 1,000 worst
 extracted setup endpoints other than scan inputs in four builds, and
-rounded up to 5 ps. The four builds (run R18) ran the flow of ``2637ac1``
-with the placer's seeds 2 to 5. The sign-off build uses seed 1, so none of
-its layouts is among them, and every stage's test on it can fail.
-Synthesis and the floorplan stage time nearly the same netlist in all of
-them, but the extracted slack that they are held against differs. A first
-basis of two builds was too narrow: the first sign-off build then missed
-the tree's margin by 19.8 ps at one endpoint (run R19). The four builds
-themselves repaired to those earlier two-build margins, written in
-``9151c19``. The margins therefore rest on a neighbouring flow (the flow
-of ``2637ac1`` with the margins of ``9151c19``) and not on the flow that
-was signed off (``a5c3a72``), whose margins they gave. The worst optimism
-of each build and the margins are given in the table below, in ps.
+rounded up to 5 ps. The four builds run the flow with the placer's seeds 2
+to 5. The sign-off build uses seed 1, so none of its layouts is among them,
+and every stage's test on it can fail. Synthesis and the floorplan stage
+time nearly the same netlist in all of them, but the extracted slack that
+they are held against differs.
+
+The margins of synthesis, the floorplan, global placement and the tree come
+from the builds of run R18. Those of detailed placement and global route
+were raised in run R22 to the builds of the flow of ``e6bc83a``, which
+added the resizing repair at global route (section 9.7), where detailed
+placement read up to +124.2 ps and global route up to +54.8 ps. The four
+builds were then repeated once with the raised margins, on the flow that
+release 1.3 signs off (``2b3be67``, run R22, round 5). In all four, every
+stage stayed within its margin, in setup and in hold. The margins thus
+rest on builds of the signed flow itself. The worst optimism of each of
+those builds and the margins are given in the table below, in ps.
 
 ==================  ======  ======  ======  ======  ======
 Stage               Seed 2  Seed 3  Seed 4  Seed 5  Margin
 ==================  ======  ======  ======  ======  ======
-Synthesis           +105    +111    +150    +202    205
-Floorplan           +374    +378    +406    +456    460
-Global placement    +143    +126    +101    +111    145
-Detailed placement  +112    +98     +82     +106    115
-Clock tree          +78     +82     +56     +112    115
-Global route        +29     +23     +34     +25     35
+Synthesis           +76     +109    +132    +180    205
+Floorplan           +293    +258    +250    +324    460
+Global placement    +111    +125    +103    +131    145
+Detailed placement  +98     +101    +94     +113    125
+Clock tree          +79     +77     +96     +46     115
+Global route        +31     +44     +38     +44     55
 ==================  ======  ======  ======  ======  ======
 
 The margins stand in ``flow/settings.tcl`` as ``setup_margin(STAGE)``.
 Synthesis adds its margin to the setup uncertainty, and the repairs of
 detailed placement and clock tree take theirs as the setup slack to reach.
+These two repairs change a few cells at a time, and on placement wires
+they change none (run R22), so their margins are in effect only tested.
 Global route repairs to its margin plus the block's setup goal of 60 ps,
 the sign-off figure of release 1.0 rounded up, so that an endpoint that
 meets its margin test ends at least 60 ps from failing. Floorplan and
@@ -506,14 +512,17 @@ the extracted hold slack of the routed block before the ECO, over its
 5 ps. The tree stage takes the same margin. Its hold is repaired again at
 global route, and the larger errors that it shows come from the setup
 repair and the routes of that stage, not from its estimate. The figures
-are given in the table below, in ps.
+of R18 and of the four builds of the signed flow (run R22, round 5) are
+given in the table below, in ps.
 
-==================  ======  ======  ======  ======  ======
-Stage, hold         Seed 2  Seed 3  Seed 4  Seed 5  Margin
-==================  ======  ======  ======  ======  ======
-Clock tree          +45.2   +32.9   +29.2   +29.3   20
-Global route        +9.7    +10.1   +15.1   +4.8    20
-==================  ======  ======  ======  ======  ======
+=========================  ======  ======  ======  ======  ======
+Stage, hold                Seed 2  Seed 3  Seed 4  Seed 5  Margin
+=========================  ======  ======  ======  ======  ======
+Clock tree, R18            +45.2   +32.9   +29.2   +29.3   20
+Global route, R18          +9.7    +10.1   +15.1   +4.8    20
+Clock tree, R22 round 5    +32.4   +30.3   +39.6   +27.2   20
+Global route, R22 round 5  +9.5    +7.9    +7.7    +5.0    20
+=========================  ======  ======  ======  ======  ======
 
 Scan inputs make up most of the 1,000 worst hold endpoints (886 and 936
 in the two builds of ``eabaa28``), and all of the 20 worst. Paths into the
@@ -537,7 +546,32 @@ reports the tree stage beside it. The test reads the margins from the
 settings and never derives them from the build under test, so it can fail
 on a block that meets timing. ``make correlation`` runs both tests on the
 final block's extraction (``build/vrd/reports/correlation.txt``), and
-``make margin-test`` runs them on the tables at hand.
+``make margin-test`` runs them on the tables at hand. ``make flow`` fails
+when either test fails. The hand-off takes the margin table once the
+margin test has passed, and ``make signoff`` goes on where only the
+correlation missed its limits, and names that miss.
+
+Over the five builds of the signed flow the correlation met its limits
+twice. The global-route bias read +4.2 to +7.4 ps and the p95 from 15.6
+to 22.6 ps (run R22, round 5, and the sign-off build). The resizing repair
+at global route (section 9.7) moves the worst endpoints, whose long wires
+the estimate reads lighter than extraction, so the bias of the 1,000 worst
+rose from about 0 to about +5 ps. Over all endpoints it is +2.6 ps.
+
+9.7 Repair at global route
+--------------------------
+
+Global route repairs setup twice, both times to its margin plus the setup
+goal. The first repair changes a few cells at a time, each timed, as in
+release 1.1. A second repair then resizes cells, and swaps their
+threshold voltage, wherever the first left an endpoint under the target.
+It adds no cell. A placement of revision 2 with the sign-off seed left the
+tile scorers' paths from the bank-group select ``side_q`` 300 ps short
+after the tree. The first repair brought them only to -44 ps, and the
+second met the target with 3,526 cells resized (run R22). Where the first
+repair meets the target, the second changes nothing. Repairs with every
+move met the target too, but then buffered on against a scan input port
+that no move can mend, and added up to 2,500 cells.
 
 10. Sign-off
 ============
