@@ -47,6 +47,9 @@ R18    ``2637ac1``  extraction, 4 builds    +14.5    0      +2.8    7 to 21   0 
 R19    ``a5c3a72``  release, PASS           +72.5    0      +17.6   12        0      7,846        ``R19_release_1_1.rst``
 R20    work tree    ECO sign-off, FAIL      +71.3    0      +15.8   not kept  0      7,859        ``R20_eco_first.rst``
 R21    ``e9ff6ab``  ECO release, PASS       +71.2    0      +17.6   not kept  0      7,859        ``R21_release_1_2.rst``
+R22    ``ddcd9ff``  extraction, 24 builds   -1.0     -1.0   not     not kept  0      7,863 to     ``R22_margin_builds.rst``
+       to                                   to       to     kept                     8,031
+       ``2b3be67``                          +156.5   to 0
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
