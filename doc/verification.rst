@@ -371,7 +371,6 @@ require ``bitmap_ready`` to be high in any cycle. Exact latency is not
 specified and not checked, apart from the two cycle bounds.
 
 Five survivors of the draws of seeds 2 and 3 are not answered (section 2).
-Each draw still meets both bars. The three draws were run on the bench
-before the neighbor-minimum checks joined the twelve runs, and were not
-repeated on the merged bench of release 1.3, apart from the default draw,
-which every sign-off run makes.
+Each draw still meets both bars. ``make mutant-draws`` repeated the three
+draws on the merged bench of ``3531faf`` (run R23), with the same figures
+and the same survivors.
