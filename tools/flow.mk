@@ -24,8 +24,10 @@ export VRD_REPAIR_OPTIONS := -few_cells
 # alone. -few_cells left one build's scorer paths 44 ps short there, where
 # sizing met the target with 3,059 cells resized. The full repair met it
 # too, but went on to buffer a scan input that no move can mend and added
-# up to 2,500 buffers (run R22).
-export VRD_ROUTE_REPAIR_OPTIONS := -sequence size,vt_swap
+# up to 2,500 buffers (run R22). Swaps to a faster threshold voltage in
+# that repair took SLVT from 2.9 to 4.7% of the cells and the power over
+# its limit (run R23), so it keeps each cell's threshold voltage.
+export VRD_ROUTE_REPAIR_OPTIONS := -sequence size -skip_vt_swap
 
 # The placer's seed. The stage margins come from builds placed with other
 # seeds than the sign-off build's, so that their test on that build can fail.
