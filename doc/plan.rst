@@ -460,21 +460,25 @@ from the builds of run R18. Those of detailed placement and global route
 were raised in run R22 to the builds of the flow of ``e6bc83a``, which
 added the resizing repair at global route (section 9.7), where detailed
 placement read up to +124.2 ps and global route up to +54.8 ps. The four
-builds were then repeated once with the raised margins, on the flow that
-release 1.3 signs off (``2b3be67``, run R22, round 5). In all four, every
-stage stayed within its margin, in setup and in hold. The margins thus
-rest on builds of the signed flow itself. The worst optimism of each of
-those builds and the margins are given in the table below, in ps.
+builds were then repeated once with the raised margins (``2b3be67``, run
+R22, round 5), and every stage of all four stayed within its margin. The
+flow that release 1.3 signs off (``5c70e08``) differs from that one only
+in keeping each cell's threshold voltage in the resizing repair. Its four
+builds (run R22, round 6) are the basis of the table below, which gives
+the worst optimism of each in ps. Every stage stayed within its margin but
+detailed placement in seed 5, which went over it by 5.0 ps at two
+endpoints. That margin was not raised again. The repair behind detailed
+placement changes no cell (below), so the margin is a test only.
 
 ==================  ======  ======  ======  ======  ======
 Stage               Seed 2  Seed 3  Seed 4  Seed 5  Margin
 ==================  ======  ======  ======  ======  ======
-Synthesis           +76     +109    +132    +180    205
-Floorplan           +293    +258    +250    +324    460
-Global placement    +111    +125    +103    +131    145
-Detailed placement  +98     +101    +94     +113    125
-Clock tree          +79     +77     +96     +46     115
-Global route        +31     +44     +38     +44     55
+Synthesis           +98     +151    +153    +73     205
+Floorplan           +306    +281    +312    +326    460
+Global placement    +105    +107    +103    +134    145
+Detailed placement  +92     +87     +92     +130    125
+Clock tree          +77     +74     +96     +51     115
+Global route        +27     +45     +40     +38     55
 ==================  ======  ======  ======  ======  ======
 
 The margins stand in ``flow/settings.tcl`` as ``setup_margin(STAGE)``.
@@ -512,7 +516,7 @@ the extracted hold slack of the routed block before the ECO, over its
 5 ps. The tree stage takes the same margin. Its hold is repaired again at
 global route, and the larger errors that it shows come from the setup
 repair and the routes of that stage, not from its estimate. The figures
-of R18 and of the four builds of the signed flow (run R22, round 5) are
+of R18 and of the four builds of the signed flow (run R22, round 6) are
 given in the table below, in ps.
 
 =========================  ======  ======  ======  ======  ======
@@ -520,8 +524,8 @@ Stage, hold                Seed 2  Seed 3  Seed 4  Seed 5  Margin
 =========================  ======  ======  ======  ======  ======
 Clock tree, R18            +45.2   +32.9   +29.2   +29.3   20
 Global route, R18          +9.7    +10.1   +15.1   +4.8    20
-Clock tree, R22 round 5    +32.4   +30.3   +39.6   +27.2   20
-Global route, R22 round 5  +9.5    +7.9    +7.7    +5.0    20
+Clock tree, R22 round 6    +31.8   +22.3   +39.4   +26.8   20
+Global route, R22 round 6  +9.9    +8.7    +5.6    +5.9    20
 =========================  ======  ======  ======  ======  ======
 
 Scan inputs make up most of the 1,000 worst hold endpoints (886 and 936
@@ -551,24 +555,23 @@ when either test fails. The hand-off takes the margin table once the
 margin test has passed, and ``make signoff`` goes on where only the
 correlation missed its limits, and names that miss.
 
-Over the five builds of the signed flow the correlation met its limits
-twice. The global-route bias read +4.2 to +7.4 ps and the p95 from 15.6
-to 22.6 ps (run R22, round 5, and the sign-off build). The resizing repair
-at global route (section 9.7) moves the worst endpoints, whose long wires
-the estimate reads lighter than extraction, so the bias of the 1,000 worst
-rose from about 0 to about +5 ps. Over all endpoints it is +2.6 ps.
+Over the five builds of the signed flow the correlation met its limits in
+all five, with a p95 of 15.5 to 18.5 ps and a bias of +2.2 to +4.8 ps
+(run R22, round 6). While the resizing repair also swapped cells to a
+faster threshold voltage, the bias read +4.2 to +7.4 ps and met its limit
+in two builds of five (round 5).
 
 9.7 Repair at global route
 --------------------------
 
 Global route repairs setup twice, both times to its margin plus the setup
 goal. The first repair changes a few cells at a time, each timed, as in
-release 1.1. A second repair then resizes cells, and swaps their
+release 1.1. A second repair then resizes cells, each within its
 threshold voltage, wherever the first left an endpoint under the target.
 It adds no cell. A placement of revision 2 with the sign-off seed left the
 tile scorers' paths from the bank-group select ``side_q`` 300 ps short
 after the tree. The first repair brought them only to -44 ps, and the
-second met the target with 3,526 cells resized (run R22). Where the first
+second met the target with 2,319 cells resized (run R22, round 6). Where the first
 repair meets the target, the second changes nothing. Repairs with every
 move met the target too, but then buffered on against a scan input port
 that no move can mend, and added up to 2,500 cells.

@@ -14,7 +14,7 @@ times, side by side: the placer's seed 1 at 8 threads, as the sign-off
 build runs, and seeds 2 to 5 at 4 threads each, one work tree and build
 folder per seed. The flow then changed three times, and each change was
 built again on all five seeds. The rounds are given in the table below.
-Round 5 is the flow of release 1.3.
+Round 6 is the flow of release 1.3.
 
 =====  ===========  ==============================================================
 Round  Commit       Flow
@@ -29,6 +29,8 @@ Round  Commit       Flow
 5      ``2b3be67``  as 4, with the margins of detailed placement and global
                     route raised to the builds of round 4 (seeds 2 to 5 at 2
                     threads)
+6      ``5c70e08``  as 5, with the resizing repair keeping each cell's
+                    threshold voltage (seeds 2 to 5 at 3 threads)
 =====  ===========  ==============================================================
 
 A build takes about 12 minutes at 8 threads and 17 at 4, and none used
@@ -162,14 +164,13 @@ Seed 4 went over the global route's margin of 45 ps (+54.8 ps, at
 115 ps (+124.2 ps). Both margins were raised to those figures, rounded up
 to 5 ps (``2b3be67``), and the four builds were repeated once.
 
-6. Round 5, the signed flow
-===========================
+6. Round 5
+==========
 
 The figures of the four builds of the signed flow, and of the sign-off
 seed built on the same commit in the work tree, are given in the table
 below. Every build met every margin, in setup at every stage and in hold
-at global route. The worst optimism of each stage is given in the plan,
-sections 9.4 and 9.5.
+at global route.
 
 ==========================  =======  =======  =======  =======  =======
 Figure                      Seed 1   Seed 2   Seed 3   Seed 4   Seed 5
@@ -183,14 +184,50 @@ Correlation bias (ps)       +7.4     +4.3     +4.2     +5.0     +6.3
 Margin misses               0        0        0        0        0
 ==========================  =======  =======  =======  =======  =======
 
-In seeds 2 to 5 the worst setup endpoints are the data inputs of the
-bitmap buffer (``u_bitmap_in.u_buffer.u_macro/wd_in``), fed from the
-bitmap input ports, and no build reaches the scorer paths of section 2
-among its worst. None ended below +58.5 ps. In round 0, under the flow of
-release 1.1, the scorer paths failed in one build of five (seed 1), as
-they had come near failing in one of the four builds of R18.
+7. Round 6, the signed flow
+===========================
 
-7. Findings
+The resizing repair of rounds 4 and 5 also swapped cells to a faster
+threshold voltage. On the first sign-off build (run R23) that took SLVT
+from 2.9% of the cells after the tree to 4.7% after global route, and its
+power read 46.70 mW, over the 46.5 mW of the targets. Round 6 keeps each
+cell's threshold voltage in that repair. The figures of its four builds,
+and of the sign-off seed built on the same commit in the work tree, are
+given in the table below.
+
+==========================  =======  =======  =======  =======  =======
+Figure                      Seed 1   Seed 2   Seed 3   Seed 4   Seed 5
+==========================  =======  =======  =======  =======  =======
+Placed cells                53,682   53,714   53,362   53,515   53,691
+Hold cells                  1,505    1,612    1,309    1,466    1,593
+Cell area (um2)             7,943.7  7,944.1  7,906.7  7,916.8  7,933.1
+SLVT after global route     3.0%     2.9%     3.0%     3.2%     2.8%
+Worst setup slack (ps)      +120.8   +130.6   +135.2   +113.1   +88.5
+Correlation p95 (ps)        15.5     18.5     17.8     15.6     17.6
+Correlation bias (ps)       +3.0     +3.2     +3.4     +2.2     +4.8
+Margin misses               0        0        0        0        2
+==========================  =======  =======  =======  =======  =======
+
+The correlation met its limits in all five builds. Seed 5 went over the
+detailed placement's margin of 125 ps by up to 5.0 ps, at two write-data
+inputs of the east banks (``u_bank_east.u_bank[1].u_macro/wd_in[11]``,
++130.0 ps). Every other stage of every build stayed within its margin.
+The margins had already been raised once and the builds repeated (rounds
+4 and 5), and this miss is left open. The repair behind detailed placement
+changes no cell, so its margin is a test only. The worst optimism of each
+stage is given in the plan, sections 9.4 and 9.5. The sign-off command's
+power read 46.72 mW on the sign-off seed of this round
+(``signoff run --only power,slack``), so keeping the threshold voltage
+did not bring the power under 46.5 mW.
+
+In every build of rounds 5 and 6 the worst setup endpoints are the data
+inputs of the bitmap buffer (``u_bitmap_in.u_buffer.u_macro/wd_in``), fed
+from the bitmap input ports, and no build reaches the scorer paths of
+section 2 among its worst. None ended below +58.5 ps. Under the flow of
+release 1.1 the scorer paths failed in one build of five (round 0, seed
+1), as they had come near failing in one of the four builds of R18.
+
+8. Findings
 ===========
 
 - The setup repairs on placement wires change no cell, and had not in
@@ -198,16 +235,17 @@ they had come near failing in one of the four builds of R18.
   before routing.
 - Resizing at global route mends a placement that leaves the select of
   the bank-group read mux far from its loads, at no cost in cells.
-- The global-route correlation met its limits in two of the five builds
-  of the signed flow. Its bias of the 1,000 worst endpoints is +4.2 to
-  +7.4 ps, against about +2.6 ps over all endpoints of seed 1, because
-  the repair lifts the endpoints on which the estimate is optimistic least.
-  Three changes were tried against it (rounds 1 to 3, and round 4), and
-  none brought the sign-off seed within the limits.
+- The swaps to a faster threshold voltage in the resizing repair came
+  with a global-route bias of +4.2 to +7.4 ps. Without them the
+  correlation met its limits in all five builds.
+- The power of the sign-off seed stayed at 46.72 mW without the swaps, so
+  they were not its cause. The power is over the target and its cause was
+  not traced.
 
-8. Not checked
+9. Not checked
 ==============
 
 None of the margin builds ran the sign-off command. Round 4 did not build
-seed 1. The builds of seeds 2 to 5 ran at 4 threads, and those of round 5
-at 2, so their layouts differ from what 8 threads would give.
+seed 1. The builds of seeds 2 to 5 ran at 4 threads, those of round 5 at
+2 and those of round 6 at 3, so their layouts differ from what 8 threads
+would give. The detailed-placement margin was not raised after round 6.
