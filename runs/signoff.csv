@@ -2,19 +2,19 @@ name,figure,value
 vrd,bench_classify_cycles,2093
 vrd,bench_descriptor_cycles,2698
 vrd,bench_stripes_descriptor_cycles,14452
-vrd,cell_area_um2,7892.5
+vrd,cell_area_um2,7943.72
 vrd,core_area_um2,55081.9
 vrd,die_area_um2,57170
 vrd,excepted_endpoints,274
 vrd,exceptions,10
-vrd,hold_slack_ns,0.017919
+vrd,hold_slack_ns,0.018108
 vrd,max_delays_ns,18.952
 vrd,period_ns,0.952
-vrd,power_mw,46.7033
-vrd,setup_slack_ns,0.086281
+vrd,power_mw,46.716
+vrd,setup_slack_ns,0.08497
 vrd,synth_cells,44192
 vrd,timed_endpoints,47850
-vrd,wire_length_um,596448
+vrd,wire_length_um,596668
 vrd_eco,bench_classify_cycles,2093
 vrd_eco,bench_descriptor_cycles,2698
 vrd_eco,bench_stripes_descriptor_cycles,14452
