@@ -417,3 +417,33 @@ data inverted, where it returned it true in release 1.1, and every other
 chain keeps its polarity. The shift
 bench of R21 checked every chain with 4,179 bits over 974 cycles of 10 ns
 and no mismatch.
+
+13. Release 1.3
+===============
+
+Release 1.3 is revision 2 built from its own RTL through the whole flow,
+so its layout is a new one and shares no placement with releases 1.1 and
+1.2. Its registers and ports are those of release 1.2 (section 12), and
+software tells the two releases apart from revision 1 by ``ID`` alone.
+The chains were stitched anew, so the places of the nine flops of
+section 12 in them are not kept. The chains of the routed netlist, as its
+scan shift simulation found them in run R24, are given in the table
+below.
+
+=====  =====  ==============  =====  =====  ==============
+Chain  Flops  Data out        Chain  Flops  Data out
+=====  =====  ==============  =====  =====  ==============
+0      712    true            8      713    inverted
+1      713    inverted        9      713    inverted
+2      713    inverted        10     712    true
+3      713    inverted        11     713    inverted
+4      713    inverted        12     713    inverted
+5      712    true            13     713    inverted
+6      713    inverted        14     713    inverted
+7      713    inverted        15     713    inverted
+=====  =====  ==============  =====  =====  ==============
+
+The chains hold 11,405 scan flops in all, 712 or 713 a chain. The shift
+bench of R24 checked every chain with 4,099 bits over 969 cycles of 10 ns
+and no mismatch. The hand-off's margin table (``margins.rst``) is that of
+R24's own build, whose correlation and margin test passed.

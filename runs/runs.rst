@@ -50,6 +50,8 @@ R21    ``e9ff6ab``  ECO release, PASS       +71.2    0      +17.6   not kept  0 
 R22    ``ddcd9ff``  extraction, 24 builds   -1.0     -1.0   not     not kept  0      7,863 to     ``R22_margin_builds.rst``
        to                                   to       to     kept                     8,031
        ``2b3be67``                          +156.5   to 0
+R23    ``3531faf``  sign-off, PASS          +86.3    0      +17.9   2         0      7,892        ``R23_release_1_3.rst``
+R24    ``5c70e08``  release, PASS           +85.0    0      +18.1   2         0      7,944        ``R23_release_1_3.rst``
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
