@@ -60,6 +60,11 @@ command read them. Its overflow is not kept, since the ECO routes only the
 changed nets incrementally. R21 also rebuilt release 1.1, with the figures
 of R19.
 
+R22 holds the builds of revision 2 that led to the flow of release 1.3.
+R23 was a first closing run, whose power missed its target and whose
+release run the machine's memory stopped. R24 is the release run of 1.3.
+Both are recorded in ``R23_release_1_3.rst``.
+
 2. Stage margins
 ================
 
