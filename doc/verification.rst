@@ -86,11 +86,11 @@ A full queue at the frame's close    ``test=sizewrite``
 ===================================  ===============================
 
 The survivors of the three draws after the new checks are given in the
-table below. The first two stand with the reason that no input can reveal
-them. The other five are not answered in this release.
+table below, each with the reason, read from the RTL, that no input at
+the ports can reveal it. No test was run to show it.
 
 ========================================  =========================================================
-Survivor                                  Reason or state
+Survivor                                  Reason
 ========================================  =========================================================
 default 97, ``vrd_video_map.sv`` line     Only a one-cycle reset on the last decision leaves
 81, reset of ``finishing`` ignored        ``finishing`` set. The stray ``map_done`` then comes in
@@ -102,19 +102,22 @@ default 15, ``vrd_frame_ctrl.sv`` line    ``last_cols`` is read only when a firs
 203, reset value of ``last_cols``         The first frame after a core reset always restarts the
 inverted                                  histories, whatever ``last_cols`` holds, and then
                                           overwrites it.
-seed 2: 27, ``vrd_grower.sv`` line 345,   not answered
-``row_y == 0`` stuck at 0
-seed 2: 28, ``vrd_grower.sv`` line 279,   not answered
-``fetch_count[1]`` inverted on return
-to idle
-seed 2: 95, ``vrd_bitmap_in.sv`` line     not answered
-96, ``check_valid`` stuck at 1 in
-``late_end``
-seed 3: 24, ``vrd_verifier.sv`` line      not answered
-338, reset value of ``stage1_valid``
-inverted
-seed 3: 90, ``vrd_verifier.sv`` line      not answered
-449, ``verify_start`` stuck at 0 in
+seed 2: 27, ``vrd_grower.sv`` line 345,   ``row_above`` of row 0 is only compared with ``y0``. The
+``row_y == 0`` stuck at 0                 only entries present when a run of row 0 is probed come
+                                          from earlier runs of row 0, which lie to its left, so
+                                          no entry matches either way.
+seed 2: 28, ``vrd_grower.sv`` line 279,   The bit changes only on the step to idle. No read
+``fetch_count[1]`` inverted on return     follows it, and the start of growth or a reset clears
+to idle                                   it.
+seed 2: 95, ``vrd_bitmap_in.sv`` line     Within a frame the check repeats one already made with
+96, ``check_valid`` stuck at 1 in         the same beat count, and the count error stays set once
+``late_end``                              set. What it sets between frames is cleared by the next
+                                          first beat before the frame controller reads it.
+seed 3: 24, ``vrd_verifier.sv`` line      The stray count's tag is never the first or the last,
+338, reset value of ``stage1_valid``      and both totals restart at the first real read, at
+inverted                                  least four cycles later.
+seed 3: 90, ``vrd_verifier.sv`` line      ``pending`` is always low already when ``verify_start``
+449, ``verify_start`` stuck at 0 in       rises.
 the clear of ``pending``
 ========================================  =========================================================
 
@@ -370,7 +373,12 @@ Eight tiles per cycle is not built and not tested. The bench does not
 require ``bitmap_ready`` to be high in any cycle. Exact latency is not
 specified and not checked, apart from the two cycle bounds.
 
-Five survivors of the draws of seeds 2 and 3 are not answered (section 2).
-Each draw still meets both bars. ``make mutant-draws`` repeated the three
+Seven survivors of the three draws stand on reasoning from the RTL that no
+input can reveal them (section 2), not on a test. Each draw meets both
+bars. ``check_status_across_reset`` catches two of the survivors of seed 3
+in only some of its 32 resets, since the fault shows in a window of about
+six reads, so a change of timing could lose them. The bench changes
+``test_mode`` only while both resets are held, a rule that the interface
+specification does not state. ``make mutant-draws`` repeated the three
 draws on the merged bench of ``3531faf`` (run R23), with the same figures
 and the same survivors.

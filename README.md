@@ -116,9 +116,10 @@ What stays open is listed below.
 - The setup repairs after detailed placement and the clock tree change no
   cell (R22, and the logs of R19), so only global route repairs setup
   before routing. Their margins are only tested.
-- Five mutants of the draws of seeds 2 and 3 survive unanswered (27, 28
-  and 95 of seed 2, 24 and 90 of seed 3); each draw still meets both bars
-  (`doc/verification.rst`, section 2).
+- Seven mutants survive the three draws (15 and 97 of the default draw,
+  27, 28 and 95 of seed 2, 24 and 90 of seed 3). Each stands on reasoning
+  from the RTL that no input at the ports can reveal it, not on a test
+  (`doc/verification.rst`, section 2), and each draw meets both bars.
 - The block has 53,682 placed cells against about 50,000 planned at
   `TILES_PER_CYCLE` = 4. Design repair adds about 7,000 buffers for the slew
   limit of 120 ps and the load limits (run R17). Eight tiles per cycle is
@@ -138,8 +139,6 @@ What stays open is listed below.
 - The sign-off command's rtl check leaves some register next states to
   random cycles. The project's register-paired proof proves all of them
   (`tools/README.rst`).
-- Two mutants of the default draw survive, and no input at the ports can
-  reveal either (`doc/verification.rst`, section 2).
 - The DRC deck ran on a fifth of the die's windows, the macros are black
   boxes in DRC and LVS, and the kit has no device-level LVS deck.
 - The flow's ECO stage (`13_eco`) and the functional ECO's repair rounds
