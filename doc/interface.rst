@@ -17,8 +17,10 @@ ports, and the reference model ``model/vrd_model_pkg.sv`` implements
 revision 2 exactly, and its release 1.1 version revision 1. Where two
 requests can meet on one resource, the outcome is given in section 9.
 
-Two clocks are used. ``clk`` is the core clock (0.952 ns) and ``ring_clk``
-is the register-ring clock (8 ns), asynchronous to ``clk``. In test mode
+Two clocks are used. ``clk`` is the core clock, 0.952 ns in the 1.05 GHz
+grade ``vrd`` and 0.833 ns in the 1.2 GHz grade ``vrd_1200``, which share
+one RTL and behave alike at the ports cycle for cycle. ``ring_clk`` is the
+register-ring clock (8 ns), asynchronous to ``clk``. In test mode
 (``test_mode`` = 1) the ring domain is clocked from ``clk``.
 
 The block exists in two revisions, which software tells apart by the
@@ -30,7 +32,7 @@ document holds for both.
 Revision    Releases      ``ID``          Neighbor minimum
 ==========  ============  ==============  ==================================================
 1           1.0, 1.1      ``0x56524401``  fixed at 2
-2           1.2, 1.3      ``0x56524402``  set by ``NEIGHBOR_MIN``, 2 at the reset value
+2           1.2 to 1.4    ``0x56524402``  set by ``NEIGHBOR_MIN``, 2 at the reset value
 ==========  ============  ==============  ==================================================
 
 2. Ports
@@ -84,7 +86,12 @@ resets.
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. With
 ``test_mode`` at 1 the ring ports are sampled and launched on ``clk``, and
-``ring_clk`` is ignored. In RTL simulation ``scan_out`` is constant 0.
+``ring_clk`` is ignored. ``test_mode`` may change only while both
+``rst_n`` and ``ring_rst_n`` are held low and both clocks are low, and both
+resets must stay low for at least four ``clk`` cycles after the change. The
+ring domain's clock changes source with it through a plain mux, which is
+not glitch-free, so a change at any other time leaves both domains in an
+undefined state. In RTL simulation ``scan_out`` is constant 0.
 The scan chains exist only in the netlist after scan insertion.
 
 3. Frame geometry

@@ -20,7 +20,9 @@ module vrd_bank_group (
   logic [3:0]           bank_write;
   logic [3:0][7:0]      bank_addr;
   logic [3:0][255:0]    bank_rdata;
-  logic [1:0]           rd_bank_q;
+  // One copy of the read select for each byte lane of the read bus
+  localparam int LANES = 32;
+  logic [LANES-1:0][1:0] rd_bank_q;
 
   // Access steering
   always_comb begin
@@ -42,14 +44,22 @@ module vrd_bank_group (
     .rdata   (bank_rdata)
   );
 
-  // Read data select
+  // Read data select. Each byte lane has its own copy of the select, which
+  // drives only that lane's mux cells and lies beside them, so that no select
+  // net crosses the read bus. Synthesis keeps the copies apart.
   always_ff @(posedge clk) begin
     if (rd_en) begin
-      rd_bank_q <= rd_bank;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rd_bank_q[lane] <= rd_bank;
+      end
     end
   end
 
-  assign rd_data = bank_rdata[rd_bank_q];
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rd_data[8*lane +: 8] = bank_rdata[rd_bank_q[lane]][8*lane +: 8];
+    end
+  end
 
   // The write-back distance keeps reads and writes on different banks. The
   // check waits for a known reset, since the enables are unknown at power-up.

@@ -61,7 +61,7 @@ module vrd_scorer #(
   logic [STAGES:0]      stage_valid;
   logic [STAGES:0]      stage_last;
   logic                 read_q;
-  logic                 side_q;
+  logic [31:0]          side_q;
   logic [255:0]         returned;
   logic [255:0]         captured;
   logic [255:0]         stored;
@@ -140,13 +140,19 @@ module vrd_scorer #(
     end
   end
 
+  // The side select has one copy for each byte lane of the read bus, each
+  // beside its own lane's mux cells, as the bank groups' selects have
   always_ff @(posedge clk) begin
     if (read) begin
-      side_q <= read_group[0];
+      side_q <= {32{read_group[0]}};
     end
   end
 
-  assign returned = side_q ? east_rd_data : west_rd_data;
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      returned[8*lane +: 8] = side_q[lane] ? east_rd_data[8*lane +: 8] : west_rd_data[8*lane +: 8];
+    end
+  end
 
   vrd_clock_gate u_capture_gate (
     .clk         (clk),
