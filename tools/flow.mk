@@ -15,18 +15,26 @@ export VRD_CTS_OPTIONS := -max_skew 80
 
 # laypnr's repair sizes every cell for slack and area unless -few_cells is
 # given. After placement that gave back slack which the earlier stages had
-# counted, by up to 220 ps, so the repairs on placement wires change only
-# the cells of paths under their target. On placement wires -few_cells
-# changes no cell at all (run R22).
+# counted, by up to 220 ps, so the repair on global routes first changes only
+# the cells of paths under their target.
 export VRD_REPAIR_OPTIONS := -few_cells
+
+# -few_cells goes by the worst end, and changes nothing where that end cannot
+# be mended a few cells at a time: in release 1.3 the read select's repeater
+# chain (-231 ps after detailed placement), with the selects copied the
+# enables of the clock gates, which laypnr times against the tree to come
+# (run R25). The repairs on placement wires, after detailed placement and
+# after the tree, therefore size cells alone, within each cell's threshold
+# voltage, over every end under the target.
+export VRD_PLACED_REPAIR_OPTIONS := -sequence size -skip_vt_swap
 
 # On global routes a second setup repair follows the first, by sizing
 # alone. -few_cells left one build's scorer paths 44 ps short there, where
 # sizing met the target with 3,059 cells resized. The full repair met it
 # too, but went on to buffer a scan input that no move can mend and added
-# up to 2,500 buffers (run R22). Swaps to a faster threshold voltage in
-# that repair took SLVT from 2.9 to 4.7% of the cells and the power over
-# its limit (run R23), so it keeps each cell's threshold voltage.
+# up to 2,500 buffers (run R22). It keeps each cell's threshold voltage;
+# the swaps to a faster one that it made before took SLVT from 2.9 to 4.7%
+# of the cells and left power where it was (run R22, round 6).
 export VRD_ROUTE_REPAIR_OPTIONS := -sequence size -skip_vt_swap
 
 # The placer's seed. The stage margins come from builds placed with other

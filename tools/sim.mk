@@ -29,7 +29,7 @@ sim_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q
 POPPY := poppy sim --top vrd_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 \
          --timescale 1ns/1ps
 
-.PHONY: sim sim-verilator sim-reset-x sim-file-list scan-shift
+.PHONY: sim sim-verilator sim-reset-x sim-reset-x-netlist sim-file-list scan-shift
 
 # ----------------------------------------------------------------------------
 #  File list
@@ -110,7 +110,7 @@ sim-reset-x: $(SIM_DIR)/files.f
 # ----------------------------------------------------------------------------
 
 BUILD        ?= build/vrd
-SCAN_DIR     := $(SIM_DIR)/scan
+SCAN_DIR     := $(SIM_DIR)/scan/$(GRADE)
 SCAN_NETLIST ?= $(BUILD)/final/vrd.v
 SCAN_CHAINS  ?= $(BUILD)/reports/scan_chains.tsv
 SCAN_CELLS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
@@ -131,3 +131,20 @@ scan-shift: $(SCAN_DIR)/flavours.v
 	       echo "FAILED, see $(SCAN_DIR)/scan_shift.log"; exit 1; }
 	@grep -E '^chain|bits checked' $(SCAN_DIR)/scan_shift.log
 	@echo "scan shift passed"
+
+# ----------------------------------------------------------------------------
+#  Control outputs known after reset, routed netlist in four states
+# ----------------------------------------------------------------------------
+
+RESETX_DIR     := $(SIM_DIR)/resetx/$(GRADE)
+RESETX_NETLIST ?= $(BUILD)/final/vrd.v
+RESETX_LOG     := $(RESETX_DIR)/reset_x.log
+
+sim-reset-x-netlist: $(SCAN_DIR)/flavours.v
+	@mkdir -p $(RESETX_DIR)
+	@$(POPPY) -nospecify $(addprefix -v ,$(SCAN_MODELS)) $(RESETX_NETLIST) $(SIM_BENCH) \
+	  +test=resetx $(SIM_PERIOD) > $(RESETX_LOG) 2>&1 \
+	  && $(call sim_passed,$(RESETX_LOG)) \
+	  || { grep -E '^(ERROR|BENCH|Fatal|FATAL)' $(RESETX_LOG) | head -n 5; \
+	       echo "FAILED, see $(RESETX_LOG)"; exit 1; }
+	@echo "reset X check passed on the routed netlist"

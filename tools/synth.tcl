@@ -71,6 +71,11 @@ set endpoints [concat [all_registers -data_pins] [all_outputs]]
 foreach cell [get_cells -filter "is_macro == true" *] {
     set endpoints [concat $endpoints [get_pins -of_objects $cell -filter "direction == input && is_clock == false"]]
 }
+# The enables of the integrated clock gates, whose gating checks sign-off
+# times too
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    set endpoints [concat $endpoints [get_pins -of_objects $cell -filter "name == ENA"]]
+}
 set file [open $out/slack.tsv w]
 foreach pin $endpoints {
     set slack [get_property $pin slack_max]
