@@ -12,12 +12,24 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
+# Speed grade: vrd (1.05 GHz) or vrd_1200 (1.2 GHz). Each builds in a
+# folder of its own from the same RTL, scripts and settings; the grade's
+# file under flow/grades holds its stage margins and setup goal, and the
+# constraints take its period from VRD_GRADE.
+GRADES := vrd vrd_1200
+GRADE  ?= vrd
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
+GRADE_SETTINGS := flow/grades/$(GRADE).tcl
+
 TECH  := build/tech
-BUILD := build/vrd
-STAMP := build/stamps
+BUILD := build/$(GRADE)
+STAMP := build/stamps/$(GRADE)
 LOGS  := $(BUILD)/logs
 SDC   := flow/constraints/flow.sdc
 
+export VRD_GRADE   := $(GRADE)
 export VRD_TECH    := $(TECH)
 export VRD_BUILD   := $(BUILD)
 export VRD_SDC     := $(SDC)
@@ -32,7 +44,7 @@ run_picture     = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 run_klayout     = klayout -zz -r $(1) $(2)
 
 CONSTRAINTS := $(sort $(wildcard flow/constraints/*.sdc))
-SCRIPTS     := flow/settings.tcl flow/scripts/common.tcl tools/flow.mk
+SCRIPTS     := flow/settings.tcl $(GRADE_SETTINGS) flow/scripts/common.tcl tools/flow.mk
 
 .PHONY: all tech synth floorplan tapcell grid scan-swap place scan-stitch \
         detail-place cts groute route extract correlation eco final handoff \
@@ -51,17 +63,18 @@ all: flow
 define stamp
 $(STAMP)/$(1).md5: $(filter $(BUILD)/% $(TECH)/%,$(2)) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; md5sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@{ echo '$(3)'; md5sum $(2); } > $$@.$(GRADE).new
+	@if cmp -s $$@.$(GRADE).new $$@; then rm -f $$@.$(GRADE).new; else mv $$@.$(GRADE).new $$@; fi
 endef
 
 # ----------------------------------------------------------------------------
 #  Technology
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,tech,flow/tech/make_tech.tcl $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules,$(PLATFORM) $(LOGIC_VTS)))
+# The technology serves both grades, so its stamp lies beside theirs
+$(eval $(call stamp,../tech,flow/tech/make_tech.tcl $(PLATFORM)/setRC.tcl $(PLATFORM)/rcx_patterns.rules,$(PLATFORM) $(LOGIC_VTS)))
 
-$(TECH)/tech.tcl: $(STAMP)/tech.md5
+$(TECH)/tech.tcl: $(STAMP)/../tech.md5
 	tclsh flow/tech/make_tech.tcl $(PLATFORM) $(TECH) $(LOGIC_VTS)
 
 $(TECH)/rc.tcl: $(TECH)/tech.tcl
@@ -72,7 +85,7 @@ tech: $(TECH)/tech.tcl
 #  Synthesis
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl,$(PARAMS) $(THREADS) $(RTL_FILES)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(GRADE_SETTINGS) $(CONSTRAINTS) $(TECH)/tech.tcl $(TECH)/rc.tcl,$(PARAMS) $(THREADS) $(RTL_FILES)))
 
 $(BUILD)/synth/vrd.v: $(STAMP)/synth.md5
 	@mkdir -p $(LOGS) $(BUILD)/slack
@@ -138,12 +151,12 @@ $(eval $(call extraction,13_eco,13_eco_extracted))
 
 CORRELATED := 1_synth 2_floorplan 6_place 8_detail_place 9_cts 10_groute 11_route
 CORRELATION = python3 flow/checks/correlation.py --slack-dir $(BUILD)/slack --stages $(CORRELATED) \
-              --settings flow/settings.tcl --report $(BUILD)/reports/correlation.txt --margins $(BUILD)/reports/margins.rst
+              --settings $(GRADE_SETTINGS) --report $(BUILD)/reports/correlation.txt --margins $(BUILD)/reports/margins.rst
 
 # Stage slack against the final block's extraction, and the margin test
 # against the written margins. The report stays when the check fails; only a
 # pass leaves the mark.
-$(eval $(call stamp,correlation,flow/checks/correlation.py flow/settings.tcl $(BUILD)/slack/12_extracted.tsv $(BUILD)/slack/13_eco_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
+$(eval $(call stamp,correlation,flow/checks/correlation.py $(GRADE_SETTINGS) $(BUILD)/slack/12_extracted.tsv $(BUILD)/slack/13_eco_extracted.tsv $(foreach stage,$(CORRELATED),$(BUILD)/slack/$(stage).tsv),$(CORRELATED)))
 
 $(BUILD)/reports/correlation.passed: $(STAMP)/correlation.md5
 	@rm -f $@ $(@D)/margins.passed
@@ -265,7 +278,7 @@ endef
 
 $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 
-$(HANDOFF)/tech/cells.tcl: flow/scripts/handoff_cells.tcl $(TECH)/tech.tcl flow/settings.tcl
+$(HANDOFF)/tech/cells.tcl: flow/scripts/handoff_cells.tcl $(TECH)/tech.tcl flow/settings.tcl $(GRADE_SETTINGS)
 	@mkdir -p $(@D)
 	tclsh flow/scripts/handoff_cells.tcl $(TECH)/tech.tcl flow/settings.tcl $@
 
@@ -446,20 +459,47 @@ FORCE:
 #  Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own checks first, then the sign-off command on the same
-# build; the verdict is the command's last line. SIGNOFF_ARGS (--record
-# renews runs/signoff.csv) goes to the command.
+# Each grade's own checks first, then the sign-off command on the same
+# build; SIGNOFF_ARGS (--record renews the grade's rows of runs/signoff.csv)
+# goes to the command. The sign-off runs even where an own check failed, and
+# the grade's target then ends with failure after it, naming the checks.
 SIGNOFF_ARGS ?=
-.PHONY: signoff readme-picture
-signoff: final check cell-count $(BUILD)/reports/margins.passed handoff handoff-check routed-targets \
-         capture-timing worst-paths equivalence-final scan-shift sim-reset-x
-	@test -f $(BUILD)/reports/correlation.passed || \
-	  echo "signoff: the global-route correlation missed its limits, a listed miss (README, open points)"
-	signoff run signoff/vrd.toml $(SIGNOFF_ARGS)
+OWN_CHECKS := final check cell-count $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
+              capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist
+.PHONY: signoff signoff-grade readme-picture $(addprefix grade-final-,$(GRADES))
+signoff-grade:
+	@mkdir -p $(BUILD)/reports
+	@rm -f $(BUILD)/reports/own_checks.failed
+	-@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || touch $(BUILD)/reports/own_checks.failed
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_ARGS)
+	@test ! -f $(BUILD)/reports/own_checks.failed || { echo "signoff: $(GRADE): an own check failed, see the lines above"; exit 1; }
+
+# Both grades, or those of SIGNOFF_GRADES: the technology once, the layouts
+# side by side, then
+# each grade's checks and sign-off in turn, since one sign-off run takes up
+# to 36 GB. It ends with failure, after every sign-off run, where the
+# global-route correlation or the margin test missed on a grade, naming it.
+SIGNOFF_GRADES ?= $(GRADES)
+grade-final-%:
+	-@$(MAKE) --no-print-directory GRADE=$* final > build/$*.final.log 2>&1 || echo "signoff: the layout of $* failed, see build/$*.final.log"
+
+signoff:
+	@$(MAKE) --no-print-directory tech
+	-@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_GRADES)) $(addprefix grade-final-,$(SIGNOFF_GRADES))
+	@status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  reports=build/$$grade/reports; \
+	  test -f $$reports/margins.passed || { echo "signoff: $$grade: FAIL the margin test, see $$reports/correlation.txt"; status=1; }; \
+	  test -f $$reports/correlation.passed || { echo "signoff: $$grade: FAIL the global-route correlation, see $$reports/correlation.txt"; status=1; }; \
+	done; \
+	exit $$status
 
 # The README's picture, made small from the routed block's
 readme-picture: $(FINAL)/vrd.png
-	convert $< -resize 640x -strip -colors 64 runs/images/vrd_routed.png
+	convert $< -resize 640x -strip -colors 64 runs/images/$(GRADE)_routed.png
 
 # Sign-off's mutant check at the default draw and two more, each in a
 # folder of its own

@@ -17,10 +17,17 @@ proc vrd_ports {direction patterns} {
 #  Clocks
 # ----------------------------------------------------------------------------
 
+# Speed grade: vrd, 1.05 GHz, or vrd_1200, 1.2 GHz. A sign-off mode file
+# may name it; in the flow it comes from the build's environment.
+if {![info exists vrd_grade]} {
+    set vrd_grade [expr {[info exists ::env(VRD_GRADE)] ? $::env(VRD_GRADE) : "vrd"}]
+}
+set func_period [dict get {vrd 952 vrd_1200 833} $vrd_grade]
+
 if {$vrd_mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 952
+    set core_period $func_period
 }
 set ring_period 8000
 

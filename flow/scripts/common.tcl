@@ -143,14 +143,46 @@ proc note_added_cells {step} {
     mark_cells
 }
 
-# Setup slack of every endpoint at SS, one line each. Where FF is loaded as
-# well, the worse of the two is written, which is SS's at every endpoint
-# that is near failing.
+# Cells that a repair changed: those it resized and those it added, with the
+# worst setup slack after it, for reports/STAGE.repairs.txt
+proc repair_begin {} {
+    set ::masters_before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set ::masters_before [$inst getName] [[$inst getMaster] getName] }
+}
+
+proc repair_end {step} {
+    set resized 0
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::masters_before $name]} {
+            incr added
+        } elseif {[dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set removed [expr {[dict size $::masters_before] + $added - [llength [[ord::get_db_block] getInsts]]}]
+    set worst [expr {1e12 * [sta::worst_slack_scene [lindex [sta::scenes] 0] max]}]
+    set line [format "%-28s resized %6d  added %6d  removed %6d  worst setup after %8.1f ps" $step $resized $added $removed $worst]
+    puts "repair: $line"
+    lappend ::repair_lines $line
+}
+
+# Setup slack of every endpoint at SS, one line each: register data pins,
+# outputs, macro inputs and the enables of the integrated clock gates, whose
+# gating checks sign-off times too. Where FF is loaded as well, the worse of
+# the two is written, which is SS's at every endpoint that is near failing.
 proc write_slack {stage} {
     file mkdir $::build_dir/slack
     set endpoints [concat [all_registers -data_pins] [all_outputs]]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set iterm [$inst findITerm ENA]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend endpoints [sta::db_to_sta_pin $iterm] }
+            continue
+        }
+        if {![$master isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
             set pin [sta::db_to_sta_pin $iterm]
@@ -237,6 +269,13 @@ proc save_stage {stage} {
     set file [open $::build_dir/reports/$stage.added.tsv w]
     if {[info exists ::added_cells]} {
         foreach entry $::added_cells { puts $file [join $entry \t] }
+    }
+    close $file
+    set file [open $::build_dir/reports/$stage.repairs.txt w]
+    if {[info exists ::repair_lines]} {
+        foreach line $::repair_lines { puts $file $line }
+    } else {
+        puts $file "no repair in this stage"
     }
     close $file
     write_db  $::build_dir/$stage.odb

@@ -325,9 +325,13 @@ report_clock_skew -scenes SS > $build_dir/reports/9_cts.skew.txt
 add_test_modes
 estimate_parasitics -placement
 report_corner_slack "before repair" stdout
-repair_timing -setup -setup_margin $setup_margin(cts) {*}$::env(VRD_REPAIR_OPTIONS)
+repair_begin
+repair_timing -setup -setup_margin $setup_margin(cts) {*}$::env(VRD_PLACED_REPAIR_OPTIONS)
+repair_end "setup, sizing"
 note_added_cells "setup repair"
+repair_begin
 repair_hold $hold_margin(cts) $setup_margin(cts)
+repair_end "hold"
 note_added_cells "hold repair"
 detailed_placement
 check_placement -verbose

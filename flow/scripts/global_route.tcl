@@ -23,15 +23,23 @@ report_corner_slack "routed" stdout
 add_test_modes
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_begin
 repair_design
+repair_end "design"
 note_added_cells "design repair"
+repair_begin
 repair_timing -setup -setup_margin [expr {$setup_margin(groute) + $setup_goal}] {*}$::env(VRD_REPAIR_OPTIONS)
+repair_end "setup, few cells"
 note_added_cells "setup repair"
 
 # What the first repair leaves under the target is resized
+repair_begin
 repair_timing -setup -setup_margin [expr {$setup_margin(groute) + $setup_goal}] {*}$::env(VRD_ROUTE_REPAIR_OPTIONS)
+repair_end "setup, sizing"
 note_added_cells "setup repair"
+repair_begin
 repair_hold $hold_margin(groute) $setup_margin(groute)
+repair_end "hold"
 note_added_cells "hold repair"
 detailed_placement
 global_route -end_incremental

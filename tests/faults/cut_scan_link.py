@@ -9,9 +9,11 @@
 import re
 import sys
 
+# The speed grade's build, vrd unless the first argument names another
+GRADE = sys.argv[1] if len(sys.argv) > 1 else "vrd"
 CHAIN = 5
-NETLIST = "build/vrd/final/vrd.v"
-CHAINS = "build/vrd/reports/scan_chains.tsv"
+NETLIST = f"build/{GRADE}/final/vrd.v"
+CHAINS = f"build/{GRADE}/reports/scan_chains.tsv"
 
 with open(CHAINS) as file:
     rows = [line.rstrip("\n").split("\t") for line in file][1:]
