@@ -2,7 +2,6 @@
   "top": "vrd",
   "files": [
     "rtl/vrd_sync.sv",
-    "rtl/vrd_reset_sync.sv",
     "rtl/vrd_clock_gate.sv",
     "rtl/vrd_clock_mux.sv",
     "rtl/vrd_sram_128x64.sv",

@@ -39,12 +39,8 @@ module vrd #(
 
   logic ring_domain_clk;
   logic core_rst_n_sync;
-  logic desc_rst_n_sync;
-  logic link_rst_n_sync;
   logic ring_rst_n_sync;
   logic rst;
-  logic desc_rst;
-  logic link_rst;
   logic ring_rst;
 
   vrd_clock_mux u_ring_clock_mux (
@@ -54,14 +50,10 @@ module vrd #(
     .clk_out     (ring_domain_clk)
   );
 
-  // desc_valid and bitmap_ready go quiet at the edge at which the core sees
-  // its synchronized reset, each through a copy of the last stage of its own
-  vrd_reset_sync u_core_reset_sync (
-    .clk    (clk),
-    .d      (rst_n),
-    .q      (core_rst_n_sync),
-    .q_desc (desc_rst_n_sync),
-    .q_link (link_rst_n_sync)
+  vrd_sync u_core_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_rst_n_sync)
   );
 
   vrd_sync u_ring_reset_sync (
@@ -71,8 +63,6 @@ module vrd #(
   );
 
   assign rst      = ~core_rst_n_sync;
-  assign desc_rst = ~desc_rst_n_sync;
-  assign link_rst = ~link_rst_n_sync;
   assign ring_rst = ~ring_rst_n_sync;
 
   // ==========================================================================
@@ -213,7 +203,6 @@ module vrd #(
   vrd_frame_ctrl u_frame_ctrl (
     .clk               (clk),
     .rst               (rst),
-    .link_rst          (link_rst),
     .scan_en           (scan_en),
     .cfg_cols          (cfg_cols),
     .cfg_rows          (cfg_rows),
@@ -503,7 +492,6 @@ module vrd #(
   vrd_desc_out u_desc_out (
     .clk        (clk),
     .rst        (rst),
-    .port_rst   (desc_rst),
     .scan_en    (scan_en),
     .push_valid (push_valid),
     .push_data  (push_data),

@@ -5,7 +5,6 @@
 module vrd_desc_out (
   input  logic        clk,
   input  logic        rst,
-  input  logic        port_rst,
   input  logic        scan_en,
   input  logic        push_valid,
   input  logic [47:0] push_data,
@@ -100,8 +99,7 @@ module vrd_desc_out (
   end
 
   // The port must be quiet from the edge at which the synchronized reset
-  // rises, one cycle before the register is cleared. port_rst is a copy of
-  // rst, from the synchronizer's copy beside the port.
-  assign desc_valid = output_valid & ~port_rst;
+  // rises, one cycle before the register is cleared.
+  assign desc_valid = output_valid & ~rst;
 
 endmodule

@@ -5,7 +5,6 @@
 module vrd_frame_ctrl (
   input  logic          clk,
   input  logic          rst,
-  input  logic          link_rst,
   input  logic          scan_en,
 
   // Configuration
@@ -169,10 +168,8 @@ module vrd_frame_ctrl (
     end
   end
 
-  // Closed from the first cycle of a core reset, before the flop sees it.
-  // link_rst is a copy of rst, from the synchronizer's copy beside the
-  // bitmap port.
-  assign link_open   = link_open_q & ~link_rst;
+  // Closed from the first cycle of a core reset, before the flop sees it
+  assign link_open   = link_open_q & ~rst;
   assign cfg_take_ok = (state == IDLE) & ~beat_first;
 
   // ==========================================================================

@@ -27,6 +27,14 @@ name = "shift"
 sdc  = ["flow/constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+#  Power
+# ------------------------------------------------------------------------------
+
+# The bench's workload with the core clock at this grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
+
+# ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 
