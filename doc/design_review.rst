@@ -129,3 +129,49 @@ flops. The new snapshot bits go at the top of the snapshot, so no
 existing register is renamed. The chain lengths and polarities of the
 integration notes change with the new flops, and are taken from the scan
 shift simulation of the ECO netlist.
+
+4. Review of the 1.2 GHz speed grade
+====================================
+
+The plan of the 1.2 GHz grade (plan, section 12) was reviewed the same
+way before the grade's RTL and flow were changed. The review read the
+requirements, the plan, the grade's plan, both limits files, the
+specification, RTL, flow and last runs of release 1.3, and the flow's
+extracted timing of a rebuild of release 1.3. Each row of the table below
+gives a failing case that it showed, the fix, and the run or test of
+release 1.4 that covers it. The outcome of each cover is given in the
+record of run R27.
+
+=====  ===========================================  ========  =============================================  ==============================================
+ID     Failing case                                 Severity  Fix                                            Cover
+=====  ===========================================  ========  =============================================  ==============================================
+SG-1   A registered bitmap write would lose a       serious   The write path stays as it is unless placed    The write path is unchanged: its data and the
+       beat: the reader takes the single-port                 timing calls for a change, and a change must   buffer's clock-gate enable met 0.833 ns on
+       buffer on the edge after an accepted beat,             keep the write pending through every read      every build of seeds 1 to 5 (runs R26 and
+       so a write held one cycle meets a read and             edge and count a word only once written.       R27). The full-frame bench runs, which read on
+       is dropped, about nine times a frame.                                                                 the edge after a beat at every word, pass on
+                                                                                                             the RTL of release 1.4.
+SG-2   The worst scorer paths start at the bank     serious   Both selects, ``rd_bank_q`` in each bank       The placement-stage slack tables of seeds 1 to
+       groups' ``rd_bank_q``, not at ``side_q``.              group and ``side_q`` in the scorer, are        5 of both grades, and setup at 0.833 ns on
+       Copying ``side_q`` alone leaves a 407 ps               copied per byte lane.                          every seed (runs R25 to R27).
+       select net, and another draw can put it
+       120 ps short.
+SG-3   One reset flop gates both ``desc_valid``     serious   Copies of the last synchronizer stage were     ``desc_valid`` and ``bitmap_ready`` in every
+       and ``bitmap_ready``, whose pins lie 300 um            built and taken out, since sign-off's          stage's slack table and at sign-off, on seeds
+       apart. Moved beside one pin, the flop                  crossing check requires a first stage to       1 to 5 (runs R26 and R27); the bench's reset
+       leaves the other 58 ps short at 0.833 ns.              feed one flop. The one flop stays, placed by   runs and the four-state reset runs on the RTL
+                                                              the timing-driven placer among its loads.      and on each grade's routed netlist.
+SG-4   The power target scaled the fixed macro      serious   50.7 mW: only the 19.2 mW that moves with the  The grade's sign-off power figure (run R27).
+       power and leakage with the clock, 5.5 mW               clock is scaled, plus 3%.
+       looser than the clock accounts for.
+SG-5   The flow's slack tables hold no clock-gate   serious   Every integrated clock gate's enable is an     The correlation and margin test of both
+       enable, so the placement report, the                   endpoint of every stage's slack table, so      grades' builds, with gating endpoints counted
+       correlation and the margin test never see              the correlation and the margin test count      (runs R26 and R27).
+       the bitmap buffer's gate (+7.8 ps at                   it.
+       0.833 ns on the rebuild).
+=====  ===========================================  ========  =============================================  ==============================================
+
+The lesser points were fixed in the grade's plan as well. The scan-in
+paths are hold cells sized for FF, so placing their flops nearer the pins
+gains nothing and they are unchanged. The 32 ps between release 1.1's and
+release 1.3's ``desc_valid`` is placement spread, not a sign-off offset.
