@@ -466,7 +466,8 @@ FORCE:
 SIGNOFF_ARGS ?=
 OWN_CHECKS := final check cell-count $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
               capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist
-.PHONY: signoff signoff-grade readme-picture $(addprefix grade-final-,$(GRADES))
+# Pattern rules do not serve phony targets, so grade-final-% stays off .PHONY
+.PHONY: signoff signoff-grade readme-picture
 signoff-grade:
 	@mkdir -p $(BUILD)/reports
 	@rm -f $(BUILD)/reports/own_checks.failed
@@ -475,9 +476,8 @@ signoff-grade:
 	@test ! -f $(BUILD)/reports/own_checks.failed || { echo "signoff: $(GRADE): an own check failed, see the lines above"; exit 1; }
 
 # Both grades, or those of SIGNOFF_GRADES: the technology once, the layouts
-# side by side, then
-# each grade's checks and sign-off in turn, since one sign-off run takes up
-# to 36 GB. It ends with failure, after every sign-off run, where the
+# side by side, then each grade's checks and sign-off in turn, since one
+# sign-off run takes up to 36 GB. It ends with failure, after every sign-off run, where the
 # global-route correlation or the margin test missed on a grade, naming it.
 SIGNOFF_GRADES ?= $(GRADES)
 grade-final-%:
