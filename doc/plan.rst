@@ -481,11 +481,13 @@ Clock tree          +77     +74     +96     +51     115
 Global route        +27     +45     +40     +38     55
 ==================  ======  ======  ======  ======  ======
 
-The margins stand in ``flow/settings.tcl`` as ``setup_margin(STAGE)``.
-Synthesis adds its margin to the setup uncertainty, and the repairs of
-detailed placement and clock tree take theirs as the setup slack to reach.
-These two repairs change a few cells at a time, and on placement wires
-they change none (run R22), so their margins are in effect only tested.
+The margins stand in the grade's file under ``flow/grades`` as
+``setup_margin(STAGE)``, and those of release 1.4 are derived in section
+12.5. Synthesis adds its margin to the setup uncertainty, and the repairs
+of detailed placement and clock tree take theirs as the setup slack to
+reach. Up to release 1.3 these two repairs changed a few cells at a time,
+and on placement wires they changed none (run R22). Since release 1.4
+they resize cells over every endpoint under the target (section 12.3).
 Global route repairs to its margin plus the block's setup goal of 60 ps,
 the sign-off figure of release 1.0 rounded up, so that an endpoint that
 meets its margin test ends at least 60 ps from failing. Floorplan and
@@ -797,3 +799,150 @@ an output port that no changed register drives would change, and where a
 frozen register is missing from the new netlist, because such a change
 needs more than the cones of registers. The figures of the ECO of
 release 1.2 are given in its run record.
+
+12. Speed grade 1.2 GHz
+=======================
+
+The block is also closed for a 1.2 GHz core clock, as the speed grade
+``vrd_1200``, from the same revision 2 RTL, in the same frozen outline
+with the same macros, pins, ring and scan clocks. The 1.05 GHz grade
+``vrd`` stays and is built from the same RTL. Port budgets stay in
+nanoseconds, since the tracker and the router do not get faster with the
+part.
+
+12.1 Period and budgets
+-----------------------
+
+Every port budget is given against the mean arrival of its clock at the
+registers, as in section 9.2. The table below gives what each port class
+leaves inside the block in the functional mode of each grade.
+
+===============================  =====================  ===============  ===============
+Port class                       External delay         Inside, 0.952    Inside, 0.833
+===============================  =====================  ===============  ===============
+Bitmap link (``bitmap_*``)       380 ps                 572 ps           453 ps
+Descriptor link (``desc_*``)     475 ps                 477 ps           358 ps
+Scan data, functional mode       40% of the period      571 ps           500 ps
+Scan data, shift mode            40% of 10 ns           6.0 ns           6.0 ns
+Register ring                    3.6 ns of 8 ns         4.4 ns           4.4 ns
+Core reset ``rst_n``             bounded to a period    952 ps           833 ps
+Crossings ``clk``, ring          bounded to a period    952 ps           833 ps
+===============================  =====================  ===============  ===============
+
+The setup uncertainty of 30 ps and hold uncertainty of 8 ps stay. The
+scan ports lose 71 ps in the functional mode, because their budget is a
+share of the period (333 ps at 0.833 ns). The cycle budgets of section 4
+stay in cycles, so 2,200 and 16,000 cycles are 1.83 us and 13.3 us at the
+faster clock.
+
+12.2 RTL changes
+----------------
+
+Both grades take one RTL. One change was made on placed timing. A second was made and taken out
+again, and a third was left out because placed timing did not call for it.
+
+1. Read selects. In release 1.3 the worst paths after detailed placement
+   started at the read select of a bank group (``rd_bank_q``) or of the
+   scorer (``side_q``), whose decoded net ran through a chain of up to 17
+   repeaters across the read bus to the mux cells of every lane (-231 ps
+   at 0.952 ns after detailed placement, run R25). Each select now has one
+   copy per byte lane, 32 in each bank group and 32 in the scorer, and each
+   copy drives only its own lane's mux cells. Synthesis keeps the copies
+   apart, since registers are kept by name. After the change the worst
+   functional endpoint after detailed placement is +114.2 ps at 0.952 ns and
+   +26.6 ps at 0.833 ns (run R25).
+2. Port reset gating. ``desc_valid`` and ``bitmap_ready`` go quiet at the
+   edge at which the core sees its synchronized reset, one cycle before
+   their registers are cleared. Both are gated by the one flop
+   ``u_core_reset_sync.q``, which lies between two pins 300 um apart. A
+   copy of that stage for each port, fed from the first stage, was built
+   and met the faster clock with room (``desc_valid`` +55.5 ps,
+   ``bitmap_ready`` +81.7 ps after extraction, run R25), but sign-off's
+   crossing check requires the first stage of a synchronizer to feed one
+   flop alone, and failed it. The copies were taken out again. The one
+   flop is placed by the timing-driven placer among its loads, and both
+   ports are reported at every stage and at sign-off. They meet the faster
+   clock on every build of the grade (section 12.5).
+3. Bitmap write path. The buffer is single-port and the reader takes the
+   port on the edge after an accepted beat, so a registered write would have
+   to stay pending through every read edge. The write data and the
+   buffer's clock-gate enable met the faster clock after extraction on the
+   first build, so the path is unchanged.
+
+The grower's merge loop stays a two-cycle recurrence with the whole table
+compared in one cycle, because the run bound of section 4 rests on it.
+Its worst slack at each stage is given in the run records.
+
+12.3 Flow
+---------
+
+Both grades run the same scripts and settings. The build variable
+``GRADE`` selects the grade, and each grade builds in its own folder
+(``build/vrd``, ``build/vrd_1200``). The constraints take the grade's
+period from the build (``flow/constraints/vrd_timing.sdc``), and the
+sign-off configuration of the faster grade names
+``flow/constraints/func_1200.sdc``. Each grade's stage margins and setup
+goal stand in its own file, ``flow/grades/vrd.tcl`` or
+``flow/grades/vrd_1200.tcl``.
+
+The setup repairs after detailed placement and after the tree now resize
+cells, each within its threshold voltage, over every endpoint under the
+stage's target. The earlier repair changed a few cells at a time and went
+by the worst endpoint. Where that endpoint could not be mended a cell at a
+time it changed nothing: in release 1.3 the select chain, after the select
+copies the clock-gate enables, which the placer times against the tree to
+come. Each stage writes the cells that every repair resized and added to
+``reports/STAGE.repairs.txt``.
+
+The enables of the integrated clock gates are endpoints of every stage's
+slack table, so that the correlation and the margin test count them as
+sign-off's gating checks do.
+
+12.4 Power target
+-----------------
+
+The power target of the faster grade scales only the power that moves
+with the clock. Of the 1.05 GHz grade's 46.5 mW target, 26.0 mW is the
+fixed macro power of the limits and about 1.3 mW is leakage. The other
+19.2 mW scales by 0.952/0.833 to 21.9 mW, and 3% is added for the larger
+cells of the faster grade, which gives 50.7 mW.
+
+12.5 Stage margins of both grades
+---------------------------------
+
+The margins of both grades rest on four builds of the flow as it is
+signed, with placer seeds 2 to 5 (run R26), since the repairs after
+detailed placement and after the tree now change cells. Each is the
+largest worst optimism of the stage over the 1,000 worst extracted setup
+endpoints other than scan inputs, clock-gate enables included, rounded up
+to 5 ps. The table below gives the worst optimism of each build in ps and
+the margin written from it.
+
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Stage               vrd_1200                                vrd
+------------------  --------------------------------------  --------------------------------------
+\                   Seed 2  Seed 3  Seed 4  Seed 5  Margin  Seed 2  Seed 3  Seed 4  Seed 5  Margin
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Synthesis           +140    +129    +104    +170    170     +173    +169    +166    +207    210
+Floorplan           +356    +344    +307    +364    365     +388    +373    +381    +402    405
+Global placement    +121    +129    +154    +154    155     +180    +140    +167    +142    185
+Detailed placement  +162    +145    +166    +222    225     +179    +128    +195    +154    200
+Clock tree          +75     +90     +170    +108    175     +117    +83     +113    +63     120
+Global route        +44     +42     +48     +59     60      +56     +47     +59     +57     60
+Global route, hold  +13     +6      +5      +4      15      +8      +6      +5      +4      20
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Every margin of release 1.3 but the floorplan's and the hold margin stood
+below the new builds' optimism on the 1.05 GHz grade, mostly at the
+clock-gate enables, which the stage tables now hold and which placement
+times without the tree's early clock at the gate. All were raised to the
+basis. The 1.05 GHz grade keeps its hold margin of 20 ps, above its basis
+of 7.5 ps. The faster grade's hold margin comes from its own builds. The
+four builds of each grade were then repeated once with the raised margins
+(run R26), and their result is given in that record.
+
+The setup repairs after detailed placement and after the tree take their
+stage's margin as their target, as before, and global route takes its
+margin plus the grade's setup goal: 60 ps for the 1.05 GHz grade, whose
+target at SS is +58.5 ps, and 10 ps for the faster grade, whose target is
+0 ps on every seed.
