@@ -366,7 +366,37 @@ so the test strength of that logic rests on the faults of section 4.3.
 The benches covered 99.8% of the lines (1,098 of 1,100) and 99.5% of the
 branches (420 of 422).
 
-5. Not covered
+5. Release 1.4
+==============
+
+Release 1.4 changes the RTL of revision 2 only by the read-select copies
+of the plan, section 12.2, which leave every port cycle as it was. The
+locked bench and model of release 1.3 were run on it unchanged: the
+twelve runs pass in the four-state simulator (``make sim``) and in
+Verilator (``make sim-verilator``), and sign-off's bench step passes in
+CI on the same RTL. The cycle figures are those of release 1.3, 2,093
+classification cycles and 2,698 and 14,452 descriptor cycles, for both
+grades, since both take one RTL. At 0.833 ns they are 1.74 us, 2.25 us
+and 12.0 us.
+
+``make mutant-draws`` on the RTL of ``687d7b5`` caught 29 of 30 and 19
+of 20 mutants in the default draw, 28 and 19 with seed 2, and 29 and 19
+with seed 3, with the same seven survivors as release 1.3 (section 2).
+CI's coverage step on the same RTL read 99.8% of lines (1,104 of 1,106)
+and 99.5% of branches (420 of 422).
+
+The four-state reset check of the locked bench (``+test=resetx``) now
+also runs on each grade's routed netlist, with the kit's cell models as
+in the scan shift run (``make sim-reset-x-netlist``). On the routed
+netlist of release 1.3 it passed with the RTL run's figures, and it was
+seen to fail on a copy of that netlist in which the flop of
+``u_desc_out.output_valid`` held its own output instead of its next state
+(``BENCH FAIL desc_valid unknown``). A copy with only that flop's reset
+cut still passed, because the fill count's reset clears the flop through
+its next-state logic before the check starts. That copy is no test of the
+check, and no fault of ``signoff/*.toml`` plants either.
+
+6. Not covered
 ==============
 
 Eight tiles per cycle is not built and not tested. The bench does not
@@ -378,7 +408,7 @@ input can reveal them (section 2), not on a test. Each draw meets both
 bars. ``check_status_across_reset`` catches two of the survivors of seed 3
 in only some of its 32 resets, since the fault shows in a window of about
 six reads, so a change of timing could lose them. The bench changes
-``test_mode`` only while both resets are held, a rule that the interface
-specification does not state. ``make mutant-draws`` repeated the three
+``test_mode`` only while both resets are held, which the interface
+specification requires since release 1.4 (section 2). ``make mutant-draws`` repeated the three
 draws on the merged bench of ``3531faf`` (run R23), with the same figures
 and the same survivors.
