@@ -69,15 +69,57 @@ proc meta_not_last {order} {
     return $order
 }
 
+proc is_meta {entry} {
+    regexp {meta} [[lindex $entry 0] getName]
+}
+
+set rings {}
+set cores {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {($chain * $count) / $scan_chains}]
     set last [expr {(($chain + 1) * $count) / $scan_chains - 1}]
     set stripe [lrange $by_x $first $last]
-    set core [lsearch -all -inline -index 3 $stripe core]
-    set ring [lsearch -all -inline -index 3 $stripe ring]
+    lappend rings [lsort -real -index 1 [lsearch -all -inline -index 3 $stripe ring]]
+    lappend cores [lsearch -all -inline -index 3 $stripe core]
+}
+
+# The ring part of a chain ends ahead of a lockup latch, so it must end on
+# a flop that is no synchronizer's first stage. Where the part holds only
+# first stages, a plain ring flop is taken from the nearest chain that has
+# two of them, which moves one flop between chains.
+for {set pass 0} {$pass < 2} {incr pass} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set ring [lindex $rings $chain]
+        if {![llength $ring] || ![is_meta [lindex $ring end]]} continue
+        set plain [lsearch -all [lmap entry $ring { is_meta $entry }] 0]
+        if {[llength $plain]} {
+            set index [lindex $plain end]
+            lset rings $chain [concat [lreplace $ring $index $index] [list [lindex $ring $index]]]
+            continue
+        }
+        for {set distance 1} {$distance < $scan_chains} {incr distance} {
+            set donor ""
+            foreach other [list [expr {$chain - $distance}] [expr {$chain + $distance}]] {
+                if {$other < 0 || $other >= $scan_chains} continue
+                set donor_ring [lindex $rings $other]
+                set donor_plain [lsearch -all [lmap entry $donor_ring { is_meta $entry }] 0]
+                if {[llength $donor_plain] >= 2} { set donor $other; break }
+            }
+            if {$donor eq ""} continue
+            set index [lindex $donor_plain 0]
+            lset rings $chain [concat $ring [list [lindex $donor_ring $index]]]
+            lset rings $donor [lreplace $donor_ring $index $index]
+            break
+        }
+        if {[is_meta [lindex $rings $chain end]]} { error "scan: chain $chain ends its ring part on a synchronizer's first stage" }
+    }
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set core [lindex $cores $chain]
     set half [expr {[llength $core] / 2}]
     set order [concat \
-        [meta_not_last [lsort -real -index 1 $ring]] \
+        [lindex $rings $chain] \
         [lsort -real -increasing -index 2 [lrange $core 0 [expr {$half - 1}]]] \
         [lsort -real -decreasing -index 2 [lrange $core $half end]]]
     lappend chains [meta_not_last $order]
