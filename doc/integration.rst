@@ -447,3 +447,44 @@ The chains hold 11,405 scan flops in all, 712 or 713 a chain. The shift
 bench of R24 checked every chain with 4,099 bits over 969 cycles of 10 ns
 and no mismatch. The hand-off's margin table (``margins.rst``) is that of
 R24's own build, whose correlation and margin test passed.
+
+14. Release 1.4
+===============
+
+Release 1.4 is revision 2 in two speed grades from one RTL: ``vrd`` with
+``clk`` at 0.952 ns and ``vrd_1200`` at 0.833 ns. Both have the outline,
+pins, macros, port budgets in nanoseconds, ring and shift clocks, resets
+and registers of release 1.3, and software cannot tell them apart. Each
+grade's views are built into its own folder, ``build/vrd/handoff/`` and
+``build/vrd_1200/handoff/``, with the same file names. The views of
+``vrd_1200`` are timed at 0.833 ns, so its Liberty arcs and its
+``vrd_func.sdc`` serve only a top that clocks the block at 1.2 GHz. The
+``vrd`` views serve 1.05 GHz and any slower clock. The power of the
+faster grade is given in the README and in run R27.
+
+The RTL copies the read selects per byte lane, 160 flops more, so both
+grades hold 11,560 scan flops. The chains of the routed netlists of run
+R27, as the scan shift simulation found them, are given in the table
+below.
+
+=====  ==============  ==============  =====  ==============  ==============
+Chain  ``vrd_1200``    ``vrd``         Chain  ``vrd_1200``    ``vrd``
+=====  ==============  ==============  =====  ==============  ==============
+0      722, true       722, true       8      720, true       722, true
+1      723, inverted   723, inverted   9      724, true       723, inverted
+2      722, true       722, true       10     723, inverted   722, true
+3      723, inverted   723, inverted   11     723, inverted   723, inverted
+4      722, true       722, true       12     722, true       722, true
+5      723, inverted   723, inverted   13     723, inverted   723, inverted
+6      722, true       722, true       14     722, true       722, true
+7      723, inverted   723, inverted   15     723, inverted   723, inverted
+=====  ==============  ==============  =====  ==============  ==============
+
+The shift bench of R27 checked every chain with no mismatch, 4,120 bits
+over 980 cycles of 10 ns on ``vrd_1200`` and 4,104 bits over 979 cycles
+on ``vrd``. The hand-off of ``vrd`` carries the margin table of its own
+sign-off build, whose margin test passed. The hand-off of ``vrd_1200``
+was not written, because its margin test missed at global route (README,
+open points). The correlation of both builds missed its limits, so the
+global-route figures of the tables are less exact than the limits aim
+for.

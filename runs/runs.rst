@@ -52,6 +52,15 @@ R22    ``ddcd9ff``  extraction, 24 builds   -1.0     -1.0   not     not kept  0 
        ``2b3be67``                          +156.5   to 0
 R23    ``3531faf``  sign-off, PASS          +86.3    0      +17.9   2         0      7,892        ``R23_release_1_3.rst``
 R24    ``5c70e08``  release, PASS           +85.0    0      +18.1   2         0      7,944        ``R23_release_1_3.rst``
+R25    ``0c5a20e``  extraction, 2 builds,   +17.3    0      not     13, 25    0      8,238 and    ``R25_speed_grade_placement.rst``
+                    trials                  and             kept                     8,403
+                                            +55.7
+R26    ``687d7b5``  extraction, 16 builds   +3.9     0      +11.0   not kept  0      8,148 to     ``R26_margin_builds.rst``
+       and                                  to              to                       8,491
+       ``2a946c8``                          +134.8          +18.3
+R27    ``ecda615``  sign-off, PASS (both    +15.5    0      +7.4    20, 17    0      8,301 and    ``R27_release_1_4.rst``
+                    grades)                 and             and                      8,257
+                                            +73.8           +17.4
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -59,6 +68,9 @@ figures are those of the ECO block (``build/vrd_eco``) as the sign-off
 command read them. Its overflow is not kept, since the ECO routes only the
 changed nets incrementally. R21 also rebuilt release 1.1, with the figures
 of R19.
+
+R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
+and R26 span both grades, whose periods differ (0.833 and 0.952 ns).
 
 R22 holds the builds of revision 2 that led to the flow of release 1.3.
 R23 was a first closing run, whose power missed its target and whose
@@ -69,11 +81,12 @@ Both are recorded in ``R23_release_1_3.rst``.
 ================
 
 The setup margin of each stage, from synthesis to global route, and the
-hold margin of global route are derived in the plan (sections 9.4 and 9.5)
-from the four builds of R18 and stand in ``flow/settings.tcl``. Release 1.0
+hold margin of global route are derived in the plan (sections 9.4, 9.5
+and 12.5), since release 1.4 from the builds of R26 for each grade, and
+stand in ``flow/grades/GRADE.tcl``. Release 1.0
 took its margins from builds R10 and R13. ``make correlation`` tests every stage against it
 on the final block's extraction, and writes the figures to
-``build/vrd/reports/margins.rst``. The figures of the closing run are
+``build/GRADE/reports/margins.rst``. The figures of the closing run are
 given in its record.
 
 3. RTL freeze
