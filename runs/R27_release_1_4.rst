@@ -15,7 +15,20 @@ SIGNOFF_GRADES="vrd_1200 vrd"`` on an empty build of a clean clone of
 layouts side by side, then ran each grade's own checks and sign-off in
 turn, the faster grade first. Both sign-off runs passed and renewed their
 grade's rows of ``runs/signoff.csv``, which the release commit ``b6796f4``
-holds. The release runs did not follow in the session: ``signoff run signoff/vrd_1200.toml --release`` was started on the build from a checkout of ``b6796f4`` and had not finished when this record was written, and ``signoff run signoff/vrd.toml --release`` was not run. The run took 78 minutes.
+holds. The run took 78 minutes. ``signoff run signoff/vrd_1200.toml --release``
+followed on the same build from a checkout of ``b6796f4`` (30 minutes)
+and ended with SIGNOFF FAIL, 29 passed, record 18 of 18, with the fault
+check failed at 7 of 9:
+
+::
+
+    error low_placement_margin: the command fails without the fault
+    error low_route_hold_margin: the command fails without the fault
+
+Both faults plant a margin below its optimism and need a margin test that
+passes without them, and this build's margin test misses at global route
+(section 2). ``signoff run signoff/vrd.toml --release`` was not run, for
+lack of time.
 
 An earlier closing run of ``087e9e4`` (the same flow but for the scan
 stitching) had passed sign-off on ``vrd`` and failed ``vrd_1200`` on the
@@ -145,7 +158,8 @@ target, 33.27 mW of it in the macros.
   (hold at the output ports 2.51 ps under the project's constraints,
   limit 2.0 ps), as in the earlier closing run; its views were written.
 - ``vrd`` misses its power target (section 4).
-- No release run of either grade finished (section 1).
+- The release run of ``vrd_1200`` failed its fault check (7 of 9), and
+  that of ``vrd`` was not run (section 1).
 
 6. Covers of the speed grade review
 ===================================

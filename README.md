@@ -45,10 +45,13 @@ on sign-off's crossing check, which the scan stitching of `ecda615` mends
 that the build reads. The command then ended with failure, as it must, because the global-route
 correlation missed its limits on both grades, the margin test missed on
 `vrd_1200` and the hand-off check failed on `vrd` (open points).
-`signoff run signoff/vrd_1200.toml --release` was started on the same
-build from a checkout of `b6796f4` and had not finished when this was
-committed, and `signoff run signoff/vrd.toml --release` was not run, so
-release 1.4 has no release run yet (open points).
+`signoff run signoff/vrd_1200.toml --release` followed on the same
+build from a checkout of `b6796f4` and ended with SIGNOFF FAIL: 29 checks
+passed, record 18 of 18, and faults 7 of 9, because the two margin faults
+(`low_placement_margin`, `low_route_hold_margin`) need a margin test that
+passes without them, and the build's own test misses at global route.
+`signoff run signoff/vrd.toml --release` was not run for lack of time
+(open points).
 
 ## Targets
 
@@ -147,11 +150,13 @@ release 1.3's power rise is traced. What stays open is listed below.
   because the reference pin that stands for the mean clock arrival
   arrives early by that much at hold. The views were written; the check
   stays failed and `make signoff` names it.
-- Release 1.4 has no release run. `signoff run signoff/vrd_1200.toml
-  --release` was started on the build of R27 and had not finished when
-  this was committed, and `signoff run signoff/vrd.toml --release` was not
-  run, for lack of time. Both grades passed the whole sign-off run of R27,
-  and `vrd`'s identical layout passed it in the earlier closing run too.
+- Release 1.4 has no passing release run. `signoff run
+  signoff/vrd_1200.toml --release` on the build of R27 failed only its
+  fault check, 7 of 9 faults, since the two margin faults cannot be shown
+  where the margin test already misses (the point above). `signoff run
+  signoff/vrd.toml --release` was not run, for lack of time. Both grades
+  passed the whole sign-off run of R27, and `vrd`'s identical layout
+  passed it in the earlier closing run too.
 - The port copies of the core reset's last synchronizer stage (SG-3) fail
   sign-off's crossing check and were taken out. The one flop gates both
   ports; they met 0.833 ns on every build of both grades, by +32.5 ps at
