@@ -55,6 +55,13 @@ set clock_trunk_step   100.0
 set clock_max_skew     80
 set clock_insertion    350
 
+# The tree reaches a clock gate ahead of the registers behind it, by the
+# gate's delay and the buffer levels below. Until the tree is built, each
+# gate's clock pin takes that lead as a latency of its own, by the number of
+# registers that it gates: up to 64, up to 300, more (the means of both
+# grades' trees, the plan, section 12.6).
+set clock_gate_lead {64 65 300 95 1000000 125}
+
 # Routing. Capacity taken off each layer at global route, the lowest
 # layers most because pin access crowds them. With 0.5 on M2 and 0.3 on M3,
 # 18 gcell edges overflowed; these leave none.
@@ -66,6 +73,14 @@ set layer_adjustment {
     M6 0.15
     M7 0.15
 }
+
+# Long nets of the latest paths at global route, by the distance between
+# their pins and the slack of the worst endpoints, keep the next track free
+# on M2 to M7 (the plan, section 12.7)
+set late_net_length  20.0
+set late_net_ends    2000
+set late_net_spacing {M1 *1 M2:M7 *3 M8:M9 *1}
+
 # Each flavour's own fillers, since the rows keep the implant of their cells
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

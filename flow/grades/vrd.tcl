@@ -5,34 +5,46 @@
 # Sourced by flow/settings.tcl when the build's VRD_GRADE is vrd. The period
 # itself stands in the constraints (flow/constraints/vrd_timing.sdc).
 
-# Setup margins, ps: how far each stage's slack may stand above the
-# extracted slack of the same endpoint. Each is the largest worst optimism
-# of the stage over the 1,000 worst extracted endpoints, clock-gate enables
-# included, of four builds of this flow with placer seeds 2 to 5, rounded
-# up to 5 ps (the plan, sections 9.4 and 12.5, run R26). The sign-off build
-# uses seed 1. Synthesis takes its margin as uncertainty, the repairs as
-# their target. Floorplan and global placement repair no timing, so theirs
-# are only tested.
+# ----------------------------------------------------------------------------
+#  Repair targets
+# ----------------------------------------------------------------------------
+
+# Setup slack in ps that each repair leaves at its own stage. Synthesis
+# takes its target as uncertainty. The targets are release 1.4's margins,
+# fixed here apart from the margins below: lower ones after detailed
+# placement and the tree saved 0.05 mW and cost the functional paths
+# 60 ps (the plan, section 12.6, run R28). Global route repairs to the goal
+# plus the 60 ps of optimism that the stage may keep.
+set setup_target(synth)        210
+set setup_target(detail_place) 200
+set setup_target(cts)          120
+set setup_target(groute)       120
+set setup_target(eco)          0
+
+# Setup slack that the block keeps at sign-off, the figure of release 1.0
+# rounded up
+set setup_goal                 60
+
+# Hold slack in ps that the hold repairs leave at FF over the functional
+# and both test modes. The ECO repairs on the extraction itself, which
+# sign-off reads alike (the plan, section 9.5).
+set hold_target(cts)    20
+set hold_target(groute) 20
+set hold_target(eco)    0
+
+# ----------------------------------------------------------------------------
+#  Stage margins
+# ----------------------------------------------------------------------------
+
+# How far each stage's slack may stand above the extracted slack of the
+# same endpoint, tested on every build and never used to build it (the
+# plan, section 12.5)
 set setup_margin(synth)        210
 set setup_margin(floorplan)    405
 set setup_margin(place)        185
 set setup_margin(detail_place) 200
 set setup_margin(cts)          120
 set setup_margin(groute)       60
-set setup_margin(eco)          0
 
-# Setup slack that the block keeps at sign-off, the figure of release 1.0
-# rounded up. Global route repairs to its margin plus this goal, so that an
-# endpoint that meets the margin test ends at least this far from failing.
-set setup_goal                 60
-
-# Hold margins, ps, at FF over the functional and both test modes. Global
-# route's is release 1.3's, above the largest worst optimism of the same
-# four builds over the routed block's 1,000 worst hold endpoints (7.5 ps,
-# run R26). The tree takes the same, since its hold is repaired again at
-# global route. The ECO repairs on the extraction itself, which sign-off
-# reads alike (the plan, section 9.5).
 set hold_margin(cts)    20
 set hold_margin(groute) 20
-set hold_margin(eco)    0
-

@@ -92,14 +92,43 @@ proc set_layers {} {
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
+# Clock pins of the integrated clock gates, each with its lead over the
+# registers behind it
+proc clock_gate_leads {} {
+    set leads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        set sinks [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        foreach {most lead} $::clock_gate_lead {
+            if {$sinks <= $most} break
+        }
+        lappend leads [sta::db_to_sta_pin [$inst findITerm CLK]] $lead
+    }
+    return $leads
+}
+
+proc apply_clock_gate_leads {} {
+    foreach {pin lead} [clock_gate_leads] { set_clock_latency [expr {-$lead}] $pin }
+}
+
+proc remove_clock_gate_leads {} {
+    foreach {pin lead} [clock_gate_leads] { unset_clock_latency $pin }
+}
+
 # Behind the tree a stage sets ::clock_tree_built first, so that the port
-# budgets follow the clock arrivals
+# budgets follow the clock arrivals. Before it, the clock gates take their
+# leads, which the timer would apply over a built tree too.
 proc load_stage {stage {corners SS}} {
     read_views $corners
     read_db $::build_dir/$stage.odb
     set_mode flow
     read_sdc $::sdc_file
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    } else {
+        apply_clock_gate_leads
+    }
     set_wire_values
     set_layers
 }
@@ -172,8 +201,7 @@ proc repair_end {step} {
 # outputs, macro inputs and the enables of the integrated clock gates, whose
 # gating checks sign-off times too. Where FF is loaded as well, the worse of
 # the two is written, which is SS's at every endpoint that is near failing.
-proc write_slack {stage} {
-    file mkdir $::build_dir/slack
+proc setup_endpoints {} {
     set endpoints [concat [all_registers -data_pins] [all_outputs]]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -189,6 +217,12 @@ proc write_slack {stage} {
             if {![get_property $pin is_register_clock]} { lappend endpoints $pin }
         }
     }
+    return [lsort -unique $endpoints]
+}
+
+proc write_slack {stage} {
+    file mkdir $::build_dir/slack
+    set endpoints [setup_endpoints]
     set file [open $::build_dir/slack/$stage.tsv w]
     foreach pin [lsort -unique $endpoints] {
         set slack [get_property $pin slack_max]

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 8_detail_place {SS FF}
 mark_cells
 
+# The tree's own timing replaces the planned leads of the clock gates
+remove_clock_gate_leads
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -326,11 +329,11 @@ add_test_modes
 estimate_parasitics -placement
 report_corner_slack "before repair" stdout
 repair_begin
-repair_timing -setup -setup_margin $setup_margin(cts) {*}$::env(VRD_PLACED_REPAIR_OPTIONS)
+repair_timing -setup -setup_margin $setup_target(cts) {*}$::env(VRD_PLACED_REPAIR_OPTIONS)
 repair_end "setup, sizing"
 note_added_cells "setup repair"
 repair_begin
-repair_hold $hold_margin(cts) $setup_margin(cts)
+repair_hold $hold_target(cts) $setup_target(cts)
 repair_end "hold"
 note_added_cells "hold repair"
 detailed_placement

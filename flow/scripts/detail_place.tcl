@@ -57,7 +57,7 @@ puts "port buffers: $added added by insert_buffer, [llength $unbuffered] ports l
 detailed_placement
 estimate_parasitics -placement
 repair_begin
-repair_timing -setup -setup_margin $setup_margin(detail_place) {*}$::env(VRD_PLACED_REPAIR_OPTIONS)
+repair_timing -setup -setup_margin $setup_target(detail_place) {*}$::env(VRD_PLACED_REPAIR_OPTIONS)
 repair_end "setup, sizing"
 note_added_cells "setup repair"
 detailed_placement

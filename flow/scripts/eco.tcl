@@ -35,7 +35,7 @@ set setup_worst [expr {min([worst_slack_at SS max], [worst_slack_at FF max])}]
 set hold_worst [worst_hold]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
 
-if {$setup_worst >= 0 && $hold_worst >= $hold_margin(eco)} {
+if {$setup_worst >= 0 && $hold_worst >= $hold_target(eco)} {
     puts "eco: nothing violates, the routed block is kept as it is"
     write_eco
     exit 0
@@ -67,9 +67,9 @@ foreach net [$block getNets] { set pins_before([$net getName]) [net_pins $net] }
 # each change is a new or resized cell
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin(eco) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_target(eco) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 note_added_cells "setup repair"
-repair_hold $hold_margin(eco) $setup_margin(eco)
+repair_hold $hold_target(eco) $setup_target(eco)
 note_added_cells "hold repair"
 
 # Cells that kept their size are locked, so only new and resized cells move

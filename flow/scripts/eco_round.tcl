@@ -275,7 +275,7 @@ if {$round > 0} {
     set setup_worst [expr {min([worst_slack_at SS max], [worst_slack_at FF max])}]
     set hold_worst [worst_hold]
     puts [format "eco round %d: extracted worst setup %.1f ps, worst hold %.1f ps" $round $setup_worst $hold_worst]
-    if {$setup_worst >= $setup_goal && $hold_worst >= $hold_margin(eco)} {
+    if {$setup_worst >= $setup_goal && $hold_worst >= $hold_target(eco)} {
         puts "eco round $round: the targets are met, nothing to repair"
         set file [open $eco_dir/met w]
         puts $file "round [expr {$round - 1}] setup $setup_worst hold $hold_worst"
@@ -316,7 +316,7 @@ report_corner_slack "eco round $round before repair" stdout
 repair_timing -setup -setup_margin $setup_goal -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 note_added_cells "eco setup repair"
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin(groute) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_target(groute) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 set_dont_use $hold_buffers
 note_added_cells "eco hold repair"
 legalize

@@ -8,6 +8,7 @@ read_views
 read_verilog $::env(VRD_NETLIST)
 link_design vrd
 read_sdc $sdc_file
+apply_clock_gate_leads
 set_wire_values
 
 # ----------------------------------------------------------------------------
