@@ -40,12 +40,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The synthesis margin of the flow's settings comes on top of the
+# The synthesis target of the flow's settings comes on top of the
 # uncertainty, and is taken out again for the slack table, which holds the
 # stage's own estimate
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 set_dont_use $hold_buffers
-set ::stage_margin $setup_margin(synth)
+set ::stage_margin $setup_target(synth)
 read_sdc -read_dir /opt/signoff $sdc
 
 # ----------------------------------------------------------------------------
