@@ -171,6 +171,18 @@ $(BUILD)/reports/margins.passed: $(STAMP)/correlation.md5
 
 $(foreach stage,$(CORRELATED),$(eval $(BUILD)/slack/$(stage).tsv: $(if $(filter 1_synth,$(stage)),$(BUILD)/synth/vrd.v,$(BUILD)/$(stage).odb)))
 
+# Nets of the 1,000 worst extracted paths, global-route estimate against
+# extraction, for the run records
+NET_ERROR := $(BUILD)/reports/net_error
+.PHONY: net-error
+net-error: $(BUILD)/slack/12_extracted.tsv $(TECH)/tech.mk
+	@mkdir -p $(NET_ERROR)
+	sort -k2,2g $(BUILD)/slack/12_extracted.tsv | head -n 1000 | cut -f1 > $(NET_ERROR)/ends.txt
+	VRD_STAGE=11_route VRD_ENDS=$(NET_ERROR)/ends.txt VRD_OUT=$(NET_ERROR) \
+	    $(call run_layout,flow/checks/net_error.tcl) > $(LOGS)/net_error.log 2>&1
+	python3 flow/checks/net_error.py --dir $(NET_ERROR) --extracted-spef $(BUILD)/spef/11_route.SS.spef \
+	    --tech-mk $(TECH)/tech.mk --report $(BUILD)/reports/net_error.txt --tsv $(BUILD)/reports/net_error.tsv
+
 # The same test on the tables at hand, with nothing rebuilt
 .PHONY: margin-test
 margin-test:
