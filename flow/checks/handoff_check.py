@@ -25,8 +25,8 @@ CHECKS = Path(__file__).resolve().parent
 OPTIMISM_PS = 1.0
 PESSIMISM_PS = 15.0
 
-# The hand-off SDC picks each budget's reference pin over three corners,
-# the project's constraints at the one corner read here
+# One hand-off SDC serves every corner, while sign-off reads the project's
+# constraints one corner a session and picks each reference pin afresh
 SDC_SLACK_PS = 2.0
 
 SLEWS_PS = (0, 40)
@@ -167,9 +167,9 @@ class Sessions:
             raise Failure(f"{name}: {tool} stopped (exit {result.returncode}), see {log}: {tail}")
         return text
 
-    def sta(self, name, script, settings):
-        settings = {"threads": self.threads, **settings}
-        command = ["sta", "-no_init", "-no_splash", "-threads", str(self.threads), "-exit", str(CHECKS / script)]
+    def sta(self, name, script, settings, tool="sta"):
+        settings = {"threads": self.threads, "lefs": [], **settings}
+        command = [tool, "-no_init", "-no_splash", "-threads", str(self.threads), "-exit", str(CHECKS / script)]
         return self.run(name, command, settings)
 
 
@@ -349,53 +349,67 @@ def endpoint_slacks(path):
     return slacks
 
 
-def check_mode(report, sessions, tech, handoff, constraints, mode):
-    common = {"libs": tech["LIBS_SS"] + tech["MACRO_LIBS"], "netlist": handoff / "vrd.v",
-              "spef": handoff / "vrd.SS.spef"}
-    logs = {}
-    for source, sdc in (("handoff", handoff / f"vrd_{mode}.sdc"), ("project", constraints / f"{mode}.sdc")):
-        logs[source] = sessions.sta(f"{mode}.{source}", "handoff_modes.tcl",
-                                    {**common, "sdc": sdc, "out": sessions.work / f"{mode}.{source}"})
+def check_mode(report, sessions, tech, handoff, constraints, mode, corners):
+    # The hand-off SDC as the top reads it, in sta; the project's constraints
+    # as sign-off reads them, in openroad with the LEFs. Each corner has a
+    # session of its own.
     work = sessions.work
+    lefs = tech["TECH_LEF"] + tech["CELL_LEFS"] + tech["MACRO_LEFS"]
+    logs = {}
+    for corner in corners:
+        common = {"libs": tech[f"LIBS_{corner}"] + tech["MACRO_LIBS"], "netlist": handoff / "vrd.v",
+                  "spef": handoff / f"vrd.{corner}.spef"}
+        logs[corner] = sessions.sta(f"{mode}.{corner}.handoff", "handoff_modes.tcl",
+                                    {**common, "sdc": handoff / f"vrd_{mode}.sdc",
+                                     "out": work / f"{mode}.{corner}.handoff"})
+        sessions.sta(f"{mode}.{corner}.project", "handoff_modes.tcl",
+                     {**common, "lefs": lefs, "sdc": constraints / f"{mode}.sdc",
+                      "out": work / f"{mode}.{corner}.project"}, tool="openroad")
+    first = corners[0]
 
     # Read on the netlist, as the top would
-    faults = [f"read_sdc: {line}" for line in complaints(logs["handoff"], "read_sdc")]
-    faults += [f"matches nothing: {query}" for query in (work / f"{mode}.handoff.queries.txt").read_text().splitlines()]
-    report.verdict(f"sdc_{mode}_reads", faults, "read on vrd.v with the SS libraries: no warning, no unmatched object")
+    faults = [f"read_sdc: {line}" for line in complaints(logs[first], "read_sdc")]
+    faults += [f"matches nothing: {query}" for query in (work / f"{mode}.{first}.handoff.queries.txt").read_text().splitlines()]
+    report.verdict(f"sdc_{mode}_reads", faults, f"read on vrd.v with the {first} libraries: no warning, no unmatched object")
 
     # The same constraints as the project's, but for the reference pins
-    handed = normal_statements(work / f"{mode}.handoff.written.sdc")
-    project = normal_statements(work / f"{mode}.project.written.sdc")
+    handed = normal_statements(work / f"{mode}.{first}.handoff.written.sdc")
+    project = normal_statements(work / f"{mode}.{first}.project.written.sdc")
     faults = [f"only in the hand-off: {line[:100]}" for line in (handed - project).elements()]
     faults += [f"missing from the hand-off: {line[:100]}" for line in (project - handed).elements()]
     exceptions = sum(count for line, count in handed.items()
                      if line.split()[0] in ("set_max_delay", "set_min_delay", "set_false_path",
                                             "set_multicycle_path", "set_disable_timing", "set_case_analysis"))
+    picked = "; ".join(f"{corner} {reference_pins(work / f'{mode}.{corner}.project.written.sdc')}" for corner in corners)
     report.verdict(f"sdc_{mode}_same", faults,
                    f"{sum(handed.values())} statements equal to those of {mode}.sdc as the timer holds them, "
                    f"{exceptions} of them exceptions and case analysis; reference pins "
-                   f"{reference_pins(handoff / f'vrd_{mode}.sdc')} against {reference_pins(work / f'{mode}.project.written.sdc')}")
+                   f"{reference_pins(handoff / f'vrd_{mode}.sdc')} against {picked}")
 
-    # Every endpoint timed alike
-    handed = endpoint_slacks(work / f"{mode}.handoff.endpoints.tsv")
-    project = endpoint_slacks(work / f"{mode}.project.endpoints.tsv")
-    # The timer lists some untimed pins as endpoints in one session only
+    # Every endpoint timed alike at every corner
     faults = []
-    worst = [0.0, 0.0]
-    for name in sorted(set(handed) | set(project)):
-        for side in (0, 1):
-            first = handed[name][side] if name in handed else None
-            second = project[name][side] if name in project else None
-            if (first is None) != (second is None):
-                faults.append(f"{name}: {'setup' if side == 0 else 'hold'} timed by one file only")
-            elif first is not None:
-                gap = abs(first - second)
-                worst[side] = max(worst[side], gap)
-                if gap > SDC_SLACK_PS:
-                    faults.append(f"{name}: {'setup' if side == 0 else 'hold'} slack {first:.2f} against {second:.2f} ps")
+    worst = {}
+    for corner in corners:
+        handed = endpoint_slacks(work / f"{mode}.{corner}.handoff.endpoints.tsv")
+        project = endpoint_slacks(work / f"{mode}.{corner}.project.endpoints.tsv")
+        worst[corner] = [0.0, 0.0]
+        # The timer lists some untimed pins as endpoints in one session only
+        for name in sorted(set(handed) | set(project)):
+            for side in (0, 1):
+                first_slack = handed[name][side] if name in handed else None
+                second_slack = project[name][side] if name in project else None
+                if (first_slack is None) != (second_slack is None):
+                    faults.append(f"{corner} {name}: {'setup' if side == 0 else 'hold'} timed by one file only")
+                elif first_slack is not None:
+                    gap = abs(first_slack - second_slack)
+                    worst[corner][side] = max(worst[corner][side], gap)
+                    if gap > SDC_SLACK_PS:
+                        faults.append(f"{corner} {name}: {'setup' if side == 0 else 'hold'} slack "
+                                      f"{first_slack:.2f} against {second_slack:.2f} ps")
+    figures = ", ".join(f"{corner} {setup:.2f} and {hold:.2f}" for corner, (setup, hold) in worst.items())
     report.verdict(f"sdc_{mode}_slack", faults,
-                   f"{len(handed)} endpoints at SS: setup within {worst[0]:.2f} ps, hold within {worst[1]:.2f} ps "
-                   f"of the project's constraints (limit {SDC_SLACK_PS:.1f})")
+                   f"{len(handed)} endpoints at each corner, setup and hold within {figures} ps of the "
+                   f"project's constraints (limit {SDC_SLACK_PS:.1f})")
 
 
 # ----------------------------------------------------------------------------
@@ -636,7 +650,7 @@ def main():
         if "sdc" in parts:
             for mode in arguments.modes:
                 check_sdc_text(report, handoff, mode, ports)
-                check_mode(report, sessions, tech, handoff, arguments.constraints, mode)
+                check_mode(report, sessions, tech, handoff, arguments.constraints, mode, arguments.corners)
         if "views" in parts:
             kept, left_out = view_constraints(handoff / "vrd_func.sdc", arguments.work / "views.sdc")
             drivers = sum(line.startswith("set_driving_cell") for line in left_out)

@@ -2,11 +2,14 @@
 #  handoff_modes.tcl    One mode's constraints read on the routed netlist
 # ============================================================================
 
-# Run in sta by handoff_check.py, which names the session's files in a
-# settings file
+# Run by handoff_check.py, in sta or openroad, which names the session's
+# files in a settings file
 source $::env(VRD_CHECK_SESSION)
 sta::set_thread_count $threads
 
+# The LEFs tell the constraints which cells are macros, which openroad
+# leaves out of the mean clock arrival as sign-off does
+foreach lef $lefs { read_lef $lef }
 foreach lib $libs { read_liberty $lib }
 read_verilog $netlist
 link_design vrd
