@@ -4,12 +4,15 @@
 
 set vrd_mode func
 set vrd_case_analysis 0
-source [file join [file dirname [info script]] vrd_timing.sdc]
 
 # test_mode is left free, so the core clock would also reach the ring domain
 # through the clock mux at the functional period. That leg is cut here and
-# timed at the shift period in the shift mode.
+# timed at the shift period in the shift mode. It is cut before the port
+# budgets are set, or their reference register can be a ring register that
+# clk reaches only through that leg, and the budgets then count from the
+# clock source (placer seed 4 of run R29).
 set_disable_timing -from A1 -to Y [get_cells u_ring_clock_mux.u_mux]
+source [file join [file dirname [info script]] vrd_timing.sdc]
 
 # scan_en and test_mode move only in test mode, where clk runs at the shift
 # period, so their paths are bounded to 40% of that period, as the scan
