@@ -30,7 +30,9 @@ for grade in $grades; do
     mkdir -p "$work/src" "$work/build"
     git -C "$root" archive HEAD | tar -x -C "$work/src"
     ln -s ../build "$work/src/build"
-    ( cd "$work/src" && make -k GRADE="$grade" PLACE_SEED="$seed" THREADS=2 flow > "$work/flow.log" 2>&1
+    ( set +e
+      cd "$work/src"
+      make -k GRADE="$grade" PLACE_SEED="$seed" THREADS=2 flow > "$work/flow.log" 2>&1
       echo "$grade seed $seed: make ended with $?" > "$work/status.txt" ) &
   done
 done
