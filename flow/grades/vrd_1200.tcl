@@ -34,14 +34,19 @@ set hold_target(eco)    0
 # ----------------------------------------------------------------------------
 
 # How far each stage's slack may stand above the extracted slack of the
-# same endpoint, tested on every build and never used to build it (the
-# plan, section 12.5)
-set setup_margin(synth)        170
-set setup_margin(floorplan)    365
-set setup_margin(place)        155
-set setup_margin(detail_place) 225
-set setup_margin(cts)          175
-set setup_margin(groute)       60
+# same endpoint, tested on every build and never used to build it. Each is
+# the one-sided tolerance bound (mean plus 3.188 standard deviations, 95%
+# of builds at 95% confidence) of the stage's worst optimism over the
+# 1,000 worst extracted endpoints in eight builds of this flow with placer
+# seeds 2 to 9, rounded up to 5 ps (the plan, section 12.5, run R29). The
+# sign-off build uses seed 1. The tree's hold is repaired again at global
+# route, so its hold margin is reported, not tested.
+set setup_margin(synth)        275
+set setup_margin(floorplan)    385
+set setup_margin(place)        215
+set setup_margin(detail_place) 235
+set setup_margin(cts)          255
+set setup_margin(groute)       65
 
-set hold_margin(cts)    15
-set hold_margin(groute) 15
+set hold_margin(cts)    10
+set hold_margin(groute) 10
