@@ -150,10 +150,14 @@ Each SDC holds one sign-off mode and stands alone. It was written in
 OpenROAD after the mode's project constraints had been read on the final DEF
 with the SPEF of all three corners and propagated clocks, so every port
 budget is a number with a reference pin, and the file holds no ``source``
-line and no procedure call. The reference pin of each clock is the register
-nearest the mean arrival at all three corners. Sign-off picks one at each
-corner, and the hand-off check of R19 found every endpoint at SS within
-1.40 ps of the project's constraints. Each driver names the cell
+line and no procedure call. Sign-off reads the project's constraints one
+corner at a time and picks, at each corner, the register nearest the mean
+arrival. The reference pin of each clock in the hand-off SDC is the
+register whose early and late arrivals lie nearest those of sign-off's
+register at all three corners, since a hold budget counts from the early
+arrival and a setup budget from the late one. The hand-off check compares
+every endpoint at SS, TT and FF with the project's constraints read as
+sign-off reads them (section 11). Each driver names the cell
 alone, so that each corner's library supplies it. The contents of the two
 files are given in the table below.
 

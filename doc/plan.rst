@@ -441,7 +441,10 @@ about 10% heavier than extraction, and its slack missed the correlation
 by a mean bias of -8.5 ps on two placements. The factor was taken where
 the mean error of the placements crossed zero (run R18, section 1). It is
 a fit to this block's routing, and a block routed much more densely would
-need it taken again.
+need it taken again. The assumption of a free track holds on average but
+not on the long buses, which the router packs on adjacent tracks. Since
+release 1.5 the long nets of the latest paths are given a rule that keeps
+the next track free (section 12.7).
 
 9.4 Setup margins
 -----------------
@@ -482,16 +485,18 @@ Global route        +27     +45     +40     +38     55
 ==================  ======  ======  ======  ======  ======
 
 The margins stand in the grade's file under ``flow/grades`` as
-``setup_margin(STAGE)``, and those of release 1.4 are derived in section
-12.5. Synthesis adds its margin to the setup uncertainty, and the repairs
-of detailed placement and clock tree take theirs as the setup slack to
-reach. Up to release 1.3 these two repairs changed a few cells at a time,
-and on placement wires they changed none (run R22). Since release 1.4
-they resize cells over every endpoint under the target (section 12.3).
-Global route repairs to its margin plus the block's setup goal of 60 ps,
-the sign-off figure of release 1.0 rounded up, so that an endpoint that
-meets its margin test ends at least 60 ps from failing. Floorplan and
-global placement repair no timing, so their margins are tested only.
+``setup_margin(STAGE)``, and those of release 1.5 are derived in section
+12.5. Up to release 1.4 synthesis added its margin to the setup
+uncertainty and the repairs took theirs as the slack to reach, so a
+raised margin changed the next builds. Since release 1.5 the repairs take
+targets of their own (``setup_target(STAGE)``, section 12.6), and the
+margins are tested only. Up to release 1.3 the repairs after detailed
+placement and after the tree changed a few cells at a time, and on
+placement wires they changed none (run R22). Since release 1.4 they
+resize cells over every endpoint under the target (section 12.3). Global
+route repairs to the block's setup goal of 60 ps, the sign-off figure of
+release 1.0 rounded up, plus the 60 ps of optimism that the stage may
+keep. Floorplan and global placement repair no timing.
 Synthesis times unbuffered nets by fan-out with ideal clocks, and the
 floorplan stage times the netlist before placement with almost no wire,
 which is why both lie so far from extraction.
@@ -883,7 +888,7 @@ period from the build (``flow/constraints/vrd_timing.sdc``), and the
 sign-off configuration of the faster grade names
 ``flow/constraints/func_1200.sdc``. Each grade's stage margins and setup
 goal stand in its own file, ``flow/grades/vrd.tcl`` or
-``flow/grades/vrd_1200.tcl``.
+``flow/grades/vrd_1200.tcl``, with its repair targets.
 
 The setup repairs after detailed placement and after the tree now resize
 cells, each within its threshold voltage, over every endpoint under the
@@ -910,39 +915,122 @@ cells of the faster grade, which gives 50.7 mW.
 12.5 Stage margins of both grades
 ---------------------------------
 
-The margins of both grades rest on four builds of the flow as it is
-signed, with placer seeds 2 to 5 (run R26), since the repairs after
-detailed placement and after the tree now change cells. Each is the
-largest worst optimism of the stage over the 1,000 worst extracted setup
-endpoints other than scan inputs, clock-gate enables included, rounded up
-to 5 ps. The table below gives the worst optimism of each build in ps and
-the margin written from it.
+The margins of each grade rest on eight builds of the signed flow
+(``85eae2f``, whose build inputs differ from the release's only in the
+margins), with placer seeds 2 to 9,
+at 2 threads, one work tree each (run R29). Seeds 2 to 5 were built first.
+Since no build reads a margin (section 12.6), building them again would
+have repeated them exactly, so the second round took seeds 6 to 9. Each
+build's worst optimism per stage is taken as the margin test takes it,
+over the 1,000 worst extracted setup endpoints other than scan inputs,
+clock-gate enables included, and at global route over the routed block's
+1,000 worst hold endpoints in every mode at FF.
 
-==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-Stage               vrd_1200                                vrd
-------------------  --------------------------------------  --------------------------------------
-\                   Seed 2  Seed 3  Seed 4  Seed 5  Margin  Seed 2  Seed 3  Seed 4  Seed 5  Margin
-==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-Synthesis           +140    +129    +104    +170    170     +173    +169    +166    +207    210
-Floorplan           +356    +344    +307    +364    365     +388    +373    +381    +402    405
-Global placement    +121    +129    +154    +154    155     +180    +140    +167    +142    185
-Detailed placement  +162    +145    +166    +222    225     +179    +128    +195    +154    200
-Clock tree          +75     +90     +170    +108    175     +117    +83     +113    +63     120
-Global route        +44     +42     +48     +59     60      +56     +47     +59     +57     60
-Global route, hold  +13     +6      +5      +4      15      +8      +6      +5      +4      20
-==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+The largest of a few builds is no bound for the next few. In release 1.4
+every repeat build of ``vrd`` went over a margin taken that way (run R26).
+Each margin is therefore the one-sided normal tolerance bound of the
+eight builds, the mean plus 3.188 standard deviations, which covers 95%
+of further builds with 95% confidence. It is never below the largest
+build, and it is rounded up to 5 ps (``flow/checks/margin_basis.py``). The
+tables below give the worst optimism of each build in ps, first for
+``vrd`` and then for ``vrd_1200``.
 
-Every margin of release 1.3 but the floorplan's and the hold margin stood
-below the new builds' optimism on the 1.05 GHz grade, mostly at the
-clock-gate enables, which the stage tables now hold and which placement
-times without the tree's early clock at the gate. All were raised to the
-basis. The 1.05 GHz grade keeps its hold margin of 20 ps, above its basis
-of 7.5 ps. The faster grade's hold margin comes from its own builds. The
-four builds of each grade were then repeated once with the raised margins
-(run R26), and their result is given in that record.
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ====  ====  ======
+Stage               Seed 2  Seed 3  Seed 4  Seed 5  Seed 6  Seed 7  Seed 8  Seed 9  Mean  S.d.  Margin
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ====  ====  ======
+Synthesis           +257    +220    +210    +217    +207    +215    +135    +122    +198  46    345
+Floorplan           +379    +324    +332    +341    +327    +323    +260    +271    +319  38    445
+Global placement    +206    +170    +198    +160    +180    +163    +126    +155    +170  25    250
+Detailed placement  +189    +166    +207    +182    +173    +166    +172    +143    +175  19    240
+Clock tree          +155    +142    +180    +148    +178    +142    +119    +58     +140  39    265
+Global route        +35     +57     +52     +50     +35     +39     +41     +33     +43   9     75
+Global route, hold  +5      +5      +5      +6      +8      +8      +5      +6      +6    1     15
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ====  ====  ======
 
-The setup repairs after detailed placement and after the tree take their
-stage's margin as their target, as before, and global route takes its
-margin plus the grade's setup goal: 60 ps for the 1.05 GHz grade, whose
-target at SS is +58.5 ps, and 10 ps for the faster grade, whose target is
-0 ps on every seed.
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ====  ====  ======
+Stage               Seed 2  Seed 3  Seed 4  Seed 5  Seed 6  Seed 7  Seed 8  Seed 9  Mean  S.d.  Margin
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ====  ====  ======
+Synthesis           +103    +170    +137    +140    +168    +210    +154    +206    +161  36    275
+Floorplan           +219    +290    +259    +259    +286    +319    +280    +316    +279  33    385
+Global placement    +184    +143    +167    +128    +151    +130    +147    +160    +151  19    215
+Detailed placement  +199    +202    +180    +163    +192    +196    +166    +167    +183  16    235
+Clock tree          +118    +156    +179    +144    +188    +191    +150    +194    +165  28    255
+Global route        +40     +52     +40     +34     +28     +39     +30     +35     +37   8     65
+Global route, hold  +6      +5      +8      +4      +5      +5      +5      +6      +6    1     10
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ====  ====  ======
+
+The clock-gate leads (section 12.6) took the enables out of the largest
+optimisms after placement, but the margins before the tree stayed wide.
+Synthesis times unbuffered nets, the floorplan stage has almost no wire,
+and placement times long nets with the M2 and M3 average wire, so these
+stages remain coarse predictors. Global route's margin of 75 ps on
+``vrd`` lies above the 60 ps that its repair target allows for, so an
+endpoint may end up to 15 ps below the goal of 60 ps. The sign-off
+target of +58.5 ps is then held by the sign-off run itself, not by the
+margin. The hold margins are the tree's as well. The tree's hold is
+repaired again at global route, so it is reported but not tested.
+
+Every build of ``vrd_1200`` met 0 ps after extraction, by +3.7 ps at the
+least (seed 7). The correlation limits held on the seed-1 build of each
+grade (section 12.7), and on none of the sixteen margin builds: p95 of
+18.3 to 28.3 ps and bias of +2.3 to +7.5 ps on ``vrd``, and 22.2 to
+31.6 ps and -2.5 to +2.9 ps on ``vrd_1200`` (run R29).
+
+12.6 Clock-gate enables and repair targets
+------------------------------------------
+
+The built tree reaches each integrated clock gate ahead of the registers
+behind it, by the gate's delay and the buffer levels below it. Placement
+timed the enables with an ideal clock, so its stage tables read them up
+to 164 ps better than extraction. The layout tool's own repairs time
+enables against a tree to come, but the slack that it reports does not,
+so the tables and the repairs disagreed. Until the tree is built, each
+gate's clock pin therefore takes a latency of its own, the mean lead of
+its class on the seed-1 trees of both grades (run R28), as listed in the
+table below. Both the repairs and the tables read it, and the tree stage
+removes it before it builds the tree.
+
+========================  =================  ===========================
+Registers behind a gate   Lead (latency)     Measured, both grades
+========================  =================  ===========================
+Up to 64                  65 ps              33 to 97 ps, mean 65 to 70
+65 to 300                 95 ps              90 to 126 ps, mean 97 to 98
+More than 300             125 ps             120 to 132 ps, mean 126 to 128
+========================  =================  ===========================
+
+The repairs take targets (``setup_target(STAGE)`` and
+``hold_target(STAGE)``) that are set apart from the stage margins, so a
+margin no longer moves the builds that test it. The targets are release
+1.4's margins. Targets after detailed placement and after the tree of the
+setup goal plus the stage's 95th-percentile optimism were tried (run R28,
+130 and 95 ps for ``vrd``). The sizing repair after detailed placement
+then resized nearly as many cells (7,936 against 8,099), since it takes
+every endpoint under its target and most lay far under either, and power
+fell by only 0.05 mW. The hold repair after the tree then spent the scan
+paths' setup slack, and the functional paths ended 60 ps lower. What the
+later stages need is therefore the slack of release 1.4's targets. Global
+route keeps its target of the setup goal plus 60 ps, because it is the
+last repair before routing and the routed ECO repairs only to 0 ps.
+
+12.7 Late long nets
+-------------------
+
+The wire estimates take a neighbour on every second track (section 9.3).
+The detailed router packs parallel nets on adjacent tracks, and the buses
+from the lane muxes over the inner banks to the scorer, and within the
+scorer, are parallel by nature. Nets of 40 um and more on M4 to M7 carried
+up to 75% more capacitance after extraction than in the estimate, nearly
+all of it coupling, and three quarters of the error of the 50 worst
+endpoints lay on them (run R28).
+
+At global route, after the first route, every signal net of 20 um or more
+between its pins, with no rule of its own, whose driver lies on a path no
+better than the 2,000th worst endpoint, gets a rule that triples the
+spacing on M2 to M7, which keeps the next track free. The block is routed
+again with the rule before the repairs. Nets that the repairs add or make
+late get it before their routes are brought up to date at the end of the
+repair. The rule spans M2 and M3 too, because with those left plain the
+global router took the ruled nets there with detours, where the detailed
+router did not (run R28, trial T1). About 1,400 nets of ``vrd`` and 2,500
+of ``vrd_1200`` get the rule. The thresholds come from the tables of run
+R28 and were set once.

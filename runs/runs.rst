@@ -61,6 +61,12 @@ R26    ``687d7b5``  extraction, 16 builds   +3.9     0      +11.0   not kept  0 
 R27    ``ecda615``  sign-off, PASS (both    +15.5    0      +7.4    20, 17    0      8,301 and    ``R27_release_1_4.rst``
                     grades)                 and             and                      8,257
                                             +73.8           +17.4
+R28    ``5f613a9``  extraction, 2 builds    +14.4    0      not     11 to 36  0      not kept     ``R28_correlation_trace.rst``
+       to           and 5 trials            and             kept
+       ``7a0d150``                          +58.3
+R29    ``85eae2f``  extraction, 16 builds   +3.7     0      +11.3   not kept  0      not kept     ``R29_margin_builds.rst``
+                                            to              to
+                                            +98.3           +18.2
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -70,7 +76,9 @@ changed nets incrementally. R21 also rebuilt release 1.1, with the figures
 of R19.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
-and R26 span both grades, whose periods differ (0.833 and 0.952 ns).
+and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28
+and R29 do the same for release 1.5. The setup of R28 is that of the
+seed-1 builds of its last trial.
 
 R22 holds the builds of revision 2 that led to the flow of release 1.3.
 R23 was a first closing run, whose power missed its target and whose
@@ -82,7 +90,7 @@ Both are recorded in ``R23_release_1_3.rst``.
 
 The setup margin of each stage, from synthesis to global route, and the
 hold margin of global route are derived in the plan (sections 9.4, 9.5
-and 12.5), since release 1.4 from the builds of R26 for each grade, and
+and 12.5), since release 1.5 from the builds of R29 for each grade, and
 stand in ``flow/grades/GRADE.tcl``. Release 1.0
 took its margins from builds R10 and R13. ``make correlation`` tests every stage against it
 on the final block's extraction, and writes the figures to
