@@ -492,3 +492,39 @@ was not written, because its margin test missed at global route (README,
 open points). The correlation of both builds missed its limits, so the
 global-route figures of the tables are less exact than the limits aim
 for.
+
+15. Release 1.5
+===============
+
+Release 1.5 keeps the RTL, outline, pins, macros, port budgets and
+registers of release 1.4 in both grades, and the views keep their file
+names. Both grades' hand-offs are written now, each with the margin table
+of its own release build, whose correlation and margin test passed (run
+R30). ``make handoff-check`` passed all 21 items on each grade. The
+stand-alone SDCs match the project's constraints, read as sign-off reads
+them, within the figures of the table below, in ps at SS, TT and FF.
+
+=================  ===================================  ===================================
+View               ``vrd_1200``, setup and hold         ``vrd``, setup and hold
+=================  ===================================  ===================================
+``vrd_func.sdc``   0.65/0.71, 0.63/0.77, 0.55/0.28      0.37/0.09, 0.23/0.42, 0.36/0.45
+``vrd_shift.sdc``  0.64/0.85, 0.06/0.24, 0.89/0.63      0.55/0.24, 0.02/0.02, 0.53/0.49
+=================  ===================================  ===================================
+
+The reference registers of the two files are given in the table below.
+Sign-off picks its own at each corner, and the check names them in its
+report.
+
+=========================  ===============================================  ===============================================
+Clock                      ``vrd_1200``                                     ``vrd``
+=========================  ===============================================  ===============================================
+``clk``, func              ``u_scorer.g_tile[2].u_tile_scorer.history_d[39]``  ``u_scorer.g_tile[2].u_tile_scorer.period_s5[11]``
+``ring_clk``, func         ``u_cdc.ring_frame[15]``                         ``u_cdc.config_snapshot[13]``
+``clk``, shift             ``u_verifier.verify_done``                       ``u_grower.settle_read[13]``
+=========================  ===============================================  ===============================================
+
+The chains of both grades have 722 or 723 flops, true and inverted in
+turn from chain 0 (true), and the shift bench of R30 checked 4,104 bits
+over 979 cycles of 10 ns on each with no mismatch. The ports' Liberty
+arcs of ``vrd`` were at most 0.23 ps looser and 13.19 ps tighter than the
+netlist at SS, within the check's 1 ps and 15 ps.
