@@ -178,7 +178,7 @@ Fault                       Planted input                                       
                             SLVT twins until SLVT is five points over its limit.
 ``slow_clock_leaf``         The clock buffer that drives the most registers (64)         ``FAIL clock_insertion``
                             swapped for ``HB1xp67_ASAP7_75t_R`` in the routed database.
-``slow_ring_branch``        The buffer behind the ring clock mux swapped for             ``FAIL core_to_ring hold at FF``
+``slow_ring_branch``        Every buffer behind the ring clock mux swapped for           ``FAIL core_to_ring hold at FF``
                             ``HB1xp67_ASAP7_75t_R``, so that the ring registers are
                             clocked late in scan capture.
 ``low_placement_margin``    The detailed-placement margin in ``flow/settings.tcl``       ``FAIL margins``
@@ -415,6 +415,15 @@ step of the closing run read 99.8% of lines and 99.5% of branches.
 
 The scan shift run and the four-state reset check passed on the routed
 netlist of each grade in the closing run (run R30).
+
+The first release run of ``vrd`` in R30 failed the fault check at
+``slow_ring_branch``: the capture-timing recheck passed on the planted
+copy. The tree of that build feeds the ring domain from two buffers at
+the clock mux, and the fault had swapped only the last one found, which
+drives one leaf. The fault now swaps every buffer behind the mux
+(``44cb700``). On a copy of that build the recheck then reported core to
+ring hold at -74.2 ps at FF and failed, and both grades' release runs
+were repeated with it.
 
 7. Not covered
 ==============

@@ -127,10 +127,12 @@ T4's tables show the nets of 40 um and more on the worst paths at -0.24
 to +1.27 ps a path, and the 50 worst endpoints' share on those nets fell
 from +24.2 to +6.0 ps (``vrd``) and from +18.9 to +10.4 ps
 (``vrd_1200``). Ruled nets read 0.11 fF/um in the estimate and 0.12 fF/um
-extracted, of which 0.04 fF/um is coupling. Global route overflowed by
-11 to 27 tracks over the adjusted capacity at the end of each stage, with
-free tracks on all of them, as release 1.4 did (11). Detailed route
-ended with no violation, and the routed length rose 1.8%.
+extracted, of which 0.04 fF/um is coupling. At the end of the stage, global
+route left 35 gcell edges of ``vrd`` and 266 of ``vrd_1200`` (289 tracks)
+over the adjusted capacity, all with free tracks, against 11 and 14 in
+release 1.4. The rise is the incremental update at the end of the repair,
+which routes the newly ruled nets around the others. Detailed route ended
+with no violation on both, and the routed length rose 1.8% on ``vrd``.
 
 4. Clock-gate enables and repair targets
 ========================================

@@ -61,12 +61,15 @@ R26    ``687d7b5``  extraction, 16 builds   +3.9     0      +11.0   not kept  0 
 R27    ``ecda615``  sign-off, PASS (both    +15.5    0      +7.4    20, 17    0      8,301 and    ``R27_release_1_4.rst``
                     grades)                 and             and                      8,257
                                             +73.8           +17.4
-R28    ``5f613a9``  extraction, 2 builds    +14.4    0      not     11 to 36  0      not kept     ``R28_correlation_trace.rst``
+R28    ``5f613a9``  extraction, 2 builds    +14.4    0      not     35, 266   0      not kept     ``R28_correlation_trace.rst``
        to           and 5 trials            and             kept
        ``7a0d150``                          +58.3
 R29    ``85eae2f``  extraction, 16 builds   +3.7     0      +11.3   not kept  0      not kept     ``R29_margin_builds.rst``
                                             to              to
                                             +98.3           +18.2
+R30    ``6ec8c6c``  release, PASS (both     +14.3    0      +13.9   266, 25   0      8,480 and    ``R30_release_1_5.rst``
+                    grades)                 and             and                      8,281
+                                            +61.3           +17.6
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -77,7 +80,7 @@ of R19.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
 and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28
-and R29 do the same for release 1.5. The setup of R28 is that of the
+and R29 do the same for release 1.5, and R30 signs both off. The setup of R28 is that of the
 seed-1 builds of its last trial.
 
 R22 holds the builds of revision 2 that led to the flow of release 1.3.
