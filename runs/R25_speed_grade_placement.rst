@@ -115,6 +115,6 @@ margins were still those of release 1.3. A scorer path of ``vrd``, for
 example, read +204.9 ps at global route and +155.9 ps extracted: three
 long nets from the lane mux to the tile scorer carried 35 to 42% more
 capacitance after extraction than in the global-route estimate. The
-kit's extraction rules as the estimate (laypnr's forecast) moved the bias
+kit's extraction rules as the estimate (the layout tool's forecast) moved the bias
 to -5.3 ps (``vrd``) and -9.1 ps (``vrd_1200``) with a p95 error of 25.5
 and 37.3 ps, and were not taken.

@@ -152,8 +152,8 @@ More                   5      124 / 128 / 130 120 / 126 / 132
 
 Placement timed the enables with an ideal clock, so the stage tables read
 them 66 to 164 ps better than extraction after placement on ``vrd``. The
-layout tool's repairs already time enables against a tree to come
-(``LPN-0037``), but the slack it reports does not, so the repairs and the
+layout tool's repairs already time enables against a tree to come, as
+its log states, but the slack it reports does not, so the repairs and the
 tables disagreed. Until the tree is built, each gate's clock pin now takes
 its class's mean lead as a latency (65, 95, 125 ps), which both the
 repairs and the tables read. In T4 no enable is among the 20 largest
