@@ -1031,6 +1031,6 @@ again with the rule before the repairs. Nets that the repairs add or make
 late get it before their routes are brought up to date at the end of the
 repair. The rule spans M2 and M3 too, because with those left plain the
 global router took the ruled nets there with detours, where the detailed
-router did not (run R28, trial T1). About 1,400 nets of ``vrd`` and 2,500
+router did not (run R28, trial T1). About 1,600 nets of ``vrd`` and 2,500
 of ``vrd_1200`` get the rule. The thresholds come from the tables of run
 R28 and were set once.
