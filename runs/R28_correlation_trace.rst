@@ -185,7 +185,36 @@ their gates (the tile scorers' 5,656 and the coincidence line buffers'
 0.86 mW, of which the select copies draw 0.34 mW. Gating all of them
 could not recover the 1.1 mW that ``vrd`` misses by.
 
-6. Not checked
+6. Before and after
+===================
+
+The seed-1 builds of release 1.4's flow (equal to R27's) and of T4 are
+compared in the table below with release 1.3 (R24, ``vrd`` only). Stage
+figures are each repair's worst setup after it at SS, scan inputs
+included, from ``reports/STAGE.repairs.txt``. Setup and hold are the
+flow's extracted figures, functional mode at SS and every mode at FF.
+The trials ran no other mode or corner, and sign-off did not judge them
+(R30 gives the release build's sign-off figures by mode and corner).
+
+===============================  ==========  ==============  ==============  ==============  ==============
+Figure                           vrd, R24    vrd, 1.4        vrd, T4         1200, 1.4       1200, T4
+===============================  ==========  ==============  ==============  ==============  ==============
+After detailed placement (ps)    not kept    +129.2          +66.1           -10.0           -46.7
+After the tree (ps)              not kept    +55.4           +61.6           -92.9           -36.9
+After global route (ps)          not kept    +62.7           +54.5           +0.8            +28.0
+Setup extracted (ps)             +85.0 [#]_  +70.7           +58.3           +8.2            +14.4
+Hold extracted, FF (ps)          +18.1 [#]_  +17.3           +17.6           +12.9           +13.9
+Correlation p95 / bias (ps)      15.5/+3.0   23.1/+5.0       14.0/+4.2       25.1/+3.8       18.1/+0.6
+Worst global-route optimism      not kept    +54.7           +22.2           +70.4           +33.0
+Resized DP / CTS / GR sizing     0/0/2,319   8,099/3,332/    8,874/2,805/    287/6,722/      10,121/3,681/3
+                                             369             428             941
+Power (mW)                       46.72       47.595          47.616          50.58 (R27)     50.694
+===============================  ==========  ==============  ==============  ==============  ==============
+
+.. [#] sign-off figures of R24.
+.. [#] sign-off figure of R24 at FF.
+
+7. Not checked
 ==============
 
 Seeds other than 1 were not traced. The rule's thresholds (20 um, the
