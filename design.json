@@ -18,6 +18,7 @@
     "rtl/vrd_verifier.sv",
     "rtl/vrd_desc_out.sv",
     "rtl/vrd_frame_ctrl.sv",
+    "rtl/vrd_revision.sv",
     "rtl/vrd_ring_node.sv",
     "rtl/vrd_cdc.sv",
     "rtl/vrd.sv"

@@ -240,11 +240,19 @@ module vrd_ring_node #(
     end
   end
 
+  // Bits 7:0 of ID_VALUE record the revision that the tie cells of
+  // u_revision hold today; the answer reads them from the cells.
+  logic [7:0] revision;
+
+  vrd_revision u_revision (
+    .revision (revision)
+  );
+
   logic [31:0] answer_value;
 
   always_comb begin
     case (in_addr)
-      ADDR_ID:          answer_value = ID_VALUE;
+      ADDR_ID:          answer_value = {ID_VALUE[31:8], revision};
       ADDR_GEOMETRY:    answer_value = geometry_value;
       ADDR_LAG_MASK:    answer_value = lag_mask_value;
       ADDR_SCORE:       answer_value = score_value;
