@@ -34,6 +34,12 @@ foreach {name value} [split $params "=,"] {
 }
 read_rtl -top vrd {*}$parameter_words $rtl_files
 
+# The revision byte is built once with its own ports, and each bit gets a
+# tie cell of its own, so that a metal change can rewire one bit and the ID
+# read still reads all eight nets
+set_keep_hierarchy -in_place vrd_revision
+set_tie_cells -per_port
+
 # Registers keep their names and polarity for the equivalence check and the
 # sign-off rtl check, which can follow neither merged nor inverted flops.
 set_register_policy keep
@@ -47,6 +53,9 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 set_dont_use $hold_buffers
 set ::stage_margin $setup_target(synth)
 read_sdc -read_dir /opt/signoff $sdc
+
+# Constants must not cross the border of the revision byte
+set_dont_touch [get_cells u_ring_node.u_revision]
 
 # ----------------------------------------------------------------------------
 #  Build
