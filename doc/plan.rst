@@ -1034,3 +1034,15 @@ global router took the ruled nets there with detours, where the detailed
 router did not (run R28, trial T1). About 1,600 nets of ``vrd`` and 2,500
 of ``vrd_1200`` get the rule. The thresholds come from the tables of run
 R28 and were set once.
+
+A ruled net takes two tracks of the global router. Over the inner bank
+columns M6 is the only layer that crosses, since the macros block M1 to M4
+and M5 and M7 run vertically. On some placements more late nets cross a
+column than its M6 tracks can hold with the rule, and the router sent
+them round the column. The incremental update at the end of the repair
+then sent the nets beside them round as well, 1,076 nets across the
+columns on seed 4 of ``vrd_1200`` (run R31). A ruled net whose route with
+the rule is longer than 1.25 times its plain route plus 10 um therefore
+loses the rule, and the block is routed once more before the repairs.
+The nets that the repairs add or make late get the rule only where their
+pins do not lie on both sides of a macro.

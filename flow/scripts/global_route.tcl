@@ -28,7 +28,42 @@ report_corner_slack "routed" stdout
 # router took them there, where the detailed router did not.
 create_ndr -name late_space -spacing $late_net_spacing
 
-proc space_late_nets {} {
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+
+# Pins on both sides of a macro, within its height
+proc crosses_macro {xs ys} {
+    set left   [tcl::mathfunc::min {*}$xs]
+    set right  [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top    [tcl::mathfunc::max {*}$ys]
+    foreach box $::macro_boxes {
+        if {$left < [$box xMin] && $right > [$box xMax] && $bottom < [$box yMax] && $top > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Length of each signal net's global route in um, from its guides
+proc route_lengths {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set lengths [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set length 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+        dict set lengths [$net getName] [expr {$length / double($dbu)}]
+    }
+    return $lengths
+}
+
+proc space_late_nets {{skip_crossing 0}} {
     set slacks {}
     foreach pin [setup_endpoints] {
         set slack [get_property $pin slack_max]
@@ -39,6 +74,7 @@ proc space_late_nets {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set spaced 0
     set spaced_length 0.0
+    set crossing 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
         set driver ""
@@ -57,17 +93,44 @@ proc space_late_nets {} {
         if {$span < $::late_net_length} continue
         set slack [get_property [sta::db_to_sta_pin $driver] slack_max]
         if {$slack eq "" || $slack > $late_slack} continue
+        if {$skip_crossing && [crosses_macro $xs $ys]} {
+            incr crossing
+            continue
+        }
         assign_ndr -ndr late_space -net [$net getName]
         incr spaced
         set spaced_length [expr {$spaced_length + $span}]
     }
     puts [format "late nets: %d more nets of %.0f um or more at %.1f ps or less, %.0f um between their pins" \
         $spaced $::late_net_length $late_slack $spaced_length]
+    if {$skip_crossing} { puts "late nets: $crossing across a macro left plain" }
     return $spaced
 }
 
+set plain_lengths [route_lengths]
 space_late_nets
 global_route -congestion_report_file $build_dir/reports/10_groute.congestion.rpt -verbose
+
+# A ruled net that the router sent round loses the rule, and the block is
+# routed again. The macros block M1 to M4, and M5 and M7 run vertically, so
+# M6 is the only layer across a bank column. Where more ruled nets had to
+# cross a column than its M6 tracks could hold, the router sent hundreds
+# round it, up to 270 um for a 40 um net, and the estimate read their long
+# runs on M3 and M5 where the detailed router took M7.
+set sent_round 0
+dict for {name length} [route_lengths] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getNonDefaultRule] eq "NULL" || ![dict exists $plain_lengths $name]} continue
+    set plain [dict get $plain_lengths $name]
+    if {$length > 1.25 * $plain + 10.0} {
+        $net setNonDefaultRule NULL
+        incr sent_round
+    }
+}
+puts "late nets: $sent_round sent round with the rule, left plain"
+if {$sent_round} {
+    global_route -congestion_report_file $build_dir/reports/10_groute.congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 report_corner_slack "routed, late nets spaced" stdout
 
@@ -101,9 +164,12 @@ detailed_placement
 # The repairs' new nets, and the nets that they made late, get the rule
 # before the routes are brought up to date. Those that no repair touched
 # keep their routes, since routing the whole block again moved long nets
-# onto M3 with detours that the detailed router did not take.
+# onto M3 with detours that the detailed router did not take. Those across
+# a macro stay plain, because the update routes them one by one round the
+# others. Ruled, they took the nets beside them the long way too, over
+# 1,000 nets across the bank columns on one build.
 estimate_parasitics -global_routing
-space_late_nets
+space_late_nets 1
 global_route -end_incremental
 check_placement -verbose
 
