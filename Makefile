@@ -109,11 +109,11 @@ $(BUILD)/$(2).odb: $(STAMP)/$(2).md5
 $(1): $(BUILD)/$(2).odb
 endef
 
-$(eval $(call layout_stage,floorplan,2_floorplan,floorplan,$(BUILD)/synth/vrd.v))
+$(eval $(call layout_stage,floorplan,2_floorplan,floorplan,$(BUILD)/synth/vrd.v flow/scripts/spares.tcl))
 $(eval $(call layout_stage,tapcell,3_tapcell,tapcell,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,grid,4_grid,grid,$(BUILD)/3_tapcell.odb))
 $(eval $(call layout_stage,scan-swap,5_scan_swap,scan_swap,$(BUILD)/4_grid.odb))
-$(eval $(call layout_stage,place,6_place,global_place,$(BUILD)/5_scan_swap.odb))
+$(eval $(call layout_stage,place,6_place,global_place,$(BUILD)/5_scan_swap.odb flow/scripts/spares.tcl))
 $(eval $(call layout_stage,scan-stitch,7_scan_stitch,scan_stitch,$(BUILD)/6_place.odb))
 $(eval $(call layout_stage,detail-place,8_detail_place,detail_place,$(BUILD)/7_scan_stitch.odb))
 $(eval $(call layout_stage,cts,9_cts,cts,$(BUILD)/8_detail_place.odb))
@@ -327,7 +327,7 @@ handoff-fault: $(HANDOFF)/MANIFEST.txt
 	python3 tests/faults/liberty_arc.py $(HANDOFF) $(BUILD)/handoff_fault $(BUILD)/reports/handoff_fault.txt -- \
 	    $(HANDOFF_CHECK) --work $(BUILD)/handoff_fault_check --corners SS --only views
 
-flow: final correlation check cell-count
+flow: final correlation check cell-count spare-check
 
 # ----------------------------------------------------------------------------
 #  Checks
@@ -385,6 +385,38 @@ $(eval $(call equivalence,equivalence,$(BUILD)/7_scan_stitch.v))
 $(eval $(call equivalence,equivalence_final,$(FINAL)/vrd.v))
 
 check: $(BUILD)/reports/targets.txt
+
+# Spare groups and revision ties against the floorplan, once the tree is
+# built and on the final block. The report stays when the check fails;
+# only a pass leaves the mark.
+define spare_check
+$$(eval $$(call stamp,spares_$(1),flow/checks/spares.tcl flow/scripts/spares.tcl $(SCRIPTS) $(BUILD)/$(1).odb,))
+
+$(BUILD)/reports/spares.$(1).passed: $(STAMP)/spares_$(1).md5
+	@mkdir -p $(LOGS) $$(@D)
+	@rm -f $$@
+	VRD_STAGE=$(1) $$(call run_layout,flow/checks/spares.tcl) > $(LOGS)/spares.$(1).log 2>&1
+	touch $$@
+endef
+
+$(foreach stage,9_cts 13_eco,$(eval $(call spare_check,$(stage))))
+
+.PHONY: spare-check spare-check-fault
+spare-check: $(BUILD)/reports/spares.9_cts.passed $(BUILD)/reports/spares.13_eco.passed
+
+# The planted faults: a copy of the tree stage without the east channel's
+# groups and with bit 1 of the revision read from bit 0's tie, which the
+# check must fail on, naming both
+SPARE_FAULT := $(BUILD)/spare_fault
+spare-check-fault: $(BUILD)/9_cts.odb
+	@mkdir -p $(SPARE_FAULT) $(LOGS)
+	VRD_FAULT_ODB=$(SPARE_FAULT)/9_cts.odb $(call run_layout,tests/faults/spare_groups.tcl) > $(LOGS)/spare_fault.log 2>&1
+	@if VRD_STAGE=9_cts VRD_ODB=$(SPARE_FAULT)/9_cts.odb VRD_REPORT=$(SPARE_FAULT)/spares.txt \
+	    $(call run_layout,flow/checks/spares.tcl) > $(LOGS)/spare_fault_check.log 2>&1; then \
+	  echo "FAIL spare check passed on the planted faults"; exit 1; fi
+	@grep -E '^FAIL region east ' $(SPARE_FAULT)/spares.txt
+	@grep -E '^FAIL revision ' $(SPARE_FAULT)/spares.txt
+	@echo "spare check failed on both planted faults, as it must"
 equivalence: $(BUILD)/equivalence/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 
@@ -476,7 +508,7 @@ FORCE:
 # goes to the command. The sign-off runs even where an own check failed, and
 # the grade's target then ends with failure after it, naming the checks.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := final check cell-count $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
+OWN_CHECKS := final check cell-count spare-check $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
               capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist
 # Pattern rules do not serve phony targets, so grade-final-% stays off .PHONY
 .PHONY: signoff signoff-grade readme-picture

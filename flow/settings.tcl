@@ -29,6 +29,23 @@ set port_buffer        BUFx2_ASAP7_75t_R
 set hold_buffers       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffers_on_branch {HB1xp67_ASAP7_75t_R}
 
+# Spares. Groups go one pitch apart down each bank channel, in a row
+# below the trunk and on a grid over the centre, each searched for free
+# sites within spare_search of its point. Placement keeps twice the
+# trunk clearance, since the tap moves a little from global placement to
+# the tree. Limits are the largest Manhattan distance from a site of each
+# region to the nearest group.
+set spare_pitch          30.0
+set spare_strip_offset   9.0
+set spare_search         10.0
+set spare_trunk_clearance       3.0
+set spare_trunk_place_clearance 6.0
+set spare_distance_limit {west 30 east 30 strip 40 control 35 scorer 45}
+set spare_cell_cap       600
+set spare_area_cap       80.0
+set revision_cells       u_ring_node.u_revision/*
+set revision_tie_reach   2.0
+
 # Scan
 set scan_chains        16
 set scan_balance       0.02

@@ -50,9 +50,11 @@ ROWS = [
     "Hold cells to macro pins",
     "Hold cells to output ports",
     "Hold cells to logic inputs",
+    "Spare cells",
     "Placed cells",
     "Hold cells",
     "Cell area (um2)",
+    "Spare cell area (um2)",
     "Taps",
     "Fill",
 ]
@@ -217,7 +219,9 @@ def classify(cells, synthesized, added, macros, nets):
             counts["Fill"] += 1
             continue
         step = added.get(name)
-        if HOLD_CELL.match(master):
+        if name.startswith("spare_"):
+            row = "Spare cells"
+        elif HOLD_CELL.match(master):
             row = hold_target(name, cells, drivers, loads, macros) if nets is not None else "Hold cells to logic inputs"
         elif FLOP.match(master):
             row = "Flops"
@@ -288,6 +292,8 @@ def main():
             counts["Hold cells"] = sum(counts[row] for row in ROWS if row.startswith("Hold cells to"))
             counts["Cell area (um2)"] = sum(sizes[master] for master in cells.values()
                                             if master in sizes and not TAP.match(master) and not FILL.match(master))
+            counts["Spare cell area (um2)"] = sum(sizes[master] for name, master in cells.items()
+                                                  if name.startswith("spare_"))
             columns.append((title, counts))
     except (BadInput, KeyError, OSError) as fault:
         print(f"FAIL cell count: {fault}", file=sys.stderr)
@@ -298,7 +304,7 @@ def main():
     rows = []
     for row in ROWS:
         values = [counts[row] for _, counts in columns]
-        if row == "Cell area (um2)":
+        if row.endswith("(um2)"):
             rows.append([row] + [f"{value:,.1f}" for value in values])
         else:
             rows.append([row] + [f"{value:,}" for value in values])

@@ -248,4 +248,11 @@ set_io_pin_constraint -pin_names [concat [port_names ring_*] [port_names scan_en
     -region bottom:[expr {$core_x0 + 20.0}]-[expr {$core_x1 - 20.0}]
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 
+# ----------------------------------------------------------------------------
+#  Revision ties
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+keep_revision_ties
+
 save_stage 2_floorplan

@@ -17,4 +17,11 @@ estimate_parasitics -placement
 repair_design
 note_added_cells "design repair"
 
+# Spare groups and the revision ties, fixed before the scan stitch and
+# detailed placement
+source [file join [file dirname [info script]] spares.tcl]
+place_spare_groups
+place_revision_ties
+note_added_cells "spares"
+
 save_stage 6_place

@@ -32,7 +32,28 @@ proc draw_picture {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] eq "CORE"} { gui::highlight_inst [$inst getName] 5 }
+        if {[$master getType] ne "CORE"} continue
+        gui::highlight_inst [$inst getName] [expr {[string match spare_* [$inst getName]] ? 1 : 5}]
+    }
+
+    # Spare groups, each marked by a ring at its centre
+    array set group_box {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> group]} continue
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[info exists group_box($group)]} {
+            lassign $group_box($group) x0 y0 x1 y1
+            set corners [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        set group_box($group) $corners
+    }
+    foreach group [array names group_box] {
+        lassign $group_box($group) x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+        gui::add_label $x $y "O" center yellow 12
     }
 
     # Macro names without the escapes and the wrapper's own level, one

@@ -39,7 +39,7 @@ proc net_domain {net} {
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
