@@ -107,10 +107,23 @@ foreach inst [$block getInsts] {
 # gated branches unbalanced, about 200 ps apart. The tree's own cells are
 # barred from data paths only, so they are freed here.
 unset_dont_use [concat $clock_buffers $clock_inverters]
+
+# The builder stops on a dont_touch flop, so the spare flops are freed for
+# it alone. Their clock pins are tied low and reach no tree.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
 # Options of the layout tool's own, such as a skew bound, come from the
 # tool settings of the build
 clock_tree_synthesis -root_buf $clock_root_buffer \
     -buf_list [concat $clock_buffers $clock_inverters] {*}$::env(VRD_CTS_OPTIONS)
+
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
+puts "cts: [llength $spare_flops] spare flops kept again"
 
 # The builder also puts a root buffer on the port net, ahead of the trunk's
 # own first buffer. It adds a stage to every register's insertion delay and
@@ -336,6 +349,16 @@ repair_begin
 repair_hold $hold_target(cts) $setup_target(cts)
 repair_end "hold"
 note_added_cells "hold repair"
+
+# Where power binds the grade, setup slack beyond the target goes to slower
+# threshold voltages and smaller cells. It costs area, so a grade whose cell
+# area binds leaves it out (the plan, section 13).
+if {$power_recovery} {
+    repair_begin
+    repair_timing -recover_power 100 -setup_margin $setup_target(cts) -skip_remap -skip_pin_swap
+    repair_end "power recovery"
+    note_added_cells "setup repair"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
