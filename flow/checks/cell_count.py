@@ -85,14 +85,32 @@ def read_sizes(lef_files):
 
 
 def read_verilog_cells(path):
-    """Instances of a flat netlist, as name -> master"""
-    cells = {}
+    """Instances of a netlist, as name -> master. Cells of a kept module are
+    named as the layout names them, after the module's instance and a slash."""
     text = path.read_text()
-    for found in re.finditer(r"^\s*([A-Za-z][\w]*)\s+(\\\S+|[\w.\[\]$]+)\s*\(", text, re.M):
-        master, name = found.group(1), unescape(found.group(2))
-        if master in ("module", "input", "output", "wire", "inout", "assign"):
-            continue
-        cells[name] = master
+    modules = {}
+    for found in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+        body = {}
+        for cell in re.finditer(r"^\s*([A-Za-z][\w]*)\s+(\\\S+|[\w.\[\]$]+)\s*\(", found.group(2), re.M):
+            master, name = cell.group(1), unescape(cell.group(2))
+            if master in ("module", "input", "output", "wire", "inout", "assign"):
+                continue
+            body[name] = master
+        modules[found.group(1)] = body
+
+    def flatten(module, prefix):
+        cells = {}
+        for name, master in modules[module].items():
+            if master in modules:
+                cells.update(flatten(master, f"{prefix}{name}/"))
+            else:
+                cells[prefix + name] = master
+        return cells
+
+    tops = set(modules) - {master for body in modules.values() for master in body.values()}
+    if len(tops) != 1:
+        raise BadInput(f"{path}: {len(tops)} top modules")
+    cells = flatten(tops.pop(), "")
     if not cells:
         raise BadInput(f"{path}: no instances")
     return cells

@@ -226,7 +226,10 @@ set faults {}
 set lengths {}
 set seen 0
 set scan_flops 0
-foreach inst $cells { if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops } }
+# Spare flops stand in no chain
+foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
