@@ -14,8 +14,12 @@ read_db $build_dir/9_cts.odb
 set block [ord::get_db_block]
 
 set removed 0
+foreach net [$block getNets] {
+    if {[string match spare_east_*_tie [$net getName]]} { $net setDoNotTouch 0 }
+}
 foreach inst [$block getInsts] {
     if {![string match spare_east_* [$inst getName]]} continue
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
 }
