@@ -53,6 +53,3 @@ set setup_margin(groute)       75
 
 set hold_margin(cts)    15
 set hold_margin(groute) 15
-
-# Power recovery after the tree, on for the grade whose power limit binds
-set power_recovery 0

@@ -50,6 +50,3 @@ set setup_margin(groute)       65
 
 set hold_margin(cts)    10
 set hold_margin(groute) 10
-
-# Power recovery after the tree, on for the grade whose power limit binds
-set power_recovery 1

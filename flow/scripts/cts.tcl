@@ -349,16 +349,6 @@ repair_begin
 repair_hold $hold_target(cts) $setup_target(cts)
 repair_end "hold"
 note_added_cells "hold repair"
-
-# Where power binds the grade, setup slack beyond the target goes to slower
-# threshold voltages and smaller cells. It costs area, so a grade whose cell
-# area binds leaves it out (the plan, section 13).
-if {$power_recovery} {
-    repair_begin
-    repair_timing -recover_power 100 -setup_margin $setup_target(cts) -skip_remap -skip_pin_swap
-    repair_end "power recovery"
-    note_added_cells "setup repair"
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
