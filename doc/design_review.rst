@@ -169,6 +169,23 @@ SG-5   The flow's slack tables hold no clock-gate   serious   Every integrated c
        correlation and the margin test never see              the correlation and the margin test count      (runs R26 and R27).
        the bitmap buffer's gate (+7.8 ps at                   it.
        0.833 ns on the rebuild).
+SP-1   One 30 um grid misses a bank channel or      serious   Groups by region: a line down each 20 um       ``make spare-check``: count and largest
+       breaks the cap: both west columns fall                 bank channel, a row 9 um below the trunk, a    distance by region on both grades' builds
+       on bank halos, a half-pitch shift loses                grid over the centre at half density on the    (run R32); ``make spare-check-fault`` fails
+       the east channel, and a half-pitch row in              scorer array, limits by region in Manhattan    it on a copy without the east channel's
+       the strip lies on the trunk.                           distance, trunk and branch kept clear.         groups.
+SP-2   ``dont_touch`` spare flops stop the tree     serious   The tree stage clears ``dont_touch`` on the    Both grades' builds through the tree, with the
+       builder, so no build passes the tree                   spare flops just before the tree and sets it   check's count of spare flops after it (run
+       stage.                                                 again before its repairs.                      R32: 76 and 78 flops, all ``dont_touch``).
+SP-3   ``vrd`` met its cell area only with the      serious   The targets stay on the figures that the       Cell area and count of both grades' builds
+       spares out of the count (8,281.3 of                    checks use, spares included, within a cap of   (run R32: 8,229.1 and 8,455.1 um2, spares
+       8,300 um2, and 40 groups add 65 to                     600 cells and 80 um2; ``vrd`` recovers area    64.6 and 66.3 um2); sign-off's figures at the
+       76 um2).                                               or lists the overrun.                          closing run.
+SP-4   The revision byte does not survive           serious   ``vrd_revision`` kept with its ports and a     ``make spare-check`` (eight ties, byte 0x02,
+       synthesis and placement as eight ties:                 ``dont_touch`` instance, one tie per bit;      opposite ties within 2 um) on both grades;
+       one tie cell per value, constants                      ties and nets ``dont_touch`` from the          ``make spare-check-fault`` fails it where bit
+       passed over kept ports, and ties                       floorplan; an opposite tie beside each.        1 reads bit 0's tie; the equivalence proof of
+       re-made by the design repair.                                                                         the routed netlist.
 =====  ===========================================  ========  =============================================  ==============================================
 
 The lesser points were fixed in the grade's plan as well. The scan-in

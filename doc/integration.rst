@@ -515,16 +515,48 @@ The reference registers of the two files are given in the table below.
 Sign-off picks its own at each corner, and the check names them in its
 report.
 
-=========================  ===============================================  ===============================================
-Clock                      ``vrd_1200``                                     ``vrd``
-=========================  ===============================================  ===============================================
-``clk``, func              ``u_scorer.g_tile[2].u_tile_scorer.history_d[39]``  ``u_scorer.g_tile[2].u_tile_scorer.period_s5[11]``
-``ring_clk``, func         ``u_cdc.ring_frame[15]``                         ``u_cdc.config_snapshot[13]``
-``clk``, shift             ``u_verifier.verify_done``                       ``u_grower.settle_read[13]``
-=========================  ===============================================  ===============================================
+=========================  ====================================================  ====================================================
+Clock                      ``vrd_1200``                                          ``vrd``
+=========================  ====================================================  ====================================================
+``clk``, func              ``u_scorer.g_tile[2].u_tile_scorer.history_d[39]``    ``u_scorer.g_tile[2].u_tile_scorer.period_s5[11]``
+``ring_clk``, func         ``u_cdc.ring_frame[15]``                              ``u_cdc.config_snapshot[13]``
+``clk``, shift             ``u_verifier.verify_done``                            ``u_grower.settle_read[13]``
+=========================  ====================================================  ====================================================
 
 The chains of both grades have 722 or 723 flops, true and inverted in
 turn from chain 0 (true), and the shift bench of R30 checked 4,104 bits
 over 979 cycles of 10 ns on each with no mismatch. The ports' Liberty
 arcs of ``vrd`` were at most 0.23 ps looser and 13.19 ps tighter than the
 netlist at SS, within the check's 1 ps and 15 ps.
+
+16. Metal-only changes
+======================
+
+From release 1.6 the base layers of both grades hold spare cell groups and
+a metal-programmable revision byte (the plan, section 13). A change made
+in metal only can use the resources of the table below. No spare is in a
+scan chain, on a clock tree or in any view's timing, and the views of a
+released block do not change when a later metal change uses a spare,
+until that change is itself released with new views.
+
+==========================  ============================================  ===================================================
+Resource                    Where                                         Use
+==========================  ============================================  ===================================================
+Spare groups                38 (``vrd``) and 39 (``vrd_1200``) groups     2 scan flops, 2 NAND2, 2 NOR2, 2 inverters, AOI22,
+                            by region, ``spare_<region>_<index>_*``       OAI22, AO22, XOR2, a 4x buffer and a tie-low each
+Spare flops                 2 a group, RVT ``SDFHx1``, output QN only     a new state bit, linked by metal into the nearest
+                                                                          chain of its clock domain or listed as unscanned
+Hold delay                  a group's buffer and two inverters            about 34 ps at FF; a macro input needs two groups
+Revision byte of ``ID``     ties ``revision_bit_0`` to ``_7`` beside the  one connection moved from a bit's tie to the
+                            ring node's read logic, each with an          opposite tie ``spare_revision_N_tiehi`` or
+                            opposite tie within 2 um                      ``_tielo`` sets that bit
+==========================  ============================================  ===================================================
+
+A group has no tie-high, so a constant 1 takes one of its inverters.
+Every spare input is tied low by the group's own tie cell, which a change
+disconnects pin by pin, and every spare output is open. The spare cells
+and their tie nets are ``dont_touch`` in the layout database, so the
+change must clear the attribute on the cells it takes. The largest
+Manhattan distance from any site to the nearest group is 23 to 31 um in
+the bank channels, the strip and the control units, and 39 um over the
+scorer array (run R32).

@@ -562,11 +562,15 @@ when either test fails. The hand-off takes the margin table once the
 margin test has passed, and ``make signoff`` goes on where only the
 correlation missed its limits, and names that miss.
 
-Over the five builds of the signed flow the correlation met its limits in
-all five, with a p95 of 15.5 to 18.5 ps and a bias of +2.2 to +4.8 ps
-(run R22, round 6). While the resizing repair also swapped cells to a
-faster threshold voltage, the bias read +4.2 to +7.4 ps and met its limit
-in two builds of five (round 5).
+The correlation is a criterion of the sign-off build, which the release
+run judges. On other placer seeds it has not held since release 1.4. Over
+the five builds of the flow of release 1.3 it met its limits in all five
+(p95 15.5 to 18.5 ps, bias +2.2 to +4.8 ps, run R22, round 6). Over the
+sixteen margin builds of release 1.5 it met them in none (``vrd`` p95 18.3
+to 28.3 ps and bias +2.3 to +7.5 ps, ``vrd_1200`` p95 22.2 to 31.6 ps, run
+R29), and the two worst of those came to 20.3 and 19.7 ps at p95 with the
+detours of section 12.7 removed, with the bias above 5 ps (run R31). The
+miss stands in the open items.
 
 9.7 Repair at global route
 --------------------------
@@ -1046,3 +1050,147 @@ the rule is longer than 1.25 times its plain route plus 10 um therefore
 loses the rule, and the block is routed once more before the repairs.
 The nets that the repairs add or make late get the rule only where their
 pins do not lie on both sides of a macro.
+
+13. Spare cells and metal revision
+==================================
+
+A later change to the block after tape-out is made in metal only. The
+base layers therefore hold spare cell groups and a revision byte whose
+bits a metal change can set. Neither changes the function, the outline,
+the macros, the pins or the budgets.
+
+13.1 Spare groups
+-----------------
+
+Each group holds the cells of the table below, in the threshold voltage of
+the surrounding logic (RVT). One or two groups build a typical fix: an
+inverted or missing term, a changed compare, a mux select, a new status
+flop or a hold delay. The xp33 sizes of the kit are barred from the block
+for their drive, so the gates take the smallest sizes in use, and a group
+comes to 1.69 um2 in two rows of 6.3 um of sites in all.
+
+==================  =====  ==========================  =======================================
+Cell                Count  Master                      Use in a fix
+==================  =====  ==========================  =======================================
+Scan flop           2      ``SDFHx1_ASAP7_75t_R``      new state bit (output QN only)
+NAND2               2      ``NAND2xp5_ASAP7_75t_R``    two-input function with an inverter
+NOR2                2      ``NOR2xp67_ASAP7_75t_R``    two-input function with an inverter
+Inverter            2      ``INVxp67_ASAP7_75t_R``     polarity, a constant 1
+AOI22               1      ``AOI22xp5_ASAP7_75t_R``    and-or terms, enables
+OAI22               1      ``OAI22xp5_ASAP7_75t_R``    and-or terms, enables
+AO22                1      ``AO22x1_ASAP7_75t_R``      2:1 multiplexer with one inverter
+XOR2                1      ``XOR2xp5_ASAP7_75t_R``     compare, parity
+Buffer              1      ``BUFx4_ASAP7_75t_R``       longer reconnect, hold delay
+Tie-low             1      ``TIELOx1_ASAP7_75t_R``     ties the group's inputs
+==================  =====  ==========================  =======================================
+
+Every input of a group, the flops' clock, scan enable and scan input
+included, is tied low by the group's own tie cell, and every output is
+left open, so a group draws leakage only and no clock reaches it. The
+cells are named ``spare_<region>_<index>_<function>`` and their tie net
+``spare_<region>_<index>_tie``. Cells and tie nets are ``dont_touch``
+from creation to the GDS, so no repair, resizing, buffering or re-tying
+uses them. The tree builder stops on a ``dont_touch`` flop, so the tree
+stage clears the attribute on the spare flops just before the tree is
+built and sets it again before its repairs. The scan stitch skips every
+spare by name, and the scan target counts the chained flops without them.
+A spare flop used by a change joins the nearest chain of its own clock
+domain by metal (a ring-domain flop joins the ring part of a chain,
+behind its lockup latch), or is listed as unscanned. One group gives about
+34 ps of hold delay at FF, so a hold fix at a macro input takes two.
+
+13.2 Placement by region
+------------------------
+
+Groups are created after global placement and design repair, where the
+logic is known, and are fixed before the scan stitch and detailed
+placement, which legalizes the logic round them. A single 30 um grid does
+not suit the floorplan, because the bank channels are 20 um wide and most
+phases of such a grid fall on the banks' halos. The groups are therefore
+laid out by region, each found from the floorplan: the macros with their
+halos, the south strip, and the trunk's planned path from the clock pin
+along the strip and north to the mean of the clock sinks. Each point is
+searched for free sites within 10 um, and a group keeps 6 um from the
+planned trunk, twice the 3 um that the check holds it to, because the tap
+moves a little between global placement and the tree.
+
+The table below gives each region's layout, with the counts and the
+largest Manhattan distance from a site of the region to the nearest group
+on the first builds with spares (run R32, placer seed 1). Centre points
+are classed by the units whose cells are most numerous within 15 um. The
+scorer array and the coincidence line buffers are wide data paths, where
+no fix fits in spares, and they hold the critical paths of ``vrd_1200``,
+so their points are kept in a checkerboard, every second one.
+
+===================  =====================================  ==============  ===========  =====
+Region               Layout                                 Groups          Largest      Limit
+                                                            vrd / vrd_1200  distance um  um
+===================  =====================================  ==============  ===========  =====
+West bank channel    line down the middle, 27.6 um apart    6 / 6           23.4         30
+East bank channel    line down the middle, 27.6 um apart    6 / 6           23.3         30
+South strip          row 9 um below the trunk, 28.7 um      10 / 10         30.9         40
+                     apart
+Centre, control      grid of 25.6 x 27.6 um, points on      7 / 9           26.4, 26.6   35
+                     macros or halos dropped
+Centre, scorer       the same grid, every second point      9 / 8           39.2         45
+===================  =====================================  ==============  ===========  =====
+
+Both grades come to 38 and 39 groups, 532 and 546 cells and 64.3 and
+66.0 um2 of groups, and with the revision's eight opposite ties 540 and
+554 spare cells of 64.6 and 66.3 um2, under the cap of 600 cells and
+80 um2 (run R32). The strip's limit is wider, since its row lies 9 um
+below the trunk and the strip's upper edge 13 um above it.
+
+13.3 Metal revision
+-------------------
+
+The revision byte of ``ID`` (bits 7 to 0, 0x02) comes from the module
+``vrd_revision``, instance ``u_ring_node.u_revision``. Synthesis keeps it
+with its ports and a ``dont_touch`` instance, so no constant crosses its
+border, and gives each output bit a tie cell of its own (seven tie-low
+and one tie-high). The floorplan names each bit's net ``revision_bit_N``
+from the module of the netlist, sets the eight ties and their nets
+``dont_touch`` before global placement, and adds beside each an opposite
+tie, ``spare_revision_N_tiehi`` or ``_tielo``, with its output open. After
+global placement each tie is fixed where the placer put it, next to the
+ring node's read logic, with its opposite in the next sites of the same
+row. A metal change sets a bit by moving the bit's loads from one tie to
+the other. The bench and the reference model see the same ``ID`` as
+before.
+
+13.4 Checks
+-----------
+
+The floorplan check (``make spare-check``, ``flow/checks/spares.tcl``)
+runs on the tree stage and on the final block. It holds each group to its
+14 cells, masters, tie net and open outputs, every cell fixed and
+``dont_touch``, the count and largest distance of each region against the
+limits above, the cap, no spare in a macro halo or within 3 um of the
+built trunk, the spare flops counted again after the tree (two a group,
+``dont_touch``, clocked by their tie), and the revision: eight ties for
+bits 0 to 7, each driving its own ``dont_touch`` net read by logic outside
+the module, with its opposite tie within 2 um. ``make spare-check-fault``
+removes the east channel's groups and moves bit 1's read logic onto bit
+0's tie in a copy of the tree stage, and passes only when the check fails
+on both.
+
+The equivalence proof reads a copy of the netlist without the spare cells,
+since they have no partner in the RTL. A cell comes off that copy only if
+its name begins with ``spare_``, every input is held by a spare tie cell
+and nothing reads its outputs. Any other ``spare_`` cell stops the proof.
+The revision ties stay in and are proved with the ``ID`` read.
+
+13.5 Area and power
+-------------------
+
+Cell area counts every placed cell but taps and fill, spares included.
+``vrd`` came to 8,229.1 um2 with 64.6 um2 of spares and ``vrd_1200`` to
+8,455.1 um2 with 66.3 um2 (run R32), under 8,300 and 8,700 um2, so no
+area had to be recovered on these builds. Two attempts to recover area on
+``vrd`` were measured on its tree stage: the repair's power recovery
+lowered the flow's power estimate by 1% and added 9.5 um2, and the
+repair's slack spending on sizing added 25 to 42 um2. Neither is taken.
+Power binds ``vrd_1200`` (50.694 mW against 50.7 mW in release 1.5). The
+same power recovery after its hold repair changed no cell, since the
+worst setup of its tree stage stays under the target, and was taken out
+again. The spares add leakage only.

@@ -70,6 +70,12 @@ R29    ``85eae2f``  extraction, 16 builds   +3.7     0      +11.3   not kept  0 
 R30    ``6ec8c6c``  release, PASS (both     +14.3    0      +13.9   266, 25   0      8,480 and    ``R30_release_1_5.rst``
                     grades)                 and             and                      8,281
                                             +61.3           +17.6
+R31    ``629710d``  extraction, 4 builds    +14.4    0      not     25 to     0      not kept     ``R31_correlation_trace.rst``
+       and          and 8 trials            to              kept    266
+       ``f98d88c``                          +72.9
+R32    ``a6c619b``  extraction, 2 builds    +20.0    0      +11.6   not kept  0      8,455 and    ``R32_spares_first.rst``
+                    with spares             and             and                      8,229
+                                            +68.0           +18.7
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose

@@ -38,6 +38,21 @@ keeps no tags. Each one builds from a clean checkout of its commit with
 | 1.1 | `d35671b` (flow of `a5c3a72`) | area recovered, same RTL and outline as 1.0 | R19 |
 | 1.0 | `a1d66da` | first release | R16 |
 
+Main now holds the work of release 1.6, which is not signed off yet.
+Both grades gain spare cell groups (38 and 39 groups of 14 cells, placed
+by region after global placement, `dont_touch`, in no scan chain) and a
+revision byte of `ID` built from eight kept tie cells, each with an
+opposite tie beside it, so that a later change can be made in metal only
+(`doc/plan.rst`, section 13; `doc/integration.rst`, section 16). The
+function, outline, macros, pins and budgets are those of release 1.5, and
+`ID` still reads 0x56524402. The floorplan check (`make spare-check`)
+passes on both grades' first builds, and fails as it must on its planted
+faults (R32). At global route a late net that its spacing rule sends
+round a bank column loses the rule (section 12.7, run R31). The release
+run of 1.6, its stage margins from eight builds of the new flow and its
+sign-off figures are still to come, and release 1.5 stays the signed
+release.
+
 R30 ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_GRADES="vrd_1200 vrd"`
 once, without a break, from an empty build of a clean clone of `6ec8c6c`
 beside the locked limits (70 minutes). Every own check passed on both
@@ -126,15 +141,27 @@ below.
   11,566 flip-flops that the workload clocks and 4.3 mW in the clock
   buffers, both set by the workload's activity, and 32.6 mW is in the
   SRAMs. The 1,407 flip-flops with an enable but no clock gate draw
-  0.86 mW, so gating them could not recover the 1.1 mW either. This is
-  the project's pending list for the target, since no power limit of the
-  sign-off command applies. `vrd_1200` meets its 50.7 mW by 0.006 mW (50.694 mW).
-- The correlation limits hold on the seed-1 release builds only. On the
-  sixteen margin builds of R29 they held on none: p95 18.3 to 28.3 ps and
-  bias +2.3 to +7.5 ps on `vrd`, 22.2 to 31.6 ps on `vrd_1200`. What
-  remains is route-to-route: ruled nets that the detailed router took onto
-  M2 and M3 or round a detour, and nets that global route sent the long
-  way. Holding the ruled nets to M4 to M7 was tried and not taken (R29).
+  0.86 mW, so gating them could not recover the 1.1 mW either. The miss
+  stands in `tb/pending` as `vrd_power`. `vrd_1200` met its 50.7 mW by
+  0.006 mW (50.694 mW) in release 1.5. Neither grade's power has been
+  measured with the spares, and on `vrd_1200` the repair's power recovery
+  changed no cell (R32).
+- The open items stand in `tb/pending`, the one list that the sign-off
+  command takes: it refuses a second list in `signoff/pending` while the
+  locked `tb/pending` exists. The rows carry keys of the project's own,
+  without a colon, which the command does not read, with their figure and
+  cause.
+- The correlation limits hold on the seed-1 release builds of release 1.5
+  only. On the sixteen margin builds of R29 they held on none: p95 18.3 to
+  28.3 ps and bias +2.3 to +7.5 ps on `vrd`, 22.2 to 31.6 ps on
+  `vrd_1200`. R31 traced the p95 tail to ruled nets that the global router
+  sent round the inner bank columns, where only M6 crosses, and took the
+  rule off such nets: the two worst builds came to 20.3 and 19.7 ps, but
+  the bias rose on every build, because the layout tool reads a ruled
+  net's capacitance 13% light. On the first builds with spares the
+  correlation of `vrd` missed both limits (21.4 ps, +6.0 ps) and that of
+  `vrd_1200` met them (16.6 ps, +4.2 ps, R32). The miss stands in
+  `tb/pending` as `correlation_draws`.
 - On `vrd` the global-route margin (75 ps) lies above the 60 ps of
   optimism that its repair target allows for, so a further build may end
   up to 15 ps under the setup goal of 60 ps at an endpoint. The scan-input
@@ -193,7 +220,8 @@ default, 1.05 GHz) or `GRADE=vrd_1200` (1.2 GHz) and builds in
 | `make correlation`, `make margin-test` | global-route correlation and the setup and hold margin tests |
 | `make net-error` | the nets of the 1,000 worst extracted paths, global-route estimate against extraction, with lengths, layers and capacitance parts |
 | `scripts/margin_builds.sh OUT SEED...` | each grade on the given placer seeds from a clean copy of HEAD, side by side, and the margin basis of the builds |
-| `make cell-count` | placed cells by class and by the step that added them, at every stage |
+| `make cell-count` | placed cells by class and by the step that added them, at every stage, spares apart |
+| `make spare-check`, `make spare-check-fault` | spare groups and revision ties against the floorplan on the tree stage and the final block, and the check on a copy with two planted faults, which it must fail |
 | `make worst-paths` | the worst setup and hold paths of each mode, with their delay shares |
 | `make equivalence`, `make equivalence-final` | the stitched and the routed netlist proved against the RTL |
 | `make mutant-draws` | the sign-off command's mutant check at the default draw and with seeds 2 and 3 |
