@@ -37,7 +37,7 @@ set hold_buffers_on_branch {HB1xp67_ASAP7_75t_R}
 # region to the nearest group.
 set spare_pitch          30.0
 set spare_strip_offset   9.0
-set spare_search         10.0
+set spare_search         15.0
 set spare_trunk_clearance       3.0
 set spare_trunk_place_clearance 6.0
 set spare_distance_limit {west 30 east 30 strip 40 control 35 scorer 45}

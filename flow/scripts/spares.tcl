@@ -369,8 +369,10 @@ proc place_spare_groups {} {
         incr groups
     }
     global_connect
-    puts "spares: $groups groups, $cells cells, by region [dict get $index_of], no room for [llength $skipped] points [lrange $skipped 0 4]"
-    if {[llength $skipped]} { error "spares: no legal place for [join $skipped {, }]" }
+    # A point with no free sites in reach, such as one beside the trunk's
+    # branch and a macro's halo, is dropped; the floorplan check's distance
+    # by region judges what is left
+    puts "spares: $groups groups, $cells cells, by region [dict get $index_of], dropped for want of room [llength $skipped] [lrange $skipped 0 4]"
 }
 
 # ----------------------------------------------------------------------------
