@@ -1110,9 +1110,11 @@ phases of such a grid fall on the banks' halos. The groups are therefore
 laid out by region, each found from the floorplan: the macros with their
 halos, the south strip, and the trunk's planned path from the clock pin
 along the strip and north to the mean of the clock sinks. Each point is
-searched for free sites within 10 um, and a group keeps 6 um from the
+searched for free sites within 15 um, and a group keeps 6 um from the
 planned trunk, twice the 3 um that the check holds it to, because the tap
-moves a little between global placement and the tree.
+moves a little between global placement and the tree. A point without
+room in reach is dropped and reported. On some draws the tap falls so
+near the video map's halo that the centre point between them is dropped.
 
 The table below gives each region's layout, with the counts and the
 largest Manhattan distance from a site of the region to the nearest group
