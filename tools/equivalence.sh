@@ -46,6 +46,17 @@ without_scan_out "$netlist" > "$work/in/net.v"
 without_scan_out "$words" > "$work/in/words.v"
 cp -r "$(readlink -f "$stages")" "$work/in/stages"
 
+# The layout adds spare cells that belong to no function: groups of gates
+# and scan flops whose every input is held by a tie cell of the group, and a
+# spare tie beside each revision bit, all with open outputs. eqcheck passes
+# over cells with open outputs, and the free job keeps the spare flops as
+# registers that nothing reads. The paired job finds no partner for them in
+# the golden and counts them unpaired, so it reads a copy without the
+# spares. A cell comes off that copy only if its name begins with spare_,
+# every input is tied by a spare tie cell and no other cell reads its
+# outputs. Any other spare_ cell stops the step.
+python3 "$tools/spare_cells.py" "$work/in/net.v" "$work/in/net_spare_free.v" $libs
+
 # The lockup latches only hand scan bits on, and with scan_en at 0 nothing
 # reads them. The golden has nothing to pair them with, so the paired job
 # reads each as a wire from D to Q; the free job keeps them.
@@ -59,7 +70,7 @@ perl -ne '
         $cell = "";
         next;
     }
-    print;' "$work/in/net.v" > "$work/in/net_paired.v"
+    print;' "$work/in/net_spare_free.v" > "$work/in/net_paired.v"
 latches=$(grep -c 'scan_lockup_\S* *(' "$work/in/net.v" || true)
 wires=$(grep -c '^  assign scan_lockup_' "$work/in/net_paired.v" || true)
 if [[ $latches != "$wires" ]]; then
