@@ -366,7 +366,7 @@ cell-count: $(BUILD)/reports/cell_count.txt
 
 # $(call equivalence,NAME,NETLIST): the netlist against the RTL, outputs
 # with registers free and every register paired by name
-EQUIVALENCE_INPUTS := tools/equivalence.sh tools/equivalence_report.py $(RTL_FILES) $(BUILD)/synth/vrd.v $(BUILD)/synth/words.v $(TECH)/tech.tcl
+EQUIVALENCE_INPUTS := tools/equivalence.sh tools/equivalence_report.py tools/spare_cells.py $(RTL_FILES) $(BUILD)/synth/vrd.v $(BUILD)/synth/words.v $(TECH)/tech.tcl
 
 define equivalence
 $$(eval $$(call stamp,$(1),$(EQUIVALENCE_INPUTS) $(2),$(PARAMS) $(RTL_FILES)))
