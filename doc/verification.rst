@@ -425,7 +425,65 @@ drives one leaf. The fault now swaps every buffer behind the mux
 ring hold at -74.2 ps at FF and failed, and both grades' release runs
 were repeated with it.
 
-7. Not covered
+7. Revision byte
+================
+
+7.1 Bench and mutants
+---------------------
+
+Bits 7:0 of ``ID`` come from the module ``vrd_revision`` (instance
+``u_ring_node.u_revision``), which synthesis keeps with one tie cell for
+each bit, so that a metal change can set another revision. The register
+still reads ``0x56524402``, and the locked bench and model are unchanged.
+The figures of the RTL with the module are given in the table below.
+
+===================================  ===================================================
+Check                                Result
+===================================  ===================================================
+``make sim``                         12 of 12 runs pass, with 2,093, 2,698 and 14,452
+                                     cycles
+``make sim-verilator``               12 of 12 runs pass
+Sign-off lock, design, bench and     pass, 99.8% of lines (1,104 of 1,106) and 99.5% of
+coverage                             branches (420 of 422)
+``make mutant-draws``, default       29 of 30 and 19 of 20
+``make mutant-draws``, seed 2        28 of 30 and 19 of 20
+``make mutant-draws``, seed 3        30 of 30 and 19 of 20
+===================================  ===================================================
+
+The survivors are the six of section 6. No draw placed a mutant in
+``vrd_revision``. With its value changed to ``8'h03`` in a scratch copy of
+the RTL, ``test=small`` (seed 1) and ``test=workload`` failed in the
+four-state simulator at the first ring message that carries ``ID``
+(``ID reads 56524403``).
+
+The stitched netlist of the 1.05 GHz grade with the module, and a routed
+netlist of the release 1.5 RTL, were each proved against the RTL with the
+module, with every point proved in both jobs of the equivalence step
+(25,772 and 2,652 points).
+
+7.2 Spare cells in the equivalence proof
+----------------------------------------
+
+The layout places spare cells after global placement that are part of no
+function. Each group of spare gates and scan flops (``spare_REGION_INDEX_*``)
+has one tie cell that holds every input of the group, and beside each tie
+of ``vrd_revision`` stands a spare tie of the other value
+(``spare_revision_BIT_tiehi`` or ``_tielo``). Every output of a spare is
+open. The equivalence checker cannot pair a spare flop with any register
+of the RTL, so the register-paired job reads a copy of the routed netlist
+without the spares. A cell comes off that copy only if its name begins
+with ``spare_``, each of its inputs is tied by a spare tie cell, and no
+other cell reads its outputs. Any other ``spare_`` cell fails the step.
+The outputs job reads the netlist with the spares in place.
+
+``tests/faults/spare_cells.py`` adds two groups and the eight revision
+spares to a copy of a routed netlist, and with ``--drive-real`` moves an
+input of a real gate onto the output of a spare inverter. On a routed
+netlist of the release 1.5 RTL, the first copy passed both jobs with
+every point proved, and the second failed the step before the proof.
+The rule has not yet met a layout with real spare cells.
+
+8. Not covered
 ==============
 
 Eight tiles per cycle is not built and not tested. The bench does not
