@@ -76,6 +76,9 @@ R31    ``629710d``  extraction, 4 builds    +14.4    0      not     25 to     0 
 R32    ``a6c619b``  extraction, 2 builds    +20.0    0      +11.6   not kept  0      8,455 and    ``R32_spares_first.rst``
                     with spares             and             and                      8,229
                                             +68.0           +18.7
+R33    ``467f508``  extraction, 16 builds   +2.2     0      +7.9    not kept  0      8,235 to     ``R33_margin_builds.rst``
+                                            to              to                       8,480
+                                            +83.3           +18.2
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose

@@ -48,10 +48,10 @@ function, outline, macros, pins and budgets are those of release 1.5, and
 `ID` still reads 0x56524402. The floorplan check (`make spare-check`)
 passes on both grades' first builds, and fails as it must on its planted
 faults (R32). At global route a late net that its spacing rule sends
-round a bank column loses the rule (section 12.7, run R31). The release
-run of 1.6, its stage margins from eight builds of the new flow and its
-sign-off figures are still to come, and release 1.5 stays the signed
-release.
+round a bank column loses the rule (section 12.7, run R31). The stage
+margins were taken again from eight builds of each grade's new flow
+(R33). The release run of 1.6 and its sign-off figures are still to come,
+and release 1.5 stays the signed release.
 
 R30 ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_GRADES="vrd_1200 vrd"`
 once, without a break, from an empty build of a clean clone of `6ec8c6c`
@@ -160,8 +160,21 @@ below.
   the bias rose on every build, because the layout tool reads a ruled
   net's capacitance 13% light. On the first builds with spares the
   correlation of `vrd` missed both limits (21.4 ps, +6.0 ps) and that of
-  `vrd_1200` met them (16.6 ps, +4.2 ps, R32). The miss stands in
-  `tb/pending` as `correlation_draws`.
+  `vrd_1200` met them (16.6 ps, +4.2 ps, R32). On the margin builds of
+  the new flow they held on four of eight `vrd` builds and six of eight
+  `vrd_1200` builds (R33). The miss stands in `tb/pending` as
+  `correlation_draws`.
+- The floorplan check failed its scorer region on four of the sixteen
+  margin builds (50.4 um against 45 um, R33): where the centre's classes by
+  unit fall so, a scorer tile whose checkerboard point is left out has no
+  group within the limit. It passed on both seed-1 builds (R32).
+- `vrd`'s cell area with its spares is met on the seed-1 build (8,229.1
+  um2, R32) and on five of eight margin builds, and three read 8,310.1 to
+  8,341.0 um2 (R33). The two recovery attempts measured so far added area
+  (`doc/plan.rst`, section 13.5).
+- Synthesis keeps the revision module under `-ports`. Under `-in_place`
+  the netlist came out smaller and faster at synthesis (`tools/README.rst`),
+  but that changes every later build and is not taken.
 - On `vrd` the global-route margin (75 ps) lies above the 60 ps of
   optimism that its repair target allows for, so a further build may end
   up to 15 ps under the setup goal of 60 ps at an endpoint. The scan-input
