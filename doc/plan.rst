@@ -980,6 +980,16 @@ grade (section 12.7), and on none of the sixteen margin builds: p95 of
 18.3 to 28.3 ps and bias of +2.3 to +7.5 ps on ``vrd``, and 22.2 to
 31.6 ps and -2.5 to +2.9 ps on ``vrd_1200`` (run R29).
 
+The spares of section 13 move the placement, so the margins were taken
+again, by the same basis, from eight builds of each grade's flow with
+spares (run R33). ``vrd`` now has 255, 480, 220, 215, 150 and 70 ps from
+synthesis to global route and 20 ps of hold margin, and ``vrd_1200`` 195,
+375, 220, 220, 180 and 85 ps and 15 ps. Global route's margin of
+``vrd`` is now 10 ps above the 60 ps that its repair target allows for.
+The correlation held on four of the eight ``vrd`` builds and six of the
+eight ``vrd_1200`` builds, and every ``vrd_1200`` build met 0 ps after
+extraction, by +2.2 ps at the least (seed 4).
+
 12.6 Clock-gate enables and repair targets
 ------------------------------------------
 
