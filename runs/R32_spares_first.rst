@@ -92,11 +92,17 @@ where the release build of R30 met them. The spares and the global-route
 change of R31 make a new draw, and R31 measured the same rise of the bias
 on the seed-1 build of ``vrd`` (+3.6 to +5.0 ps).
 
+After the last flow change (``43f6a5d``), ``vrd`` was built again at seed 1
+and 8 threads in the work tree, to ``make equivalence-final``. Its worst
+extracted setup read +68.0 ps again. The routed netlist was proved
+against the RTL with the 540 spare cells taken off the register-paired
+copy: 25,772 register points and 2,652 output points, every one proved.
+
 4. Not checked
 ==============
 
 Sign-off, power, IR drop, the hand-off views and their check, the capture
 timing, the scan shift and the reset runs on the routed netlists were not
-run. The equivalence proof of the scan-stitched netlist of ``vrd`` failed
+run, nor the routed-netlist proof of ``vrd_1200``. The equivalence proof of the scan-stitched netlist of ``vrd`` failed
 with the script of release 1.5: the 76 spare flops had no partner in the
 RTL (``registers: unpaired registers is [0, 76], not [0, 0]``).
