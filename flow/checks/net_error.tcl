@@ -51,8 +51,10 @@ proc write_view {name} {
     return $json
 }
 
-# Global-route estimate, from the guides that the routed stage keeps, also
-# written as SPEF so that both views' capacitance is read alike
+# Global-route estimate, from the guides that the routed stage keeps, with
+# the routing rules lifted as the flow estimates, also written as SPEF so
+# that both views' capacitance is read alike
+set lifted [lift_rules]
 estimate_parasitics -global_routing -spef_file $out/estimate.SS.spef
 set json [write_view estimate]
 set nets [nets_of_paths $json]

@@ -298,7 +298,52 @@ proc report_corner_slack {title channel} {
     }
 }
 
-proc save_stage {stage} {
+# ----------------------------------------------------------------------------
+#  Estimate of ruled nets
+# ----------------------------------------------------------------------------
+
+# The layout tool's estimate credits a net that carries a routing rule with
+# the free track beside it and takes about 14% off its wire capacitance.
+# Extraction gives such nets about what the plain layer values give them
+# (plan, section 9.3), so every estimate from the global routes is made
+# with the rules lifted. Setting a rule makes the tool estimate the net
+# again and, inside an incremental route, route it again, so rules are
+# lifted and put back outside incremental routes only, and a stage's
+# database is written with its rules before its timing is read with them
+# lifted.
+# The nets' names and rules, as pairs
+proc lift_rules {} {
+    set lifted {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        lappend lifted [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+    return $lifted
+}
+
+# Rules back on the nets of lift_rules that still exist
+proc restore_rules {lifted} {
+    set block [ord::get_db_block]
+    foreach {name rule} $lifted {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { $net setNonDefaultRule $rule }
+    }
+}
+
+# Estimate from the global routes with the rules lifted; returns the
+# lifted nets and rules for restore_rules
+proc estimate_routes {} {
+    set lifted [lift_rules]
+    estimate_parasitics -global_routing
+    return $lifted
+}
+
+# A stage is saved as its database and DEF, then its slack tables and
+# reports. A script given as before_timing runs between the two, at the
+# global level.
+proc save_stage {stage {before_timing ""}} {
     file mkdir $::build_dir/reports
     set file [open $::build_dir/reports/$stage.added.tsv w]
     if {[info exists ::added_cells]} {
@@ -314,6 +359,7 @@ proc save_stage {stage} {
     close $file
     write_db  $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+    if {$before_timing ne ""} { uplevel #0 $before_timing }
     write_slack $stage
     file mkdir $::build_dir/reports
     report_checks -path_delay max -group_path_count 5 > $::build_dir/reports/$stage.paths.txt

@@ -18,6 +18,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-estimate_parasitics -global_routing
 report_wire_length -summary -detailed_route
-save_stage 11_route
+save_stage 11_route { set lifted [estimate_routes] }

@@ -63,7 +63,9 @@ proc route_lengths {} {
     return $lengths
 }
 
-proc space_late_nets {{skip_crossing 0}} {
+proc space_late_nets {{skip_crossing 0} {skip_nets {}}} {
+    set skip [dict create]
+    foreach name $skip_nets { dict set skip $name 1 }
     set slacks {}
     foreach pin [setup_endpoints] {
         set slack [get_property $pin slack_max]
@@ -77,6 +79,7 @@ proc space_late_nets {{skip_crossing 0}} {
     set crossing 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} continue
+        if {[dict exists $skip [$net getName]]} continue
         set driver ""
         set xs {}
         set ys {}
@@ -131,13 +134,16 @@ puts "late nets: $sent_round sent round with the rule, left plain"
 if {$sent_round} {
     global_route -congestion_report_file $build_dir/reports/10_groute.congestion.rpt -verbose
 }
-estimate_parasitics -global_routing
-report_corner_slack "routed, late nets spaced" stdout
 
 # ----------------------------------------------------------------------------
 #  Repair
 # ----------------------------------------------------------------------------
 
+# The repairs time the ruled nets at the plain values (plan, section 9.3):
+# their rules are lifted before the incremental route begins and put back
+# after it ends
+set lifted [estimate_routes]
+report_corner_slack "routed, late nets spaced" stdout
 add_test_modes
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -169,10 +175,18 @@ detailed_placement
 # others. Ruled, they took the nets beside them the long way too, over
 # 1,000 nets across the bank columns on one build.
 estimate_parasitics -global_routing
-space_late_nets 1
+space_late_nets 1 [dict keys $lifted]
 global_route -end_incremental
 check_placement -verbose
 
-estimate_parasitics -global_routing
+# The lifted rules go back once the update has ended, on every lifted net
+# that the repairs left in place. Those that a repair touched were routed
+# again by the update without their rule and keep it for the detailed
+# router all the same.
+set block [ord::get_db_block]
+set removed [llength [lmap name [dict keys $lifted] { if {[$block findNet $name] ne "NULL"} continue; set name }]]
+restore_rules $lifted
+puts "late nets: [expr {[llength $lifted] / 2 - $removed}] rules put back, $removed nets removed by the repairs"
+
 report_wire_length -summary -global_route
-save_stage 10_groute
+save_stage 10_groute { set lifted [estimate_routes] }
