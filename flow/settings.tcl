@@ -41,6 +41,11 @@ set spare_search         15.0
 set spare_trunk_clearance       3.0
 set spare_trunk_place_clearance 6.0
 set spare_distance_limit {west 30 east 30 strip 40 control 35 scorer 45}
+# An optional point of the scorer array's checkerboard is placed where a
+# site of its tile would lie farther than this from every group: 5 um under
+# the region's limit, for the difference between a footprint's centre and
+# the mean of its cells that the check reads
+set spare_scorer_reach   40.0
 set spare_cell_cap       600
 set spare_area_cap       80.0
 set revision_cells       u_ring_node.u_revision/*

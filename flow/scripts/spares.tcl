@@ -154,9 +154,11 @@ proc collect_unit_cells {} {
 
 # Group points of each region: a line down the middle of each channel and
 # a row below the trunk, one point every pitch or less, and a grid over
-# the centre, with points on macros or their halos dropped and every
-# second point of the scorer array's grid left out. Each point is
-# {region x y}.
+# the centre, with points on macros or their halos dropped. Every second
+# point of the scorer array's grid is optional: it is placed only where
+# the sites of its tile would otherwise lie farther than spare_scorer_reach
+# from every group (place_spare_groups). Each point is
+# {region x y optional tile}, the tile as {x0 y0 x1 y1} in um.
 proc spare_points {} {
     set points {}
     foreach side {west east} {
@@ -164,7 +166,7 @@ proc spare_points {} {
         set count [expr {int(ceil(($y1 - $y0) / $::spare_pitch))}]
         set step [expr {($y1 - $y0) / $count}]
         for {set k 0} {$k < $count} {incr k} {
-            lappend points [list $side [expr {($x0 + $x1) / 2}] [expr {$y0 + ($k + 0.5) * $step}]]
+            lappend points [list $side [expr {($x0 + $x1) / 2}] [expr {$y0 + ($k + 0.5) * $step}] 0 {}]
         }
     }
     lassign [dict get $::spare_regions strip] x0 y0 x1 y1
@@ -172,7 +174,7 @@ proc spare_points {} {
     set step [expr {($x1 - $x0) / $count}]
     set row_y [expr {$y0 + $::south_strip / 2 - $::spare_strip_offset}]
     for {set k 0} {$k < $count} {incr k} {
-        lappend points [list strip [expr {$x0 + ($k + 0.5) * $step}] $row_y]
+        lappend points [list strip [expr {$x0 + ($k + 0.5) * $step}] $row_y 0 {}]
     }
     lassign [dict get $::spare_regions centre] x0 y0 x1 y1
     set columns [expr {int(ceil(($x1 - $x0) / $::spare_pitch))}]
@@ -186,8 +188,9 @@ proc spare_points {} {
             set box [list [expr {$x - 2.0}] [expr {$y - 0.5}] [expr {$x + 2.0}] [expr {$y + 0.5}]]
             if {[llength [lmap macro $::macro_boxes { if {![boxes_overlap $box $macro]} continue; set macro }]]} continue
             set unit [centre_unit $x $y]
-            if {$unit eq "scorer" && ($i + $j) % 2} continue
-            lappend points [list $unit $x $y]
+            set optional [expr {$unit eq "scorer" && ($i + $j) % 2}]
+            set tile [list [expr {$x - $step_x / 2}] [expr {$y - $step_y / 2}] [expr {$x + $step_x / 2}] [expr {$y + $step_y / 2}]]
+            lappend points [list $unit $x $y $optional $tile]
         }
     }
     return $points
@@ -357,8 +360,15 @@ proc place_spare_groups {} {
     set groups 0
     set cells 0
     set skipped {}
+    set centres {}
+    set optional {}
+    set kept_optional 0
     foreach point [spare_points] {
-        lassign $point region x y
+        lassign $point region x y is_optional tile
+        if {$is_optional} {
+            lappend optional $point
+            continue
+        }
         set placed [find_footprint $x $y $widths $trunk $::spare_trunk_place_clearance]
         if {$placed eq ""} {
             lappend skipped [format "%s (%.1f, %.1f)" $region $x $y]
@@ -367,12 +377,71 @@ proc place_spare_groups {} {
         dict incr index_of $region
         incr cells [create_group $region [expr {[dict get $index_of $region] - 1}] $placed]
         incr groups
+        lappend centres [footprint_centre $placed $widths]
+    }
+    # An optional point of the scorer array is placed where a site of its
+    # tile lies farther than spare_scorer_reach from every group placed so
+    # far, as at the array's edge, beside a macro or next to a point that
+    # was dropped for want of room
+    foreach point $optional {
+        lassign $point region x y is_optional tile
+        set reach [tile_reach $tile $centres]
+        if {$reach <= $::spare_scorer_reach} continue
+        set placed [find_footprint $x $y $widths $trunk $::spare_trunk_place_clearance]
+        if {$placed eq ""} {
+            lappend skipped [format "%s (%.1f, %.1f)" $region $x $y]
+            continue
+        }
+        dict incr index_of $region
+        incr cells [create_group $region [expr {[dict get $index_of $region] - 1}] $placed]
+        incr groups
+        incr kept_optional
+        lappend centres [footprint_centre $placed $widths]
     }
     global_connect
     # A point with no free sites in reach, such as one beside the trunk's
     # branch and a macro's halo, is dropped; the floorplan check's distance
     # by region judges what is left
-    puts "spares: $groups groups, $cells cells, by region [dict get $index_of], dropped for want of room [llength $skipped] [lrange $skipped 0 4]"
+    puts "spares: $groups groups, $cells cells, by region [dict get $index_of], optional scorer points placed $kept_optional of [llength $optional], dropped for want of room [llength $skipped] [lrange $skipped 0 4]"
+}
+
+# Centre in um of a group's footprint as find_footprint gives it
+proc footprint_centre {placed widths} {
+    set x0 [um [lindex $placed 0 0]]
+    set y0 [um [lindex $placed 0 1]]
+    set width [um [tcl::mathfunc::max {*}$widths]]
+    list [expr {$x0 + $width / 2}] [expr {$y0 + [llength $placed] * [um $::row_height] / 2}]
+}
+
+# Largest Manhattan distance in um from a site of a tile, on the 1 um grid
+# that the floorplan check reads, to the nearest of the given centres;
+# sites on macros or their halos and off the rows do not count
+proc tile_reach {tile centres} {
+    lassign $tile tx0 ty0 tx1 ty1
+    lassign $::core_box cx0 cy0
+    set largest 0.0
+    for {set y [expr {$cy0 + 0.5 + max(0.0, ceil($ty0 - $cy0 - 0.5))}]} {$y < $ty1} {set y [expr {$y + 1.0}]} {
+        set row_y [lindex $::row_ys [row_index_at [dbu $y]]]
+        if {![info exists ::row_segments($row_y)]} continue
+        for {set x [expr {$cx0 + 0.5 + max(0.0, ceil($tx0 - $cx0 - 0.5))}]} {$x < $tx1} {set x [expr {$x + 1.0}]} {
+            set site 0
+            foreach segment $::row_segments($row_y) {
+                if {[dbu $x] >= [lindex $segment 0] && [dbu $x] < [lindex $segment 1]} { set site 1; break }
+            }
+            if {!$site} continue
+            set in_macro 0
+            foreach box $::macro_boxes {
+                if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} { set in_macro 1; break }
+            }
+            if {$in_macro} continue
+            set nearest 1e9
+            foreach centre $centres {
+                set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+            }
+            set largest [expr {max($largest, $nearest)}]
+        }
+    }
+    return $largest
 }
 
 # ----------------------------------------------------------------------------
