@@ -183,6 +183,17 @@ net-error: $(BUILD)/slack/12_extracted.tsv $(TECH)/tech.mk
 	python3 flow/checks/net_error.py --dir $(NET_ERROR) --extracted-spef $(BUILD)/spef/11_route.SS.spef \
 	    --tech-mk $(TECH)/tech.mk --report $(BUILD)/reports/net_error.txt --tsv $(BUILD)/reports/net_error.tsv
 
+# Wire capacitance of ruled and plain nets: the global-route estimate with
+# the routing rules credited and lifted, against extraction (plan, section
+# 9.3)
+RULED_CAP := $(BUILD)/reports/ruled_cap
+.PHONY: ruled-cap
+ruled-cap: $(BUILD)/10_groute.odb $(BUILD)/spef/11_route.SS.spef $(TECH)/tech.tcl
+	@mkdir -p $(RULED_CAP) $(LOGS)
+	VRD_OUT=$(RULED_CAP) $(call run_layout,flow/checks/ruled_cap.tcl) > $(LOGS)/ruled_cap.log 2>&1
+	python3 flow/checks/ruled_cap.py --report $(BUILD)/reports/ruled_cap.txt \
+	    $(GRADE)=$(RULED_CAP):$(BUILD)/spef/11_route.SS.spef
+
 # The same test on the tables at hand, with nothing rebuilt
 .PHONY: margin-test
 margin-test:

@@ -9,7 +9,9 @@
 # in a folder of its own under OUT, at 2 threads, all side by side. The
 # worst optimism of every build and the margins that they bound are then
 # written to OUT/GRADE.basis.txt by flow/checks/margin_basis.py, which takes
-# the margins to compare from the committed grade file.
+# the margins to compare from the committed grade file, and the wire
+# capacitance of ruled and plain nets of every build (make ruled-cap) to
+# OUT/ruled_cap.txt by flow/checks/ruled_cap.py.
 
 set -euo pipefail
 
@@ -32,7 +34,7 @@ for grade in $grades; do
     ln -s ../build "$work/src/build"
     ( set +e
       cd "$work/src"
-      make -k GRADE="$grade" PLACE_SEED="$seed" THREADS=2 flow > "$work/flow.log" 2>&1
+      make -k GRADE="$grade" PLACE_SEED="$seed" THREADS=2 flow ruled-cap > "$work/flow.log" 2>&1
       echo "$grade seed $seed: make ended with $?" > "$work/status.txt" ) &
   done
 done
@@ -48,4 +50,13 @@ for grade in $grades; do
   python3 "$root/flow/checks/margin_basis.py" --settings "$root/flow/grades/$grade.tcl" \
     --report "$out/$grade.basis.txt" "${builds[@]}" || status=1
 done
+
+tables=()
+for grade in $grades; do
+  for seed in "$@"; do
+    build=$out/$grade-s$seed/build/$grade
+    tables+=("$grade-s$seed=$build/reports/ruled_cap:$build/spef/11_route.SS.spef")
+  done
+done
+python3 "$root/flow/checks/ruled_cap.py" --report "$out/ruled_cap.txt" "${tables[@]}" || status=1
 exit $status
