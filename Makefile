@@ -194,6 +194,15 @@ ruled-cap: $(BUILD)/10_groute.odb $(BUILD)/spef/11_route.SS.spef $(TECH)/tech.tc
 	python3 flow/checks/ruled_cap.py --report $(BUILD)/reports/ruled_cap.txt \
 	    $(GRADE)=$(RULED_CAP):$(BUILD)/spef/11_route.SS.spef
 
+# Power of the spare cells at the typical corner, against the block's
+# leakage (the block's total power is the sign-off run's)
+.PHONY: spare-power
+spare-power: $(BUILD)/reports/spare_power.txt
+$(BUILD)/reports/spare_power.txt: $(BUILD)/13_eco.odb flow/checks/spare_power.tcl $(SCRIPTS)
+	@mkdir -p $(@D) $(LOGS)
+	VRD_STAGE=13_eco VRD_REPORT=$@.new $(call run_layout,flow/checks/spare_power.tcl) > $(LOGS)/spare_power.log 2>&1
+	mv $@.new $@
+
 # The same test on the tables at hand, with nothing rebuilt
 .PHONY: margin-test
 margin-test:
@@ -519,7 +528,7 @@ FORCE:
 # goes to the command. The sign-off runs even where an own check failed, and
 # the grade's target then ends with failure after it, naming the checks.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := final check cell-count spare-check $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
+OWN_CHECKS := final check cell-count spare-check spare-power $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
               capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist
 # Pattern rules do not serve phony targets, so grade-final-% stays off .PHONY
 .PHONY: signoff signoff-grade readme-picture
