@@ -203,6 +203,16 @@ $(BUILD)/reports/spare_power.txt: $(BUILD)/13_eco.odb flow/checks/spare_power.tc
 	VRD_STAGE=13_eco VRD_REPORT=$@.new $(call run_layout,flow/checks/spare_power.tcl) > $(LOGS)/spare_power.log 2>&1
 	mv $@.new $@
 
+# Ruled nets that the detailed router moved down to M2 and M3, and their
+# error, from every net of the net-error tables
+.PHONY: ruled-moves
+ruled-moves: net-error ruled-cap
+	python3 flow/checks/net_error.py --dir $(NET_ERROR) --extracted-spef $(BUILD)/spef/11_route.SS.spef \
+	    --tech-mk $(TECH)/tech.mk --top 1000000 --report $(BUILD)/reports/net_error_all.txt --tsv $(BUILD)/reports/net_error_all.tsv
+	python3 flow/checks/ruled_moves.py --net-error $(BUILD)/reports/net_error_all.tsv --nets $(RULED_CAP)/nets.tsv \
+	    > $(BUILD)/reports/ruled_moves.txt
+	cat $(BUILD)/reports/ruled_moves.txt
+
 # The same test on the tables at hand, with nothing rebuilt
 .PHONY: margin-test
 margin-test:
