@@ -446,6 +446,51 @@ not on the long buses, which the router packs on adjacent tracks. Since
 release 1.5 the long nets of the latest paths are given a rule that keeps
 the next track free (section 12.7).
 
+Since release 1.6 every estimate from the global routes times a ruled net
+at the plain layer values. The layout tool's estimate credits a net that
+carries a spacing rule with the free track beside it and takes about 14%
+off its wire capacitance, and extraction does not give that back: over the
+nets of 20 um of global route and more of the sixteen margin builds of run
+R33, the ruled nets were estimated at 0.886 of their extracted
+capacitance with the credit and at 1.032 without it, and the plain nets at
+0.889 (``make ruled-cap``, run R34). The late paths carry most of the
+ruled nets, so the credit made global route optimistic where it matters:
+it set the mean bias of the correlation, +6.0 ps on the seed-1 build of
+``vrd`` with spares (R32) and up to +8.3 ps on the margin builds (R33).
+
+========  =======  ======  ===============  ============  ==========
+Class     Layer    Nets    Route (um)       Extracted     Estimate /
+                                            fF per um     extracted,
+                                            of route      credited /
+                                                          lifted
+========  =======  ======  ===============  ============  ==========
+ruled     all      31,144  2,666,957        0.0730        0.886 / 1.032
+ruled     M3       1,913   119,300          0.0854        0.872 / 0.998
+ruled     M4       2,458   150,083          0.0936        0.893 / 1.031
+ruled     M5       1,217   84,950           0.0947        0.876 / 0.983
+ruled     M6       2,516   174,252          0.0955        0.923 / 1.109
+ruled     mixed    22,469  2,101,637        0.0677        0.882 / 1.028
+plain     all      185,081 10,817,828       0.1067        0.889 / 0.889
+========  =======  ======  ===============  ============  ==========
+
+A net counts under the layer that holds half its global route or more
+(``mixed`` otherwise; M2 and M7 hold under 600 ruled nets and are left
+out of the table). The route length sums the nets' guides, one gcell wide,
+so the capacitance per um is a measure of this table only. The basis is
+one class: the spread by layer (0.98 to 1.11) and by build (1.021 to
+1.048) is smaller than the credit. The plain nets' 0.889 is not changed:
+it lies in the stage margins of section 12.5, which the margin builds
+take anew.
+
+Setting a rule makes the tool estimate the net again, and inside an
+incremental route also route it again: putting the rules back inside the
+update at the end of the repairs routed 1,676 nets again on ``vrd`` seed
+6 (R34, first trial). The rules are therefore lifted before the repairs'
+incremental route begins and put back after it ends, and each routed
+stage is written with its rules before its slack is read with them
+lifted. A ruled net that a repair touched is routed again by the update
+without its rule and gets it back for the detailed router.
+
 9.4 Setup margins
 -----------------
 
@@ -1133,6 +1178,17 @@ are classed by the units whose cells are most numerous within 15 um. The
 scorer array and the coincidence line buffers are wide data paths, where
 no fix fits in spares, and they hold the critical paths of ``vrd_1200``,
 so their points are kept in a checkerboard, every second one.
+
+Since release 1.6 the other points of the checkerboard are optional. Once
+the other groups are placed, each optional point is placed where a site
+of its tile, on the check's own 1 um grid, would lie more than 40 um from
+every group, 5 um inside the region's limit. On four of the sixteen
+margin builds of R33 the same tile, the north-west corner of the centre
+grid at (107, 180) um, was a scorer tile without its point and lay
+50.4 um from every group, against the limit of 45 um, and the next
+largest tile lay 39.2 um away; no tile changed its unit between
+global placement and the tree on those builds (run R34). A tile whose unit
+changed would be judged by the other unit's limit, 35 um for control.
 
 ===================  =====================================  ==============  ===========  =====
 Region               Layout                                 Groups          Largest      Limit
