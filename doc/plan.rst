@@ -1035,6 +1035,22 @@ The correlation held on four of the eight ``vrd`` builds and six of the
 eight ``vrd_1200`` builds, and every ``vrd_1200`` build met 0 ps after
 extraction, by +2.2 ps at the least (seed 4).
 
+Release 1.6 times the ruled nets at the plain values at global route
+(section 9.3) and places the scorer's optional points (section 13.2), so
+the margins were taken a third time from eight builds of each grade
+(run R35, ``bcd3099`` to ``18324e5``). ``vrd`` now has 290, 495, 235,
+220, 210 and 100 ps from synthesis to global route and 20 ps of hold
+margin, and ``vrd_1200`` 170, 360, 240, 250, 225 and 70 ps and 15 ps.
+Global route's margin of ``vrd`` rose from 70 to 100 ps: the bias fell
+on every build, but seeds 4 and 7 read a worst optimism of +72.3 and
++65.0 ps at single endpoints, so an endpoint of a further build may end
+up to 40 ps below the goal of 60 ps; the sign-off target of +58.5 ps is
+held by the sign-off run. The correlation held on seven of the eight
+``vrd`` builds (seed 6 read a p95 of 25.8 ps at a bias of +2.5 ps, run
+R34, section 5) and on all eight ``vrd_1200`` builds, and every
+``vrd_1200`` build met 0 ps after extraction, by +1.7 ps at the least
+(seed 4).
+
 12.6 Clock-gate enables and repair targets
 ------------------------------------------
 
