@@ -435,8 +435,8 @@ $(foreach stage,9_cts 13_eco,$(eval $(call spare_check,$(stage))))
 spare-check: $(BUILD)/reports/spares.9_cts.passed $(BUILD)/reports/spares.13_eco.passed
 
 # The planted faults: a copy of the tree stage without the east channel's
-# groups and with bit 1 of the revision read from bit 0's tie, which the
-# check must fail on, naming both
+# groups, with bit 1 of the revision read from bit 0's tie and with a tie
+# net named as its tie cell, which the check must fail on, naming all three
 SPARE_FAULT := $(BUILD)/spare_fault
 spare-check-fault: $(BUILD)/9_cts.odb
 	@mkdir -p $(SPARE_FAULT) $(LOGS)
@@ -446,7 +446,8 @@ spare-check-fault: $(BUILD)/9_cts.odb
 	  echo "FAIL spare check passed on the planted faults"; exit 1; fi
 	@grep -E '^FAIL region east ' $(SPARE_FAULT)/spares.txt
 	@grep -E '^FAIL revision ' $(SPARE_FAULT)/spares.txt
-	@echo "spare check failed on both planted faults, as it must"
+	@grep -E '^FAIL names .*spare_west_0_tie' $(SPARE_FAULT)/spares.txt
+	@echo "spare check failed on all three planted faults, as it must"
 equivalence: $(BUILD)/equivalence/passed
 equivalence-final: $(BUILD)/equivalence_final/passed
 

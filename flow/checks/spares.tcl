@@ -60,7 +60,7 @@ foreach prefix [lsort [array names members]] {
         continue
     }
     regexp {^spare_([a-z]+)_} $prefix -> region
-    set tie_net [$block findNet ${prefix}_tie]
+    set tie_net [$block findNet ${prefix}_low]
     set found [dict create]
     set sum_x 0.0
     set sum_y 0.0
@@ -81,7 +81,7 @@ foreach prefix [lsort [array names members]] {
             set net [$iterm getNet]
             set pin [$inst getName]/[[$iterm getMTerm] getName]
             if {$function eq "tie" || [$iterm isInputSignal]} {
-                if {$tie_net eq "NULL" || $net ne $tie_net} { lappend faults "$pin not on ${prefix}_tie" }
+                if {$tie_net eq "NULL" || $net ne $tie_net} { lappend faults "$pin not on ${prefix}_low" }
             } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 lappend faults "$pin drives [$net getName]"
             }
@@ -91,9 +91,9 @@ foreach prefix [lsort [array names members]] {
         lappend faults "$prefix has [dict size $found] of [dict size $expected] cells"
     }
     if {$tie_net ne "NULL"} {
-        if {![$tie_net isDoNotTouch]} { lappend faults "${prefix}_tie not dont_touch" }
+        if {![$tie_net isDoNotTouch]} { lappend faults "${prefix}_low not dont_touch" }
         foreach iterm [$tie_net getITerms] {
-            if {![string match ${prefix}_* [[$iterm getInst] getName]]} { lappend faults "${prefix}_tie reaches [[$iterm getInst] getName]" }
+            if {![string match ${prefix}_* [[$iterm getInst] getName]]} { lappend faults "${prefix}_low reaches [[$iterm getInst] getName]" }
         }
     }
     set count [llength $members($prefix)]
@@ -207,7 +207,7 @@ foreach inst [$block getInsts] {
     incr flops
     if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] not dont_touch" }
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [$clock getSigType] eq "CLOCK" || ![string match spare_*_tie [$clock getName]]} {
+    if {$clock eq "NULL" || [$clock getSigType] eq "CLOCK" || ![string match spare_*_low [$clock getName]]} {
         lappend faults "[$inst getName] clocked by [expr {$clock eq "NULL" ? "nothing" : [$clock getName]}]"
     }
 }
@@ -260,6 +260,20 @@ if {$bits ne {0 1 2 3 4 5 6 7}} { lappend faults "ties for bits {$bits}" }
 if {[llength [lsort -unique $nets]] != [llength $nets]} { lappend faults "bits share a tie net" }
 verdict revision [llength $faults] [format "%d ties, byte 0x%02X, %d opposite ties %s" \
     [llength $ties] $value [llength $revision_spares] [lrange $faults 0 4]]
+
+# ----------------------------------------------------------------------------
+#  Names
+# ----------------------------------------------------------------------------
+
+# A Verilog module holds nets and instances in one name space, so a net
+# named as an instance makes the written netlist unreadable
+set instance_names [dict create]
+foreach inst [$block getInsts] { dict set instance_names [$inst getName] 1 }
+set clashes {}
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} { lappend clashes [$net getName] }
+}
+verdict names [llength $clashes] [format "%d nets named as an instance %s" [llength $clashes] [lrange $clashes 0 4]]
 
 close $report
 if {$failures} { exit 1 }

@@ -316,7 +316,9 @@ proc create_group {region index placed} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set prefix spare_${region}_${index}
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    # The tie net is named apart from the tie cell (${prefix}_tie), since
+    # a Verilog module holds nets and instances in one name space
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set cells {}
     foreach row $::spare_rows spot $placed {
         lassign $spot x y orient

@@ -29,9 +29,9 @@ PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 def spare_group(region, index, lines, wires, driven=None):
     prefix = f"spare_{region}_{index}"
-    tie = f"{prefix}_tie"
+    tie = f"{prefix}_low"
     wires.append(tie)
-    lines.append(f" TIELOx1_ASAP7_75t_R {prefix}_tielo (.L({tie}));")
+    lines.append(f" TIELOx1_ASAP7_75t_R {prefix}_tie (.L({tie}));")
 
     # Open outputs in the three forms a writer may use: no pin, an empty
     # pin and a net that nothing reads
