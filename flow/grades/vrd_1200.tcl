@@ -38,15 +38,15 @@ set hold_target(eco)    0
 # the one-sided tolerance bound (mean plus 3.188 standard deviations, 95%
 # of builds at 95% confidence) of the stage's worst optimism over the
 # 1,000 worst extracted endpoints in eight builds of this flow with placer
-# seeds 2 to 9, rounded up to 5 ps (the plan, section 12.5, run R33). The
+# seeds 2 to 9, rounded up to 5 ps (the plan, section 12.5, run R35). The
 # sign-off build uses seed 1. The tree's hold is repaired again at global
 # route, so its hold margin is reported, not tested.
-set setup_margin(synth)        195
-set setup_margin(floorplan)    375
-set setup_margin(place)        220
-set setup_margin(detail_place) 220
-set setup_margin(cts)          180
-set setup_margin(groute)       85
+set setup_margin(synth)        170
+set setup_margin(floorplan)    360
+set setup_margin(place)        240
+set setup_margin(detail_place) 250
+set setup_margin(cts)          225
+set setup_margin(groute)       70
 
 set hold_margin(cts)    10
 set hold_margin(groute) 15
