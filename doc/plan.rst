@@ -1159,7 +1159,10 @@ Every input of a group, the flops' clock, scan enable and scan input
 included, is tied low by the group's own tie cell, and every output is
 left open, so a group draws leakage only and no clock reaches it. The
 cells are named ``spare_<region>_<index>_<function>`` and their tie net
-``spare_<region>_<index>_tie``. Cells and tie nets are ``dont_touch``
+``spare_<region>_<index>_low``, apart from the tie cell's name
+``spare_<region>_<index>_tie``, since a Verilog module holds nets and
+instances in one name space (a net named as its tie cell made the first
+sign-off run's netlist unreadable, R36). Cells and tie nets are ``dont_touch``
 from creation to the GDS, so no repair, resizing, buffering or re-tying
 uses them. The tree builder stops on a ``dont_touch`` flop, so the tree
 stage clears the attribute on the spare flops just before the tree is
