@@ -521,15 +521,22 @@ def check_views(report, sessions, tech, handoff, corner, ports, kept):
                         "sdc": work / "views.sdc", "slews": slews, "out": work / f"flat_{corner}"})
     faults = [f"read_spef: {line}" for line in complaints(log, "read_spef")]
     floating = 0
+    open_pins = 0
     for line in (work / f"flat_{corner}.unannotated.tsv").read_text().splitlines():
-        pin, others = line.split("\t")
-        if int(others):
+        fields = line.split("\t")
+        if len(fields) != 2 or not re.fullmatch(r"-?\d+", fields[1]) or int(fields[1]) < -1:
+            faults.append(f"unparsed line of the unannotated drivers: {line!r}")
+            continue
+        pin, others = fields[0], int(fields[1])
+        if others > 0:
             faults.append(f"driver {pin} has {others} loads and no parasitics")
-        else:
+        elif others == 0:
             floating += 1
+        else:
+            open_pins += 1
     report.verdict(f"spef_{corner}", faults,
                    f"vrd.v and vrd.{corner}.spef: every loaded net annotated; {floating} drivers of "
-                   f"one-pin nets have none, as nothing is wired to them")
+                   f"one-pin nets and {open_pins} output pins on no net have none, as nothing is wired to them")
     flat = port_figures(work / f"flat_{corner}.ports.tsv")
 
     # The view in a wrapper, with the same clocks and the block's arrivals

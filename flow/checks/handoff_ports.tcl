@@ -29,15 +29,20 @@ if {$view eq ""} {
     link_design vrd_top
 }
 
-# Drivers without parasitics, each with the number of other pins on its net
+# Drivers without parasitics, each with the number of other pins on its
+# net, or -1 for an output pin on no net at all (the spare cells' outputs)
 if {$view eq ""} {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set file [open $out.unannotated.tsv w]
     foreach line [split $annotation \n] {
         set pin [get_pins -quiet [string trim $line]]
         if {[llength $pin] != 1} continue
-        set net [get_nets -of_objects $pin]
-        set others [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            set others -1
+        } else {
+            set others [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+        }
         puts $file "[get_full_name $pin]\t$others"
     }
     close $file
