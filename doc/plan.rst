@@ -1280,4 +1280,10 @@ repair's slack spending on sizing added 25 to 42 um2. Neither is taken.
 Power binds ``vrd_1200`` (50.694 mW against 50.7 mW in release 1.5). The
 same power recovery after its hold repair changed no cell, since the
 worst setup of its tree stage stays under the target, and was taken out
-again. The spares add leakage only.
+again. The spares add leakage only: ``make spare-power`` gives 0.0531 uW
+on ``vrd`` and 0.0545 uW on ``vrd_1200`` at TT, 0.004% of each block's
+leakage, and the working sign-off run of release 1.6 read 47.54 mW on
+``vrd`` and 50.54 mW on ``vrd_1200`` with the spares (run R36). On the
+sign-off draw ``vrd`` came to 8,246.1 um2 of cells with 64.6 um2 of
+spares; its margin builds spread from 8,219.5 to 8,333.0 um2, over the
+target on four of eight (run R35), which the README lists as a weakness.

@@ -39,19 +39,34 @@ keeps no tags. Each one builds from a clean checkout of its commit with
 | 1.0 | `a1d66da` | first release | R16 |
 
 Main now holds the work of release 1.6, which is not signed off yet.
-Both grades gain spare cell groups (38 and 39 groups of 14 cells, placed
-by region after global placement, `dont_touch`, in no scan chain) and a
-revision byte of `ID` built from eight kept tie cells, each with an
-opposite tie beside it, so that a later change can be made in metal only
-(`doc/plan.rst`, section 13; `doc/integration.rst`, section 16). The
-function, outline, macros, pins and budgets are those of release 1.5, and
-`ID` still reads 0x56524402. The floorplan check (`make spare-check`)
-passes on both grades' first builds, and fails as it must on its planted
-faults (R32). At global route a late net that its spacing rule sends
-round a bank column loses the rule (section 12.7, run R31). The stage
-margins were taken again from eight builds of each grade's new flow
-(R33). The release run of 1.6 and its sign-off figures are still to come,
-and release 1.5 stays the signed release.
+Both grades gain spare cell groups (38 and 39 groups of 14 cells on the
+seed-1 builds, placed by region after global placement, `dont_touch`, in
+no scan chain) and a revision byte of `ID` built from eight kept tie
+cells, each with an opposite tie beside it, so that a later change can be
+made in metal only (`doc/plan.rst`, section 13; `doc/integration.rst`,
+section 16). The function, outline, macros, pins and budgets are those of
+release 1.5, and `ID` still reads 0x56524402. The floorplan check (`make
+spare-check`) fails as it must on its planted faults. At global route a
+late net that its spacing rule sends round a bank column loses the rule
+(section 12.7, run R31), and since release 1.6 every estimate from the
+global routes times the ruled nets at the plain layer values, because the
+layout tool's credit for their free track is not found in extraction
+(section 9.3, run R34). The scorer array's checkerboard points are placed
+where their tile would otherwise lie over 40 um from every group (section
+13.2). On the sixteen margin builds of the final flow the correlation held
+on 7 of 8 `vrd` and 8 of 8 `vrd_1200` builds with a bias of -0.7 to
++3.6 ps, and the floorplan check passed on all sixteen; the stage margins
+were taken from them (run R35). A working `make signoff` without
+`--record` from an empty build (R36) found that each spare group's tie
+net bore its tie cell's name, which a Verilog netlist cannot hold, and
+that the hand-off check took the spares' open outputs for unannotated
+drivers; both are fixed, and on the second run every own check passed on
+both grades and sign-off passed 29 checks of each, failing only `record`,
+whose figures a `--record` run renews: setup +21.8 ps on `vrd_1200` and
++59.8 ps on `vrd` (target +58.5 ps), power 50.54 and 47.54 mW, cell area
+8,469.4 and 8,246.1 um2, correlation 15.4 ps / +1.7 ps and 17.1 ps /
++2.2 ps. The release run of 1.6 and its records are still to come, and
+release 1.5 stays the signed release.
 
 R30 ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_GRADES="vrd_1200 vrd"`
 once, without a break, from an empty build of a clean clone of `6ec8c6c`
@@ -143,55 +158,67 @@ below.
   SRAMs. The 1,407 flip-flops with an enable but no clock gate draw
   0.86 mW, so gating them could not recover the 1.1 mW either. The miss
   stands in `tb/pending` as `vrd_power`. `vrd_1200` met its 50.7 mW by
-  0.006 mW (50.694 mW) in release 1.5. Neither grade's power has been
-  measured with the spares, and on `vrd_1200` the repair's power recovery
-  changed no cell (R32).
+  0.006 mW (50.694 mW) in release 1.5. With the spares, the working
+  sign-off run of release 1.6 read 47.54 mW on `vrd` and 50.54 mW on
+  `vrd_1200`, of which the spare cells draw 0.0531 and 0.0545 uW of
+  leakage (`make spare-power`, R36).
 - The open items stand in `tb/pending`, the one list that the sign-off
   command takes: it refuses a second list in `signoff/pending` while the
   locked `tb/pending` exists. The rows carry keys of the project's own,
   without a colon, which the command does not read, with their figure and
   cause.
-- The correlation limits hold on the seed-1 release builds of release 1.5
-  only. On the sixteen margin builds of R29 they held on none: p95 18.3 to
-  28.3 ps and bias +2.3 to +7.5 ps on `vrd`, 22.2 to 31.6 ps on
-  `vrd_1200`. R31 traced the p95 tail to ruled nets that the global router
-  sent round the inner bank columns, where only M6 crosses, and took the
-  rule off such nets: the two worst builds came to 20.3 and 19.7 ps, but
-  the bias rose on every build, because the layout tool reads a ruled
-  net's capacitance 13% light. On the first builds with spares the
-  correlation of `vrd` missed both limits (21.4 ps, +6.0 ps) and that of
-  `vrd_1200` met them (16.6 ps, +4.2 ps, R32). On the margin builds of
-  the new flow they held on four of eight `vrd` builds and six of eight
-  `vrd_1200` builds (R33). The miss stands in `tb/pending` as
-  `correlation_draws`.
+- The correlation limits held on the seed-1 release builds of release 1.5
+  only, and on none of the sixteen margin builds of R29. R31 took the
+  detours round the inner bank columns out. The layout tool's estimate
+  took about 14% off the capacitance of each ruled net, which extraction
+  does not give back (1.03 of extraction at the plain values, 0.89 with
+  the credit, over the sixteen builds of R33); with the ruled nets timed at
+  the plain values the bias fell on every trial build (R34), and the
+  limits held on 7 of the 8 `vrd` and all 8 `vrd_1200` margin builds of
+  the final flow (R35). `vrd` seed 6 misses by p95 (25.8 ps at a bias of
+  +2.5 ps): one plain net of 19 um, routed onto M6 and M7 with twice its
+  estimated capacitance, lies on 46 of its 1,000 worst paths at +12.5 ps
+  each, and its cause in the router was not traced. The plain nets stay
+  0.88 of extraction in the estimate, inside the stage margins. Ruled nets
+  that the detailed router moves down to M2 and M3 are not fixed; on `vrd`
+  seed 6 they account for +0.11 ps of error per endpoint (`make
+  ruled-moves`, R34). The row `correlation_draws` of `tb/pending` holds
+  the draws that miss.
 - The floorplan check failed its scorer region on four of the sixteen
-  margin builds (50.4 um against 45 um, R33): where the centre's classes by
-  unit fall so, a scorer tile whose checkerboard point is left out has no
-  group within the limit. It passed on both seed-1 builds (R32).
-- `vrd`'s cell area with its spares is met on the seed-1 build (8,229.1
-  um2, R32) and on five of eight margin builds, and three read 8,310.1 to
-  8,341.0 um2 (R33). The two recovery attempts measured so far added area
-  (`doc/plan.rst`, section 13.5).
+  margin builds of R33 (50.4 um against 45 um), at one corner tile whose
+  checkerboard point was left out. The checkerboard's points are now
+  placed where their tile would lie over 40 um from every group, and the
+  check passes on all sixteen margin builds of R35, at 39.2 um. A tile
+  whose unit changed between global placement and the check would be held
+  to the other unit's limit; none changed on the builds of R33.
+- `vrd`'s cell area with its spares depends on the draw: 8,219.5 to
+  8,333.0 um2 on the eight margin builds of R35, over the 8,300 um2 target
+  on four of them (8,302.9, 8,311.6, 8,312.4 and 8,333.0 um2), against
+  three of eight in R33. The target is judged on the sign-off build (seed
+  1). The two recovery attempts measured so far added area (`doc/plan.rst`,
+  section 13.5).
 - Synthesis keeps the revision module under `-ports`. Under `-in_place`
   the netlist came out smaller and faster at synthesis (`tools/README.rst`),
   but that changes every later build and is not taken.
-- On `vrd` the global-route margin (75 ps) lies above the 60 ps of
-  optimism that its repair target allows for, so a further build may end
-  up to 15 ps under the setup goal of 60 ps at an endpoint. The scan-input
-  paths of `vrd` read +48.3 and +50.2 ps on two margin builds, under the
-  grade's sign-off target of +58.5 ps; the release build reads +61.3 ps.
-- The margins before the tree are wide (240 to 445 ps), since those
+- On `vrd` the global-route margin is 100 ps (R35), 40 ps above the 60 ps
+  of optimism that its repair target allows for, since seeds 4 and 7 read
+  +72.3 and +65.0 ps of optimism at single endpoints; a further build may
+  end up to 40 ps under the setup goal of 60 ps at an endpoint. The
+  scan-input paths of `vrd` read +55.5 ps on seed 4 of R35, under the
+  grade's sign-off target of +58.5 ps.
+- The margins before the tree are wide (170 to 495 ps, R35), since those
   stages time unbuffered nets or the M2 and M3 average wire.
-- At the end of global route `vrd_1200` has 266 gcell edges (289 tracks)
-  over the adjusted capacity, all with free tracks, against 14 in release
-  1.4, from the incremental update that routes the repairs' newly ruled
-  nets. Detailed route ends clean on both grades. Sign-off's routing check
+- At the end of global route the builds of R35 have 5 to 22 gcell edges
+  over the adjusted capacity, all with free tracks (266 on `vrd_1200` in
+  release 1.5), from the incremental update that routes the repairs'
+  newly ruled nets. Detailed route ended clean on every build. Sign-off's routing check
   holds the ruled nets to the technology's spacing, not to their rule.
 - The port copies of the core reset's last synchronizer stage fail
   sign-off's crossing check and were taken out in release 1.4. The one
   flop gates both ports, and they met 0.833 ns on every build.
 - The worst paths still depend on the placement draw. At 0.833 ns the
-  worst extracted endpoint of the margin builds read +3.7 to +35.4 ps.
+  worst extracted endpoint of the margin builds read +1.7 to +22.2 ps
+  (R35).
 - Six mutants survive the three draws (`doc/verification.rst`, sections
   2 and 6), and each draw meets both bars.
 - The block has about 54,000 to 56,000 placed cells against about 50,000
