@@ -79,6 +79,15 @@ R32    ``a6c619b``  extraction, 2 builds    +20.0    0      +11.6   not kept  0 
 R33    ``467f508``  extraction, 16 builds   +2.2     0      +7.9    not kept  0      8,235 to     ``R33_margin_builds.rst``
                                             to              to                       8,480
                                             +83.3           +18.2
+R34    ``467f508``  extraction, 4 trial     +4.8     0      +11.1   15 to 21  0      8,246 to     ``R34_ruled_estimate.rst``
+       and          builds                  to              to                       8,482
+       ``3e09663``                          +73.2           +17.2
+R35    ``18324e5``  extraction, 16 builds   +1.7     0      +10.2   5 to 22   0      8,220 to     ``R35_margin_builds.rst``
+                                            to              to                       8,501
+                                            +83.6           +18.2
+R36    ``6303a1e``  sign-off without        +21.8    0      +10.5   not kept  0      8,469 and    ``R36_signoff_working.rst``
+                    record, FAIL (record    and             and                      8,246
+                    only, both grades)      +59.8           +16.4
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -86,6 +95,10 @@ figures are those of the ECO block (``build/vrd_eco``) as the sign-off
 command read them. Its overflow is not kept, since the ECO routes only the
 changed nets incrementally. R21 also rebuilt release 1.1, with the figures
 of R19.
+
+R34 to R36 are the work of release 1.6 after its first builds with spares
+(R32, R33): the estimate of ruled nets and its trials, the margin builds of
+the final flow, and a working sign-off run without ``--record``.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
 and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28
