@@ -259,9 +259,11 @@ default, 1.05 GHz) or `GRADE=vrd_1200` (1.2 GHz) and builds in
 | `make sim-reset-x`, `make sim-reset-x-netlist` | four-state reset simulation of the control outputs, on the RTL and on the grade's routed netlist |
 | `make correlation`, `make margin-test` | global-route correlation and the setup and hold margin tests |
 | `make net-error` | the nets of the 1,000 worst extracted paths, global-route estimate against extraction, with lengths, layers and capacitance parts |
-| `scripts/margin_builds.sh OUT SEED...` | each grade on the given placer seeds from a clean copy of HEAD, side by side, and the margin basis of the builds |
+| `make ruled-cap`, `make ruled-moves` | wire capacitance of ruled and plain nets, global-route estimate with the rules credited and lifted against extraction; ruled nets that the detailed router moved down to M2 and M3 and their share of the slack error |
+| `make spare-power` | power of the spare cells at TT against the block's leakage |
+| `scripts/margin_builds.sh OUT SEED...` | each grade on the given placer seeds from a clean copy of HEAD, side by side, the margin basis of the builds and their capacitance table |
 | `make cell-count` | placed cells by class and by the step that added them, at every stage, spares apart |
-| `make spare-check`, `make spare-check-fault` | spare groups and revision ties against the floorplan on the tree stage and the final block, and the check on a copy with two planted faults, which it must fail |
+| `make spare-check`, `make spare-check-fault` | spare groups and revision ties against the floorplan on the tree stage and the final block, and the check on a copy with three planted faults, which it must fail |
 | `make worst-paths` | the worst setup and hold paths of each mode, with their delay shares |
 | `make equivalence`, `make equivalence-final` | the stitched and the routed netlist proved against the RTL |
 | `make mutant-draws` | the sign-off command's mutant check at the default draw and with seeds 2 and 3 |
