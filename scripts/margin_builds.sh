@@ -6,7 +6,9 @@
 #   scripts/margin_builds.sh OUT SEED...
 #
 # Each grade and seed is built from a clean copy of the committed flow (HEAD)
-# in a folder of its own under OUT, at 2 threads, all side by side. The
+# in a folder of its own under OUT, at 2 threads, the seeds of one grade
+# side by side and the grades in turn: sixteen builds at once ran out of
+# the machine's 47 GB in the tree stage (run R35). The
 # worst optimism of every build and the margins that they bound are then
 # written to OUT/GRADE.basis.txt by flow/checks/margin_basis.py, which takes
 # the margins to compare from the committed grade file, and the wire
@@ -37,8 +39,8 @@ for grade in $grades; do
       make -k GRADE="$grade" PLACE_SEED="$seed" THREADS=2 flow ruled-cap > "$work/flow.log" 2>&1
       echo "$grade seed $seed: make ended with $?" > "$work/status.txt" ) &
   done
+  wait
 done
-wait
 
 status=0
 for grade in $grades; do
