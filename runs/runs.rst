@@ -88,6 +88,9 @@ R35    ``18324e5``  extraction, 16 builds   +1.7     0      +10.2   5 to 22   0 
 R36    ``6303a1e``  sign-off without        +21.8    0      +10.5   not kept  0      8,469 and    ``R36_signoff_working.rst``
                     record, FAIL (record    and             and                      8,246
                     only, both grades)      +59.8           +16.4
+R37    ``8f4362f``  release, PASS (both     +21.8    0      +10.5   25, 25    0      8,469 and    ``R37_release_1_6.rst``
+       and          grades)                 and             and                      8,246
+       ``794b0a4``                          +59.8           +16.4
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -98,7 +101,9 @@ of R19.
 
 R34 to R36 are the work of release 1.6 after its first builds with spares
 (R32, R33): the estimate of ruled nets and its trials, the margin builds of
-the final flow, and a working sign-off run without ``--record``.
+the final flow, and a working sign-off run without ``--record``. R37 signs
+both grades off: the closing run on ``8f4362f`` and the release runs on its
+record commit ``794b0a4``.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
 and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28
