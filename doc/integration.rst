@@ -560,3 +560,42 @@ change must clear the attribute on the cells it takes. The largest
 Manhattan distance from any site to the nearest group is 23 to 31 um in
 the bank channels, the strip and the control units, and 39 um over the
 scorer array (run R32).
+
+17. Release 1.6
+===============
+
+Release 1.6 keeps the function, outline, pins, macros and port budgets of
+release 1.5 in both grades, and the views keep their file names; the
+netlist, LEF, GDS and SPEF now hold the spare groups and revision ties of
+section 16, and ``ID`` still reads 0x56524402. Both grades' hand-offs
+were written by the closing run R37, each with the margin table of its
+own release build, and ``make handoff-check`` passed all 21 items on each
+grade. The spare cells' outputs are on no net; the check counts them
+apart (515 pins on ``vrd_1200`` and 502 on ``vrd``) and finds every loaded
+net annotated in each SPEF. The stand-alone SDCs match the project's
+constraints, read as sign-off reads them, within the figures of the table
+below, in ps at SS, TT and FF.
+
+=================  ===================================  ===================================
+View               ``vrd_1200``, setup and hold         ``vrd``, setup and hold
+=================  ===================================  ===================================
+``vrd_func.sdc``   0.38/0.17, 0.22/0.37, 0.37/0.32      0.57/0.13, 0.58/0.74, 0.77/0.21
+``vrd_shift.sdc``  0.16/0.12, 1.17/1.26, 1.35/1.25      0.62/0.49, 0.91/0.86, 0.75/0.44
+=================  ===================================  ===================================
+
+The ports' Liberty arcs were at most 0.54 ps looser and 9.27 ps tighter
+than the netlist at SS on ``vrd_1200`` (``ring_in_data[7]`` setup,
+``ring_out_ready`` hold), and at most 0.51 ps looser and 6.71 ps tighter on
+``vrd`` (``ring_in_data[3]`` and ``ring_in_data[43]`` hold), within the
+check's 1 ps and 15 ps. The chains of both grades have 722 or 723 flops,
+and the shift bench of R37 checked 4,104 bits over 979 cycles of 10 ns on
+each routed netlist with no mismatch.
+
+The worst functional setup path of ``vrd`` at SS (+59.8 ps) and the
+second worst of ``vrd_1200`` (+22.1 ps) run from a ``scan_in`` port to
+the scan input of a ring-domain chain head. The kit's scan flop keeps a
+setup check at SI with ``scan_en`` held at 0, and the path falls under
+the bound of one core period between ``clk`` and ``ring_clk``, so an
+integrator's own timing of the functional mode will show these paths
+too; they carry the hold cells that the shift mode's hold at FF needs
+(record of R37, section 4).

@@ -458,29 +458,46 @@ ruled nets, so the credit made global route optimistic where it matters:
 it set the mean bias of the correlation, +6.0 ps on the seed-1 build of
 ``vrd`` with spares (R32) and up to +8.3 ps on the margin builds (R33).
 
-========  =======  ======  ===============  ============  ==========
-Class     Layer    Nets    Route (um)       Extracted     Estimate /
-                                            fF per um     extracted,
-                                            of route      credited /
-                                                          lifted
-========  =======  ======  ===============  ============  ==========
-ruled     all      31,144  2,666,957        0.0730        0.886 / 1.032
-ruled     M3       1,913   119,300          0.0854        0.872 / 0.998
-ruled     M4       2,458   150,083          0.0936        0.893 / 1.031
-ruled     M5       1,217   84,950           0.0947        0.876 / 0.983
-ruled     M6       2,516   174,252          0.0955        0.923 / 1.109
-ruled     mixed    22,469  2,101,637        0.0677        0.882 / 1.028
-plain     all      185,081 10,817,828       0.1067        0.889 / 0.889
-========  =======  ======  ===============  ============  ==========
+========  =======  =======  ===============  ============  ==========
+Class     Layer    Nets     Route (um)       Extracted     Estimate /
+                                             fF per um     extracted,
+                                             of route      credited /
+                                                           lifted
+========  =======  =======  ===============  ============  ==========
+ruled     all      31,144   2,666,957        0.0730        0.886 / 1.032
+ruled     M3       1,913    119,300          0.0854        0.872 / 0.998
+ruled     M4       2,458    150,083          0.0936        0.893 / 1.031
+ruled     M5       1,217    84,950           0.0947        0.876 / 0.983
+ruled     M6       2,516    174,252          0.0955        0.923 / 1.109
+ruled     mixed    22,469   2,101,637        0.0677        0.882 / 1.028
+plain     all      185,081  10,817,828       0.1067        0.889 / 0.889
+========  =======  =======  ===============  ============  ==========
 
 A net counts under the layer that holds half its global route or more
 (``mixed`` otherwise; M2 and M7 hold under 600 ruled nets and are left
 out of the table). The route length sums the nets' guides, one gcell wide,
 so the capacitance per um is a measure of this table only. The basis is
 one class: the spread by layer (0.98 to 1.11) and by build (1.021 to
-1.048) is smaller than the credit. The plain nets' 0.889 is not changed:
-it lies in the stage margins of section 12.5, which the margin builds
-take anew.
+1.048) is smaller than the credit.
+
+The plain nets are a standing weakness of the estimate, beside the fitted
+factor of 0.97 above. The global-route estimate gives them 0.889 of their
+extracted capacitance over the builds of R33 (0.872 to 0.912 by build,
+R34, section 2) and 0.878 over the sixteen margin builds of the final flow
+(0.867 to 0.900 by build, R35, section 5), and 0.886 (``vrd``) and 0.871
+(``vrd_1200``) on the release builds of release 1.6 (R37, section 8), so
+every plain net is estimated about 12% light, while the ruled nets, timed
+at the plain layer values, are now estimated 3 to 5% heavy (1.032 in R34,
+1.045 in R35, 1.055 and 1.043 in R37). Nothing in
+the flow corrects the plain nets: their lightness is absorbed only by the
+stage margins of section 12.5, which the margin builds take anew, and it
+is part of the correlation's mean bias. Raising the plain layers' values
+was timed statically in R34 (estimates C and D, every net scaled by the
+plain nets' lightness or forecast from the rules): on the two worst
+builds of R33 it turned the bias to -2.8 to -6.3 ps, pessimistic, and was
+not taken (R34, section 3). The factor of 0.97 is a fit, and the plain
+nets' lightness a measure, of this block's routing; both are to be taken
+again on any change of density or layer use.
 
 Setting a rule makes the tool estimate the net again, and inside an
 incremental route also route it again: putting the rules back inside the
@@ -1282,8 +1299,8 @@ same power recovery after its hold repair changed no cell, since the
 worst setup of its tree stage stays under the target, and was taken out
 again. The spares add leakage only: ``make spare-power`` gives 0.0531 uW
 on ``vrd`` and 0.0545 uW on ``vrd_1200`` at TT, 0.004% of each block's
-leakage, and the working sign-off run of release 1.6 read 47.54 mW on
-``vrd`` and 50.54 mW on ``vrd_1200`` with the spares (run R36). On the
-sign-off draw ``vrd`` came to 8,246.1 um2 of cells with 64.6 um2 of
+leakage, and release 1.6 signed off at 47.54 mW on ``vrd`` and
+50.54 mW on ``vrd_1200`` with the spares (run R37, as in the working run
+R36). On the sign-off draw ``vrd`` came to 8,246.1 um2 of cells with 64.6 um2 of
 spares; its margin builds spread from 8,219.5 to 8,333.0 um2, over the
 target on four of eight (run R35), which the README lists as a weakness.

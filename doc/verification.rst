@@ -481,9 +481,40 @@ spares to a copy of a routed netlist, and with ``--drive-real`` moves an
 input of a real gate onto the output of a spare inverter. On a routed
 netlist of the release 1.5 RTL, the first copy passed both jobs with
 every point proved, and the second failed the step before the proof.
-The rule has not yet met a layout with real spare cells.
+On the release builds of release 1.6 (run R37) the rule met real spare
+groups, 554 cells on ``vrd_1200`` and 540 on ``vrd``, and both jobs
+proved every point on each grade (section 8).
 
-8. Not covered
+8. Release 1.6
+==============
+
+Release 1.6 keeps the locked bench and model, and its RTL is that of
+section 7 (``vrd_revision``). In the closing run R37, on an empty build
+of ``8f4362f``, every check of this record that ``make signoff`` runs
+passed on both grades:
+
+=========================================  =========================================================
+Check                                      Result on ``vrd_1200`` and ``vrd``
+=========================================  =========================================================
+Sign-off bench, coverage and mutants       16 of 16 bench items; 99.8% of lines and 99.5% of
+                                           branches; 29 of 30 and 19 of 20 mutants (default draw)
+``make equivalence-final``                 25,772 register points (11,649 registers paired) and
+                                           2,652 output points proved on each routed netlist, with
+                                           the spare cells in place in the outputs job
+``make scan-shift``                        16 chains of 722 and 723 flops, 4,104 bits over 979
+                                           cycles of 10 ns, 0 mismatches, on each routed netlist
+``make sim-reset-x``,                      passed on the RTL and on each grade's routed netlist
+``make sim-reset-x-netlist``
+=========================================  =========================================================
+
+``make mutant-draws`` on ``794b0a4`` caught 29 of 30 and 19 of 20 mutants
+in the default draw, 28 and 19 with seed 2, and 30 and 19 with seed 3,
+as in section 7.1, with the six survivors of section 6. The sign-off
+command's gate-level check passed 24 of 24 items on each grade. Neither
+``make sim`` nor ``make sim-verilator`` was run on its own in R37; the
+sign-off bench check passed its 16 items on both grades.
+
+9. Not covered
 ==============
 
 Eight tiles per cycle is not built and not tested. The bench does not
