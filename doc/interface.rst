@@ -13,9 +13,11 @@ The block ``vrd`` receives one dirty bitmap per desktop frame from the
 damage tracker and returns a list of 48-bit descriptors, one for each
 screen rectangle that shows film-rate video. Its registers are reached
 over a daisy-chained register ring. Everything below is observable at the
-ports, and the reference model ``model/vrd_model_pkg.sv`` implements
-revision 2 exactly, and its release 1.1 version revision 1. Where two
-requests can meet on one resource, the outcome is given in section 9.
+ports. The reference model ``model/vrd_model_pkg.sv`` implements
+revision 2 exactly, its release 1.1 version revision 1, and its copy
+patched for revision 3 (design specification, section 14) revision 3.
+Where two requests can meet on one resource, the outcome is given in
+section 9.
 
 Two clocks are used. ``clk`` is the core clock, 0.952 ns in the 1.05 GHz
 grade ``vrd`` and 0.833 ns in the 1.2 GHz grade ``vrd_1200``, which share
@@ -23,17 +25,20 @@ one RTL and behave alike at the ports cycle for cycle. ``ring_clk`` is the
 register-ring clock (8 ns), asynchronous to ``clk``. In test mode
 (``test_mode`` = 1) the ring domain is clocked from ``clk``.
 
-The block exists in two revisions, which software tells apart by the
+The block exists in three revisions, which software tells apart by the
 ``ID`` register (section 7.2). They differ only in the neighbor minimum
-of section 4.3, as the table below gives. Every other rule of this
-document holds for both.
+of section 4.3 and the sticky error flag ``ERROR_SEEN`` of section 7.3,
+as the table below gives. Every other rule of this document holds for
+all three. Revision 3 is made in metal only on the layouts of release
+1.6, so both grades carry it.
 
-==========  ============  ==============  ==================================================
-Revision    Releases      ``ID``          Neighbor minimum
-==========  ============  ==============  ==================================================
-1           1.0, 1.1      ``0x56524401``  fixed at 2
-2           1.2 to 1.4    ``0x56524402``  set by ``NEIGHBOR_MIN``, 2 at the reset value
-==========  ============  ==============  ==================================================
+==========  ============  ==============  ===================================  ==========================
+Revision    Releases      ``ID``          Neighbor minimum                     ``STATUS`` bit 18
+==========  ============  ==============  ===================================  ==========================
+1           1.0, 1.1      ``0x56524401``  fixed at 2                           reads 0
+2           1.2 to 1.6    ``0x56524402``  set by ``NEIGHBOR_MIN``, 2 at reset  reads 0
+3           1.7           ``0x56524403``  as revision 2                        ``ERROR_SEEN``, sticky
+==========  ============  ==============  ===================================  ==========================
 
 2. Ports
 ========
@@ -369,7 +374,8 @@ and ignore writes. Writes to read-only registers are ignored.
 =======  ================  ====  ================  ======================================================
 Addr     Name              Type  Reset             Fields
 =======  ================  ====  ================  ======================================================
-0x00     ``ID``            RO    ``0x56524402``    block identifier, ``0x56524401`` in revision 1
+0x00     ``ID``            RO    ``0x56524402``    block identifier, ``0x56524401`` in revision 1,
+                                                   ``0x56524403`` in revision 3
 0x01     ``GEOMETRY``      RW    ``0x00004478``    6:0 ``COLS``, 14:8 ``ROWS``
 0x02     ``LAG_MASK``      RW    ``0x00000812``    15:0, bit ``k-1`` enables period ``k``
 0x03     ``SCORE``         RW    ``0x00010108``    5:0 ``SCORE_MIN``, 13:8 ``SCORE_TOL``,
@@ -378,6 +384,7 @@ Addr     Name              Type  Reset             Fields
 0x04     ``CHANGES``       RW    ``0x00002008``    5:0 ``CHANGES_MIN``, 13:8 ``CHANGES_MAX``
 0x05     ``VERIFY``        RW    ``0x00000404``    3:0 ``CUR_EIGHTHS``, 11:8 ``PREV_EIGHTHS``
 0x10     ``STATUS``        RO    0                 15:0 last frame number, 16 error, 17 restart,
+                                                   18 ``ERROR_SEEN`` (revision 3 only),
                                                    31:24 dropped runs
 0x11     ``STATUS_GEOM``   RO    0                 6:0 ``COLS`` in use, 14:8 ``ROWS`` in use,
                                                    21:16 rectangle count of the last frame
@@ -399,6 +406,39 @@ revision 2 it keeps the minimum of 2 and sees no change apart from
 (section 8). ``COLS`` and ``ROWS`` in use are those of the configuration
 that the core holds, which can differ from ``GEOMETRY`` until a handover
 completes.
+
+7.3 Error flag of revision 3
+----------------------------
+
+``STATUS`` bit 16 shows the error flag of the last frame only, so
+software that reads ``STATUS`` less often than once a frame cannot see an
+error frame that a good frame followed. Revision 3 adds ``ERROR_SEEN``
+in bit 18, which records every error frame until software reads
+``STATUS``. Its reset value is 0, and it follows four rules.
+
+1. It is set when the ring side loads a status snapshot that carries a
+   new error, that is, the end of a frame in error that no earlier
+   snapshot carried (section 8). A snapshot sent after a configuration
+   handover repeats the last frame's bit 16 but carries no new error,
+   so it never sets the flag.
+2. A read request of ``STATUS`` clears it in the ring cycle in which the
+   node accepts the request, and the read response carries the value
+   from before the clear. If a snapshot with a new error is loaded in
+   that same cycle, the set wins. The response then carries the old
+   value of every ``STATUS`` bit, and the flag is 1 afterwards, so no
+   error frame is lost.
+3. A write request to ``STATUS`` changes nothing, and its write response
+   shows the flag.
+4. A ring reset clears it. A snapshot with a new error that the ring
+   side loads after the ring reset ends sets it again. A core reset alone
+   leaves the flag as it is, and drops the core's record of an error
+   frame whose status has not yet been loaded into a snapshot.
+
+The flag and the other ``STATUS`` bits change at the same ring clock
+edge, the one that ends the cycle in which the ring side takes the
+status handover. A read accepted in that cycle returns the old
+``STATUS``, and a read accepted in the next cycle the new one. Every
+read of ``STATUS`` clears the flag, a debug read included.
 
 8. Configuration and status crossing
 ====================================
@@ -425,6 +465,16 @@ Status crosses the other way in the same manner. The core opens a status
 handover after taking a configuration and after each end-of-list
 descriptor, or as soon as the open one closes. The ring side loads
 ``STATUS`` and ``STATUS_GEOM`` from it.
+
+In revision 3 the status snapshot carries one more bit at its top, the
+new error, 47 bits against 46, so no other bit moves. The core keeps a
+record of the end of a frame in error from the cycle in which it sends
+that frame's status until a status snapshot is loaded. A snapshot that is
+loaded in the cycle of that send, or while the record is held, carries
+the new error, and the load drops the record. A status send that follows
+a configuration handover adds nothing to the record. The new error
+therefore reaches the ring side in exactly one snapshot for each error
+frame, unless a core reset drops the record first (section 10).
 
 A handover needs about two clock periods of each domain for each phase,
 so a configuration reaches the core about 40 ns after the write response
@@ -455,6 +505,13 @@ Descriptor back-pressure            Descriptors wait in order. The next frame ca
                                     ``bitmap_ready`` stays low until its end-of-list is transferred.
 Configuration write during a frame  The frame keeps the configuration taken at its first beat. The core
                                     takes the handover after the frame ends.
+``STATUS`` read against a status    Revision 3. The set wins over the clear of ``ERROR_SEEN``. The read
+load with a new error               response carries the ``STATUS`` from before the load, with bit 18 as
+                                    it was, and the flag is 1 afterwards.
+``STATUS`` write against a status   Revision 3. The write changes nothing and the load takes place. The
+load                                write response carries the ``STATUS`` from before the load.
+Error frame end against an open     Revision 3. The core keeps its record of the new error until the next
+status handover                     snapshot is loaded, which carries it.
 ==================================  =====================================================================
 
 10. Resets
@@ -498,6 +555,17 @@ acknowledge or the snapshot while a handover is open. Only a reset of both
 domains together clears them. After a ring reset alone the core can thus
 still take a snapshot written before the reset, and ``STATUS_GEOM`` shows
 which geometry the core uses.
+
+In revision 3 a ring reset alone clears ``ERROR_SEEN``, and a read of
+``STATUS`` in the first ring cycle after the reset ends returns it as 0,
+unless a snapshot with a new error is loaded in that cycle, which sets it
+for the next read. A snapshot with a new error that was open across the
+ring reset sets it once it is loaded. A core reset alone leaves
+``ERROR_SEEN`` as it is, and a read in the first ring cycle after the
+core reset ends returns its value from before the reset. The core reset
+drops the core's record of an error frame whose status has not yet been
+loaded into a snapshot, so that frame does not set the flag. A reset of
+both domains clears the flag and the record.
 
 ``NEIGHBOR_MIN`` follows the same rules as every other field. After a
 ring reset alone ``SCORE`` reads the field as 0, but the core keeps the
