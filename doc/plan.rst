@@ -406,8 +406,14 @@ Bitmap valid input             +130 ps    hold buffers on ``bitmap_valid`` to th
 The first three are setup uncertainty on the clock or on the macros' clock
 pins, the last two input delays. Latency stays zero, so that synthesis does
 not count the port budgets from the clock source. Scan-input paths exist
-only from scan stitching on, and take hold buffers after the tree, so they
-are listed apart and kept out of the margin test.
+only from scan stitching on and have no allowance. Before the tree their
+slack counts neither the clock arrival that the scan ports' budget starts
+from nor the hold buffers that repair puts on them, so detailed placement
+reads them 360 to 450 ps above extraction on the builds of release 1.6,
+more than its margin. The margin test therefore reports them at detailed
+placement and counts their misses from the tree stage on (section 9.6).
+An allowance for them would change the constraints of every stage, and
+so the layout of release 1.6, which a metal-only change must keep.
 
 Five rules of the flow keep the later stages from undoing what the
 earlier ones measured, and the block from cells it does not need.
@@ -606,13 +612,16 @@ failing (+16.1 ps at the least). No class is given a margin of its own.
 9.6 Tests
 ---------
 
-Over the 1,000 worst extracted setup endpoints, the global-route estimate
-and the extraction must agree within 20 ps at the 95th percentile, with a
-mean bias under 5 ps. The margin test then takes each stage in turn: for
-every one of the 1,000 worst extracted endpoints other than scan inputs,
-the extracted slack must be at least the stage's slack less the stage's
-written margin. An endpoint that fails this at the placement stage would
-be one that met its placement margin and failed after extraction. The hold
+Over the 1,000 worst extracted setup endpoints, scan inputs included, the
+global-route estimate and the extraction must agree within 20 ps at the
+95th percentile, with a mean bias under 5 ps. The margin test then takes
+each stage in turn: for every one of the 1,000 worst extracted endpoints
+other than scan inputs, and from the tree stage on for the scan inputs in
+the same range of slack, the extracted slack must be at least the stage's
+slack less the stage's written margin. The scan inputs' figures at
+detailed placement are reported beside it and not counted. An endpoint that fails this
+at the placement stage would be one that met its placement margin and
+failed after extraction. The hold
 test does the same for the global-route stage over the 1,000 worst hold
 endpoints of the routed block before the ECO, every mode at FF, and
 reports the tree stage beside it. The test reads the margins from the

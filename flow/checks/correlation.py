@@ -101,12 +101,22 @@ def main():
     # The tree's hold is repaired again at global route, so it is reported
     # and not tested
     parser.add_argument("--hold-tested", nargs="+", default=["10_groute"])
+    # Scan inputs are tied until the stitch, so their slack means nothing
+    # before the first stage behind it
+    parser.add_argument("--scan-from", default="8_detail_place")
+    # Before the tree a scan input's slack has neither the clock arrival that
+    # the scan ports' budget counts from nor the hold cells, so its misses
+    # there are reported and not counted
+    parser.add_argument("--scan-tested-from", default="9_cts")
     args = parser.parse_args()
 
     try:
         unknown = [stage for stage in args.stages if stage not in STAGES]
         if unknown:
             raise BadInput(f"unknown stage {unknown[0]}")
+        for stage in (args.scan_from, args.scan_tested_from):
+            if stage not in STAGES:
+                raise BadInput(f"unknown stage {stage}")
         extracted = read_table(args.slack_dir / f"{args.extracted}.tsv")
         estimate = read_table(args.slack_dir / f"{args.estimate}.tsv")
         if len(extracted) < args.worst:
@@ -139,10 +149,14 @@ def main():
     bias = sum(errors) / len(errors)
     correlated = p95 <= args.p95_limit and abs(bias) < args.bias_limit
 
-    # The margin test takes the worst endpoints other than scan inputs, whose
-    # paths exist only from stitching on and take hold buffers after the tree
+    # The margin test takes the worst endpoints other than scan inputs and,
+    # from the stitch on, the scan inputs in the same range. The figures of
+    # each stage cover the others alone, as the margins were taken on them.
     tested = [name for name in ranked if not is_scan_input(name)][:args.worst]
-    scan_inputs = [name for name in worst if is_scan_input(name)]
+    scan_inputs = [name for name in ranked if is_scan_input(name) and extracted[name] <= extracted[tested[-1]]]
+    order = list(STAGES)
+    stitched = [stage for stage in stages if order.index(stage) >= order.index(args.scan_from)]
+    scan_tested = [stage for stage in stitched if order.index(stage) >= order.index(args.scan_tested_from)]
 
     lines = [
         f"Correlation: worst {args.worst} setup endpoints at SS, {args.estimate} against {args.extracted}",
@@ -153,14 +167,17 @@ def main():
         f"  {'PASS' if correlated else 'FAIL'} correlation",
         "",
         f"Margin test: worst {len(tested)} setup endpoints other than scan inputs, extracted slack",
-        f"from {extracted[tested[0]]:.1f} to {extracted[tested[-1]]:.1f} ps. An endpoint misses when its",
-        "extracted slack is below its slack at the stage less the stage's written margin.",
+        f"from {extracted[tested[0]]:.1f} to {extracted[tested[-1]]:.1f} ps, and from {args.scan_from} on the {len(scan_inputs)} scan inputs",
+        "in that range. An endpoint misses when its extracted slack is below its slack at",
+        "the stage less the stage's written margin. Scan inputs' misses count from",
+        f"{args.scan_tested_from} on. Bias and errors cover the endpoints other than scan inputs.",
         "",
-        f"{'stage':<16} {'matched':>8} {'bias':>8} {'p95 |err|':>10} {'p95 opt':>8} {'worst opt':>10} {'worst pess':>11} {'margin':>7} {'misses':>7}",
+        f"{'stage':<16} {'matched':>8} {'bias':>8} {'p95 |err|':>10} {'p95 opt':>8} {'worst opt':>10} {'worst pess':>11} {'margin':>7} {'misses':>7} {'scan':>5} {'scan misses':>12}",
     ]
     rows = []
     misses_total = 0
     miss_lines = []
+    scan_lines = []
     for stage, slacks in stages.items():
         key, title = STAGES[stage]
         matched = [name for name in tested if name in slacks]
@@ -171,20 +188,41 @@ def main():
         stage_bias = sum(optimism) / len(optimism)
         stage_p95 = percentile([abs(value) for value in optimism], 0.95)
         misses = [] if margin is None else [name for name in matched if extracted[name] < slacks[name] - margin]
-        if margin is not None:
-            misses_total += len(misses)
         for name in sorted(misses, key=lambda name: extracted[name] - slacks[name])[:5]:
             miss_lines.append(f"  {stage}: {name} stage {slacks[name]:.1f}, extracted {extracted[name]:.1f}, "
                               f"optimism {slacks[name] - extracted[name]:+.1f} ps over a margin of {margin:.0f}")
+
+        # Scan inputs
+        scan_matched = [name for name in scan_inputs if name in slacks] if stage in stitched else []
+        scan_misses = [] if margin is None else [name for name in scan_matched if extracted[name] < slacks[name] - margin]
+        scan_ranked = sorted(scan_matched, key=lambda name: extracted[name] - slacks[name])
+        if stage not in stitched:
+            scan_lines.append(f"  {stage}: before the stitch, none taken")
+        elif not scan_matched:
+            scan_lines.append(f"  {stage}: none taken")
+        else:
+            name = scan_ranked[0]
+            outcome = "no margin" if margin is None else f"{len(scan_misses)} miss a margin of {margin:.0f}"
+            if margin is not None and stage not in scan_tested:
+                outcome += " (not counted before the tree)"
+            scan_lines.append(f"  {stage}: {len(scan_matched)} of {len(scan_inputs)} taken, {outcome}; worst {name} stage {slacks[name]:.1f}, "
+                              f"extracted {extracted[name]:.1f}, optimism {slacks[name] - extracted[name]:+.1f} ps")
+        if margin is not None:
+            misses_total += len(misses) + (len(scan_misses) if stage in scan_tested else 0)
+
         margin_text = "-" if margin is None else f"{margin:.0f}"
+        scan_text = str(len(scan_matched)) if stage in stitched else "-"
+        scan_worst = f"{slacks[scan_ranked[0]] - extracted[scan_ranked[0]]:+.1f}" if scan_matched else "-"
+        scan_miss_text = str(len(scan_misses)) if margin is not None and stage in stitched else "-"
         lines.append(
             f"{stage:<16} {len(matched):>8} {stage_bias:>+8.1f} {stage_p95:>10.1f} "
             f"{percentile(optimism, 0.95):>+8.1f} {max(optimism):>+10.1f} {min(optimism):>+11.1f} "
-            f"{margin_text:>7} {len(misses) if margin is not None else '-':>7}")
+            f"{margin_text:>7} {len(misses) if margin is not None else '-':>7} {scan_text:>5} {scan_miss_text:>12}")
         rows.append((title, str(len(matched)), f"{stage_bias:+.1f}", f"{stage_p95:.1f}",
                      f"{percentile(optimism, 0.95):+.1f}", f"{max(optimism):+.1f}", margin_text,
-                     str(len(misses)) if margin is not None else "-"))
-    lines += [""] + (miss_lines or ["  no endpoint misses its margin"])
+                     str(len(misses)) if margin is not None else "-", scan_text, scan_worst, scan_miss_text))
+    lines += [""] + (miss_lines or ["  no endpoint other than a scan input misses its margin"])
+    lines += ["", f"Scan inputs in the margin test, from {args.scan_from} on"] + scan_lines
 
     # Distribution of stage slack less extracted slack, endpoints a bin
     edges = [-40, -20, -10, 0, 10, 20, 40]
@@ -198,17 +236,18 @@ def main():
                 error = slacks[name] - extracted[name]
                 counts[sum(1 for edge in edges if error >= edge)] += 1
         lines.append(f"{stage:<16}" + "".join(f"{count:>9}" for count in counts))
-    lines += ["", f"Scan inputs among the worst {args.worst}, listed apart: {len(scan_inputs)}"]
+    lines += ["", f"Worst scan inputs of the margin test, {len(scan_inputs)} in all"]
     for name in scan_inputs[:10]:
-        stage_text = "  ".join(f"{stage} {stages[stage][name]:.1f}" for stage in stages if name in stages[stage])
+        stage_text = "  ".join(f"{stage} {stages[stage][name]:.1f}" for stage in stitched if name in stages[stage])
         lines.append(f"  {name} extracted {extracted[name]:.1f}; {stage_text}")
 
     # Hold: each stage's hold slack against the routed block's extracted hold
     # slack before the ECO, over its worst endpoints. An endpoint misses when
     # it met the stage's hold margin and fails hold once extracted.
     hold_ranked = sorted(routed_hold, key=lambda name: (routed_hold[name], name))[:args.worst]
-    lines += ["", f"Hold margin test: worst {len(hold_ranked)} hold endpoints of {args.routed}, extracted slack",
-              f"from {routed_hold[hold_ranked[0]]:.1f} to {routed_hold[hold_ranked[-1]]:.1f} ps, every mode at FF. An endpoint misses",
+    hold_scan = sum(1 for name in hold_ranked if is_scan_input(name))
+    lines += ["", f"Hold margin test: worst {len(hold_ranked)} hold endpoints of {args.routed}, {hold_scan} of them scan inputs,",
+              f"extracted slack from {routed_hold[hold_ranked[0]]:.1f} to {routed_hold[hold_ranked[-1]]:.1f} ps, every mode at FF. An endpoint misses",
               "when its extracted slack is below its slack at the stage less the stage's written hold margin.", "",
               f"{'stage':<16} {'matched':>8} {'bias':>8} {'p95 |err|':>10} {'p95 opt':>8} {'worst opt':>10} {'worst pess':>11} {'margin':>7} {'misses':>7}"]
     hold_misses = 0
@@ -233,7 +272,7 @@ def main():
         rows.append((f"{STAGES[stage][1]}, hold", str(len(matched)), f"{sum(optimism) / len(optimism):+.1f}",
                      f"{percentile([abs(value) for value in optimism], 0.95):.1f}",
                      f"{percentile(optimism, 0.95):+.1f}", f"{max(optimism):+.1f}", f"{margin:.0f}",
-                     str(len(misses)) if tested else "-"))
+                     str(len(misses)) if tested else "-", "-", "-", "-"))
     lines += [""] + (hold_miss_lines or ["  no endpoint misses its hold margin"])
     misses_total += hold_misses
 
@@ -244,7 +283,8 @@ def main():
     if args.margins:
         args.margins.parent.mkdir(parents=True, exist_ok=True)
         heads = ("Stage", "Matched", "Bias (ps)", "P95 |error| (ps)", "P95 optimism (ps)",
-                 "Worst optimism (ps)", "Margin (ps)", "Misses")
+                 "Worst optimism (ps)", "Margin (ps)", "Misses", "Scan inputs",
+                 "Scan worst optimism (ps)", "Scan misses")
         args.margins.write_text(table(heads, rows))
 
     text = "\n".join(lines) + "\n"
