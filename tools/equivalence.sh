@@ -55,7 +55,14 @@ cp -r "$(readlink -f "$stages")" "$work/in/stages"
 # spares. A cell comes off that copy only if its name begins with spare_,
 # every input is tied by a spare tie cell and no other cell reads its
 # outputs. Any other spare_ cell stops the step.
-python3 "$tools/spare_cells.py" "$work/in/net.v" "$work/in/net_spare_free.v" $libs
+# After a metal ECO, VRD_SPARES_USED lists the spares that its patch bound,
+# which stay, the flops under their registers' names (tools/spare_cells.py).
+used_words=()
+if [[ -n ${VRD_SPARES_USED:-} ]]; then
+    [[ -f $VRD_SPARES_USED ]] || { echo "equivalence: no list of used spares $VRD_SPARES_USED" >&2; exit 1; }
+    used_words=(--used "$VRD_SPARES_USED")
+fi
+python3 "$tools/spare_cells.py" "$work/in/net.v" "$work/in/net_spare_free.v" $libs "${used_words[@]}"
 
 # The lockup latches only hand scan bits on, and with scan_en at 0 nothing
 # reads them. The golden has nothing to pair them with, so the paired job

@@ -3,7 +3,11 @@
 #  spare_cells.py    Spare cells taken off a copy of a netlist
 # ============================================================================
 #
-# python3 tools/spare_cells.py NETLIST COPY LIBERTY...
+# python3 tools/spare_cells.py NETLIST COPY LIBERTY... [--used FILE]
+#
+# FILE lists the spares that a metal change uses, one a line, each with the
+# register whose flop it became or '-'. The ECO's cone script imports the
+# same filter, so that both steps take the same cells off.
 
 import gzip
 import re
@@ -58,10 +62,22 @@ def liberty_pins(paths, masters):
     return pins
 
 
-def main():
-    netlist, copy, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
-    with open(netlist) as file:
-        text = file.read()
+def read_used(path):
+    used = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 2 or not words[0].startswith(SPARE):
+                raise Refused(f"{path}:{number}: expected a spare cell and a register or '-', got {line.strip()!r}")
+            used[words[0]] = None if words[1] == "-" else words[1]
+    return used
+
+
+def filtered(text, libraries, used):
+    """The netlist without its unused spares, the used spare flops renamed
+    to their registers, and the lines that report it"""
 
     # Instances and their connections
     cells = {}
@@ -72,12 +88,12 @@ def main():
         connections = {pin: net.strip() for pin, net in PIN.findall(body)}
         cells[name.lstrip("\\")] = (master, connections, found.span())
     spares = {name for name in cells if name.startswith(SPARE)}
+    unknown = sorted(set(used) - spares)
+    if unknown:
+        raise Refused(f"used spares not in the netlist: {', '.join(unknown[:5])}")
 
     if not spares:
-        with open(copy, "w") as file:
-            file.write(text)
-        print("spare cells: none in the netlist")
-        return 0
+        return text, ["spare cells: none in the netlist"]
     if len(re.findall(r"^\s*module\b", text, re.M)) != 1:
         raise Refused("spare cells in a netlist of several modules")
 
@@ -101,6 +117,15 @@ def main():
     def direction(name, pin):
         return pins[cells[name][0]].get(pin, (None, None))[0] if name in spares else None
 
+    # A tie cell stays while a used spare reads its net
+    kept = set(used)
+    for name in sorted(spares - kept):
+        if cells[name][0] in ties:
+            for pin, net in cells[name][1].items():
+                if any(other in used for other, _ in on_net[net_name(net)]):
+                    kept.add(name)
+    free = spares - kept
+
     # A spare input counts as tied where its net joins spare cells alone and
     # one spare tie cell drives it
     def tied(net):
@@ -111,7 +136,7 @@ def main():
 
     # A spare is taken off only where it is plainly outside every function
     faults = []
-    for name in sorted(spares):
+    for name in sorted(free):
         master, connections, _ = cells[name]
         library = pins[master]
         for pin in connections:
@@ -132,29 +157,53 @@ def main():
                 loads = [(other, other_pin) for other, other_pin in on_net[net_name(net)]
                          if (other, other_pin) != (name, pin)]
                 for other, other_pin in loads:
-                    if direction(other, other_pin) != "input":
+                    if other in kept or direction(other, other_pin) != "input":
                         where = other if other_pin is None else f"{other}/{other_pin}"
                         faults.append(f"{name}/{pin} drives {net}, which {where} reads")
             else:
                 faults.append(f"{name}/{pin} has direction {kind}")
     if faults:
-        for fault in faults:
-            print(f"spare cells: {fault}")
-        print(f"spare cells: FAIL, {len(faults)} faults; no spare is taken off")
-        return 1
+        raise Refused(f"{len(faults)} faults; no spare is taken off\n" + "\n".join(faults))
 
-    spans = sorted(cells[name][2] for name in spares)
+    # Used spare flops take their registers' names, so that registers pair
+    spans = sorted(cells[name][2] + (name,) for name in spares)
     parts, last = [], 0
-    for start, end in spans:
+    for start, end, name in spans:
         parts.append(text[last:start])
+        if name in kept:
+            cell = text[start:end]
+            if used.get(name):
+                cell = re.sub(r"^(\s*\w+\s+)\S+", lambda found: found.group(1) + "\\" + used[name] + " ", cell, count=1)
+            parts.append(cell)
         last = end
     parts.append(text[last:])
+    counts = Counter(cells[name][0] for name in free)
+    lines = [f"spare cells: {len(free)} taken off, each tied at its inputs and read by no other cell"]
+    lines += [f"spare cells: {count:4d} {master}" for master, count in sorted(counts.items())]
+    lines += [f"spare cells: kept {name}" + (f" as {used[name]}" if used.get(name) else "") for name in sorted(kept)]
+    return "".join(parts), lines
+
+
+def main():
+    arguments = sys.argv[1:]
+    used = {}
+    if "--used" in arguments:
+        at = arguments.index("--used")
+        used = read_used(arguments[at + 1])
+        del arguments[at:at + 2]
+    netlist, copy, libraries = arguments[0], arguments[1], arguments[2:]
+    with open(netlist) as file:
+        text = file.read()
+    try:
+        copied, lines = filtered(text, libraries, used)
+    except Refused as error:
+        for line in str(error).splitlines()[1:]:
+            print(f"spare cells: {line}")
+        print(f"spare cells: FAIL, {str(error).splitlines()[0]}")
+        return 1
     with open(copy, "w") as file:
-        file.write("".join(parts))
-    counts = Counter(cells[name][0] for name in spares)
-    print(f"spare cells: {len(spares)} taken off, each tied at its inputs and read by no other cell")
-    for master, count in sorted(counts.items()):
-        print(f"spare cells: {count:4d} {master}")
+        file.write(copied)
+    print("\n".join(lines))
     return 0
 
 
