@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/flow.mk
+include tools/eco.mk
 
 THREADS   := 8
 PARAMS    := TILES_PER_CYCLE=4
@@ -396,7 +397,11 @@ cell-count: $(BUILD)/reports/cell_count.txt
 
 # $(call equivalence,NAME,NETLIST): the netlist against the RTL, outputs
 # with registers free and every register paired by name
-EQUIVALENCE_INPUTS := tools/equivalence.sh tools/equivalence_report.py tools/spare_cells.py $(RTL_FILES) $(BUILD)/synth/vrd.v $(BUILD)/synth/words.v $(TECH)/tech.tcl
+# After a metal ECO, the spares that its patch bound, which the
+# equivalence keeps
+SPARES_USED ?=
+export VRD_SPARES_USED := $(SPARES_USED)
+EQUIVALENCE_INPUTS := tools/equivalence.sh tools/equivalence_report.py tools/spare_cells.py $(RTL_FILES) $(BUILD)/synth/vrd.v $(BUILD)/synth/words.v $(TECH)/tech.tcl $(SPARES_USED)
 
 define equivalence
 $$(eval $$(call stamp,$(1),$(EQUIVALENCE_INPUTS) $(2),$(PARAMS) $(RTL_FILES)))
@@ -538,9 +543,24 @@ FORCE:
 # build; SIGNOFF_ARGS (--record renews the grade's rows of runs/signoff.csv)
 # goes to the command. The sign-off runs even where an own check failed, and
 # the grade's target then ends with failure after it, naming the checks.
+# The base digest belongs to them, since the metal ECO starts from the
+# block only where it holds.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := final check cell-count spare-check spare-power $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
-              capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist
+              capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist base-digest
+
+# Revision 3 of each grade: the metal ECO on the grade's block, its own
+# checks, then the sign-off command on signoff/GRADE_metal.toml with
+# METAL_SIGNOFF_ARGS (--record writes the revision 3 rows alone)
+METAL_SIGNOFF_ARGS ?=
+METAL_CHECKS := eco-layout eco-checks eco-spare-check eco-estimate
+.PHONY: metal-signoff-grade
+metal-signoff-grade:
+	@mkdir -p $(ECO_BUILD)/reports
+	@rm -f $(ECO_BUILD)/reports/own_checks.failed
+	-@$(MAKE) --no-print-directory -k $(METAL_CHECKS) || touch $(ECO_BUILD)/reports/own_checks.failed
+	signoff run signoff/$(GRADE)_metal.toml $(METAL_SIGNOFF_ARGS)
+	@test ! -f $(ECO_BUILD)/reports/own_checks.failed || { echo "signoff: $(GRADE)_metal: an own check failed, see the lines above"; exit 1; }
 # Pattern rules do not serve phony targets, so grade-final-% stays off .PHONY
 .PHONY: signoff signoff-grade readme-picture
 signoff-grade:
@@ -552,7 +572,7 @@ signoff-grade:
 
 # Both grades, or those of SIGNOFF_GRADES: the technology once, the layouts
 # side by side, then each grade's checks and sign-off in turn, since one
-# sign-off run takes up to 36 GB. It ends with failure, after every sign-off run, where the
+# sign-off run takes up to 36 GB, and then each grade's revision 3. It ends with failure, after every sign-off run, where the
 # global-route correlation or the margin test missed on a grade, naming it.
 SIGNOFF_GRADES ?= $(GRADES)
 grade-final-%:
@@ -564,6 +584,9 @@ signoff:
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade metal-signoff-grade || status=1; \
 	done; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  reports=build/$$grade/reports; \
@@ -598,6 +621,37 @@ ci:
 	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
+#  Base layers of the release layout
+# ----------------------------------------------------------------------------
+
+# A metal-only change must rebuild release 1.6's taped-out base layers
+# exactly: the die, the rows and every component's master, status, place
+# and orientation, against the grade's committed digest. The DEF at hand is
+# read and nothing is rebuilt. The report stays when the check fails; only
+# a pass leaves the mark. A pass keeps its listing as the base's, against
+# which a later failure names the lines that differ.
+BASE_DIGEST  := python3 flow/checks/base_digest.py --compare flow/base/$(GRADE).digest
+BASE_LISTING := $(BUILD)/reports/base_digest.base.listing
+BASE_FAULT   := $(BUILD)/base_digest_fault
+
+.PHONY: base-digest base-digest-fault
+
+$(BUILD)/reports/base_digest.passed: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(BASE_DIGEST) --def $(FINAL)/vrd.def --listing $(@D)/base_digest.listing --base-listing $(BASE_LISTING) \
+	    --report $(@D)/base_digest.txt
+	mv $(@D)/base_digest.listing $(BASE_LISTING)
+	touch $@
+
+base-digest: $(BUILD)/reports/base_digest.passed
+
+# The planted fault: a copy of the final DEF with one named logic cell moved
+# by a site in its row, which the check must fail on, naming the cell
+base-digest-fault: $(BUILD)/reports/base_digest.passed
+	python3 tests/faults/moved_cell.py $(FINAL)/vrd.def $(BASE_FAULT) -- $(BASE_DIGEST) --base-listing $(BASE_LISTING)
+
+# ----------------------------------------------------------------------------
 #  Functional ECO on the signed-off block
 # ----------------------------------------------------------------------------
 
@@ -606,8 +660,8 @@ ci:
 # synthesize into a build of its own. The stage last ran for release 1.2
 # (commit 3afc69f), whose patches are part of the RTL since release 1.3.
 ECO_SRC     := build/eco/src
-ECO_BUILD   := build/vrd_eco
-ECO_STAMP   := build/stamps_eco
+ECO_BUILD   := build/$(GRADE)_metal
+ECO_STAMP   := build/stamps/$(GRADE)_metal
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(RTL_FILES) model/vrd_model_pkg.sv $(sort $(wildcard tb/*.sv tb/models/*.sv)) tb/pending design.json
 ECO_RTL      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
@@ -643,114 +697,195 @@ eco-sim: eco-source
 eco-sim-verilator: eco-source
 	$(ECO_SIM_MAKE) sim-verilator
 
-# The ECO's own stages, which the checks of its build do not repeat
-ifeq ($(BUILD),build/vrd)
+# ----------------------------------------------------------------------------
+#  Metal ECO on the signed-off block
+# ----------------------------------------------------------------------------
 
-# The patch: the changed registers' fan-in cones of the new netlist, cut at
-# registers and at nets proved equal to nets of the frozen block.
-# ECO_FAULT names a register whose old cone is left in place, for the
-# planted fault of the equivalence.
-ECO_FAULT ?=
-ECO_LIBS   = $(shell tclsh flow/tech/print_libs.tcl $(TECH)/tech.tcl)
-ECO_ENV    = VRD_BUILD=$(ECO_BUILD) VRD_ECO_PATCH=$(ECO_BUILD)/eco/patch.tcl \
-             VRD_ECO_CHAINS=$(BUILD)/reports/scan_chains.tsv VRD_ECO_START=$(FINAL)/vrd.odb
+# Each grade's signed-off block (build/GRADE/final) is the start. The patch
+# is made of its spare cells and revision ties alone, and only the touched
+# nets are routed, so every base layer and every other wire stays.
+# Plan, section 14.
+ifeq ($(BUILD),build/$(GRADE))
 
-.PHONY: eco-patch eco-layout eco-checks
+ECO_LIBS     = $(shell tclsh flow/tech/print_libs.tcl $(TECH)/tech.tcl)
+ECO_UNITS    := u_ring_node u_cdc
+ECO_PERIOD   := $(if $(filter vrd_1200,$(GRADE)),833,952)
+ECO_REVISION = $(shell sed -n "s/.*assign revision = 8'h\([0-9a-fA-F]*\);.*/0x\1/p" $(ECO_SRC)/rtl/vrd_revision.sv)
+ECO_DIR      := $(ECO_BUILD)/eco
+ECO_LOGS     := $(ECO_BUILD)/logs
+ECO_REPORTS  := $(ECO_BUILD)/reports
+ECO_START    := $(FINAL)/vrd.odb
+# ECO_FAULT_TIE names a bound spare, or 'first', whose first input stays on
+# its tie net, for the planted fault of the equivalence
+ECO_FAULT_TIE ?=
+ECO_TECH_ENV = VRD_TECH=$(TECH) VRD_BUILD=$(ECO_BUILD) VRD_SDC=$(SDC) VRD_THREADS=$(THREADS) VRD_GRADE=$(GRADE)
 
-$(eval $(call stamp,eco_cones,flow/scripts/eco_cones.py flow/settings.tcl $(TECH)/tech.tcl $(FINAL)/vrd.v $(FINAL)/vrd.def \
-        $(BUILD)/reports/scan_chains.tsv $(ECO_BUILD)/synth/vrd.v,$(ECO_FAULT)))
+.PHONY: eco-cones eco-map eco-bind eco-patch eco-route eco-layout eco-checks
+
+# Changed registers and their cones, against the start with its unused
+# spares filtered off and the revision ties moved
+$(eval $(call stamp,eco_cones,flow/scripts/eco_cones.py tools/spare_cells.py $(TECH)/tech.tcl $(FINAL)/vrd.v $(FINAL)/vrd.def \
+        $(BUILD)/reports/scan_chains.tsv $(ECO_BUILD)/synth/vrd.v $(ECO_SRC)/rtl/vrd_revision.sv,$(ECO_UNITS)))
 $(STAMP)/eco_cones.md5: eco-synth
 
-$(ECO_BUILD)/eco/patch.tcl: $(STAMP)/eco_cones.md5
-	@mkdir -p $(@D) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+$(ECO_DIR)/patch.json: $(STAMP)/eco_cones.md5 | $(BUILD)/reports/base_digest.passed
+	@mkdir -p $(@D) $(ECO_LOGS) $(ECO_REPORTS)
 	python3 flow/scripts/eco_cones.py --frozen $(FINAL)/vrd.v --frozen-def $(FINAL)/vrd.def --new $(ECO_BUILD)/synth/vrd.v \
 	    --liberty $(ECO_LIBS) --settings flow/settings.tcl --chains $(BUILD)/reports/scan_chains.tsv \
-	    --work $(@D) --patch $(@D)/patch.json --report $(ECO_BUILD)/reports/eco_cones.txt --keep-old '$(ECO_FAULT)' \
-	    > $(ECO_BUILD)/logs/eco_cones.log 2>&1
+	    --units $(ECO_UNITS) --revision $(ECO_REVISION) \
+	    --work $(@D) --patch $@ --report $(ECO_REPORTS)/eco_cones.txt > $(ECO_LOGS)/eco_cones.log 2>&1 \
+	    || { tail -n 3 $(ECO_LOGS)/eco_cones.log; exit 1; }
 
-eco-patch: $(ECO_BUILD)/eco/patch.tcl
+eco-cones: $(ECO_DIR)/patch.json
 
-# Rounds on the routed block: round 0 patches, repairs the patch's nets
-# and routes them; every round is extracted, and the next one repairs on
-# that extraction until it meets the targets
-ECO_ROUNDS := 0 1 2 3 4
+# The cones synthesized onto the masters of the spare groups alone
+$(ECO_DIR)/cones.v: $(ECO_DIR)/patch.json flow/scripts/eco_spares.py
+	python3 flow/scripts/eco_spares.py cones --patch $< --liberty $(ECO_LIBS) --cones $@ --barred $(ECO_DIR)/barred.txt
 
-$(eval $(call stamp,eco_rounds,flow/scripts/eco_round.tcl flow/scripts/extract.tcl $(SCRIPTS) $(CONSTRAINTS) $(TECH)/tech.tcl \
-        $(TECH)/rc.tcl $(FINAL)/vrd.odb $(BUILD)/reports/scan_chains.tsv $(ECO_BUILD)/eco/patch.tcl,$(THREADS) $(ECO_FAULT)))
-$(STAMP)/eco_rounds.md5: $(ECO_BUILD)/eco/patch.tcl
+$(ECO_DIR)/mapped.v: $(ECO_DIR)/cones.v tools/eco_map.sh
+	$(call run_eco_map,$<,$(ECO_DIR)/barred.txt,$@,$(ECO_PERIOD),$(foreach lib,$(ECO_LIBS),$(if $(findstring asap7sc7p5t_,$(lib)),$(lib)))) > $(ECO_LOGS)/eco_map.log 2>&1 \
+	    || { tail -n 5 $(ECO_LOGS)/eco_map.log; exit 1; }
 
-$(ECO_BUILD)/eco/met: $(STAMP)/eco_rounds.md5
-	@rm -f $@ $(ECO_BUILD)/eco_*.odb
-	@set -e; for round in $(ECO_ROUNDS); do \
-	  echo "eco round $$round"; \
-	  $(ECO_ENV) VRD_ECO_ROUND=$$round VRD_ECO_LAST=$(lastword $(ECO_ROUNDS)) \
-	    $(call run_layout,flow/scripts/eco_round.tcl) > $(ECO_BUILD)/logs/eco_$$round.log 2>&1 \
-	    || { grep -E '^eco|Error' $(ECO_BUILD)/logs/eco_$$round.log; exit 1; }; \
-	  grep -E '^eco' $(ECO_BUILD)/logs/eco_$$round.log; \
-	  if [ -f $@ ]; then break; fi; \
-	  VRD_BUILD=$(ECO_BUILD) VRD_STAGE=eco_$$round $(call run_extraction,flow/scripts/extract.tcl) > $(ECO_BUILD)/logs/eco_$$round.extract.log 2>&1; \
-	done
-	@test -f $@
+eco-map: $(ECO_DIR)/mapped.v
 
-# The round that met the targets is the ECO's final block
+# Each mapped gate and new flop bound to the nearest free spare of its
+# master, flops on their link's clock leaf and scan enable, linked into a
+# segment of their domain
+$(eval $(call stamp,eco_bind,flow/scripts/eco_spares.py $(BUILD)/reports/scan_chains.tsv $(FINAL)/vrd.def,$(ECO_FAULT_TIE)))
+
+$(ECO_DIR)/metal.tcl: $(ECO_DIR)/mapped.v $(STAMP)/eco_bind.md5
+	python3 flow/scripts/eco_spares.py --patch $(ECO_DIR)/patch.json --mapped $< --frozen $(FINAL)/vrd.v \
+	    --frozen-def $(FINAL)/vrd.def --new $(ECO_BUILD)/synth/vrd.v --chains $(BUILD)/reports/scan_chains.tsv \
+	    --out $(ECO_DIR)/metal.json --used $(ECO_DIR)/used.txt --chains-out $(ECO_DIR)/scan_chains.tsv \
+	    --report $(ECO_REPORTS)/eco_spares.txt --fault-tie '$(ECO_FAULT_TIE)'
+
+eco-bind: $(ECO_DIR)/metal.tcl
+
+# The patch on the start, with the touched nets' wires destroyed
+$(ECO_BUILD)/eco_patched.def: $(ECO_DIR)/metal.tcl flow/scripts/eco_metal.tcl $(ECO_START)
+	$(ECO_TECH_ENV) VRD_ECO_START=$(ECO_START) VRD_METAL_PATCH=$< VRD_ECO_OUT=$(ECO_BUILD)/eco_patched \
+	    $(call run_layout,flow/scripts/eco_metal.tcl) > $(ECO_LOGS)/eco_metal.log 2>&1 \
+	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_metal.log; exit 1; }
+	@grep -E '^eco metal' $(ECO_LOGS)/eco_metal.log
+
+eco-patch: $(ECO_BUILD)/eco_patched.def
+
+# The touched nets routed in a scratch block that holds every other net as
+# special wiring, and their wiring spliced into the patched DEF
+$(ECO_BUILD)/eco_0.def: $(ECO_BUILD)/eco_patched.def flow/scripts/eco_hold_wires.py flow/scripts/eco_route.tcl flow/scripts/eco_splice.py
+	python3 flow/scripts/eco_hold_wires.py --def $< --touched $(ECO_BUILD)/eco_patched.touched \
+	    $(addprefix --lef ,$(shell tclsh flow/tech/print_lefs.tcl $(TECH)/tech.tcl)) --output $(ECO_BUILD)/eco_scratch.def \
+	    > $(ECO_LOGS)/eco_hold_wires.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_hold_wires.log; exit 1; }
+	VRD_TECH=$(TECH) VRD_ECO_SCRATCH=$(ECO_BUILD)/eco_scratch.def VRD_ECO_ROUTED=$(ECO_BUILD)/eco_scratch_routed.def \
+	    $(call run_layout,flow/scripts/eco_route.tcl) > $(ECO_LOGS)/eco_route.log 2>&1 \
+	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_route.log; exit 1; }
+	@grep -E '^eco route' $(ECO_LOGS)/eco_route.log
+	python3 flow/scripts/eco_splice.py --def $< --routed $(ECO_BUILD)/eco_scratch_routed.def --touched $(ECO_BUILD)/eco_patched.touched \
+	    $(addprefix --lef ,$(shell tclsh flow/tech/print_lefs.tcl $(TECH)/tech.tcl)) --output $@ > $(ECO_LOGS)/eco_splice.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_splice.log; exit 1; }
+
+eco-route: $(ECO_BUILD)/eco_0.def
+
+# Database and netlist of the routed patch, with the start's dont_touch
+# marks, and its extraction
+$(ECO_BUILD)/eco_0.odb: $(ECO_BUILD)/eco_0.def flow/scripts/eco_db.tcl
+	$(ECO_TECH_ENV) VRD_ECO_DEF=$< VRD_ECO_MARKS=$(ECO_BUILD)/eco_patched.marks VRD_ECO_OUT=$(ECO_BUILD)/eco_0 \
+	    $(call run_layout,flow/scripts/eco_db.tcl) > $(ECO_LOGS)/eco_db.log 2>&1 \
+	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_db.log; exit 1; }
+
+$(ECO_BUILD)/spef/eco_0.SS.spef: $(ECO_BUILD)/eco_0.def flow/scripts/extract.tcl
+	VRD_BUILD=$(ECO_BUILD) VRD_STAGE=eco_0 $(call run_extraction,flow/scripts/extract.tcl) > $(ECO_LOGS)/eco_0.extract.log 2>&1
+
+$(ECO_BUILD)/slack/eco_0.tsv: $(ECO_BUILD)/eco_0.odb $(ECO_BUILD)/spef/eco_0.SS.spef flow/scripts/extracted_timing.tcl
+	@mkdir -p $(@D)
+	$(ECO_TECH_ENV) VRD_STAGE=eco_0 VRD_TABLE=eco_0 $(call run_layout,flow/scripts/extracted_timing.tcl) > $(ECO_LOGS)/eco_0.timing.log 2>&1
+
+# The round's extraction against the targets of revision 3: setup at SS to
+# the grade's goal, hold at 0 in every mode at FF. The report stays when
+# they are missed, with the misses; only a pass leaves the mark.
+ECO_SETUP_GOAL := $(if $(filter vrd_1200,$(GRADE)),0,58.5)
+
+$(ECO_REPORTS)/eco_targets.passed: $(ECO_BUILD)/slack/eco_0.tsv flow/checks/eco_targets.py
+	@rm -f $@
+	python3 flow/checks/eco_targets.py --setup $< --hold $(ECO_BUILD)/slack/eco_0.hold.tsv --setup-goal $(ECO_SETUP_GOAL) \
+	    --report $(ECO_REPORTS)/eco_targets.txt
+	touch $@
+
+# The patched block timed on placement estimates, against the round's
+# extraction at the patch's endpoints, for the run records
+$(ECO_REPORTS)/eco_estimate.txt: $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/slack/eco_0.tsv flow/checks/eco_estimate.tcl flow/checks/eco_estimate.py
+	$(ECO_TECH_ENV) $(call run_layout,flow/checks/eco_estimate.tcl) > $(ECO_LOGS)/eco_estimate.log 2>&1
+	python3 flow/checks/eco_estimate.py --patch $(ECO_DIR)/metal.json --slack-dir $(ECO_BUILD)/slack --report $@
+
+.PHONY: eco-estimate
+eco-estimate: $(ECO_REPORTS)/eco_estimate.txt
+
+# The routed patch that meets the targets is the ECO's final block
 ECO_FINAL := $(ECO_BUILD)/final
 
-$(ECO_FINAL)/vrd.odb: $(ECO_BUILD)/eco/met
+$(ECO_FINAL)/vrd.odb: $(ECO_BUILD)/eco_0.odb $(ECO_BUILD)/spef/eco_0.SS.spef $(ECO_REPORTS)/eco_targets.passed
 	@mkdir -p $(@D)
-	round=$$(awk '{print $$2}' $<); \
-	for view in def v; do cp $(ECO_BUILD)/eco_$$round.$$view $(@D)/vrd.$$view; done; \
-	for corner in SS FF; do cp $(ECO_BUILD)/spef/eco_$$round.$$corner.spef $(@D)/vrd.$$corner.spef; done; \
-	cp $(ECO_BUILD)/eco_$$round.odb $@
+	for view in odb def v; do cp $(ECO_BUILD)/eco_0.$$view $(@D)/vrd.$$view; done
+	for corner in SS FF; do cp $(ECO_BUILD)/spef/eco_0.$$corner.spef $(@D)/vrd.$$corner.spef; done
 
 $(ECO_FINAL)/vrd.def $(ECO_FINAL)/vrd.v $(ECO_FINAL)/vrd.SS.spef $(ECO_FINAL)/vrd.FF.spef: $(ECO_FINAL)/vrd.odb
 
-$(eval $(call stamp,eco_gds,flow/scripts/merge_gds.py $(TECH)/tech.mk $(ECO_FINAL)/vrd.def,))
-$(STAMP)/eco_gds.md5: $(ECO_FINAL)/vrd.def
+$(ECO_FINAL)/vrd.gds: $(ECO_FINAL)/vrd.def flow/scripts/merge_gds.py
+	$(call run_klayout,flow/scripts/merge_gds.py,-rd def_file=$< -rd gds_file=$@ -rd tech_mk=$(TECH)/tech.mk -rd top=vrd) > $(ECO_LOGS)/final.gds.log 2>&1
 
-$(ECO_FINAL)/vrd.gds: $(STAMP)/eco_gds.md5
-	$(call run_klayout,flow/scripts/merge_gds.py,-rd def_file=$(ECO_FINAL)/vrd.def -rd gds_file=$@ -rd tech_mk=$(TECH)/tech.mk -rd top=vrd) > $(ECO_BUILD)/logs/final.gds.log 2>&1
+$(ECO_FINAL)/vrd.png: $(ECO_FINAL)/vrd.def flow/scripts/picture.tcl
+	VRD_DEF=$< VRD_PICTURE=$@ $(call run_picture,flow/scripts/picture.tcl) > $(ECO_LOGS)/picture.log 2>&1
 
-$(eval $(call stamp,eco_picture,flow/scripts/picture.tcl $(ECO_FINAL)/vrd.def,))
-$(STAMP)/eco_picture.md5: $(ECO_FINAL)/vrd.def
-
-$(ECO_FINAL)/vrd.png: $(STAMP)/eco_picture.md5
-	VRD_DEF=$(ECO_FINAL)/vrd.def VRD_PICTURE=$@ $(call run_picture,flow/scripts/picture.tcl) > $(ECO_BUILD)/logs/picture.log 2>&1
-
-# The ECO's cells on the whole block and on the region of the ring node,
-# the crossing and the coincidence unit, which hold them
+# The used spares on the whole block and on the region of the crossing and
+# the ring node
 ECO_PICTURE_AREA := 125 0 195 165
 
-$(eval $(call stamp,eco_cells_picture,flow/scripts/eco_picture.tcl $(ECO_FINAL)/vrd.def,$(ECO_PICTURE_AREA)))
-$(STAMP)/eco_cells_picture.md5: $(ECO_FINAL)/vrd.def
-
-$(ECO_FINAL)/eco_cells.png: $(STAMP)/eco_cells_picture.md5
-	VRD_DEF=$(ECO_FINAL)/vrd.def VRD_START_CELLS=$(ECO_BUILD)/eco/start_cells.txt VRD_PICTURE=$@ \
+$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/vrd.def flow/scripts/eco_picture.tcl $(ECO_DIR)/used.txt
+	cut -d' ' -f1 $(ECO_DIR)/used.txt > $(ECO_DIR)/used_cells.txt
+	VRD_DEF=$< VRD_ECO_CELLS=$(ECO_DIR)/used_cells.txt VRD_PICTURE=$@ \
 	  VRD_ZOOM=$(ECO_FINAL)/eco_region.png VRD_AREA="$(ECO_PICTURE_AREA)" \
-	  $(call run_picture,flow/scripts/eco_picture.tcl) > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+	  $(call run_picture,flow/scripts/eco_picture.tcl) > $(ECO_LOGS)/eco_picture.log 2>&1
 
 eco-layout: $(ECO_FINAL)/vrd.gds $(ECO_FINAL)/vrd.png $(ECO_FINAL)/eco_cells.png
 
-# The project's own checks on the ECO block, by the frozen block's rules in
-# the ECO's build. Its final views are taken as they stand (-o). The
-# hand-off carries the frozen block's margins, whose correlation the ECO
-# does not repeat.
+# The project's own checks on the ECO block in its build, its views taken
+# as they stand (-o), with the rewritten chain list and the used spares
 ECO_AS_BUILT := $(addprefix -o ,$(addprefix $(ECO_FINAL)/vrd.,odb def v gds SS.spef FF.spef) $(ECO_BUILD)/handoff/margins.rst)
-ECO_CHECKS   := routed-targets capture-timing worst-paths equivalence-final handoff handoff-check
+ECO_CHECKS   := routed-targets capture-timing worst-paths equivalence-final handoff handoff-check scan-shift
 
 $(ECO_BUILD)/handoff/margins.rst: $(HANDOFF)/margins.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-eco-checks: eco-layout $(ECO_BUILD)/handoff/margins.rst
-	$(ECO_MAKE) SIM_DIR=build/eco/sim $(ECO_AS_BUILT) $(ECO_CHECKS) scan-shift
+$(ECO_BUILD)/reports/scan_chains.tsv: $(ECO_DIR)/metal.tcl
+	cp $(ECO_DIR)/scan_chains.tsv $@
+
+eco-checks: eco-layout $(ECO_BUILD)/handoff/margins.rst $(ECO_BUILD)/reports/scan_chains.tsv
+	$(ECO_MAKE) SIM_DIR=build/eco/sim SPARES_USED=$(ECO_DIR)/used.txt $(ECO_AS_BUILT) $(ECO_CHECKS)
 	$(ECO_SIM_MAKE) sim-reset-x
 
-# The planted fault of release 1.2's patch: the first decision bit of the
-# neighbor rule keeps its old cone. The frozen block is taken as it stands (-o).
-FROZEN_AS_BUILT := $(addprefix -o ,$(addprefix $(FINAL)/vrd.,odb def v) $(BUILD)/reports/scan_chains.tsv)
+# Spare groups and revision ties on the ECO block. The spares of the used
+# list answer to their binding instead of their ties, and the revision byte
+# must read as the ECO's RTL sets it. Only a pass leaves the mark.
+.PHONY: eco-spare-check
+eco-spare-check: $(ECO_REPORTS)/spares.final.passed
+
+$(ECO_REPORTS)/spares.final.passed: $(ECO_FINAL)/vrd.odb $(ECO_DIR)/used.txt $(ECO_SRC)/rtl/vrd_revision.sv \
+        flow/checks/spares.tcl flow/scripts/spares.tcl $(SCRIPTS)
+	@mkdir -p $(ECO_LOGS) $(@D)
+	@rm -f $@
+	$(ECO_TECH_ENV) VRD_STAGE=final VRD_ODB=$< VRD_SPARES_USED=$(ECO_DIR)/used.txt VRD_REVISION=$(ECO_REVISION) \
+	    VRD_REPORT=$(ECO_REPORTS)/spares.final.txt $(call run_layout,flow/checks/spares.tcl) > $(ECO_LOGS)/spares.final.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(ECO_LOGS)/spares.final.log; exit 1; }
+	touch $@
+
+# The planted fault of the metal ECO: the first bound spare's first input
+# stays on its group's tie net, which the equivalence must catch. The start
+# and the cones are taken as they stand (-o).
+ECO_START_AS_BUILT := $(addprefix -o ,$(addprefix $(FINAL)/vrd.,odb def v) $(BUILD)/reports/scan_chains.tsv \
+                      $(ECO_BUILD)/synth/vrd.v $(ECO_DIR)/patch.json $(ECO_DIR)/mapped.v)
 
 .PHONY: eco-fault-layout
 eco-fault-layout:
-	$(MAKE) --no-print-directory $(FROZEN_AS_BUILT) ECO_FAULT='u_coincidence.decision_video[0]' $(ECO_FINAL)/vrd.def
+	$(MAKE) --no-print-directory $(ECO_START_AS_BUILT) ECO_FAULT_TIE=first $(ECO_FINAL)/vrd.def
 
 endif

@@ -18,12 +18,43 @@ proc verdict {name faults detail} {
     if {$faults} { incr ::failures }
 }
 
+# Spares bound by a metal ECO, each with the register it became or '-' for
+# logic. The flow exports the variable empty where no ECO is checked.
+set used [dict create]
+set used_file [expr {[info exists ::env(VRD_SPARES_USED)] ? $::env(VRD_SPARES_USED) : ""}]
+set used_faults {}
+if {$used_file ne ""} {
+    set file [open $used_file]
+    set number 0
+    foreach line [split [read $file] \n] {
+        incr number
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*(spare_\S+)\s+(\S+)\s*$} $line -> name became]} {
+            error "spares: $used_file line $number unparsed: $line"
+        }
+        if {[dict exists $used $name]} { lappend used_faults "$name listed twice" }
+        dict set used $name $became
+    }
+    close $file
+    if {![dict size $used]} { error "spares: $used_file lists no spare" }
+}
+
+# An empty value is an error, not a request to skip the comparison
+set revision_expected ""
+if {[info exists ::env(VRD_REVISION)]} {
+    set revision_expected $::env(VRD_REVISION)
+    if {![regexp {^(0[xX][0-9a-fA-F]{1,2}|0|[1-9][0-9]{0,2})$} $revision_expected] || $revision_expected > 255} {
+        error "spares: VRD_REVISION '$revision_expected' is no byte"
+    }
+}
+
 read_views
 read_db $database
 set block [ord::get_db_block]
 spare_geometry
 collect_unit_cells
 puts $report "stage $stage ($database)"
+if {$used_file ne ""} { puts $report "used spares from $used_file" }
 
 # ----------------------------------------------------------------------------
 #  Groups
@@ -76,6 +107,8 @@ foreach prefix [lsort [array names members]] {
         set box [$inst getBBox]
         set sum_x [expr {$sum_x + [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]}]
         set sum_y [expr {$sum_y + [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]}]
+        # Pins of a used spare are judged with the used spares
+        if {[dict exists $used [$inst getName]] && $function ne "tie"} continue
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
@@ -206,6 +239,7 @@ foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
     incr flops
     if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] not dont_touch" }
+    if {[dict exists $used [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL" || [$clock getSigType] eq "CLOCK" || ![string match spare_*_low [$clock getName]]} {
         lappend faults "[$inst getName] clocked by [expr {$clock eq "NULL" ? "nothing" : [$clock getName]}]"
@@ -218,48 +252,176 @@ verdict "spare flops" [expr {[llength $faults] || $flops != 2 * [dict size $grou
 #  Revision ties
 # ----------------------------------------------------------------------------
 
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc drives_logic {inst} {
+    set net [output_net $inst]
+    expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+proc tie_level {master} {
+    string match TIEHI* $master
+}
+
+proc tie_gap {a b} {
+    set a [$a getBBox]
+    set b [$b getBBox]
+    um [expr {max(0, [$a xMin] - [$b xMax], [$b xMin] - [$a xMax]) + max(0, [$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+}
+
+# Each bit is read from the tie that drives its net: the module's own tie,
+# or after a metal change the opposite spare, whose partner is then the
+# module's tie left open beside it
 set faults {}
-set ties [revision_ties]
+set originals {}
+foreach inst [$block getInsts] {
+    if {[string match $revision_cells [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+        lappend originals $inst
+    }
+}
 set value 0
-set nets {}
-foreach entry $ties {
-    lassign $entry bit inst net
-    set master [[$inst getMaster] getName]
-    if {[string match TIEHI* $master]} { set value [expr {$value | (1 << $bit)}] }
-    if {![$inst isDoNotTouch] || ![$net isDoNotTouch]} { lappend faults "bit $bit: tie or net not dont_touch" }
-    set drivers 0
+set claimed [dict create]
+set moved {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set net [$block findNet revision_bit_$bit]
+    if {$net eq "NULL"} {
+        lappend faults "bit $bit: no net revision_bit_$bit"
+        continue
+    }
+    set drivers {}
     set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            incr drivers
+            lappend drivers [$iterm getInst]
         } elseif {![string match $revision_cells [[$iterm getInst] getName]]} {
             incr loads
         }
     }
-    if {$drivers != 1} { lappend faults "bit $bit: $drivers drivers" }
+    if {[llength $drivers] != 1} {
+        lappend faults "bit $bit: [llength $drivers] drivers"
+        continue
+    }
+    set tie [lindex $drivers 0]
+    set master [[$tie getMaster] getName]
     if {$loads == 0} { lappend faults "bit $bit: no read logic" }
-    lappend nets $net
-    set opposite [$block findInst spare_revision_${bit}_[opposite_tie $master]]
+    if {![$tie isDoNotTouch] || ![$net isDoNotTouch]} { lappend faults "bit $bit: tie or net not dont_touch" }
+
+    if {[string match $revision_cells [$tie getName]] && [string match TIE* $master]} {
+        set opposite [$block findInst spare_revision_${bit}_[opposite_tie $master]]
+    } elseif {[regexp {^spare_revision_(\d+)_} [$tie getName] -> spare_bit] && $spare_bit == $bit && [string match TIE* $master]} {
+        lappend moved "bit $bit on [$tie getName]"
+        if {![dict exists $used [$tie getName]]} { lappend faults "bit $bit: [$tie getName] drives it, not listed as used" }
+        set opposite NULL
+        set nearest 1e9
+        foreach inst $originals {
+            if {[dict exists $claimed [$inst getName]] || [drives_logic $inst]} continue
+            if {[tie_level [[$inst getMaster] getName]] == [tie_level $master]} continue
+            if {[tie_gap $tie $inst] < $nearest} {
+                set nearest [tie_gap $tie $inst]
+                set opposite $inst
+            }
+        }
+    } else {
+        lappend faults "bit $bit: driven by [$tie getName] ($master)"
+        continue
+    }
+    if {[tie_level $master]} { set value [expr {$value | (1 << $bit)}] }
+    dict lappend claimed [$tie getName] $bit
+
     if {$opposite eq "NULL"} {
         lappend faults "bit $bit: no opposite tie"
         continue
     }
-    foreach iterm [$opposite getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-            lappend faults "bit $bit: opposite tie drives [[$iterm getNet] getName]"
-        }
+    dict lappend claimed [$opposite getName] $bit
+    if {[tie_level [[$opposite getMaster] getName]] == [tie_level $master]} {
+        lappend faults "bit $bit: [$opposite getName] is [[$opposite getMaster] getName] as its tie"
+    }
+    if {[drives_logic $opposite]} {
+        lappend faults "bit $bit: opposite tie drives [[output_net $opposite] getName]"
     }
     if {![$opposite isDoNotTouch]} { lappend faults "bit $bit: opposite tie not dont_touch" }
-    set a [$inst getBBox]
-    set b [$opposite getBBox]
-    set gap [um [expr {max(0, [$a xMin] - [$b xMax], [$b xMin] - [$a xMax]) + max(0, [$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]]
+    set gap [tie_gap $tie $opposite]
     if {$gap > $revision_tie_reach} { lappend faults [format "bit %d: opposite tie %.2f um away" $bit $gap] }
 }
-set bits [lsort -integer -unique [lmap entry $ties { lindex $entry 0 }]]
-if {$bits ne {0 1 2 3 4 5 6 7}} { lappend faults "ties for bits {$bits}" }
-if {[llength [lsort -unique $nets]] != [llength $nets]} { lappend faults "bits share a tie net" }
-verdict revision [llength $faults] [format "%d ties, byte 0x%02X, %d opposite ties %s" \
-    [llength $ties] $value [llength $revision_spares] [lrange $faults 0 4]]
+if {[llength $originals] != 8} { lappend faults "[llength $originals] ties in the revision module" }
+foreach inst [concat $originals $revision_spares] {
+    set bits [expr {[dict exists $claimed [$inst getName]] ? [dict get $claimed [$inst getName]] : {}}]
+    if {[llength $bits] != 1} { lappend faults "[$inst getName] on bits {$bits}" }
+}
+set detail [format "revision 0x%02X" $value]
+if {$revision_expected ne ""} {
+    append detail [format " (expected 0x%02X)" $revision_expected]
+    if {$value != $revision_expected} { lappend faults [format "byte 0x%02X, not 0x%02X" $value $revision_expected] }
+}
+foreach entry $moved { append detail ", $entry" }
+verdict revision [llength $faults] "$detail, [llength $originals] ties, [llength $revision_spares] opposite ties [lrange $faults 0 4]"
+
+# ----------------------------------------------------------------------------
+#  Used spares
+# ----------------------------------------------------------------------------
+
+# Each listed spare drives a net, and a group's spare has left its tie net
+# with at least one input and leaves no input open
+if {$used_file ne ""} {
+    set faults $used_faults
+    set by_group [dict create]
+    set by_master [dict create]
+    puts $report [format "%-26s %-22s %-16s %-36s %s" "used spare" master group became output]
+    dict for {name became} $used {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name not in the block"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^spare_revision_\d+_} $name]} {
+            set group revision
+            set tie_net NULL
+        } elseif {[regexp {^(spare_[a-z]+_\d+)_([a-z0-9_]+)$} $name -> group function] && $function ne "tie"} {
+            set tie_net [$block findNet ${group}_low]
+        } else {
+            lappend faults "$name is no usable spare"
+            continue
+        }
+        set inputs 0
+        set tied 0
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                incr inputs
+                if {$net eq "NULL"} {
+                    lappend faults "$name/$pin open"
+                } elseif {$net eq $tie_net} {
+                    incr tied
+                    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend faults "$name/$pin on [$net getName]" }
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                    lappend faults "$name/$pin open"
+                } else {
+                    lappend output [$net getName]
+                }
+            }
+        }
+        if {$inputs && $tied == $inputs} { lappend faults "$name: every input on [$tie_net getName]" }
+        set function [expr {$became ne "-" ? $became : $group eq "revision" ? "revision tie" : "logic"}]
+        puts $report [format "%-26s %-22s %-16s %-36s %s" $name $master $group $function [expr {$output eq "" ? "open" : [join $output]}]]
+        dict incr by_group $group
+        dict incr by_master $master
+    }
+    puts $report "used by group: [join [lmap {group count} [lsort -stride 2 -index 0 $by_group] { list $group $count }] {, }]"
+    puts $report "used by master: [join [lmap {master count} [lsort -stride 2 -index 0 $by_master] { list $master $count }] {, }]"
+    set in_groups [llength [lsearch -all -inline -not -regexp [dict keys $used] {^spare_revision_}]]
+    verdict "used spares" [llength $faults] "[dict size $used] used spares, $in_groups in groups [lrange $faults 0 5]"
+}
 
 # ----------------------------------------------------------------------------
 #  Names

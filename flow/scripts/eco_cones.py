@@ -11,6 +11,10 @@ import re
 import subprocess
 import sys
 from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools"))
+import spare_cells  # noqa: E402
 
 # Random patterns a net is simulated over. A net that takes one value in
 # fewer than RARE of them is never cut at, because its signature cannot
@@ -19,10 +23,11 @@ PATTERNS = 8192
 RARE = 24
 MASK = (1 << PATTERNS) - 1
 
-# Units whose RTL the patch changes. Only their registers can take a new
-# next state, since every other unit's logic up to its registers is the
-# same RTL. Those registers are compared in simulation alone here, and the
-# equivalence of the ECO netlist to the patched RTL proves them.
+# Units whose RTL the patch changes (--units). Only their registers can
+# take a new next state, since every other unit's logic up to its
+# registers is the same RTL. Those registers are compared in simulation
+# alone here, and the equivalence of the ECO netlist to the patched RTL
+# proves them.
 PATCHED = ("u_ring_node.", "u_cdc.", "u_coincidence.")
 
 # Seconds the solver may spend on one pair. An undecided register counts
@@ -150,13 +155,30 @@ def net_name(text):
     return text[1:].strip() if text.startswith("\\") else text
 
 
+def read_modules(text):
+    """Each module's text between its port list and endmodule"""
+    modules = {}
+    for found in re.finditer(r"^\s*module\s+(\w+)\s*\(.*?\);(.*?)^\s*endmodule", text, re.M | re.S):
+        modules[found.group(1)] = found.group(2)
+    return modules
+
+
 class Netlist:
-    def __init__(self, path):
-        with open(path) as file:
-            text = file.read()
-        body = text[text.index(");", text.index("module")) + 2:text.rindex("endmodule")]
+    """The top module vrd, with the instances of other modules of the same
+    file (the revision byte's ties) taken in as flat cells"""
+
+    def __init__(self, path=None, text=None):
+        if text is None:
+            with open(path) as file:
+                text = file.read()
+        modules = read_modules(text)
+        if "vrd" not in modules:
+            raise ValueError(f"{path}: no module vrd")
         self.inputs, self.outputs = [], []
         self.instances = {}
+        self.read(modules["vrd"], modules, path)
+
+    def read(self, body, modules, path, prefix="", ports=None):
         for statement in body.split(";"):
             statement = statement.strip()
             if not statement:
@@ -164,7 +186,7 @@ class Netlist:
             declaration = re.match(r"(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*(.+)$", statement, re.S)
             if declaration:
                 kind, bus, high, low, name = declaration.groups()
-                if kind == "wire":
+                if kind == "wire" or prefix:
                     continue
                 name = net_name(name)
                 bits = [name] if not bus else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
@@ -174,11 +196,33 @@ class Netlist:
             if not instance:
                 raise ValueError(f"{path}: cannot read '{statement[:80]}'")
             master, name, pins = instance.groups()
+            if master in modules:
+                self.inline(net_name(name), master, pins, modules, path)
+                continue
             connections = {}
             for pin, net in re.findall(r"\.(\w+)\(\s*((?:\\\S+\s)|[^()\s]*)\s*\)", pins):
                 if net.strip():
-                    connections[pin] = net_name(net)
-            self.instances[net_name(name)] = (master, connections)
+                    net = net_name(net)
+                    if ports is not None:
+                        net = ports.get(net, f"{prefix}/{net}")
+                    connections[pin] = net
+            self.instances[f"{prefix}/{net_name(name)}" if prefix else net_name(name)] = (master, connections)
+
+    def inline(self, name, master, pins, modules, path):
+        body = modules[master]
+        ports = {}
+        for pin, nets in re.findall(r"\.(\w+)\(\s*\{?([^()]*?)\}?\s*\)", pins, re.S):
+            words = [net_name(word) for word in re.findall(r"\\\S+|[\w$]+(?:\s*\[\d+\])?", nets)]
+            bus = re.search(r"output\s*\[(\d+):(\d+)\]\s*%s\b" % pin, body)
+            if bus:
+                high, low = int(bus.group(1)), int(bus.group(2))
+                bits = [f"{pin}[{index}]" for index in range(high, low - 1, -1)]
+                if len(bits) != len(words):
+                    raise ValueError(f"{path}: {name}.{pin} has {len(words)} nets for {len(bits)} bits")
+                ports.update(zip(bits, [word.replace(" ", "") for word in words]))
+            elif len(words) == 1:
+                ports[pin] = words[0]
+        self.read(body, modules, path, prefix=name, ports=ports)
 
     def index(self, cells):
         self.drivers = {}
@@ -387,9 +431,41 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True, help="folder for the solver's files")
     parser.add_argument("--keep-old", default="", help="fault: registers, by the start of their names, whose old cones stay")
+    parser.add_argument("--units", nargs="+", default=list(PATCHED), help="instances whose RTL the patch changes")
+    parser.add_argument("--revision", help="revision byte of the new RTL, set by moving revision ties")
     args = parser.parse_args()
+    patched_units = tuple(unit.rstrip(".") + "." for unit in args.units)
 
-    frozen, new = Netlist(args.frozen), Netlist(args.new)
+    # Revision bits move to their opposite ties, so that the comparison
+    # below sees the new byte. The unused spares are taken off the start
+    # netlist by the filter that the equivalence proof uses.
+    with open(args.frozen) as file:
+        text = file.read()
+    revision_moves = []
+    if args.revision is not None:
+        byte = int(args.revision, 0)
+        for bit in range(8):
+            found = re.search(r"^\s*(TIE(HI|LO)\w+)\s+(\\\S+|\S+)\s*\(\s*\.([HL])\(revision_bit_%d\)\s*\)\s*;" % bit, text, re.M)
+            if not found:
+                raise SystemExit(f"eco cones: no tie cell drives revision_bit_{bit}")
+            value = 1 if found.group(2) == "HI" else 0
+            if value == (byte >> bit) & 1:
+                continue
+            opposite = f"spare_revision_{bit}_tie{'hi' if value == 0 else 'lo'}"
+            spare = re.search(r"^(\s*TIE\w+\s+%s\s*)\(\s*\)\s*;" % opposite, text, re.M)
+            if not spare:
+                raise SystemExit(f"eco cones: {opposite} is missing or its output is not open")
+            pin = "H" if value == 0 else "L"
+            text = text[:found.start(0)] + found.group(0).replace(f".{found.group(4)}(revision_bit_{bit})", f".{found.group(4)}()") + text[found.end(0):]
+            text = re.sub(r"^(\s*TIE\w+\s+%s\s*)\(\s*\)\s*;" % opposite, lambda m: f"{m.group(1)}(.{pin}(revision_bit_{bit}));", text, count=1, flags=re.M)
+            revision_moves.append({"bit": bit, "from": net_name(found.group(3)), "to": opposite, "pin": pin,
+                                   "net": f"revision_bit_{bit}"})
+    try:
+        text, spare_lines = spare_cells.filtered(text, args.liberty, {move["to"]: None for move in revision_moves})
+    except spare_cells.Refused as error:
+        raise SystemExit(f"eco cones: spare filter: {error}")
+
+    frozen, new = Netlist(args.frozen, text), Netlist(args.new)
     masters = {master for design in (frozen, new) for master, _ in design.instances.values()}
     cells = read_liberty(args.liberty, masters)
     frozen.index(cells)
@@ -437,7 +513,7 @@ def main():
         old_d = frozen.instances[name][1].get("D")
         if new_values.get(connections.get("D")) != old_values.get(old_d):
             changed.append(name)
-        elif name.startswith(PATCHED):
+        elif name.startswith(patched_units):
             agreeing[(old_d, connections["D"])] = agreeing.get((old_d, connections["D"]), []) + [name]
         else:
             outside += 1
@@ -476,7 +552,7 @@ def main():
         raise SystemExit(f"eco cones: ends other than registers changed: {others[:10]}")
     ends = []
     for name, (master, connections) in new.instances.items():
-        if name in frozen.instances and name.startswith(PATCHED) and (master not in cells or cells[master].clock_gate):
+        if name in frozen.instances and name.startswith(patched_units) and (master not in cells or cells[master].clock_gate):
             for pin, net in connections.items():
                 cell = cells.get(master)
                 if cell and pin in cell.outputs or pin in ("CLK", "clk") or pin not in frozen.instances[name][1]:
@@ -537,7 +613,7 @@ def main():
                 raise SystemExit(f"eco cones: no frozen net carries {net}, an output of {driver[0]}")
         elif value in constants and driver and new.instances[driver[0]][0].startswith(("TIEHI", "TIELO")):
             candidates = constants[value]
-        elif rare(value):
+        elif rare(value) or net in barred:
             return None
         else:
             candidates = by_value.get(value, [])
@@ -593,7 +669,11 @@ def main():
 
     # Every cut is proved. A refuted one is barred, and the cones are drawn
     # again until all their cuts hold.
+    # A net refuted twice carries a rare term that its signature hides (a
+    # read decode ORed with a reset, say), so it is never cut again and its
+    # driver is copied
     refuted = set()
+    barred = set()
     rounds = 0
     while True:
         rounds += 1
@@ -609,10 +689,13 @@ def main():
         if not wrong:
             break
         refuted.update(wrong)
+        for _, net in wrong:
+            if sum(1 for _, other in refuted if other == net) >= 2:
+                barred.add(net)
         if rounds == 10:
             raise SystemExit(f"eco cones: cuts still refuted after {rounds} rounds: {wrong[:5]}")
     lines.append(f"solver pairs undecided       {prover.undecided}")
-    lines.append(f"cuts proved, rounds          {len(cuts)}, {rounds} ({len(refuted)} refuted)")
+    lines.append(f"cuts proved, rounds          {len(cuts)}, {rounds} ({len(refuted)} refuted, {len(barred)} nets barred)")
 
     rewire = []
     for register in changed:
@@ -704,7 +787,8 @@ def main():
                     candidates.append(frozen.drivers[net][0])
 
     patch = {"add": additions, "flops": flops, "rewire": rewire, "remove": sorted(removed),
-             "changed": changed, "cuts": {net: cut for net, cut in sorted(cuts.items())}}
+             "changed": changed, "cuts": {net: cut for net, cut in sorted(cuts.items())},
+             "revision": revision_moves}
     with open(args.patch, "w") as file:
         json.dump(patch, file, indent=1)
     with open(args.patch.replace(".json", ".tcl"), "w") as file:
@@ -721,6 +805,7 @@ def main():
     lines.append(f"cells copied from the cones  {len(additions)}")
     lines.append(f"nets cut at frozen nets      {len(cuts)}")
     lines.append(f"frozen cells removed         {len(removed)}")
+    lines.append(f"revision bits moved          {len(revision_moves)}")
     if args.keep_old:
         lines.append(f"old cone kept for            {args.keep_old}")
     lines.append("")
@@ -736,6 +821,11 @@ def main():
         counts[entry["master"]] += 1
     for master in sorted(counts):
         lines.append(f"  {counts[master]:5d}  {master}")
+    lines.append("revision bits moved to their opposite ties")
+    for move in revision_moves:
+        lines.append(f"  bit {move['bit']}  {move['from']} to {move['to']}")
+    lines.append("spare filter on the start netlist")
+    lines += [f"  {line}" for line in spare_lines]
     lines.append("removed frozen cells")
     for name in sorted(removed):
         lines.append(f"  {name}  {frozen.instances[name][0]}")
