@@ -192,3 +192,56 @@ The lesser points were fixed in the grade's plan as well. The scan-in
 paths are hold cells sized for FF, so placing their flops nearer the pins
 gains nothing and they are unchanged. The 32 ps between release 1.1's and
 release 1.3's ``desc_valid`` is placement spread, not a sign-off offset.
+
+5. Review of revision 3, the metal ECO
+======================================
+
+The plan of revision 3 (plan, section 14) was reviewed before the patches
+and scripts were written. The review read the requirements, the plan of
+revision 3, the spare cell plan (plan, section 13), the specification and
+plan of release 1.6, the RTL of the ring node, the crossing and the
+revision module, the ECO and equivalence scripts, the record of run R37
+and the sign-off command's manual, and worked cases through the plan.
+Each row of the table below gives a failing case that it showed, the fix,
+and the test or run that covers it. The outcome of each cover is given in
+the record of run R38.
+
+=====  ===========================================  ========  =============================================  ==============================================
+ID     Failing case                                 Severity  Fix                                            Cover
+=====  ===========================================  ========  =============================================  ==============================================
+MR-1   A configuration handover sets                serious   The status snapshot carries a new-error bit    Bench runs of the patched copy (``test=count``
+       ``ERROR_SEEN`` again from an old frame:                at its top, set only by the end of a frame in  and ``test=reset``): error frame, clearing
+       the core sends status again after the                  error that no earlier snapshot carried and     read, configuration write and take, read
+       take, and the snapshot still holds the                 kept on the core side until a snapshot is      returns 0; the same after a ring reset alone
+       last frame's error, so a read after a                  loaded. Only that bit sets the flag.           and the rewrite of the registers, against the
+       clearing read returns 1 with no new error                                                             model, in both simulators. A copy of the RTL
+       frame. The same after a ring reset alone.                                                             whose take sets the flag fails both cases.
+MR-2   The spare cells of release 1.6 stop both     serious   One spare filter serves the cone script and    The cone step and the equivalence of both
+       the cone script, which finds their flops               the equivalence: fully tied and unread         grades' revision 3 blocks, every point proved
+       in no netlist of the patched copy, and the             spares are dropped, spares that the patch      (run R38); the planted fault
+       equivalence, which stops on any spare that             record lists as used are kept, the flops       ``tie_left_input``, a bound spare's input left
+       is not tied and unread.                                under their registers' names, and any other    on its tie net, which the equivalence must
+                                                              ``spare_`` cell stops the step.                fail on.
+MR-3   The record check compares 18 summary         serious   A committed base-layer digest per grade        ``make base-digest`` on both grades' rebuilds
+       figures within 2% and reads no placement,              (die, rows, every component with master,       in the working and closing runs (run R38);
+       so a rebuild one site off still passes,                status, place and orientation, fill and taps   ``make base-digest-fault`` and the planted
+       and the metal masks would fit a base that              included), taken once from the closing build   fault ``moved_cell`` move one logic cell by one
+       the wafers do not carry. ``--record`` on               of run R37 and compared before the ECO.        site, which the compare fails on.
+       every configuration would overwrite the                ``--record`` goes to the revision 3
+       rows of release 1.6.                                   configurations alone.
+MR-4   The ECO's incremental route moves            serious   Only the touched nets are routed, in a         The ``[frozen]`` figures and the functional
+       neighbouring nets and the clock trunk,                 scratch block that holds every other net as    setup at SS of both grades' revision 3
+       whose arrival sets ``vrd``'s worst setup               special wiring, and their wiring is spliced    sign-off against release 1.6 (run R38); the
+       path, 1.3 ps over its target at release                into the patched DEF; the splice fails where   splice's own compare of every other net,
+       1.6.                                                   any other net differs. ``nets_rerouted`` is    which fails on a held net moved by 36 nm.
+                                                              bounded by the touched nets of the patch.
+=====  ===========================================  ========  =============================================  ==============================================
+
+The lesser points were fixed in the plan as well. No spare flop is linked
+after a synchronizer's first stage, or beside any synchronizer stage. A
+spare flop joins the clock leaf of its link's flops where it can, so its
+links need no hold cells. The read clears the flag in the accept cycle,
+where the answer is built. An unused input on an AND side would take a
+used input or an inverter, and the mapping leaves none unused. The
+``STATUS`` read decode is too rare for a random-pattern cut, so a net that
+hides it is refuted, barred and copied whole.

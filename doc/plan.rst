@@ -1287,6 +1287,22 @@ removes the east channel's groups and moves bit 1's read logic onto bit
 0's tie in a copy of the tree stage, and passes only when the check fails
 on both.
 
+On a block after a metal change the check also takes the list of used
+spares. A listed spare need not be tied or open, but keeps every other
+rule of its group, and fails where all its inputs are still on the tie
+net, an input or its output is open, or a flop's clock stays on the tie.
+A spare off the list that has left its tie still fails. Each bit of the
+revision is read from the tie that drives its net, the module's own tie
+or the opposite spare, and the two ties of a bit stay within 2 um with
+one driving the net and the other open. The report lists each used spare
+with its master, group, the register or logic it became and its output
+net, counts them by group and master, and prints the revision byte, which
+must equal the expected one where it is given. ``make eco-spare-check``
+runs the check on the routed ECO block with the ECO's list of used spares
+and the revision of its RTL. On the patched block of revision 3 on ``vrd``
+it passes with 29 used spares in five groups and bit 0 on its opposite
+tie, and reads 0x03.
+
 The equivalence proof reads a copy of the netlist without the spare cells,
 since they have no partner in the RTL. A cell comes off that copy only if
 its name begins with ``spare_``, every input is held by a spare tie cell
@@ -1313,3 +1329,183 @@ leakage, and release 1.6 signed off at 47.54 mW on ``vrd`` and
 R36). On the sign-off draw ``vrd`` came to 8,246.1 um2 of cells with 64.6 um2 of
 spares; its margin builds spread from 8,219.5 to 8,333.0 um2, over the
 target on four of eight (run R35), which the README lists as a weakness.
+
+14. Metal ECO
+=============
+
+Release 1.7 brings both grades to revision 3, which adds the sticky error
+flag ``ERROR_SEEN`` in ``STATUS`` and the ``ID`` value ``0x56524403``
+(interface specification, sections 7.3 and 8). The change is made in
+metal only, on the blocks of release 1.6, from their spare cells and
+revision ties, so that both grades keep every base layer that was taped
+out. This section gives the method, so that a later metal change can
+follow it. The functional ECO of section 11 placed new cells and serves a
+change that may take new base layers.
+
+The steps are run by the make targets of the table below, for each grade
+(``GRADE=vrd`` or ``GRADE=vrd_1200``), in the order given. Each target
+first makes what it needs of the targets above it.
+
+===========================  ==============================================================
+Target                       Produces
+===========================  ==============================================================
+``make base-digest``         the compare of the grade's block with its committed base-layer
+                             digest (``flow/base/GRADE.digest``)
+``make eco-source``          the patched copy of the RTL, model, testbench and design
+                             description in ``build/eco/src``
+``make eco-synth``           the netlist of the patched copy, ``build/GRADE_metal/synth``
+``make eco-cones``           the changed registers and their cones (``eco/patch.json``,
+                             report ``reports/eco_cones.txt``)
+``make eco-map``             the cones synthesized onto the spare masters (``eco/mapped.v``)
+``make eco-bind``            the metal patch (``eco/metal.json`` and ``metal.tcl``), the used
+                             spares (``eco/used.txt``), the rewritten chain list and the report
+                             ``reports/eco_spares.txt``
+``make eco-patch``           the patch applied to the start (``eco_patched.odb``, ``.def``)
+``make eco-route``           the touched nets routed and spliced into the patched DEF
+                             (``eco_0.def``)
+``make eco-layout``          the database, extraction, timing and target report of the
+                             round, the final block in ``build/GRADE_metal/final`` with its
+                             GDS and the pictures of the used spares
+``make eco-checks``          the project's own checks on the revision 3 block
+``make eco-spare-check``     the floorplan check of section 13.4 with the used spares and
+                             the revision byte 0x03
+``make eco-fault-layout``    the ECO with the planted fault ``tie_left_input``
+===========================  ==============================================================
+
+14.1 Start and base identity
+----------------------------
+
+The start of each grade is its block of release 1.6 as the unchanged flow
+rebuilds it (``build/GRADE/final``). The sources of release 1.6 stay as
+released, and the changes of revision 3 stand as patches in ``eco/``,
+applied to a copy as in section 11.2. The record check of the sign-off
+command compares summary figures and reads no placement, so each rebuild
+is also compared with a base-layer digest of the grade before the ECO
+starts. ``flow/checks/base_digest.py`` lists the die, every row and every
+component with its master, placement status, place and orientation, fill
+and taps included, in one canonical form and hashes it. The digests in
+``flow/base`` were taken once from the closing build of run R37, whose
+sign-off wrote the rows of release 1.6. The compare fails on any
+difference and names the differing components by their bucket. ``make
+base-digest-fault`` moves one logic cell by one site in a copy of the DEF
+and passes only where the compare fails on that cell alone.
+
+14.2 Cones
+----------
+
+``flow/scripts/eco_cones.py`` finds the changed registers and their fan-in
+cones as in section 11.3, over the units ``u_ring_node`` and ``u_cdc``.
+Before the comparison, each revision bit whose value differs in the new
+RTL moves to its opposite tie (bit 0 to ``spare_revision_0_tiehi``), so
+the comparison sees the new byte and the revision adds no cone. The start
+netlist holds 540 or 554 spare cells that no synthesis of the patched copy
+has. The cone script and the equivalence proof therefore share one spare
+filter (``tools/spare_cells.py``). A spare that is fully tied and unread is
+dropped, a spare that the patch record lists as used is kept, and any
+other ``spare_`` cell stops the step. In the proof, a used spare flop takes
+the name of its register, so that registers pair by name.
+
+The ``STATUS`` read decode is true in about one random pattern in 65,000,
+which the simulation cannot tell from a constant. A net whose signature
+hides such a term is refuted by the solver as a cut. A net refuted twice
+is never cut again, and its driver is copied instead. Revision 3 changes
+six registers: four new flops (``u_cdc.cfg_taken_last``,
+``u_cdc.error_unsent``, ``u_cdc.status_snapshot[46]`` and
+``u_cdc.error_seen``) and bit 18 of both queue entries of the ring node.
+
+14.3 Mapping and binding
+------------------------
+
+The copied cones are written as one module of assignments over their cut
+nets and the new flops' outputs, and synthesized onto the masters of the
+spare groups alone (NAND2, NOR2, INV, AOI22, OAI22, AO22, XOR2, BUF), every
+other cell of the libraries barred. Each mapped gate is then bound to a
+free spare of its master. Gates are first bound to the spare nearest the
+mean place of their known neighbours, then moved and swapped among free
+spares of their master while the wire length of the cones falls. Nets of
+the core domain's cones count four times, since the core clock leaves
+them a tenth of the ring clock's period. A bound spare leaves its group's
+tie net pin by pin. The mapping uses every input of each gate, and the
+script refuses a constant input, so no AND side stays on the tie-low net.
+
+No start cell is removed, moved or resized. A start gate whose output
+loses every load keeps its inputs and has its output opened, and the
+report lists it.
+
+Each new flop takes a spare flop, placed with the gates. It joins a link
+between two consecutive flops of its own domain in a scan chain, never at
+a chain head or tail and never beside a synchronizer's stage. The link
+whose flops share a clock leaf with a register of the new flop's clock,
+nearest the spare, is preferred, and the new flop joins that leaf, so its
+scan links need no hold cells of their own. Where the link's flops sit on
+different leaves, the link's existing hold cells stay between the new flop
+and the flop off its leaf. The flop's scan enable joins the ``scan_en``
+net of the link's second flop, and the chain list is rewritten. Each
+inserted flop inverts, so the chain's polarity after it changes, which the
+scan-shift test reads from the list.
+
+14.4 Routing by splice
+----------------------
+
+``flow/scripts/eco_metal.tcl`` applies the patch to the start database,
+clears ``dont_touch`` on each spare and revision tie while its pins move
+and sets it again, destroys the wires of every touched net and writes the
+patched DEF, with the ``dont_touch`` marks beside it. A plain incremental
+route also moves neighbouring nets and clock trunks, and the arrival of
+the core trunk sets ``vrd``'s worst setup path. Only the touched nets are
+therefore routed. ``flow/scripts/eco_hold_wires.py`` writes a scratch DEF
+in which every other net is special wiring with its shapes,
+``flow/scripts/eco_route.tcl`` routes the regular nets of that DEF alone,
+and ``flow/scripts/eco_splice.py`` splices their wiring into the patched
+DEF. The splice fails where a touched net stays unrouted or any other net,
+special net or cell differs from the patched DEF. The router keeps a
+touched clock net's non-default rule. It does not keep a held net's rule
+spacing to new wires, which it treats only as fixed shapes.
+
+14.5 Rounds and targets
+-----------------------
+
+The routed patch is read into a database with its ``dont_touch`` marks,
+extracted with OpenRCX and timed at every corner and mode
+(``extracted_timing.tcl``). ``flow/checks/eco_targets.py`` then holds the
+round to the targets of revision 3: setup at SS of at least +58.5 ps on
+``vrd`` and 0 on ``vrd_1200``, and hold of at least 0 in every mode at FF.
+A round that meets them becomes the final block. Round 0 met them on both
+grades, and no hold repair was needed. A later round, with spare buffers
+and inverter pairs as hold delay, is not scripted, so a round 0 that
+misses stops the stage with its misses listed.
+
+14.6 Checks and sign-off
+------------------------
+
+``make eco-checks`` runs the routed targets, the capture-mode timing, the
+worst paths, the equivalence of the ECO netlist to the patched RTL with
+the used spares, the hand-off views and their check, and the scan shift
+with the rewritten chain list on the ECO build, and the four-state reset
+simulation of the patched copy. ``make eco-spare-check`` runs the
+floorplan check with the used spares and reads the revision byte from its
+ties. The hand-off takes the margin table of the grade's release 1.6
+block, since the ECO repeats no correlation.
+
+``signoff/vrd_metal.toml`` and ``signoff/vrd_1200_metal.toml`` include the
+locked limits of their names and take the patched copy's design
+description, bench and macro models, the ECO build's synthesized netlist,
+DEF and GDS. Their ``[frozen]`` table starts from the grade's release 1.6
+DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``,
+with the layers M8, M9, V7 and V8. Their goals hold the cells added,
+removed, moved and resized at 0, the rerouted nets to the touched nets of
+the patch record, the functional setup at SS, the bench's cycle figures
+of release 1.6 exactly, and the power to 0.01 mW above release 1.6.
+
+The planted fault ``tie_left_input`` (``make eco-fault-layout``) leaves the
+first input of the first bound spare on its group's tie net, which the
+equivalence must catch. ``moved_cell`` moves one logic cell of the start by
+one site, which the base-layer compare must catch.
+
+``make signoff`` rebuilds both release 1.6 blocks, compares their digests
+among their own checks, signs them off with ``signoff/vrd.toml`` and
+``signoff/vrd_1200.toml``, then runs the metal ECO of each grade with its
+own checks and signs off the revision 3 configurations.
+``METAL_SIGNOFF_ARGS=--record`` writes the rows of the revision 3
+configurations alone, so that the rows of release 1.6 are read and never
+renewed.
