@@ -49,10 +49,9 @@ cp -r "$(readlink -f "$stages")" "$work/in/stages"
 # The layout adds spare cells that belong to no function: groups of gates
 # and scan flops whose every input is held by a tie cell of the group, and a
 # spare tie beside each revision bit, all with open outputs. eqcheck passes
-# over cells with open outputs, and the free job keeps the spare flops as
-# registers that nothing reads. The paired job finds no partner for them in
-# the golden and counts them unpaired, so it reads a copy without the
-# spares. A cell comes off that copy only if its name begins with spare_,
+# over cells with open outputs, but the paired job finds no partner for the
+# spare flops in the golden and counts them unpaired, so both jobs read a
+# copy without the spares. A cell comes off that copy only if its name begins with spare_,
 # every input is tied by a spare tie cell and no other cell reads its
 # outputs. Any other spare_ cell stops the step.
 # After a metal ECO, VRD_SPARES_USED lists the spares that its patch bound,
@@ -112,8 +111,10 @@ budget_wall_s: 3600
 JOB
 }
 
-# Outputs and macro pins against the plain reading of the RTL, registers free
-{ job outputs in/ref.v in/net.v; echo "mode: replace"; echo "coarse_cells: true"; } > "$work/outputs.yaml"
+# Outputs and macro pins against the plain reading of the RTL, registers
+# free. It reads the copy without the unused spares, where a metal ECO's
+# spare flops carry their registers' names.
+{ job outputs in/ref.v in/net_spare_free.v; echo "mode: replace"; echo "coarse_cells: true"; } > "$work/outputs.yaml"
 
 # Every register's next state, one to one by name, against the RTL as
 # synthesis read it
