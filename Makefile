@@ -859,7 +859,10 @@ $(ECO_BUILD)/handoff/margins.rst: $(HANDOFF)/margins.rst
 $(ECO_BUILD)/reports/scan_chains.tsv: $(ECO_DIR)/metal.tcl
 	cp $(ECO_DIR)/scan_chains.tsv $@
 
+# The views are taken as they stand there, so the hand-off's copies of
+# them are made again each time
 eco-checks: eco-layout $(ECO_BUILD)/handoff/margins.rst $(ECO_BUILD)/reports/scan_chains.tsv
+	rm -f $(addprefix $(ECO_BUILD)/handoff/vrd.,gds v SS.spef TT.spef FF.spef)
 	$(ECO_MAKE) SIM_DIR=build/eco/sim SPARES_USED=$(ECO_DIR)/used.txt $(ECO_AS_BUILT) $(ECO_CHECKS)
 	$(ECO_SIM_MAKE) sim-reset-x
 

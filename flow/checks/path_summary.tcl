@@ -48,10 +48,12 @@ proc path_summary {report} {
 }
 
 # The worst paths of one kind, a line each, with their full reports returned
-proc write_paths {channel title arguments count} {
+# SELECTION narrows the search alone, since each path is then reported
+# from its own start to its own end
+proc write_paths {channel title arguments count {selection {}}} {
     puts $channel "$title"
     puts $channel [format "  %-8s %5s %8s %8s %8s  %-44s %s" Slack Depth Cells Wires Skew Startpoint Endpoint]
-    set ends [find_timing_paths {*}$arguments -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths {*}$arguments {*}$selection -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
     set ends [lrange $ends 0 [expr {$count - 1}]]
     if {![llength $ends]} { error "no paths for $title" }
     set details {}

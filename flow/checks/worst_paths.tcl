@@ -21,5 +21,7 @@ puts $summary "the capture clock's delay with pessimism removal less the launch 
 puts $summary ""
 puts $details [write_paths $summary "Setup at SS" {-path_delay max -scenes SS} 5]
 puts $details [write_paths $summary "Hold at FF" {-path_delay min -scenes FF} 5]
+puts $details [write_paths $summary "Setup at SS, register to register" {-path_delay max -scenes SS} 1 \
+    [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]]
 close $summary
 close $details
