@@ -761,71 +761,110 @@ $(ECO_DIR)/metal.tcl: $(ECO_DIR)/mapped.v $(STAMP)/eco_bind.md5
 
 eco-bind: $(ECO_DIR)/metal.tcl
 
-# The patch on the start, with the touched nets' wires destroyed
-$(ECO_BUILD)/eco_patched.def: $(ECO_DIR)/metal.tcl flow/scripts/eco_metal.tcl $(ECO_START)
-	$(ECO_TECH_ENV) VRD_ECO_START=$(ECO_START) VRD_METAL_PATCH=$< VRD_ECO_OUT=$(ECO_BUILD)/eco_patched \
+# Round 0: the patch on the start, with the touched nets' wires destroyed
+$(ECO_BUILD)/eco_0_patched.def: $(ECO_DIR)/metal.tcl flow/scripts/eco_metal.tcl $(ECO_START)
+	$(ECO_TECH_ENV) VRD_ECO_START=$(ECO_START) VRD_METAL_PATCH=$< VRD_ECO_OUT=$(ECO_BUILD)/eco_0_patched \
 	    $(call run_layout,flow/scripts/eco_metal.tcl) > $(ECO_LOGS)/eco_metal.log 2>&1 \
 	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_metal.log; exit 1; }
 	@grep -E '^eco metal' $(ECO_LOGS)/eco_metal.log
+	: > $(ECO_BUILD)/eco_0_patched.used
 
-eco-patch: $(ECO_BUILD)/eco_patched.def
+eco-patch: $(ECO_BUILD)/eco_0_patched.def
 
-# The touched nets routed in a scratch block that holds every other net as
-# special wiring, and their wiring spliced into the patched DEF
-$(ECO_BUILD)/eco_0.def: $(ECO_BUILD)/eco_patched.def flow/scripts/eco_hold_wires.py flow/scripts/eco_route.tcl flow/scripts/eco_splice.py
-	python3 flow/scripts/eco_hold_wires.py --def $< --touched $(ECO_BUILD)/eco_patched.touched \
-	    $(addprefix --lef ,$(shell tclsh flow/tech/print_lefs.tcl $(TECH)/tech.tcl)) --output $(ECO_BUILD)/eco_scratch.def \
-	    > $(ECO_LOGS)/eco_hold_wires.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_hold_wires.log; exit 1; }
+# Later rounds: each end under the hold target in any mode at FF takes the
+# nearest free spare buffer in front of it. ECO_HOLD_TARGET raises the
+# target, which the test of the rounds uses.
+ECO_ROUNDS      := 0 1 2 3
+ECO_HOLD_TARGET ?= 0
+
+define eco_hold_round
+$(ECO_BUILD)/eco_$(2)_patched.def: $(ECO_BUILD)/eco_$(1).odb $(ECO_BUILD)/spef/eco_$(1).SS.spef flow/scripts/eco_hold.tcl
+	$$(ECO_TECH_ENV) VRD_STAGE=eco_$(1) VRD_ECO_HOLD_TARGET=$$(ECO_HOLD_TARGET) VRD_ECO_OUT=$$(ECO_BUILD)/eco_$(2)_patched \
+	    $$(call run_layout,flow/scripts/eco_hold.tcl) > $$(ECO_LOGS)/eco_hold_$(2).log 2>&1 \
+	    || { grep -E '^eco|Error' $$(ECO_LOGS)/eco_hold_$(2).log; exit 1; }
+	@grep -E '^eco hold' $$(ECO_LOGS)/eco_hold_$(2).log
+endef
+
+$(eval $(call eco_hold_round,0,1))
+$(eval $(call eco_hold_round,1,2))
+$(eval $(call eco_hold_round,2,3))
+
+# $(call eco_round,N): the round's touched nets routed in a scratch block
+# that holds every other net as special wiring, and their wiring spliced
+# into the patched DEF; its database with the dont_touch marks, extraction
+# and timing
+ECO_LEFS = $(addprefix --lef ,$(shell tclsh flow/tech/print_lefs.tcl $(TECH)/tech.tcl))
+
+define eco_round
+$(ECO_BUILD)/eco_$(1).def: $(ECO_BUILD)/eco_$(1)_patched.def flow/scripts/eco_hold_wires.py flow/scripts/eco_route.tcl flow/scripts/eco_splice.py
+	python3 flow/scripts/eco_hold_wires.py --def $$< --touched $(ECO_BUILD)/eco_$(1)_patched.touched $$(ECO_LEFS) \
+	    --output $(ECO_BUILD)/eco_scratch.def > $(ECO_LOGS)/eco_hold_wires_$(1).log 2>&1 \
+	    || { tail -n 5 $(ECO_LOGS)/eco_hold_wires_$(1).log; exit 1; }
 	VRD_TECH=$(TECH) VRD_ECO_SCRATCH=$(ECO_BUILD)/eco_scratch.def VRD_ECO_ROUTED=$(ECO_BUILD)/eco_scratch_routed.def \
-	    $(call run_layout,flow/scripts/eco_route.tcl) > $(ECO_LOGS)/eco_route.log 2>&1 \
-	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_route.log; exit 1; }
-	@grep -E '^eco route' $(ECO_LOGS)/eco_route.log
-	python3 flow/scripts/eco_splice.py --def $< --routed $(ECO_BUILD)/eco_scratch_routed.def --touched $(ECO_BUILD)/eco_patched.touched \
-	    $(addprefix --lef ,$(shell tclsh flow/tech/print_lefs.tcl $(TECH)/tech.tcl)) --output $@ > $(ECO_LOGS)/eco_splice.log 2>&1 || { tail -n 5 $(ECO_LOGS)/eco_splice.log; exit 1; }
+	    $$(call run_layout,flow/scripts/eco_route.tcl) > $(ECO_LOGS)/eco_route_$(1).log 2>&1 \
+	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_route_$(1).log; exit 1; }
+	@grep -E '^eco route' $(ECO_LOGS)/eco_route_$(1).log
+	python3 flow/scripts/eco_splice.py --def $$< --routed $(ECO_BUILD)/eco_scratch_routed.def \
+	    --touched $(ECO_BUILD)/eco_$(1)_patched.touched $$(ECO_LEFS) --output $$@ > $(ECO_LOGS)/eco_splice_$(1).log 2>&1 \
+	    || { tail -n 5 $(ECO_LOGS)/eco_splice_$(1).log; exit 1; }
+	@tail -n 1 $(ECO_LOGS)/eco_splice_$(1).log
+
+$(ECO_BUILD)/eco_$(1).odb: $(ECO_BUILD)/eco_$(1).def flow/scripts/eco_db.tcl
+	$$(ECO_TECH_ENV) VRD_ECO_DEF=$$< VRD_ECO_MARKS=$(ECO_BUILD)/eco_$(1)_patched.marks VRD_ECO_OUT=$(ECO_BUILD)/eco_$(1) \
+	    $$(call run_layout,flow/scripts/eco_db.tcl) > $(ECO_LOGS)/eco_db_$(1).log 2>&1 \
+	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_db_$(1).log; exit 1; }
+
+$(ECO_BUILD)/spef/eco_$(1).SS.spef: $(ECO_BUILD)/eco_$(1).def flow/scripts/extract.tcl
+	VRD_BUILD=$(ECO_BUILD) VRD_STAGE=eco_$(1) $$(call run_extraction,flow/scripts/extract.tcl) > $(ECO_LOGS)/eco_$(1).extract.log 2>&1
+
+$(ECO_BUILD)/slack/eco_$(1).tsv: $(ECO_BUILD)/eco_$(1).odb $(ECO_BUILD)/spef/eco_$(1).SS.spef flow/scripts/extracted_timing.tcl
+	@mkdir -p $$(@D)
+	$$(ECO_TECH_ENV) VRD_STAGE=eco_$(1) VRD_TABLE=eco_$(1) $$(call run_layout,flow/scripts/extracted_timing.tcl) \
+	    > $(ECO_LOGS)/eco_$(1).timing.log 2>&1
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
 eco-route: $(ECO_BUILD)/eco_0.def
 
-# Database and netlist of the routed patch, with the start's dont_touch
-# marks, and its extraction
-$(ECO_BUILD)/eco_0.odb: $(ECO_BUILD)/eco_0.def flow/scripts/eco_db.tcl
-	$(ECO_TECH_ENV) VRD_ECO_DEF=$< VRD_ECO_MARKS=$(ECO_BUILD)/eco_patched.marks VRD_ECO_OUT=$(ECO_BUILD)/eco_0 \
-	    $(call run_layout,flow/scripts/eco_db.tcl) > $(ECO_LOGS)/eco_db.log 2>&1 \
-	    || { grep -E '^eco|Error' $(ECO_LOGS)/eco_db.log; exit 1; }
-
-$(ECO_BUILD)/spef/eco_0.SS.spef: $(ECO_BUILD)/eco_0.def flow/scripts/extract.tcl
-	VRD_BUILD=$(ECO_BUILD) VRD_STAGE=eco_0 $(call run_extraction,flow/scripts/extract.tcl) > $(ECO_LOGS)/eco_0.extract.log 2>&1
-
-$(ECO_BUILD)/slack/eco_0.tsv: $(ECO_BUILD)/eco_0.odb $(ECO_BUILD)/spef/eco_0.SS.spef flow/scripts/extracted_timing.tcl
-	@mkdir -p $(@D)
-	$(ECO_TECH_ENV) VRD_STAGE=eco_0 VRD_TABLE=eco_0 $(call run_layout,flow/scripts/extracted_timing.tcl) > $(ECO_LOGS)/eco_0.timing.log 2>&1
-
-# The round's extraction against the targets of revision 3: setup at SS to
-# the grade's goal, hold at 0 in every mode at FF. The report stays when
-# they are missed, with the misses; only a pass leaves the mark.
+# Rounds until one's extraction meets the targets of revision 3: setup at
+# SS to the grade's goal, hold at the target in every mode at FF. Each
+# round's report stays; the round that met them is written down, and the
+# stage fails with the last round's misses when none did.
 ECO_SETUP_GOAL := $(if $(filter vrd_1200,$(GRADE)),0,58.5)
 
-$(ECO_REPORTS)/eco_targets.passed: $(ECO_BUILD)/slack/eco_0.tsv flow/checks/eco_targets.py
+$(ECO_DIR)/round: $(ECO_BUILD)/eco_0_patched.def flow/checks/eco_targets.py
 	@rm -f $@
-	python3 flow/checks/eco_targets.py --setup $< --hold $(ECO_BUILD)/slack/eco_0.hold.tsv --setup-goal $(ECO_SETUP_GOAL) \
-	    --report $(ECO_REPORTS)/eco_targets.txt
-	touch $@
+	@for round in $(ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory $(ECO_BUILD)/slack/eco_$$round.tsv || exit 1; \
+	  echo "eco round $$round"; \
+	  if python3 flow/checks/eco_targets.py --setup $(ECO_BUILD)/slack/eco_$$round.tsv \
+	      --hold $(ECO_BUILD)/slack/eco_$$round.hold.tsv --setup-goal $(ECO_SETUP_GOAL) --hold-goal $(ECO_HOLD_TARGET) \
+	      --report $(ECO_REPORTS)/eco_targets_$$round.txt; then echo $$round > $@; break; fi; \
+	done; \
+	test -f $@ || { echo "eco: the targets are missed after round $(lastword $(ECO_ROUNDS))"; exit 1; }
 
-# The patched block timed on placement estimates, against the round's
+# The spares used by the patch and by the rounds up to the final one
+$(ECO_DIR)/used_final.txt: $(ECO_DIR)/round $(ECO_DIR)/used.txt
+	round=$$(cat $<); cat $(ECO_DIR)/used.txt $$(for r in $$(seq 0 $$round); do echo $(ECO_BUILD)/eco_$${r}_patched.used; done) > $@
+
+# The patched block timed on placement estimates, against round 0's
 # extraction at the patch's endpoints, for the run records
-$(ECO_REPORTS)/eco_estimate.txt: $(ECO_BUILD)/eco_patched.def $(ECO_BUILD)/slack/eco_0.tsv flow/checks/eco_estimate.tcl flow/checks/eco_estimate.py
+$(ECO_REPORTS)/eco_estimate.txt: $(ECO_BUILD)/eco_0_patched.def $(ECO_BUILD)/slack/eco_0.tsv flow/checks/eco_estimate.tcl flow/checks/eco_estimate.py
 	$(ECO_TECH_ENV) $(call run_layout,flow/checks/eco_estimate.tcl) > $(ECO_LOGS)/eco_estimate.log 2>&1
 	python3 flow/checks/eco_estimate.py --patch $(ECO_DIR)/metal.json --slack-dir $(ECO_BUILD)/slack --report $@
 
 .PHONY: eco-estimate
 eco-estimate: $(ECO_REPORTS)/eco_estimate.txt
 
-# The routed patch that meets the targets is the ECO's final block
+# The round that met the targets is the ECO's final block
 ECO_FINAL := $(ECO_BUILD)/final
 
-$(ECO_FINAL)/vrd.odb: $(ECO_BUILD)/eco_0.odb $(ECO_BUILD)/spef/eco_0.SS.spef $(ECO_REPORTS)/eco_targets.passed
+$(ECO_FINAL)/vrd.odb: $(ECO_DIR)/round $(ECO_DIR)/used_final.txt
 	@mkdir -p $(@D)
-	for view in odb def v; do cp $(ECO_BUILD)/eco_0.$$view $(@D)/vrd.$$view; done
-	for corner in SS FF; do cp $(ECO_BUILD)/spef/eco_0.$$corner.spef $(@D)/vrd.$$corner.spef; done
+	round=$$(cat $<); \
+	for view in odb def v; do cp $(ECO_BUILD)/eco_$$round.$$view $(@D)/vrd.$$view; done; \
+	for corner in SS FF; do cp $(ECO_BUILD)/spef/eco_$$round.$$corner.spef $(@D)/vrd.$$corner.spef; done
 
 $(ECO_FINAL)/vrd.def $(ECO_FINAL)/vrd.v $(ECO_FINAL)/vrd.SS.spef $(ECO_FINAL)/vrd.FF.spef: $(ECO_FINAL)/vrd.odb
 
@@ -839,8 +878,8 @@ $(ECO_FINAL)/vrd.png: $(ECO_FINAL)/vrd.def flow/scripts/picture.tcl
 # the ring node
 ECO_PICTURE_AREA := 125 0 195 165
 
-$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/vrd.def flow/scripts/eco_picture.tcl $(ECO_DIR)/used.txt
-	cut -d' ' -f1 $(ECO_DIR)/used.txt > $(ECO_DIR)/used_cells.txt
+$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/vrd.def flow/scripts/eco_picture.tcl $(ECO_DIR)/used_final.txt
+	cut -d' ' -f1 $(ECO_DIR)/used_final.txt > $(ECO_DIR)/used_cells.txt
 	VRD_DEF=$< VRD_ECO_CELLS=$(ECO_DIR)/used_cells.txt VRD_PICTURE=$@ \
 	  VRD_ZOOM=$(ECO_FINAL)/eco_region.png VRD_AREA="$(ECO_PICTURE_AREA)" \
 	  $(call run_picture,flow/scripts/eco_picture.tcl) > $(ECO_LOGS)/eco_picture.log 2>&1
@@ -863,7 +902,7 @@ $(ECO_BUILD)/reports/scan_chains.tsv: $(ECO_DIR)/metal.tcl
 # them are made again each time
 eco-checks: eco-layout $(ECO_BUILD)/handoff/margins.rst $(ECO_BUILD)/reports/scan_chains.tsv
 	rm -f $(addprefix $(ECO_BUILD)/handoff/vrd.,gds v SS.spef TT.spef FF.spef)
-	$(ECO_MAKE) SIM_DIR=build/eco/sim SPARES_USED=$(ECO_DIR)/used.txt $(ECO_AS_BUILT) $(ECO_CHECKS)
+	$(ECO_MAKE) SIM_DIR=build/eco/sim SPARES_USED=$(ECO_DIR)/used_final.txt $(ECO_AS_BUILT) $(ECO_CHECKS)
 	$(ECO_SIM_MAKE) sim-reset-x
 
 # Spare groups and revision ties on the ECO block. The spares of the used
@@ -872,11 +911,11 @@ eco-checks: eco-layout $(ECO_BUILD)/handoff/margins.rst $(ECO_BUILD)/reports/sca
 .PHONY: eco-spare-check
 eco-spare-check: $(ECO_REPORTS)/spares.final.passed
 
-$(ECO_REPORTS)/spares.final.passed: $(ECO_FINAL)/vrd.odb $(ECO_DIR)/used.txt $(ECO_SRC)/rtl/vrd_revision.sv \
+$(ECO_REPORTS)/spares.final.passed: $(ECO_FINAL)/vrd.odb $(ECO_DIR)/used_final.txt $(ECO_SRC)/rtl/vrd_revision.sv \
         flow/checks/spares.tcl flow/scripts/spares.tcl $(SCRIPTS)
 	@mkdir -p $(ECO_LOGS) $(@D)
 	@rm -f $@
-	$(ECO_TECH_ENV) VRD_STAGE=final VRD_ODB=$< VRD_SPARES_USED=$(ECO_DIR)/used.txt VRD_REVISION=$(ECO_REVISION) \
+	$(ECO_TECH_ENV) VRD_STAGE=final VRD_ODB=$< VRD_SPARES_USED=$(ECO_DIR)/used_final.txt VRD_REVISION=$(ECO_REVISION) \
 	    VRD_REPORT=$(ECO_REPORTS)/spares.final.txt $(call run_layout,flow/checks/spares.tcl) > $(ECO_LOGS)/spares.final.log 2>&1 \
 	    || { grep -E '^(FAIL|Error)' $(ECO_LOGS)/spares.final.log; exit 1; }
 	touch $@

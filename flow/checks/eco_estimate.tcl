@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] scripts common.tcl]
 set ::clock_tree_built 1
-load_stage eco_patched {SS FF}
+load_stage eco_0_patched {SS FF}
 add_test_modes
 
 # The touched nets have no wires yet; every net takes the placement

@@ -32,20 +32,21 @@ def main():
     parser.add_argument("--setup", type=Path, required=True, help="extracted setup slack at SS, ps")
     parser.add_argument("--hold", type=Path, required=True, help="extracted hold slack, every mode at FF, ps")
     parser.add_argument("--setup-goal", type=float, required=True)
+    parser.add_argument("--hold-goal", type=float, default=0.0)
     parser.add_argument("--report", type=Path, required=True)
     args = parser.parse_args()
 
     setup = read_table(args.setup)
     hold = read_table(args.hold)
     setup_misses = sorted((slack, name) for name, slack in setup.items() if slack < args.setup_goal)
-    hold_misses = sorted((slack, name) for name, slack in hold.items() if slack < 0)
+    hold_misses = sorted((slack, name) for name, slack in hold.items() if slack < args.hold_goal)
     worst_setup = min(setup.items(), key=lambda item: item[1])
     worst_hold = min(hold.items(), key=lambda item: item[1])
 
     lines = [f"setup at SS: worst {worst_setup[1]:+.1f} ps at {worst_setup[0]}, goal {args.setup_goal:+.1f}, "
              f"{len(setup_misses)} endpoints under it",
              f"hold, every mode at FF: worst {worst_hold[1]:+.1f} ps at {worst_hold[0]}, "
-             f"{len(hold_misses)} endpoints under 0"]
+             f"goal {args.hold_goal:+.1f}, {len(hold_misses)} endpoints under it"]
     lines += [f"  setup miss {slack:+.1f} {name}" for slack, name in setup_misses[:20]]
     lines += [f"  hold miss {slack:+.1f} {name}" for slack, name in hold_misses[:20]]
     met = not setup_misses and not hold_misses

@@ -98,9 +98,18 @@ def write_cones(args):
         output = port_name(entry["pins"]["Y"][1])
         internal.add(output)
         assigns.append(f"  assign {output} = {expression};")
+    # A spare flop holds the inverse of its register, so that its only
+    # output, QN, carries the register's value under the register's name:
+    # its next state is inverted and its output inverted back
     for flop in patch["flops"]:
-        inputs.add(port_name(flop["pins"]["QN"][1]))
-        outputs.add(port_name(flop["pins"]["D"][1]))
+        held, next_state = port_name(flop["pins"]["QN"][1]), port_name(flop["pins"]["D"][1])
+        inputs.add(f"{held}_value")
+        internal.add(held)
+        assigns.append(f"  assign {held} = ~{held}_value;")
+        assigns = [re.sub(r"\b%s\b" % re.escape(next_state), f"{next_state}_value", line) for line in assigns]
+        internal.add(f"{next_state}_value")
+        assigns.append(f"  assign {next_state} = ~{next_state}_value;")
+        outputs.add(next_state)
     for rewire in patch["rewire"]:
         outputs.add(port_name(rewire["net"][1]))
     inputs -= internal
@@ -217,7 +226,7 @@ def main():
         anchor = places.get(flop["neighbor"]) or centroid([places.get(mate) for mate in mates])
         spare = bind("SDFHx1_ASAP7_75t_R", anchor)
         flop_cells.append({"name": register, "master": "SDFHx1_ASAP7_75t_R", "spare": spare, "place": places[spare],
-                           "pins": {"D": port_name(flop["pins"]["D"][1]), "QN": port_name(flop["pins"]["QN"][1])},
+                           "pins": {"D": port_name(flop["pins"]["D"][1]), "QN": port_name(flop["pins"]["QN"][1]) + "_value"},
                            "flop": flop, "mates": mates})
 
     # ------------------------------------------------------------------------
@@ -258,8 +267,8 @@ def main():
         for pin, (kind, net) in entry["pins"].items():
             ports[port_name(net)] = (kind, net)
     for flop in patch["flops"]:
-        for pin, (kind, net) in flop["pins"].items():
-            ports[port_name(net)] = (kind, net)
+        ports[port_name(flop["pins"]["D"][1])] = tuple(flop["pins"]["D"])
+        ports[port_name(flop["pins"]["QN"][1]) + "_value"] = tuple(flop["pins"]["QN"])
     for rewire in patch["rewire"]:
         ports[port_name(rewire["net"][1])] = tuple(rewire["net"])
 
