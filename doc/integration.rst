@@ -599,3 +599,48 @@ the bound of one core period between ``clk`` and ``ring_clk``, so an
 integrator's own timing of the functional mode will show these paths
 too; they carry the hold cells that the shift mode's hold at FF needs
 (record of R37, section 4).
+
+18. Revision 3, release 1.7
+===========================
+
+Revision 3 adds the sticky error flag ``ERROR_SEEN`` in bit 18 of
+``STATUS`` and reads ``ID`` as 0x56524403 (interface specification,
+sections 7.3 and 8). Nothing else changes at the ports, registers, pins,
+outline or port budgets, and both grades take the same change, made in
+metal only on their release 1.6 layouts (plan, section 14).
+
+Software that reads ``STATUS`` less often than once a frame should test
+bit 18 rather than bit 16. Bit 16 holds the error flag of the last frame
+only, while bit 18 stays 1 from the first error frame after the last read
+of ``STATUS``. Each read of ``STATUS`` returns the flag and clears it, so a
+driver should read ``STATUS`` from one place and pass the flag on, and a
+debug read of ``STATUS`` (from a monitor or a register dump) takes the
+flag from the driver. A write to ``STATUS`` changes nothing. A ring reset
+clears the flag, and a core reset alone keeps it but drops an error frame
+whose status had not yet reached the ring side. Software tells revision 3
+from revision 2 by ``ID`` alone, and on revision 2 bit 18 reads 0.
+
+Each grade's metal change links its four new flops into the scan chains,
+one flop a link, inside a segment of the flop's own clock domain, so
+three chains of each grade grow by one or two flops and change their
+polarity where they grow by one. The chains of the revision 3 blocks, as
+the rewritten chain lists give them (``build/GRADE_metal/eco/scan_chains.tsv``),
+are listed in the table below, with the data at ``scan_out`` true or
+inverted against ``scan_in``.
+
+=====  ===============  ===============  =====  ===============  ===============
+Chain  ``vrd_1200``     ``vrd``          Chain  ``vrd_1200``     ``vrd``
+=====  ===============  ===============  =====  ===============  ===============
+0      722, true        722, true        8      722, true        722, true
+1      723, inverted    723, inverted    9      724, true        724, true
+2      722, true        722, true        10     724, true        723, inverted
+3      723, inverted    723, inverted    11     723, inverted    725, inverted
+4      722, true        722, true        12     722, true        722, true
+5      723, inverted    723, inverted    13     723, inverted    723, inverted
+6      722, true        722, true        14     723, inverted    722, true
+7      723, inverted    723, inverted    15     723, inverted    723, inverted
+=====  ===============  ===============  =====  ===============  ===============
+
+Against release 1.6, chains 9, 10 and 14 of ``vrd_1200`` and chains 9, 10
+and 11 of ``vrd`` changed. All chains stay within 722 to 725 flops, under
+0.5% apart.

@@ -1432,7 +1432,15 @@ No start cell is removed, moved or resized. A start gate whose output
 loses every load keeps its inputs and has its output opened, and the
 report lists it.
 
-Each new flop takes a spare flop, placed with the gates. It joins a link
+Each new flop takes a spare flop, placed with the gates. The kit's scan
+flop has only the output QN, and a register is known to the sign-off
+command's proofs and crossing entries by its instance or its output net.
+Each spare flop therefore holds the inverse of its register, and its QN
+net, which carries the register's value, takes the register's name
+(``u_cdc.status_snapshot[46]``, say): the cones are synthesized with the
+flop's next state inverted and its output inverted back. With the value's
+inverse on a net of the register's name, the proof against the RTL found
+all six changed registers different (run R38). The flop joins a link
 between two consecutive flops of its own domain in a scan chain, never at
 a chain head or tail and never beside a synchronizer's stage. The link
 whose flops share a clock leaf with a register of the new flop's clock,
@@ -1471,9 +1479,19 @@ extracted with OpenRCX and timed at every corner and mode
 round to the targets of revision 3: setup at SS of at least +58.5 ps on
 ``vrd`` and 0 on ``vrd_1200``, and hold of at least 0 in every mode at FF.
 A round that meets them becomes the final block. Round 0 met them on both
-grades, and no hold repair was needed. A later round, with spare buffers
-and inverter pairs as hold delay, is not scripted, so a round 0 that
-misses stops the stage with its misses listed.
+grades, and no hold repair was needed (run R38).
+
+Otherwise the next round (``flow/scripts/eco_hold.tcl``) takes every end
+under the hold target in any mode at FF, the worst first, and puts the
+nearest free spare buffer in front of it on a net of its own, where the
+end's setup slack at SS can pay for the buffer (60 ps). The round's nets
+are routed by splice, extracted and judged in the same way, for up to
+four rounds, and the stage fails with the last round's misses where none
+meets the targets. The spare buffers taken join the list of used spares.
+A test of the rounds with the hold target raised on ``vrd_1200`` is
+recorded in run R38. A spare buffer and its wires took 41 ps of setup at
+SS on a scan input there, so an end whose setup slack is under 60 ps is
+left and listed. Inverter pairs are not taken.
 
 14.6 Checks and sign-off
 ------------------------

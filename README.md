@@ -29,6 +29,19 @@ R34). The stage margins were taken from sixteen margin builds of the
 final flow, on which the correlation held on 15 and the floorplan check
 on all (run R35).
 
+Release 1.7, revision 3 of the block (`ID` 0x56524403, the sticky error
+flag `ERROR_SEEN` in bit 18 of `STATUS`), is in work as a metal-only
+change on the release 1.6 layouts of both grades (`doc/plan.rst`, section
+14). Its RTL, model and bench changes stand as patches in `eco/`, so
+`rtl/`, `model/` and `tb/` stay those of release 1.6. `make signoff` now
+rebuilds both release 1.6 blocks, holds each to its committed base-layer
+digest, signs both off against their R37 rows, makes each grade's metal
+ECO from its spare cells and revision ties with the touched nets alone
+routed, runs the ECO's own checks and signs off `signoff/vrd_metal.toml`
+and `signoff/vrd_1200_metal.toml`; `METAL_SIGNOFF_ARGS=--record` writes
+the revision 3 rows alone. Release 1.6 stays the signed release until
+revision 3's closing run. The working runs are recorded in R38.
+
 The releases are named by commit in the table below, since the repository
 keeps no tags. Each one builds from a clean checkout of its commit with
 `make signoff`, beside the locked limits, with an empty `build/`.
