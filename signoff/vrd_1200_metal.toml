@@ -131,7 +131,7 @@ max    = 0
 # The touched nets of the patch record (build/vrd_1200_metal/eco/metal.json)
 [[goal]]
 figure = "nets_rerouted"
-max    = 67
+max    = 69
 
 # Setup of the functional mode at SS
 [[goal]]

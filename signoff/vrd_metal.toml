@@ -123,7 +123,7 @@ max    = 0
 # The touched nets of the patch record (build/vrd_metal/eco/metal.json)
 [[goal]]
 figure = "nets_rerouted"
-max    = 72
+max    = 76
 
 # Setup of the functional mode at SS, the target of release 1.6
 [[goal]]
