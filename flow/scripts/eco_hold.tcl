@@ -48,11 +48,19 @@ proc touch {object} {
 # where its setup slack at SS can pay for the buffer: one spare buffer and
 # its wires took 41 ps at SS on a scan input of vrd_1200 (run R38)
 set setup_cost 60.0
+
+# A buffer further than a region's group spacing away costs more wire than
+# the setup slack allows: with no such limit a round took buffers 312 um
+# away and left an end 674 ps short (run R38)
+set reach 30000
 set untouched {}
 set touched {}
 set used {}
 set index 0
-foreach pin [lsort [dict keys $ends]] {
+set order {}
+dict for {pin slack} $ends { lappend order [list $slack $pin] }
+foreach pair [lsort -real -index 0 $order] {
+    set pin [lindex $pair 1]
     set setup [get_property [get_pins $pin] slack_max]
     if {$setup < $setup_cost} {
         puts [format "eco hold: %s %.1f ps left, its setup slack %.1f ps cannot pay for a buffer" $pin [dict get $ends $pin] $setup]
@@ -72,8 +80,8 @@ foreach pin [lsort [dict keys $ends]] {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        puts [format "eco hold: %s %.1f ps left, no free spare buffer is left" $pin [dict get $ends $pin]]
+    if {$best eq "" || $best_distance > $reach} {
+        puts [format "eco hold: %s %.1f ps left, no free spare buffer within %.0f um" $pin [dict get $ends $pin] [expr {$reach / 1000.0}]]
         continue
     }
     set free [lsearch -all -inline -not -exact $free $best]
