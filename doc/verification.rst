@@ -514,8 +514,64 @@ command's gate-level check passed 24 of 24 items on each grade. Neither
 ``make sim`` nor ``make sim-verilator`` was run on its own in R37; the
 sign-off bench check passed its 16 items on both grades.
 
-9. Not covered
-==============
+9. Revision 3
+=============
+
+Revision 3 (interface specification, sections 7.3 and 8) changes the
+bench and the model by the patches ``eco/tb.patch`` and
+``eco/model.patch``, written from the specification, so the locked bench
+and model of release 1.6 stay as they are. The model keeps
+``ERROR_SEEN`` on the ring side and the core's record of an error frame
+not yet loaded, and compares every ``STATUS`` read and write response
+with it, bit 18 included wherever the flag is certain. The bench still
+holds the twelve runs, and the new checks stand at the end of
+``test=count`` and before the test-mode step of ``test=reset``, so the
+earlier stimulus and the cycle figures of ``test=workload`` (2,093 and
+2,698 cycles) are unchanged. They are listed in the table below.
+
+====================================  ===============================================================
+Check                                 Stimulus and expected result
+====================================  ===============================================================
+``ID``                                reads 0x56524403
+Error frames                          an early-end and a late-end error frame each set the flag; a
+                                      read returns 1 and the next 0; two good frames after an error
+                                      frame leave it set; writes of 0x00040000 and all ones to
+                                      ``STATUS`` leave it set and their responses show it
+Configuration take (MR-1)             error frame, clearing read, ``GEOMETRY`` write and its take:
+                                      the next read returns bit 16 set and bit 18 clear; the same
+                                      after a ring reset alone and the registers rewritten
+Read in the cycle of the load         two ``STATUS`` reads in consecutive ring cycles, stepped over
+                                      40 error frames from 0 to 39 core cycles after the end-of-list;
+                                      a hit is a first read with the old frame number and flag 0 and
+                                      a second with the new number and flag 1, and a third read 0;
+                                      the run fails without a hit (7 of 40 at 0.952 ns, 9 of 40 at
+                                      0.833 ns), from the ports alone
+Resets alone                          with the flag set and frames running, a read accepted in the
+                                      first ring cycle after a ring reset returns 0, and after a core
+                                      reset alone 1, then 0
+====================================  ===============================================================
+
+Each check was seen to fail on a copy of the RTL with a fault: the flag
+never set (``test=count`` and ``test=reset``), a read that does not clear
+it (both), a clear that wins over the set (``test=count``), a take that
+sets the flag (``test=count``), a ring reset that does not clear it
+(``test=reset``), and a status load eight ring cycles late, which the
+stepped read then never meets (``test=count``). The twelve runs of the
+patched copy pass in both simulators. The bench of release 1.6 fails 7 of
+its 12 runs on the patched RTL, on ``ID`` and on ``STATUS`` bit 18, as it
+must. The sign-off command's mutant check on the patched copy
+(``signoff/vrd_metal.toml``) caught its draws with the survivors 15 and
+97 of release 1.6 in the default draw (run R38). The gate-level runs of
+the sign-off command take the patched bench on each grade's revision 3
+netlist (run R38).
+
+A core reset that lands between an error frame's end-of-list and its
+status load is timing-dependent and not aimed at; the bench takes the
+flag as unknown after such a reset. The meeting of a ``STATUS`` write with
+a status load has no check of its own and rests on the model compare.
+
+10. Not covered
+===============
 
 Eight tiles per cycle is not built and not tested. The bench does not
 require ``bitmap_ready`` to be high in any cycle. Exact latency is not
