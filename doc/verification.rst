@@ -560,8 +560,16 @@ stepped read then never meets (``test=count``). The twelve runs of the
 patched copy pass in both simulators. The bench of release 1.6 fails 7 of
 its 12 runs on the patched RTL, on ``ID`` and on ``STATUS`` bit 18, as it
 must. The sign-off command's mutant check on the patched copy
-(``signoff/vrd_metal.toml``) caught its draws with the survivors 15 and
-97 of release 1.6 in the default draw (run R38). The gate-level runs of
+(``signoff/vrd_metal.toml``) met both bars in the default draw and with
+seeds 2 and 3 (run R38). The survivors are 15 and 97, then 27, 28 and 95,
+then 24 and 90, all of them mutants of units that revision 3 leaves alone
+and known from the draws of release 1.6, whose reasoning in section 2
+stands. Survivor 24 of seed 3, a verifier count pipeline made valid for
+one cycle after each verify start, was set aside by rule in the draws of
+release 1.6. A trace of the twelve runs with it applied by hand showed
+ports and verification decisions equal to the unchanged copy in every
+run: the stray count carries neither the first nor the last mark, and the
+first real count rewrites both totals before any decision. The gate-level runs of
 the sign-off command take the patched bench on each grade's revision 3
 netlist (run R38).
 
