@@ -6,8 +6,9 @@
 # python3 tools/spare_cells.py NETLIST COPY LIBERTY... [--used FILE]
 #
 # FILE lists the spares that a metal change uses, one a line, each with the
-# register whose flop it became or '-'. The ECO's cone script imports the
-# same filter, so that both steps take the same cells off.
+# register whose flop it became or '-', and 'inverse' after a flop that
+# holds its register's inverse. The ECO's cone script imports the same
+# filter, so that both steps take the same cells off.
 
 import gzip
 import re
@@ -69,9 +70,11 @@ def read_used(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) != 2 or not words[0].startswith(SPARE):
-                raise Refused(f"{path}:{number}: expected a spare cell and a register or '-', got {line.strip()!r}")
-            used[words[0]] = None if words[1] == "-" else words[1]
+            if len(words) not in (2, 3) or not words[0].startswith(SPARE) or words[2:] not in ([], ["inverse"]) \
+                    or (words[1] == "-" and len(words) == 3):
+                raise Refused(f"{path}:{number}: expected a spare cell, a register or '-', and maybe 'inverse', "
+                              f"got {line.strip()!r}")
+            used[words[0]] = None if words[1] == "-" else (words[1], len(words) == 3)
     return used
 
 
@@ -165,22 +168,42 @@ def filtered(text, libraries, used):
     if faults:
         raise Refused(f"{len(faults)} faults; no spare is taken off\n" + "\n".join(faults))
 
-    # Used spare flops take their registers' names, so that registers pair
+    # Used spare flops take their registers' names, so that registers pair.
+    # A flop that holds its register's inverse is read with an inverter on
+    # D and on QN, which leaves the netlist's function as it is and puts the
+    # register's own value into the flop.
     spans = sorted(cells[name][2] + (name,) for name in spares)
-    parts, last = [], 0
+    parts, last, wires = [], 0, []
     for start, end, name in spans:
         parts.append(text[last:start])
         if name in kept:
             cell = text[start:end]
             if used.get(name):
-                cell = re.sub(r"^(\s*\w+\s+)\S+", lambda found: found.group(1) + "\\" + used[name] + " ", cell, count=1)
+                register, inverse = used[name]
+                cell = re.sub(r"^(\s*\w+\s+)\S+", lambda found: found.group(1) + "\\" + register + " ", cell, count=1)
+                if inverse:
+                    view = f"eco_view_{len(wires) // 2}"
+                    data = re.search(r"\.D\(([^()]*)\)", cell)
+                    output = re.search(r"\.QN\(([^()]*)\)", cell)
+                    if not data or not output or not data.group(1).strip() or not output.group(1).strip():
+                        raise Refused(f"{name}: a used flop held inverse needs D and QN connected")
+                    cell = cell.replace(data.group(0), f".D({view}_d)").replace(output.group(0), f".QN({view}_qn)")
+                    cell += (f"\n  INVxp67_ASAP7_75t_R {view}_d_inverter (.A({data.group(1)}), .Y({view}_d));"
+                             f"\n  INVxp67_ASAP7_75t_R {view}_qn_inverter (.A({view}_qn), .Y({output.group(1)}));\n")
+                    wires += [f"{view}_d", f"{view}_qn"]
             parts.append(cell)
         last = end
     parts.append(text[last:])
+    # Their nets are declared ahead of every use
+    if wires:
+        whole = "".join(parts)
+        at = whole.index(";", whole.index("module")) + 1
+        parts = [whole[:at], "\n" + "".join(f"  wire {wire};\n" for wire in wires), whole[at:]]
     counts = Counter(cells[name][0] for name in free)
     lines = [f"spare cells: {len(free)} taken off, each tied at its inputs and read by no other cell"]
     lines += [f"spare cells: {count:4d} {master}" for master, count in sorted(counts.items())]
-    lines += [f"spare cells: kept {name}" + (f" as {used[name]}" if used.get(name) else "") for name in sorted(kept)]
+    lines += [f"spare cells: kept {name}" + (f" as {used[name][0]}" + (", read as its inverse" if used[name][1] else "")
+                                             if used.get(name) else "") for name in sorted(kept)]
     return "".join(parts), lines
 
 
