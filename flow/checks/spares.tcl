@@ -29,7 +29,7 @@ if {$used_file ne ""} {
     foreach line [split [read $file] \n] {
         incr number
         if {[string trim $line] eq ""} continue
-        if {![regexp {^\s*(spare_\S+)\s+(\S+)\s*$} $line -> name became]} {
+        if {![regexp {^\s*(spare_\S+)\s+(\S+)(\s+inverse)?\s*$} $line -> name became]} {
             error "spares: $used_file line $number unparsed: $line"
         }
         if {[dict exists $used $name]} { lappend used_faults "$name listed twice" }

@@ -536,7 +536,7 @@ def main():
     Path(args.out).with_suffix(".tcl").write_text("\n".join(tcl_lines) + "\n")
     Path(args.out).with_suffix(".touched").write_text("\n".join(sorted(touched)) + "\n")
 
-    used = [f"{cell['spare']} -" for cell in cells] + [f"{entry['spare']} {entry['register']}" for entry in flops]
+    used = [f"{cell['spare']} -" for cell in cells] + [f"{entry['spare']} {entry['register']} inverse" for entry in flops]
     used += [f"{move['to']} -" for move in patch["revision"]]
     Path(args.used).write_text("\n".join(used) + "\n")
 
