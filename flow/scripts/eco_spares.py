@@ -357,12 +357,18 @@ def main():
         if port in driven_by:
             stack += [input_port for pin, input_port in driven_by[port]["pins"].items() if pin not in OUTPUTS]
 
+    # A branch of a start net is driven by a start cell sized for its own
+    # loads, so its length beyond 20 um counts steeply: a 57 um branch of
+    # an AOI211x1 took its pins to 362 ps of slew at SS against 320 (run R38)
     def port_cost(port):
         points = [point for point in fixed[port] if point is not None] + [cell["place"] for cell in on_port[port]]
         if len(points) < 2:
             return 0.0
         xs, ys = [x for x, _ in points], [y for _, y in points]
-        return weight[port] * (max(xs) - min(xs) + max(ys) - min(ys))
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        if ports.get(port, ("new",))[0] == "frozen":
+            length += 0.2 * max(0.0, length - 20.0) ** 2
+        return weight[port] * length
 
     def cells_cost(cells):
         return sum(port_cost(port) for port in {port for cell in cells for port in cell["pins"].values()})
