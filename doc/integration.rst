@@ -621,19 +621,20 @@ whose status had not yet reached the ring side. Software tells revision 3
 from revision 2 by ``ID`` alone, and on revision 2 bit 18 reads 0.
 
 Each grade's metal change links its four new flops into the scan chains,
-one flop a link, inside a segment of the flop's own clock domain, so
-three chains of each grade grow by one or two flops and change their
-polarity where they grow by one. The chains of the revision 3 blocks, as
-the rewritten chain lists give them (``build/GRADE_metal/eco/scan_chains.tsv``),
+one flop a link, inside a segment of the flop's own clock domain, so a
+chain grows by one or two flops and changes its polarity where it grows
+by one. The chains of the revision 3 blocks of the working run R38, as the
+rewritten chain lists give them (``build/GRADE_metal/eco/scan_chains.tsv``),
 are listed in the table below, with the data at ``scan_out`` true or
-inverted against ``scan_in``.
+inverted against ``scan_in``. The shift bench of R38 checked all 16
+chains of each grade's revision 3 netlist with no mismatch.
 
 =====  ===============  ===============  =====  ===============  ===============
 Chain  ``vrd_1200``     ``vrd``          Chain  ``vrd_1200``     ``vrd``
 =====  ===============  ===============  =====  ===============  ===============
 0      722, true        722, true        8      722, true        722, true
-1      723, inverted    723, inverted    9      724, true        724, true
-2      722, true        722, true        10     724, true        723, inverted
+1      723, inverted    723, inverted    9      725, inverted    725, inverted
+2      722, true        722, true        10     723, inverted    722, true
 3      723, inverted    723, inverted    11     723, inverted    725, inverted
 4      722, true        722, true        12     722, true        722, true
 5      723, inverted    723, inverted    13     723, inverted    723, inverted
@@ -641,6 +642,7 @@ Chain  ``vrd_1200``     ``vrd``          Chain  ``vrd_1200``     ``vrd``
 7      723, inverted    723, inverted    15     723, inverted    723, inverted
 =====  ===============  ===============  =====  ===============  ===============
 
-Against release 1.6, chains 9, 10 and 14 of ``vrd_1200`` and chains 9, 10
-and 11 of ``vrd`` changed. All chains stay within 722 to 725 flops, under
-0.5% apart.
+Against release 1.6, chains 9, 10 and 14 of ``vrd_1200`` and chains 9 and
+11 of ``vrd`` changed. All chains stay within 722 to 725 flops, under
+0.5% apart. The binding of later builds may move a flop to another link,
+and the chain list of the build that is released is the one that holds.

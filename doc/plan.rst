@@ -1427,6 +1427,14 @@ the core domain's cones count four times, since the core clock leaves
 them a tenth of the ring clock's period. A bound spare leaves its group's
 tie net pin by pin. The mapping uses every input of each gate, and the
 script refuses a constant input, so no AND side stays on the tie-low net.
+A branch of a start net longer than 20 um counts steeply, since its
+start driver is sized for its own loads: a 57 um branch of an AOI211x1
+broke the slew limit of 320 ps at SS (run R38). The spare gates are the
+kit's weakest sizes, and the groups near the crossing hold two NAND2 and
+two NOR2 each against eight to ten of each that the cones need, so long
+nets of spare gates remain, and two pins of each grade were over the
+limit in R38. Repeaters from spare buffers and a slew target in the round
+judge are not made yet.
 
 No start cell is removed, moved or resized. A start gate whose output
 loses every load keeps its inputs and has its output opened, and the

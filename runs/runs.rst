@@ -91,6 +91,10 @@ R36    ``6303a1e``  sign-off without        +21.8    0      +10.5   not kept  0 
 R37    ``8f4362f``  release, PASS (both     +21.8    0      +10.5   25, 25    0      8,469 and    ``R37_release_1_6.rst``
        and          grades)                 and             and                      8,246
        ``794b0a4``                          +59.8           +16.4
+R38    ``ec0b5d0``  metal ECO sign-off,     +20.7    0      +10.7   -         0      8,469 and    ``R38_metal_eco_working.rst``
+                    FAIL (revision 3:       and             and                      8,246
+                    electrical, goals,      +61.0           +16.4
+                    record)
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -104,6 +108,11 @@ R34 to R36 are the work of release 1.6 after its first builds with spares
 the final flow, and a working sign-off run without ``--record``. R37 signs
 both grades off: the closing run on ``8f4362f`` and the release runs on its
 record commit ``794b0a4``.
+
+R38 is the first working run of release 1.7: both release 1.6 blocks
+rebuilt and signed off against R37, and both revision 3 metal ECOs, whose
+figures the row gives. The ECO routes only the touched nets, so no
+overflow is kept.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
 and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28

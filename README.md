@@ -149,6 +149,34 @@ endpoints). `doc/correlation.rst` gives the whole record.
 
 ## Open points
 
+Release 1.7 (revision 3 by metal ECO) is in work, and its first working
+run R38 (`runs/R38_metal_eco_working.rst`) left these open:
+
+- Slew: two pins of each grade's revision 3 block exceed 320 ps at SS
+  (346 and 362 ps), on long nets of the weak spare gates or long branches
+  of start nets; the binding now weighs such branches, which left
+  `vrd_1200` at 352 ps. Repeaters from spare buffers and a slew target in
+  the ECO's round judge are not made (`tb/pending`,
+  `*_metal:electrical:slew/*`).
+- The sign-off command counts the revision move as one cell added and one
+  removed, since it counts an instance as a cell only once a pin of it is
+  connected, and the opposite revision tie has none in release 1.6. No cell
+  is added or removed (base digest, `[frozen]` `base_layers` 0 changes);
+  the goals stay at 0 and open with a `tool:` reason, so no revision 3
+  configuration can pass sign-off as they stand.
+- The own equivalence of the ECO netlists failed in R38 on the spare
+  flops' inverse polarity; the fixed proof passed on both of R38's
+  netlists, but no `make signoff` has run with the fix.
+- The held nets' rule spacing is not kept to the ECO's new wires; the ECO
+  estimate is up to 79 ps optimistic on the patch's endpoints; the hold
+  rounds take spare buffers only, within 30 um, and were tested only with
+  a raised target.
+- At detailed placement the margin test reports the scan inputs and does
+  not count them, since their slack there lacks the scan ports' clock
+  arrival and hold cells (360 to 450 ps optimistic).
+
+Release 1.6 is open on the points below.
+
 Release 1.5 closed the correlation, the margin test and the hand-off
 views on its release builds (R30). Release 1.6 adds the spare groups and
 the metal-settable revision byte, and narrows what 1.5 left open: the
