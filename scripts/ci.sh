@@ -37,9 +37,10 @@ step rtl-bench     signoff_step --only lock,design,bench,mutants,coverage --out 
 
 # Revision 3 on the patched copy of the sources
 metal_step() {
+  local config
   make eco-source || return 1
-  for name in vrd_metal vrd_1200_metal; do
-    signoff run signoff/$name.toml --only lock,design,bench --out build/ci/signoff-$name || return 1
+  for config in vrd_metal vrd_1200_metal; do
+    signoff run signoff/$config.toml --only lock,design,bench --out build/ci/signoff-$config || return 1
   done
 }
 step metal-bench   metal_step
