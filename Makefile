@@ -543,15 +543,13 @@ FORCE:
 # build; SIGNOFF_ARGS (--record renews the grade's rows of runs/signoff.csv)
 # goes to the command. The sign-off runs even where an own check failed, and
 # the grade's target then ends with failure after it, naming the checks.
-# The base digest belongs to them, since the metal ECO starts from the
-# block only where it holds.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := final check cell-count spare-check spare-power $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
-              capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist base-digest
+              capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist
 
-# Revision 3 of each grade: the metal ECO on the grade's block, its own
-# checks, then the sign-off command on signoff/GRADE_metal.toml with
-# METAL_SIGNOFF_ARGS (--record writes the revision 3 rows alone)
+# A metal ECO of a grade: the ECO on the grade's block, its own checks,
+# then the sign-off command on signoff/GRADE_metal.toml with
+# METAL_SIGNOFF_ARGS. No ECO is pending, so make signoff runs none.
 METAL_SIGNOFF_ARGS ?=
 METAL_CHECKS := eco-layout eco-checks eco-spare-check eco-estimate
 .PHONY: metal-signoff-grade
@@ -572,8 +570,9 @@ signoff-grade:
 
 # Both grades, or those of SIGNOFF_GRADES: the technology once, the layouts
 # side by side, then each grade's checks and sign-off in turn, since one
-# sign-off run takes up to 36 GB, and then each grade's revision 3. It ends with failure, after every sign-off run, where the
-# global-route correlation or the margin test missed on a grade, naming it.
+# sign-off run takes up to 36 GB. It ends with failure, after every
+# sign-off run, where the global-route correlation or the margin test
+# missed on a grade, naming it.
 SIGNOFF_GRADES ?= $(GRADES)
 grade-final-%:
 	-@$(MAKE) --no-print-directory GRADE=$* final > build/$*.final.log 2>&1 || echo "signoff: the layout of $* failed, see build/$*.final.log"
@@ -584,9 +583,6 @@ signoff:
 	@status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
-	done; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade metal-signoff-grade || status=1; \
 	done; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  reports=build/$$grade/reports; \
@@ -657,8 +653,10 @@ base-digest-fault: $(BUILD)/reports/base_digest.passed
 
 # The signed-off block's sources stay as released. The patches of eco/ are
 # applied to a copy, which the block's synthesis script and settings
-# synthesize into a build of its own. The stage last ran for release 1.2
-# (commit 3afc69f), whose patches are part of the RTL since release 1.3.
+# synthesize into a build of its own. The stages last ran for revision 3
+# as a metal ECO on release 1.6 (commit 49abbf7, patches now in
+# eco/revision3), and for release 1.2 (commit 3afc69f). Both changes are
+# part of the RTL since, so eco/ holds no patch.
 ECO_SRC     := build/eco/src
 ECO_BUILD   := build/$(GRADE)_metal
 ECO_STAMP   := build/stamps/$(GRADE)_metal

@@ -103,6 +103,7 @@ module vrd #(
   logic [3:0]  reg_prev_eighths;
   logic [2:0]  reg_neighbor_min;
   logic        reg_written;
+  logic        status_read;
   logic [31:0] reg_status;
   logic [31:0] reg_status_geom;
 
@@ -130,6 +131,7 @@ module vrd #(
     .reg_prev_eighths (reg_prev_eighths),
     .reg_neighbor_min (reg_neighbor_min),
     .reg_written      (reg_written),
+    .status_read      (status_read),
     .reg_status       (reg_status),
     .reg_status_geom  (reg_status_geom)
   );
@@ -172,6 +174,7 @@ module vrd #(
     .reg_prev_eighths  (reg_prev_eighths),
     .reg_neighbor_min  (reg_neighbor_min),
     .reg_written       (reg_written),
+    .status_read       (status_read),
     .reg_status        (reg_status),
     .reg_status_geom   (reg_status_geom)
   );

@@ -43,6 +43,7 @@ module vrd_cdc (
   input  logic [3:0]    reg_prev_eighths,
   input  logic [2:0]    reg_neighbor_min,
   input  logic          reg_written,
+  input  logic          status_read,
   output logic [31:0]   reg_status,
   output logic [31:0]   reg_status_geom
 );
@@ -59,8 +60,10 @@ module vrd_cdc (
   localparam logic [67:0] CONFIG_DEFAULT = {3'd0, 7'd120, 7'd68, 16'h0812, 6'd8, 6'd1, 3'd1,
                                             6'd8, 6'd32, 4'd4, 4'd4};
 
-  // Packed as {frame, error, restart, dropped, rect_count, cols, rows}
-  localparam int          STATUS_BITS    = 46;
+  // Packed as {new_error, frame, error, restart, dropped, rect_count, cols,
+  // rows}. The new error of revision 3 stands on top, so the bits below
+  // keep the places they had in revision 2.
+  localparam int          STATUS_BITS    = 47;
 
   // ==========================================================================
   //  Synchronizers
@@ -244,6 +247,9 @@ module vrd_cdc (
   logic                   status_open;
   logic [STATUS_BITS-1:0] status_snapshot;
   logic                   status_snapshot_clk;
+  logic                   cfg_taken_last;
+  logic                   new_error;
+  logic                   error_unsent;
 
   assign status_open = ~rst & ~status_req & ~status_ack_seen & (status_send | status_pending);
 
@@ -267,6 +273,29 @@ module vrd_cdc (
     end
   end
 
+  // A status send follows a frame end or a configuration take by one cycle.
+  // Only the send of a frame end in error brings a new error, which is held
+  // until a snapshot carries it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_taken_last <= 1'b0;
+    end else begin
+      cfg_taken_last <= cfg_taken;
+    end
+  end
+
+  assign new_error = status_send & status_error & ~cfg_taken_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_unsent <= 1'b0;
+    end else if (status_open) begin
+      error_unsent <= 1'b0;
+    end else if (new_error) begin
+      error_unsent <= 1'b1;
+    end
+  end
+
   vrd_clock_gate u_status_snapshot_gate (
     .clk         (clk),
     .enable      (status_open | core_both_reset),
@@ -278,8 +307,8 @@ module vrd_cdc (
     if (core_both_reset) begin
       status_snapshot <= '0;
     end else begin
-      status_snapshot <= {status_frame, status_error, status_restart, status_dropped,
-                          status_rect_count, cfg_cols, cfg_rows};
+      status_snapshot <= {new_error | error_unsent, status_frame, status_error, status_restart,
+                          status_dropped, status_rect_count, cfg_cols, cfg_rows};
     end
   end
 
@@ -297,6 +326,7 @@ module vrd_cdc (
   logic [5:0]  ring_rect_count;
   logic [6:0]  ring_cols;
   logic [6:0]  ring_rows;
+  logic        error_seen;
 
   assign status_take = status_req_seen & ~status_ack & ~ring_rst;
 
@@ -323,11 +353,23 @@ module vrd_cdc (
        ring_rows} <= '0;
     end else begin
       {ring_frame, ring_error, ring_restart, ring_dropped, ring_rect_count, ring_cols,
-       ring_rows} <= status_snapshot;
+       ring_rows} <= status_snapshot[STATUS_BITS-2:0];
     end
   end
 
-  assign reg_status      = {ring_dropped, 6'd0, ring_restart, ring_error, ring_frame};
+  // Sticky error flag. A load with a new error wins over the clear of a
+  // STATUS read in the same cycle, so no error frame is lost.
+  always_ff @(posedge ring_domain_clk) begin
+    if (ring_rst) begin
+      error_seen <= 1'b0;
+    end else if (status_take & status_snapshot[STATUS_BITS-1]) begin
+      error_seen <= 1'b1;
+    end else if (status_read) begin
+      error_seen <= 1'b0;
+    end
+  end
+
+  assign reg_status      = {ring_dropped, 5'd0, error_seen, ring_restart, ring_error, ring_frame};
   assign reg_status_geom = {10'd0, ring_rect_count, 1'b0, ring_rows, 1'b0, ring_cols};
 
 endmodule

@@ -9,6 +9,6 @@ module vrd_revision (
   // Synthesis keeps this module with its ports and gives each bit a tie cell
   // of its own, so that a metal change can set a new revision without new
   // base layers.
-  assign revision = 8'h02;
+  assign revision = 8'h03;
 
 endmodule

@@ -30,6 +30,7 @@ module vrd_ring_node #(
   output logic [3:0]    reg_prev_eighths,
   output logic [2:0]    reg_neighbor_min,
   output logic          reg_written,
+  output logic          status_read,
   input  logic [31:0]   reg_status,
   input  logic [31:0]   reg_status_geom
 );
@@ -47,7 +48,7 @@ module vrd_ring_node #(
   localparam logic [7:0]  ADDR_STATUS      = 8'h10;
   localparam logic [7:0]  ADDR_STATUS_GEOM = 8'h11;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5652_4402;
+  localparam logic [31:0] ID_VALUE         = 32'h5652_4403;
 
   localparam logic [6:0]  COLS_MIN         = 7'd4;
   localparam logic [6:0]  COLS_MAX         = 7'd120;
@@ -91,6 +92,9 @@ module vrd_ring_node #(
   assign write_verify   = write_hit & (in_addr == ADDR_VERIFY);
 
   assign reg_written = write_geometry | write_lag_mask | write_score | write_changes | write_verify;
+
+  // A STATUS read clears the sticky error flag
+  assign status_read = accept & request_hit & ~in_kind[0] & (in_addr == ADDR_STATUS);
 
   // Geometry clamp
   logic [6:0] write_cols;

@@ -35,15 +35,6 @@ signoff_step() {
 
 step rtl-bench     signoff_step --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
 
-# Revision 3 on the patched copy of the sources
-metal_step() {
-  local config
-  make eco-source || return 1
-  for config in vrd_metal vrd_1200_metal; do
-    signoff run signoff/$config.toml --only lock,design,bench --out build/ci/signoff-$config || return 1
-  done
-}
-step metal-bench   metal_step
 step flow          make ci-flow
 step early         signoff_step --early build/vrd/7_scan_stitch.def
 
