@@ -14,8 +14,8 @@ damage tracker and returns a list of 48-bit descriptors, one for each
 screen rectangle that shows film-rate video. Its registers are reached
 over a daisy-chained register ring. Everything below is observable at the
 ports. The reference model ``model/vrd_model_pkg.sv`` implements
-revision 2 exactly, its release 1.1 version revision 1, and its copy
-patched for revision 3 (design specification, section 14) revision 3.
+revision 3 exactly, its release 1.6 version revision 2, and its release
+1.1 version revision 1.
 Where two requests can meet on one resource, the outcome is given in
 section 9.
 
@@ -28,9 +28,14 @@ register-ring clock (8 ns), asynchronous to ``clk``. In test mode
 The block exists in three revisions, which software tells apart by the
 ``ID`` register (section 7.2). They differ only in the neighbor minimum
 of section 4.3 and the sticky error flag ``ERROR_SEEN`` of section 7.3,
-as the table below gives. Every other rule of this document holds for
-all three. Revision 3 is made in metal only on the layouts of release
-1.6, so both grades carry it.
+as the table below gives, and in two rules of the configuration
+handover. In revisions 1 and 2 the core takes an open handover only in a
+cycle with no frame in flight and no first beat accepted, never in the
+cycle in which a frame ends (section 8), and the ring side sees a core
+reset only from the core's reset itself, so a core reset shorter than a
+``ring_clk`` cycle can escape it (section 10). Every other rule of this
+document holds for all three. Both grades carry revision 3 from release
+1.7 on.
 
 ==========  ============  ==============  ===================================  ==========================
 Revision    Releases      ``ID``          Neighbor minimum                     ``STATUS`` bit 18
@@ -263,13 +268,24 @@ and takes the configuration held by the core at that edge, which every unit
 uses until the frame ends. The beats are buffered and scored as they
 arrive. When the video map of the frame is complete, the header descriptor
 is sent. The rectangles are then grown, verified and sent, and the list
-closes with the end-of-list descriptor. The frame ends when the end-of-list
-descriptor has been transferred.
+closes with the end-of-list descriptor. The frame ends in the cycle after
+the edge at which its end-of-list descriptor is transferred.
 
 ``bitmap_ready`` is high while the core is out of reset, holds a
 configuration (section 8) and either has no frame in flight or has not yet
 accepted the frame's ``bitmap_last`` beat. It is low in all other cycles,
-and also in any cycle in which the bitmap buffer is read (section 9).
+and also in any cycle in which the bitmap buffer is read (section 9). The
+buffer is read in at most two cycles in a row. ``bitmap_ready`` is thus
+low in the cycle in which a frame ends and, unless the buffer is read,
+high from the next cycle on.
+
+A configuration handover that is open when a frame ends is taken in the
+cycle in which the frame ends (section 8), so the next frame uses it,
+whenever its first beat is accepted. A handover that the ring side opens
+less than two ``clk`` cycles before the end-of-list descriptor is
+transferred may be seen by the core only after that cycle. The next frame
+then uses it unless its first beat is accepted at the first edge at which
+``bitmap_ready`` is high again, and otherwise the frame after it does.
 
 5.2 Beat count
 --------------
@@ -451,8 +467,11 @@ domain and an acknowledge in the core domain.
    and either a configuration register has been written since the last
    handover opened or the core asks for a snapshot. It loads the snapshot
    from the registers and raises the request.
-2. The core takes an open handover only while no frame is in flight. It
-   loads its configuration from the snapshot and raises the acknowledge.
+2. The core takes an open handover in the cycle in which a frame ends,
+   or in any cycle with no frame in flight other than one in which a
+   first beat is accepted. It loads its configuration from the snapshot
+   and raises the acknowledge. It sees the request two or three ``clk``
+   edges after the ring side raises it.
 3. The ring side lowers the request when it sees the acknowledge, and the
    core lowers the acknowledge when it sees the request low. The snapshot
    cannot change until the acknowledge has been seen low.
@@ -504,7 +523,11 @@ Register write against ring read    Messages are served in arrival order, so a r
 Descriptor back-pressure            Descriptors wait in order. The next frame cannot start, since
                                     ``bitmap_ready`` stays low until its end-of-list is transferred.
 Configuration write during a frame  The frame keeps the configuration taken at its first beat. The core
-                                    takes the handover after the frame ends.
+                                    takes the handover in the cycle in which the frame ends, so the next
+                                    frame uses it. If the core sees the request only after that cycle, the
+                                    next frame uses it unless its first beat is accepted in the first
+                                    cycle in which ``bitmap_ready`` is high, and otherwise the frame after
+                                    it does (section 5.1).
 ``STATUS`` read against a status    Revision 3. The set wins over the clear of ``ERROR_SEEN``. The read
 load with a new error               response carries the ``STATUS`` from before the load, with bit 18 as
                                     it was, and the flag is 1 afterwards.
@@ -549,12 +572,49 @@ Both resets          As both rows above.                   No handover is open. 
                                                            snapshot, which holds the defaults.
 ===================  ====================================  ==============================================
 
+Each reset input must be held low for at least three cycles of its own
+domain's clock while that clock runs. While both inputs are held low,
+either clock may stop low and ``clk`` may change its period. Both inputs
+are low together from power-up, and can then be released in either order.
+
+A core reset and a ring reset count as a reset of both domains when both
+of the following hold. The two inputs are low together at a rising edge
+of ``clk``; and ``rst_n`` falls at least three ``clk`` cycles before the
+last rising edge of ``ring_clk`` at which ``ring_rst_n`` is low. Both
+inputs held low from power-up meet both conditions, from any state of the
+block's flip-flops, even when ``rst_n`` is released before the first
+``ring_clk`` edge. The two sides act as follows.
+
+* The core side clears its acknowledge, its status request and its status
+  snapshot in every cycle of its reset in which it sees the ring domain in
+  reset. It sees that from ``ring_rst_n``, synchronized on ``clk``, and
+  from the ring domain's own reset, which outlasts the input by two
+  ``ring_clk`` cycles.
+* The core asks for a snapshot from its reset until it takes one, and it
+  takes none while it sees the ring domain in reset. The ring side clears
+  its request and its status acknowledge, and loads the defaults into the
+  configuration snapshot, in every cycle of its reset in which it sees
+  that the core asks. It sees the core's request two or three
+  ``ring_clk`` edges after the core raises it, so a core reset shorter
+  than a ``ring_clk`` cycle, or one that ended before the first
+  ``ring_clk`` edge, is still seen.
+
+A ring reset that starts after a core reset alone, before the core has
+taken its configuration, therefore also clears the ring side's half.
+
 A handover that is open when one domain is reset alone completes with the
 snapshot that it holds, since neither reset changes the request, the
-acknowledge or the snapshot while a handover is open. Only a reset of both
-domains together clears them. After a ring reset alone the core can thus
-still take a snapshot written before the reset, and ``STATUS_GEOM`` shows
-which geometry the core uses.
+acknowledge or the snapshot while a handover is open. After a ring reset
+alone the core can thus still take a snapshot written before the reset.
+``STATUS`` and ``STATUS_GEOM`` read their reset value 0 after a ring reset
+until the ring side loads the core's next status snapshot, after the
+core's next end-of-list descriptor or configuration handover.
+``STATUS_GEOM`` then shows which geometry the core uses.
+
+The status that the core sends after taking its first configuration after
+a core reset holds 0 in its frame fields: ``STATUS`` bits 15:0, 16, 17
+and 31:24, and the rectangle count of ``STATUS_GEOM``. ``COLS`` and
+``ROWS`` in use are those of the configuration taken.
 
 In revision 3 a ring reset alone clears ``ERROR_SEEN``, and a read of
 ``STATUS`` in the first ring cycle after the reset ends returns it as 0,

@@ -40,6 +40,7 @@ module vrd #(
   logic ring_domain_clk;
   logic core_rst_n_sync;
   logic ring_rst_n_sync;
+  logic ring_rst_n_core_sync;
   logic rst;
   logic ring_rst;
 
@@ -60,6 +61,14 @@ module vrd #(
     .clk (ring_domain_clk),
     .d   (ring_rst_n),
     .q   (ring_rst_n_sync)
+  );
+
+  // The core domain also learns the ring reset input on its own clock, so
+  // that it sees a ring reset before the ring domain's clock has acted on it
+  vrd_sync u_ring_reset_core_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_rst_n_core_sync)
   );
 
   assign rst      = ~core_rst_n_sync;
@@ -139,6 +148,7 @@ module vrd #(
   vrd_cdc u_cdc (
     .clk               (clk),
     .rst               (rst),
+    .ring_rst_input    (~ring_rst_n_core_sync),
     .scan_en           (scan_en),
     .cfg_take_ok       (cfg_take_ok),
     .cfg_cols          (cfg_cols),

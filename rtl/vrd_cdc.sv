@@ -6,6 +6,7 @@ module vrd_cdc (
   // Core side
   input  logic          clk,
   input  logic          rst,
+  input  logic          ring_rst_input,
   input  logic          scan_en,
   input  logic          cfg_take_ok,
   output logic [6:0]    cfg_cols,
@@ -80,7 +81,6 @@ module vrd_cdc (
   logic status_ack;
   logic status_ack_seen;
   logic ring_reset_seen;
-  logic core_reset_seen;
 
   // Core domain
   vrd_sync u_config_req_sync (
@@ -120,19 +120,28 @@ module vrd_cdc (
     .q   (status_req_seen)
   );
 
-  vrd_sync u_core_reset_seen_sync (
-    .clk (ring_domain_clk),
-    .d   (rst),
-    .q   (core_reset_seen)
-  );
-
-  // The handshake flops clear only when both domains are in reset. A reset
-  // of one domain alone leaves an open handover to complete with its data.
+  // The handshake flops clear only in a reset of both domains. A reset of
+  // one domain alone leaves an open handover to complete with its data.
+  //
+  // The core side sees the ring domain in reset from the ring reset input,
+  // synchronized on clk (ring_rst_input), or from the ring domain's own
+  // reset. The first covers a ring reset whose clock has not yet acted on
+  // it, as at power-up; the second the two ring cycles by which the ring
+  // domain's reset outlasts its input.
+  //
+  // The ring side sees a core reset from the core's request for a snapshot
+  // (config_need), which a core reset raises and only the core's next take
+  // lowers. The core takes nothing while it sees the ring domain in reset,
+  // so a core reset shorter than a ring_clk period, or one that has ended
+  // before the ring clock's first edge, is still seen by every ring cycle of
+  // a ring reset that follows it or overlaps it.
+  logic ring_reset_any;
   logic core_both_reset;
   logic ring_both_reset;
 
-  assign core_both_reset = rst & ring_reset_seen;
-  assign ring_both_reset = ring_rst & core_reset_seen;
+  assign ring_reset_any  = ring_reset_seen | ring_rst_input;
+  assign core_both_reset = rst & ring_reset_any;
+  assign ring_both_reset = ring_rst & config_need_seen;
 
   // ==========================================================================
   //  Configuration, ring side
@@ -189,12 +198,12 @@ module vrd_cdc (
   // ==========================================================================
 
   // The core does not take while it sees the ring domain in reset. A reset
-  // of both domains clears the snapshot at least one ring cycle after the
-  // ring reset rises, and the stale request must not capture it changing.
+  // of both domains clears the request and the snapshot during the ring
+  // reset, and the stale request must not capture the snapshot changing.
   logic config_take;
   logic config_clk;
 
-  assign config_take = config_req_seen & ~config_ack & cfg_take_ok & ~rst & ~ring_reset_seen;
+  assign config_take = config_req_seen & ~config_ack & cfg_take_ok & ~rst & ~ring_reset_any;
 
   always_ff @(posedge clk) begin
     if (core_both_reset) begin

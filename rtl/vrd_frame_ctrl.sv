@@ -170,7 +170,12 @@ module vrd_frame_ctrl (
 
   // Closed from the first cycle of a core reset, before the flop sees it
   assign link_open   = link_open_q & ~rst;
-  assign cfg_take_ok = (state == IDLE) & ~beat_first;
+
+  // A handover is taken between frames: in the cycle in which a frame ends,
+  // when the link is closed, or in an idle cycle without a first beat. The
+  // frame-end cycle lets a waiting first beat, accepted in the first cycle
+  // of the open link, start its frame with the new configuration.
+  assign cfg_take_ok = frame_end | ((state == IDLE) & ~beat_first);
 
   // ==========================================================================
   //  Frame number and restart rule

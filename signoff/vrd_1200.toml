@@ -81,13 +81,13 @@ reason = "asynchronous core reset into its two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.meta"]
-reason = "asynchronous ring reset into its two-flop synchronizer"
+to     = ["u_ring_reset_sync.meta", "u_ring_reset_core_sync.meta"]
+reason = "asynchronous ring reset into its two-flop synchronizer, and into one on the core clock that shows the core a ring reset before the ring clock acts on it"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset_sync.q", "u_ring_reset_sync.q"]
-reason = "each domain learns that the other is in reset, to clear the handshake only when both are"
+from   = ["u_ring_reset_sync.q"]
+reason = "the core domain learns that the ring domain is in reset, to clear its half of the handshakes only in a reset of both domains"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -131,8 +131,9 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n is asynchronous and enters only the ring reset synchronizer,
-# so it is bounded to one period of the ring domain and has no hold check.
+# ring_rst_n is asynchronous and enters only the ring reset synchronizer
+# and the core domain's synchronizer of it, so it is bounded to one period
+# of the ring domain and has no hold check.
 set_max_delay $ring_capture_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
