@@ -200,18 +200,23 @@ of ``ring_out_ready`` at SS), and the cause was not traced.
 =========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters
-only a two-flop synchronizer of its own domain (``u_core_reset_sync``,
-``u_ring_reset_sync``), which resets that domain synchronously. Each reset
-must be held low for at least three cycles of its domain's clock while that
-clock runs.
+a two-flop synchronizer of its own domain (``u_core_reset_sync``,
+``u_ring_reset_sync``), which resets that domain synchronously.
+``ring_rst_n`` also enters one on ``clk`` (``u_ring_reset_core_sync``), so
+that the core sees a ring reset even before ``ring_clk`` has run. Each
+reset must be held low for at least three cycles of its domain's clock
+while that clock runs.
 
 Both resets are asserted together at power-up, and can be released in
-either order. A configuration handover between the domains is cleared only
-when both domains are in reset at once, so a reset of one domain alone
-leaves an open handover to complete with the snapshot it holds (interface
-specification, section 10). ``bitmap_ready`` rises only after both resets
-have ended and the core has taken its first configuration, about 40 ns
-later (interface specification, section 8).
+either order, ``rst_n`` even before the first ``ring_clk`` edge. Two
+resets whose inputs are low together at a ``clk`` edge, with ``rst_n``
+falling at least three ``clk`` cycles before the last ``ring_clk`` edge
+of the ring reset, count as a reset of both domains and leave the core on
+the defaults. A reset of one domain alone leaves an open handover to
+complete with the snapshot it holds (interface specification, section 10).
+``bitmap_ready`` rises only after both resets have ended and the core has
+taken its first configuration, about 40 ns later (interface
+specification, section 8).
 
 7. Power
 ========
@@ -250,11 +255,32 @@ the block above 1.70%.
 
 After both resets, the block loads the register defaults into the core
 by itself and then raises ``bitmap_ready``. Software writes ``GEOMETRY``
-for the desktop in use and, if needed, the detection registers. The first
-frame after a geometry change restarts every tile's history, so video is
-found again only after 20 to 35 frames of film content, depending on its
-frame rate. Every frame returns a header and an end-of-list descriptor, so
-the codec router can count lists without reading registers.
+for the desktop in use and, if needed, the detection registers. Every
+frame returns a header and an end-of-list descriptor, so the codec router
+can count lists without reading registers.
+
+The first frame after a geometry change restarts every tile's history, so
+video is found again only after some frames of film content. The table
+below gives, for the default registers, the desktop frames from the
+restart up to and including the first list that holds a film region, over
+every phase of the content, and what follows. The figures were measured on
+the reference model by ``make film-latency`` (a 4 x 3 tile region on a
+16 x 8 desktop, 120 frames for each phase).
+
+=========  ===============  =====================================================
+Content    Found after      Afterwards
+=========  ===============  =====================================================
+30 fps     18 or 19         stays in the list
+24 fps     24 to 26         stays in the list
+25 fps     26 to 34         can leave the list for up to five frames at a time
+                            until it settles at period 12, 48 to 50 frames after
+                            the restart
+=========  ===============  =====================================================
+
+25 fps content is first found at period 2 or 5. Each change of a tile's
+period clears its stable count, so the tile drops out of the list for two
+frames, and longer while its lag-2 score stays under ``SCORE_MIN``. Once
+the period has settled, the region stays in the list.
 
 9. Test
 =======

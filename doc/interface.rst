@@ -126,7 +126,7 @@ Video map word                   bit ``div 64``, plus 128 in odd frames         
 
 A group whose columns pass ``COLS - 1`` holds fewer than four tiles. Its
 missing tiles are out of frame: their dirty bits are 0 and they are never
-video.
+video. The bits of the last beat past tile ``ROWS*COLS - 1`` are ignored.
 
 4. Detection
 ============
@@ -300,7 +300,8 @@ A frame is expected to have ``NB`` beats, the last with ``bitmap_last``.
 
 Either case marks the frame in error. An error frame is scored and its map
 is written, its header and end-of-list carry the error flag, and its list
-holds no rectangle. Its end-of-list is sent only after its ``bitmap_last``
+holds no rectangle. Its end-of-list gives 0 dropped runs, as does
+``STATUS`` bits 31:24 after it. Its end-of-list is sent only after its ``bitmap_last``
 beat has been accepted, so one bitmap always gives one descriptor list.
 
 5.3 Cycle figures
@@ -374,7 +375,8 @@ Bits     Field        Meaning
 =======  ===========  ===================================================
 
 The node number of the block is the parameter ``RING_NODE`` (default 1).
-A request whose ``node`` equals ``RING_NODE`` is answered. A read request
+A request whose ``node`` equals ``RING_NODE`` is answered. A response
+carries the ``node`` and ``addr`` of its request. A read request
 leaves as a read response with the register value in ``data``. A write
 request writes the register and leaves as a write response with the
 register value after the write. Every other message leaves unchanged.

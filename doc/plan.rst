@@ -1333,14 +1333,22 @@ target on four of eight (run R35), which the README lists as a weakness.
 14. Metal ECO
 =============
 
-Release 1.7 brings both grades to revision 3, which adds the sticky error
-flag ``ERROR_SEEN`` in ``STATUS`` and the ``ID`` value ``0x56524403``
-(interface specification, sections 7.3 and 8). The change is made in
-metal only, on the blocks of release 1.6, from their spare cells and
-revision ties, so that both grades keep every base layer that was taped
-out. This section gives the method, so that a later metal change can
-follow it. The functional ECO of section 11 placed new cells and serves a
-change that may take new base layers.
+A metal ECO changes the function of a signed-off block in metal only,
+from its spare cells and revision ties, so that every base layer that was
+taped out stays. This section gives the method, so that a later metal
+change can follow it. The functional ECO of section 11 placed new cells
+and serves a change that may take new base layers.
+
+The method was made for revision 3, which adds the sticky error flag
+``ERROR_SEEN`` in ``STATUS`` and the ``ID`` value ``0x56524403``
+(interface specification, sections 7.3 and 8), on the blocks of release
+1.6. It ran at commit ``49abbf7`` (run R38), with the patches of
+``eco/revision3``, and left two slew misses on each grade. Revision 3 was
+then taken into the RTL with the handover mends of section 15 and laid
+out anew as release 1.7, so no metal ECO is pending, ``eco/`` holds no
+patch at its top, and neither ``make signoff`` nor CI runs the stages of
+this section. The base-layer digests of ``flow/base`` are those of
+release 1.6.
 
 The steps are run by the make targets of the table below, for each grade
 (``GRADE=vrd`` or ``GRADE=vrd_1200``), in the order given. Each target
@@ -1528,10 +1536,78 @@ first input of the first bound spare on its group's tie net, which the
 equivalence must catch. ``moved_cell`` moves one logic cell of the start by
 one site, which the base-layer compare must catch.
 
-``make signoff`` rebuilds both release 1.6 blocks, compares their digests
-among their own checks, signs them off with ``signoff/vrd.toml`` and
-``signoff/vrd_1200.toml``, then runs the metal ECO of each grade with its
-own checks and signs off the revision 3 configurations.
-``METAL_SIGNOFF_ARGS=--record`` writes the rows of the revision 3
-configurations alone, so that the rows of release 1.6 are read and never
-renewed.
+At commit ``49abbf7``, ``make signoff`` rebuilds both release 1.6 blocks,
+compares their digests among their own checks, signs them off with
+``signoff/vrd.toml`` and ``signoff/vrd_1200.toml``, then runs the metal
+ECO of each grade with its own checks and signs off the revision 3
+configurations. ``METAL_SIGNOFF_ARGS=--record`` writes the rows of the
+revision 3 configurations alone, so that the rows of release 1.6 are read
+and never renewed. The ``metal-signoff-grade`` target still runs one
+grade's ECO, its checks and its sign-off, once ``eco/`` holds patches.
+
+15. Release 1.7
+===============
+
+Release 1.7 is revision 3 of the block in both grades, laid out anew from
+its RTL with the flow of release 1.6, spare groups and revision ties
+included. Its RTL holds the sticky error flag of revision 3 (section 14)
+and two mends of the configuration handover, and its shift mode times
+``scan_en``.
+
+15.1 Handover at a frame's end
+------------------------------
+
+The core may take a handover in the cycle in which a frame ends, as well
+as in an idle cycle without a first beat (``cfg_take_ok`` of
+``vrd_frame_ctrl``). The link is closed in that cycle, so no first beat
+can be accepted in it, and the configuration is loaded at the edge that
+opens the link. Before, a tracker that offered its next first beat early
+had it accepted in the first cycle of the open link, which kept the take
+out at every frame boundary, so the block could run the old configuration
+for as long as such frames came. The status send of the take follows the
+one of the frame end by one cycle, so the new-error record of revision 3
+tells them apart as before.
+
+15.2 Resets of both domains
+---------------------------
+
+Each side clears its half of the two handshakes only in a reset of both
+domains, so that a handover open across a reset of one domain completes
+(interface specification, section 10). Each side must therefore see the
+other's reset, and a synchronized level of the other domain's reset is
+not enough: a core reset of three ``clk`` cycles can fall between two
+``ring_clk`` edges, and at power-up the core's reset can end before the
+ring clock's first edge, while the ring domain's flops still hold their
+power-up values.
+
+The ring side takes the core's request for a snapshot (``config_need``)
+as its sign of a core reset. A core reset raises it, only the core's next
+take lowers it, and the core takes nothing while it sees the ring domain
+in reset, so the request stands through every ring cycle of a ring reset
+that overlaps the core reset or follows it before the take. The ring side
+then clears its request and status acknowledge and loads the defaults
+into the snapshot.
+
+The core side sees the ring reset from the ring reset input, synchronized
+on ``clk`` (``u_ring_reset_core_sync``), and from the ring domain's own
+reset, synchronized as before. The input shows a ring reset from its first
+``clk`` cycles, before ``ring_clk`` has run. At power-up the ring domain's
+first edge acts on power-up values, since its reset synchronizer holds
+them too, and it can raise a request with a snapshot of power-up values.
+The ring reset acts from the second edge on and clears both, while the
+core, which sees the input low, takes nothing until the ring reset has
+ended. The core then takes the fresh snapshot of the register defaults.
+
+No crossing is added apart from the new synchronizer, and the ring
+domain's synchronizer of the core reset is removed, since the request for
+a snapshot carries what it did.
+
+15.3 Scan enable in the shift mode
+----------------------------------
+
+The shift mode's constraints hold ``test_mode`` at 1 and leave ``scan_en``
+free, so sign-off times ``scan_en`` to the scan flops and to the clock
+gates' test enables at the 10 ns shift period, setup at SS and hold at
+FF, with the shift and capture paths of both domains as paths of ``clk``.
+The flow's shift scene at FF reads the same constraints, so hold repair
+covers those paths. The hand-off ``vrd_shift.sdc`` follows from them.

@@ -258,9 +258,6 @@ passes on every build. What stays open is listed below.
   three of eight in R33. The target is judged on the sign-off build (seed
   1). The two recovery attempts measured so far added area (`doc/plan.rst`,
   section 13.5).
-- Synthesis keeps the revision module under `-ports`. Under `-in_place`
-  the netlist came out smaller and faster at synthesis (`tools/README.rst`),
-  but that changes every later build and is not taken.
 - On `vrd` the global-route margin is 100 ps (R35), 40 ps above the 60 ps
   of optimism that its repair target allows for, since seeds 4 and 7 read
   +72.3 and +65.0 ps of optimism at single endpoints; a further build may
