@@ -156,6 +156,33 @@ module vrd_tb;
   int  stop_after_beats;
   bit  beat_stop_hit;
 
+  // Descriptor lists as seen at the port
+  bit  [47:0] header_log[$];
+  bit  [47:0] end_log[$];
+  int  list_rect_log[$];
+  real end_time_log[$];
+  int  start_gap_log[$];
+  int  list_rects;
+  int  last_end_cycle;
+
+  // Lists that must run one geometry, checked as they pass and ahead of the
+  // model, so that a run that stops at its first error names the rule. The
+  // first rule_skip lists are let through.
+  int    rule_skip;
+  int    rule_lists;
+  int    rule_cols;
+  int    rule_rows;
+  bit    rule_no_rects;
+  string rule_what;
+
+  // A handover that may serve either of two frames: the next frame's
+  // configuration is read from its header, the old one or choice_config
+  bit            choice_armed;
+  bit            choice_waiting;
+  vrd_frame_item choice_item;
+  int            choice_frame;
+  vrd_config_t   choice_config;
+
   bit  core_sync1;
   bit  core_sync2;
   bit  core_armed;
@@ -200,6 +227,7 @@ module vrd_tb;
   bit  [47:0] ring_out_pending_data;
   bit  [47:0] ring_sent_last;
   bit  [47:0] ring_sent_before;
+  real ring_return_ns [RESPONSE_SLOTS];
   int  ring_accepted;
   int  ring_returned;
   int  ring_held;
@@ -240,6 +268,18 @@ module vrd_tb;
     beats_accepted      = 0;
     stop_after_beats    = -1;
     beat_stop_hit       = 1'b0;
+    list_rects          = 0;
+    last_end_cycle      = 0;
+    choice_armed        = 1'b0;
+    choice_waiting      = 1'b0;
+    choice_item         = null;
+    choice_frame        = 0;
+    rule_skip           = 0;
+    rule_lists          = 0;
+    rule_cols           = 0;
+    rule_rows           = 0;
+    rule_no_rects       = 1'b0;
+    rule_what           = "";
     core_sync1          = 1'b1;
     core_sync2          = 1'b1;
     core_armed          = 1'b0;
@@ -272,6 +312,7 @@ module vrd_tb;
       ring_response[i]     = '0;
       ring_seen[i]         = 1'b0;
       ring_accept_cycle[i] = 0;
+      ring_return_ns[i]    = 0.0;
     end
 
     rst_n          = 1'b0;
@@ -292,12 +333,12 @@ module vrd_tb;
   //  Expected descriptors of one frame
   // ==========================================================================
 
-  function automatic void expect_frame(vrd_frame_result result);
+  function automatic void expect_frame(vrd_frame_result result, int frame);
     vrd_expect_t entry;
     foreach (result.descriptors[i]) begin
       entry.data  = result.descriptors[i];
       entry.mask  = '1;
-      entry.frame = frames_started;
+      entry.frame = frame;
       // The dropped-run figure of an error frame is left open
       if (result.error && result.descriptors[i][47:46] == DESC_END) entry.mask[15:8] = 8'd0;
       desc_expected.push_back(entry);
@@ -314,6 +355,19 @@ module vrd_tb;
                                     value[31:16], value[45], value[15:8], value[5:0]);
       default:     return "bad kind";
     endcase
+  endfunction
+
+  // The frame after this one runs choice_config in either case
+  function automatic void resolve_choice(bit [47:0] header);
+    vrd_frame_result result;
+    if (int'(header[6:0]) == choice_config.cols && int'(header[14:8]) == choice_config.rows) begin
+      model.take_config(choice_config);
+    end
+    result = model.process_frame(choice_item.beats);
+    expect_frame(result, choice_frame);
+    model.take_config(choice_config);
+    status_error   = result.error;
+    choice_waiting = 1'b0;
   endfunction
 
   function automatic bit next_descriptor(bit [47:0] value);
@@ -377,18 +431,26 @@ module vrd_tb;
           fail("beat accepted while none was offered");
         end else begin
           if (beat_index == 0) begin
-            result = model.process_frame(current_frame.beats);
-            expect_frame(result);
+            if (choice_armed) begin
+              choice_item    = current_frame;
+              choice_frame   = frames_started;
+              choice_armed   = 1'b0;
+              choice_waiting = 1'b1;
+            end else begin
+              result = model.process_frame(current_frame.beats);
+              expect_frame(result, frames_started);
+              status_error = result.error;
+              if (verbose) begin
+                $display("%0t frame %0d starts, %0d beats, %0dx%0d, %0d descriptors", $time,
+                         result.frame_number, current_frame.beats.size(), result.cols, result.rows,
+                         result.descriptors.size());
+              end
+            end
+            start_gap_log.push_back(cycle - last_end_cycle);
             first_beat_cycle = cycle;
             frame_open       = 1'b1;
             status_known     = 1'b0;
-            status_error     = result.error;
             frames_started++;
-            if (verbose) begin
-              $display("%0t frame %0d starts, %0d beats, %0dx%0d, %0d descriptors", $time,
-                       result.frame_number, current_frame.beats.size(), result.cols, result.rows,
-                       result.descriptors.size());
-            end
           end
           if (bitmap_last === 1'b1) last_taken = 1'b1;
           beat_index++;
@@ -406,6 +468,43 @@ module vrd_tb;
 
       // Descriptor
       if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+        case (desc_data[47:46])
+          DESC_HEADER: begin
+            header_log.push_back(desc_data);
+            list_rects = 0;
+            if (rule_skip == 0 && rule_lists > 0 &&
+                (int'(desc_data[6:0]) != rule_cols || int'(desc_data[14:8]) != rule_rows ||
+                 desc_data[45] !== 1'b0)) begin
+              fail($sformatf("%s: frame %0d ran %0dx%0d error %0b, expected %0dx%0d", rule_what,
+                             desc_data[31:16], desc_data[6:0], desc_data[14:8], desc_data[45],
+                             rule_cols, rule_rows));
+            end
+          end
+          DESC_RECT: begin
+            list_rects++;
+            if (rule_skip == 0 && rule_lists > 0 && rule_no_rects && list_rects == 1) begin
+              fail($sformatf("%s: frame %0d sent a rectangle", rule_what, header_log[$][31:16]));
+            end
+          end
+          DESC_END: begin
+            end_log.push_back(desc_data);
+            list_rect_log.push_back(list_rects);
+            end_time_log.push_back($realtime);
+            last_end_cycle = cycle;
+            if (rule_skip > 0) begin
+              rule_skip--;
+            end else if (rule_lists > 0) begin
+              if (desc_data[45] !== 1'b0) begin
+                fail($sformatf("%s: frame %0d ended in error", rule_what, desc_data[31:16]));
+              end
+              rule_lists--;
+            end
+          end
+          default: ;
+        endcase
+        if (choice_waiting && desc_expected.size() == 0 && desc_data[47:46] == DESC_HEADER) begin
+          resolve_choice(desc_data);
+        end
         if (desc_expected.size() == 0) begin
           fail($sformatf("unexpected descriptor %s (%s)", hex48(desc_data),
                          describe_descriptor(desc_data)));
@@ -460,6 +559,10 @@ module vrd_tb;
       status_frame_known = 1'b0;
       stop_after_beats   = -1;
       beat_stop_hit      = 1'b0;
+      choice_armed       = 1'b0;
+      choice_waiting     = 1'b0;
+      rule_skip          = 0;
+      rule_lists         = 0;
       if (have_frame && beat_index > 0) begin
         have_frame = 1'b0;
         beat_index = 0;
@@ -609,8 +712,9 @@ module vrd_tb;
             fail($sformatf("ring message %0d mismatch: got %s, expected %s mask %s", head.id,
                            hex48(ring_out_data), hex48(head.data), hex48(head.mask)));
           end
-          ring_response[head.id % RESPONSE_SLOTS] = ring_out_data;
-          ring_seen[head.id % RESPONSE_SLOTS]     = 1'b1;
+          ring_response[head.id % RESPONSE_SLOTS]  = ring_out_data;
+          ring_seen[head.id % RESPONSE_SLOTS]      = 1'b1;
+          ring_return_ns[head.id % RESPONSE_SLOTS] = $realtime;
           ring_sent_before = ring_sent_last;
           ring_sent_last   = ring_out_data;
           ring_returned++;
@@ -1249,7 +1353,8 @@ module vrd_tb;
   endtask
 
   // R-7: core reset at beat 60 of a full-size bitmap, then resets swept
-  // over every stage of a small frame
+  // over every stage of a small frame, and short core resets inside ring
+  // resets
   task automatic test_midreset();
     vrd_scene scene;
     int       header_cycle;
@@ -1312,6 +1417,8 @@ module vrd_tb;
     $display("reset sweep over %0d cycles, header at %0d", sweep_cycles, header_cycle);
     settle();
     check_status();
+
+    handover_short_reset();
   endtask
 
   // Early and late bitmap_last
@@ -1448,7 +1555,8 @@ module vrd_tb;
 
   // R-5: configuration writes while the descriptors are held back. Twenty
   // rectangles overfill the descriptor queue, so the verifier is still at
-  // work when the writes land.
+  // work when the writes land. Then writes during frames that run back to
+  // back, which take effect at a frame's end.
   task automatic test_sizewrite();
     vrd_scene  scene;
     vrd_scene  next_scene;
@@ -1493,6 +1601,9 @@ module vrd_tb;
     run_scene(next_scene, 0, 12, 0);
 
     check_queue_full_at_close();
+    handover_verify();
+    handover_geometry();
+    handover_geometry_sweep();
   endtask
 
   // More runs than table entries
@@ -2233,6 +2344,325 @@ module vrd_tb;
     run_neighbor_frames(scene, frame, 3, "after core reset", map);
   endtask
 
+  // ==========================================================================
+  //  Configuration handover at a frame's end
+  // ==========================================================================
+
+  localparam bit [31:0] GEOMETRY_16X8     = 32'h0000_0810;
+  localparam bit [31:0] GEOMETRY_32X8     = 32'h0000_0820;
+  localparam bit [31:0] GEOMETRY_40X16    = 32'h0000_1028;
+  localparam int        SWEEP_COARSE      = 12;
+  localparam int        SWEEP_FINE        = 32;
+  localparam int        RING_RESET_CYCLES = 8;
+
+  // 8*cur never reaches 9*area, so no rectangle passes
+  localparam bit [31:0] VERIFY_NONE       = 32'h0000_0909;
+
+  // An idle core holds a written configuration about 40 ns after the write
+  // response, so a handover is open well before then
+  localparam real       HANDOVER_NS       = 40.0;
+
+  task automatic clear_lists();
+    header_log.delete();
+    end_log.delete();
+    list_rect_log.delete();
+    end_time_log.delete();
+    start_gap_log.delete();
+  endtask
+
+  task automatic wait_lists(int count, int limit);
+    int waited;
+    waited = 0;
+    while (end_log.size() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d of %0d descriptor lists came within %0d cycles", end_log.size(), count,
+                       limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic void list_rule(string what, int skip, int lists, int cols, int rows,
+                                    bit no_rects);
+    rule_what     = what;
+    rule_skip     = skip;
+    rule_cols     = cols;
+    rule_rows     = rows;
+    rule_no_rects = no_rects;
+    rule_lists    = lists;
+  endfunction
+
+  function automatic string list_text(int index);
+    if (index >= header_log.size() || index >= end_log.size()) return "no list";
+    return $sformatf("%0dx%0d error %0b with %0d rectangles", header_log[index][6:0],
+                     header_log[index][14:8], header_log[index][45] | end_log[index][45],
+                     list_rect_log[index]);
+  endfunction
+
+  // List `index` since clear_lists ran cols x rows without error
+  function automatic bit list_ran(int index, int cols, int rows);
+    if (index >= header_log.size() || index >= end_log.size()) return 1'b0;
+    return int'(header_log[index][6:0]) == cols && int'(header_log[index][14:8]) == rows &&
+           header_log[index][45] == 1'b0 && end_log[index][45] == 1'b0;
+  endfunction
+
+  // The frame after the held one found its first beat waiting at the end
+  // of the held frame, and took it in the first cycle of the open link
+  task automatic check_waiting_beat(string what);
+    if (start_gap_log.size() < 2 || start_gap_log[1] != 2) begin
+      fail($sformatf("%s: next frame's first beat accepted %0d cycles after the end-of-list, not 2",
+                     what, (start_gap_log.size() < 2) ? -1 : start_gap_log[1]));
+    end
+  endtask
+
+  // Four 2x2 film windows, and a 24 fps band on the wider geometry
+  function automatic vrd_scene window_scene(int cols);
+    vrd_scene scene;
+    scene = new(cols, 8);
+    scene.video(0, 0, 1, 1, 2, PATTERN_30FPS, 0, 0);
+    scene.video(6, 1, 7, 2, 2, PATTERN_30FPS, 0, 0);
+    scene.video(12, 0, 13, 1, 2, PATTERN_30FPS, 0, 0);
+    scene.video(3, 5, 4, 6, 2, PATTERN_30FPS, 0, 0);
+    if (cols >= 32) scene.video(20, 3, 27, 6, 5, PATTERN_24FPS, 0, 0);
+    return scene;
+  endfunction
+
+  // The frame queued next holds after its first beat while one register
+  // is written and its handover opens. The model takes the write for the
+  // frame behind it.
+  task automatic write_in_held_frame(bit [7:0] addr, bit [31:0] data);
+    wait (beat_stop_hit);
+    ring_write(addr, data);
+    repeat (HANDOVER_WAIT) @(posedge ring_clk);
+    if (end_log.size() != 0) fail("held frame ended before its first beat was released");
+    model.take_snapshot();
+    stop_after_beats = -1;
+    beat_stop_hit    = 1'b0;
+  endtask
+
+  // VERIFY written during a 16x8 frame of two beats, the next bitmap
+  // waiting at the frame's end and every descriptor taken at once
+  task automatic handover_verify();
+    vrd_scene scene;
+    configure(16, 8, RESET_LAG_MASK, 32'h0000_0104, 32'h0000_2004, RESET_VERIFY);
+    scene = window_scene(16);
+    run_scene(scene, 0, 12, 0);
+
+    clear_lists();
+    stop_after_beats = beats_accepted + 1;
+    queue_scene(scene, 12, 13, 0);
+    list_rule($sformatf("VERIFY %08h answered during a frame, which no rectangle passes", VERIFY_NONE),
+              1, 12, 16, 8, 1'b1);
+    write_in_held_frame(ADDR_VERIFY, VERIFY_NONE);
+    wait_lists(13, 40000);
+    wait_idle(40000);
+
+    if (end_log.size() != 13) fail($sformatf("VERIFY write: %0d lists, expected 13", end_log.size()));
+    else if (list_rect_log[0] == 0) fail("VERIFY write: the frame of the write sent no rectangle");
+    check_waiting_beat("VERIFY write");
+    settle();
+    check_status();
+
+    ring_write(ADDR_VERIFY, RESET_VERIFY);
+    wait_handover();
+  endtask
+
+  // GEOMETRY written during a 16x8 frame, with 32x8 bitmaps behind it
+  task automatic handover_geometry();
+    vrd_scene scene;
+    vrd_scene wide;
+    scene = window_scene(16);
+    wide  = window_scene(32);
+    ring_write(ADDR_GEOMETRY, GEOMETRY_16X8);
+    wait_handover();
+
+    clear_lists();
+    stop_after_beats = beats_accepted + 1;
+    queue_scene(scene, 25, 1, 0);
+    queue_scene(wide, 0, 8, 0);
+    list_rule("GEOMETRY 32x8 answered during a 16x8 frame, with 32x8 bitmaps behind it", 1, 8, 32, 8,
+              1'b0);
+    write_in_held_frame(ADDR_GEOMETRY, GEOMETRY_32X8);
+    wait_lists(9, 40000);
+    wait_idle(40000);
+
+    if (end_log.size() != 9) fail($sformatf("GEOMETRY write: %0d lists, expected 9", end_log.size()));
+    check_waiting_beat("GEOMETRY write");
+    settle();
+    check_status();
+  endtask
+
+  // GEOMETRY writes posted at points swept over a 16x8 frame, without a
+  // hold, with three 32x8 bitmaps queued behind it. The last steps move one
+  // cycle at a time over the frame's end, where a handover that opens too
+  // late for the frame-end cycle serves the frame after the next one. The
+  // bench reads the choice from the next frame's header.
+  task automatic handover_geometry_sweep();
+    vrd_scene  scene;
+    vrd_scene  wide;
+    bit [47:0] response;
+    int        length;
+    int        offset;
+    int        started;
+    int        id;
+    int        next;
+    int        later;
+    real       answered;
+    real       ahead;
+    string     what;
+    scene = window_scene(16);
+    wide  = window_scene(32);
+    ring_write(ADDR_GEOMETRY, GEOMETRY_16X8);
+    wait_handover();
+    run_scene(scene, 0, 2, 0);
+
+    // The fine steps post the write 48 to 17 cycles before the end-of-list,
+    // and the response leaves the node two or three ring cycles later
+    length = last_descriptor;
+    next   = 0;
+    later  = 0;
+    for (int step = 0; step < SWEEP_COARSE + SWEEP_FINE; step++) begin
+      if (step < SWEEP_COARSE) offset = step * (length - 48) / SWEEP_COARSE;
+      else offset = length - 48 + (step - SWEEP_COARSE);
+
+      // Frames start on the ring clock's rhythm after a handover, so each
+      // step moves the start by whole clk cycles to meet other ring phases
+      repeat (step % 8) @(posedge clk);
+      started = frames_started;
+      clear_lists();
+      queue_scene(scene, 2 + step, 1, 0);
+      queue_scene(wide, 3 * step, 3, 0);
+      wait (frames_started != started);
+      repeat (offset) @(posedge clk);
+      if (end_log.size() != 0) begin
+        fail($sformatf("sweep step %0d: the 16x8 frame ended before the write", step));
+      end
+
+      choice_config      = model.snapshot();
+      choice_config.cols = 32;
+      choice_config.rows = 8;
+      choice_armed       = 1'b1;
+      list_rule($sformatf("GEOMETRY 32x8 answered during a 16x8 frame (sweep step %0d)", step), 2, 2,
+                32, 8, 1'b0);
+      ring_post(ring_message(KIND_WRITE, 6'(RING_NODE), ADDR_GEOMETRY, GEOMETRY_32X8), id);
+      ring_wait(id, response);
+      answered = ring_return_ns[id % RESPONSE_SLOTS];
+      wait_lists(4, 20000);
+      wait_idle(20000);
+
+      if (end_log.size() != 4) begin
+        fail($sformatf("sweep step %0d: %0d lists, expected 4", step, end_log.size()));
+        continue;
+      end
+      ahead = end_time_log[0] - answered;
+      what  = $sformatf("GEOMETRY 32x8 answered %0.1f ns %s a 16x8 frame's end-of-list",
+                        (ahead < 0.0) ? -ahead : ahead, (ahead < 0.0) ? "after" : "before");
+      if (verbose) $display("sweep step %0d: %s, next frame %s", step, what, list_text(1));
+      if (list_ran(1, 32, 8)) begin
+        next++;
+      end else if (ahead >= HANDOVER_NS) begin
+        fail($sformatf("%s: the next bitmap ran %s", what, list_text(1)));
+      end else begin
+        later++;
+      end
+
+      ring_write(ADDR_GEOMETRY, GEOMETRY_16X8);
+      wait_handover();
+    end
+    $display("handover sweep: %0d of %0d writes served the next frame, %0d the one after it", next,
+             SWEEP_COARSE + SWEEP_FINE, later);
+    settle();
+    check_status();
+  endtask
+
+  // ==========================================================================
+  //  Resets of both domains
+  // ==========================================================================
+
+  // A core reset of three cycles inside a ring reset of eight, starting just
+  // after ring edge `ring_edge` of it, while a 16x8 frame waits under
+  // back-pressure and a GEOMETRY write holds a handover open. Together they
+  // count as a reset of both domains, so the next frame runs the defaults.
+  task automatic handover_short_reset();
+    vrd_scene  scene;
+    vrd_scene  desktop;
+    bit [31:0] value;
+    string     what;
+    scene   = window_scene(16);
+    desktop = desktop_scene();
+    for (int ring_edge = 1; ring_edge < RING_RESET_CYCLES; ring_edge++) begin
+      what = $sformatf("both resets, the core's after ring edge %0d of the ring's", ring_edge);
+      ring_write(ADDR_GEOMETRY, GEOMETRY_16X8);
+      wait_handover();
+      desc_hold_until = cycle + 1_000_000;
+      queue_scene(scene, ring_edge, 1, 0);
+      wait_signal_high(1'b0, 4000);
+
+      // Handover open, which the core cannot take
+      ring_write(ADDR_GEOMETRY, GEOMETRY_40X16);
+      repeat (4) @(posedge ring_clk);
+
+      ring_reset_on();
+      repeat (ring_edge) @(posedge ring_clk);
+      core_reset_on();
+      repeat (3) @(posedge clk);
+      core_reset_off();
+      repeat (RING_RESET_CYCLES - ring_edge) @(posedge ring_clk);
+      ring_reset_off();
+      desc_hold_until = 0;
+
+      repeat (3) @(posedge ring_clk);
+      ring_read(ADDR_GEOMETRY, value);
+      if (value !== RESET_GEOMETRY) fail($sformatf("%s: GEOMETRY reads %08h", what, value));
+      wait_bitmap_ready(4000);
+      clear_lists();
+      list_rule(what, 0, 1, 120, 68, 1'b0);
+      run_scene(desktop, 0, 1, 0);
+      if (end_log.size() != 1) fail($sformatf("%s: %0d lists, expected 1", what, end_log.size()));
+      settle();
+      ring_read(ADDR_STATUS_GEOM, value);
+      if (value[14:0] !== 15'h4478) fail($sformatf("%s: STATUS_GEOM reads %08h", what, value));
+      ring_read(ADDR_STATUS, value);
+      if (value[16] !== 1'b0 || value[STATUS_ERROR_SEEN] !== 1'b0) begin
+        fail($sformatf("%s: STATUS reads %08h, with an error", what, value));
+      end
+    end
+  endtask
+
+  // Both resets low from power-up. The core reset ends after three clk
+  // cycles, before the first ring_clk edge, and the ring reset after six
+  // ring cycles. The run means something only from a random start state
+  // (make sim-powerup), since from X or from all zeros no flop holds a
+  // configuration that nobody wrote.
+  task automatic test_powerup();
+    vrd_scene  scene;
+    bit [31:0] value;
+    watchdog_ns = 200_000.0;
+    repeat (3) @(posedge clk);
+    core_reset_off();
+    if (ring_cycle != 0) fail("rst_n released after the first ring_clk edge");
+    repeat (6) @(posedge ring_clk);
+    ring_reset_off();
+    wait_bitmap_ready(4000);
+
+    ring_read(ADDR_GEOMETRY, value);
+    if (value !== RESET_GEOMETRY) fail($sformatf("GEOMETRY reads %08h after power-up", value));
+    scene = desktop_scene();
+    clear_lists();
+    list_rule("first frame after power-up", 0, 1, 120, 68, 1'b0);
+    run_scene(scene, 0, 1, 0);
+    if (end_log.size() != 1) fail($sformatf("power-up: %0d lists, expected 1", end_log.size()));
+    settle();
+    ring_read(ADDR_STATUS_GEOM, value);
+    if (value[14:0] !== 15'h4478) fail($sformatf("STATUS_GEOM reads %08h after the first frame", value));
+    ring_read(ADDR_STATUS, value);
+    if (value[16] !== 1'b0 || value[STATUS_ERROR_SEEN] !== 1'b0) begin
+      fail($sformatf("STATUS reads %08h after the first frame, with an error", value));
+    end
+  endtask
+
   // Reset and a few frames, for the four-state check of the outputs
   task automatic test_resetx();
     vrd_scene scene;
@@ -2274,6 +2704,7 @@ module vrd_tb;
       "table":     test_table();
       "stripes":   test_stripes();
       "cadence":   test_cadence();
+      "powerup":   test_powerup();
       "resetx":    test_resetx();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
