@@ -29,7 +29,8 @@ sim_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q
 POPPY := poppy sim --top vrd_tb --seed $(SIM_SEED) --threads 1 --build-threads 1 \
          --timescale 1ns/1ps
 
-.PHONY: sim sim-verilator sim-reset-x sim-reset-x-netlist sim-file-list scan-shift
+.PHONY: sim sim-verilator sim-reset-x sim-reset-x-netlist sim-file-list scan-shift \
+        sim-powerup sim-powerup-verilator
 
 # ----------------------------------------------------------------------------
 #  File list
@@ -106,6 +107,48 @@ sim-reset-x: $(SIM_DIR)/files.f
 	@echo "reset X check passed"
 
 # ----------------------------------------------------------------------------
+#  Power-up from random flop states, in two states
+# ----------------------------------------------------------------------------
+
+# The design runs in two states from a random start drawn from each number.
+# Neither the four-state start from X nor Verilator's default start from
+# zeros leaves a flop holding a configuration that nobody wrote.
+POWERUP_STATES ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+POWERUP_DIR    := $(SIM_DIR)/powerup
+
+sim-powerup: $(SIM_DIR)/files.f
+	@mkdir -p $(POWERUP_DIR)
+	@failed=""; \
+	for state in $(POWERUP_STATES); do \
+	  log=$(POWERUP_DIR)/state-$$state.log; \
+	  if $(POPPY) --two-state=random:$$state --two-state-module vrd -f $(SIM_DIR)/files.f \
+	       +test=powerup $(SIM_PERIOD) > $$log 2>&1 && $(call sim_passed,$$log); then \
+	    echo "passed start state $$state"; \
+	  else \
+	    echo "FAILED start state $$state, see $$log"; \
+	    failed="$$failed $$state"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power-up failed from start states$$failed"; exit 1; fi; \
+	echo "power-up passed from $(words $(POWERUP_STATES)) start states in Poppy"
+
+sim-powerup-verilator: $(VERILATOR_BIN)
+	@mkdir -p $(POWERUP_DIR)
+	@failed=""; \
+	for state in $(POWERUP_STATES); do \
+	  log=$(POWERUP_DIR)/verilator-state-$$state.log; \
+	  if $(VERILATOR_BIN) +verilator+rand+reset+2 +verilator+seed+$$state +test=powerup \
+	       $(SIM_PERIOD) > $$log 2>&1 && $(call sim_passed,$$log); then \
+	    echo "passed start state $$state"; \
+	  else \
+	    echo "FAILED start state $$state, see $$log"; \
+	    failed="$$failed $$state"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power-up failed from start states$$failed"; exit 1; fi; \
+	echo "power-up passed from $(words $(POWERUP_STATES)) start states in Verilator"
+
+# ----------------------------------------------------------------------------
 #  Scan shift through the routed netlist, in four states
 # ----------------------------------------------------------------------------
 
@@ -148,3 +191,20 @@ sim-reset-x-netlist: $(SCAN_DIR)/flavours.v
 	  || { grep -E '^(ERROR|BENCH|Fatal|FATAL)' $(RESETX_LOG) | head -n 5; \
 	       echo "FAILED, see $(RESETX_LOG)"; exit 1; }
 	@echo "reset X check passed on the routed netlist"
+
+# ----------------------------------------------------------------------------
+#  Film detection latency of the reference model
+# ----------------------------------------------------------------------------
+
+FILM_LATENCY_OUT     := build/sim/film_latency.txt
+FILM_LATENCY_SOURCES := model/vrd_model_pkg.sv tests/model/film_latency.sv
+
+.PHONY: film-latency
+
+film-latency:
+	@mkdir -p $(dir $(FILM_LATENCY_OUT))
+	@poppy sim --top film_latency --threads 1 --build-threads 1 --timescale 1ns/1ps \
+	  $(FILM_LATENCY_SOURCES) > $(FILM_LATENCY_OUT).part \
+	  || { rm -f $(FILM_LATENCY_OUT).part; echo "FAILED film-latency"; exit 1; }
+	@mv $(FILM_LATENCY_OUT).part $(FILM_LATENCY_OUT)
+	@cat $(FILM_LATENCY_OUT)
