@@ -545,7 +545,7 @@ FORCE:
 # the grade's target then ends with failure after it, naming the checks.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := final check cell-count spare-check spare-power $(BUILD)/reports/correlation.passed handoff handoff-check routed-targets \
-              capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist
+              capture-timing worst-paths equivalence-final scan-shift sim-reset-x sim-reset-x-netlist sim-powerup
 
 # A metal ECO of a grade: the ECO on the grade's block, its own checks,
 # then the sign-off command on signoff/GRADE_metal.toml with

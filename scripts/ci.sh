@@ -34,6 +34,7 @@ signoff_step() {
 }
 
 step rtl-bench     signoff_step --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
+step powerup       make sim-powerup
 
 step flow          make ci-flow
 step early         signoff_step --early build/vrd/7_scan_stitch.def
