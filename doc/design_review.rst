@@ -245,3 +245,33 @@ where the answer is built. An unused input on an AND side would take a
 used input or an inverter, and the mapping leaves none unused. The
 ``STATUS`` read decode is too rare for a random-pattern cut, so a net that
 hides it is refuted, barred and copied whole.
+
+6. Faults of the configuration handover
+=======================================
+
+Two faults of the configuration handover were found in the RTL of
+release 1.6 and of the revision 3 patches, by working cases at the ports
+against the specification, and one gap in the sign-off modes. Each row of
+the table below gives the case, the fix and the test or run that covers
+it. The fixes are part of release 1.7 (plan, section 15).
+
+=====  ===========================================  ========  =============================================  ==============================================
+ID     Failing case                                 Severity  Fix                                            Cover
+=====  ===========================================  ========  =============================================  ==============================================
+HF-1   A tracker that offers the next first beat    serious   The core also takes a handover in the cycle    ``test=sizewrite`` (``handover_verify``,
+       before a frame ends has it accepted in the             in which a frame ends, when the link is        ``handover_geometry`` and the sweep), which
+       first cycle of the open link, which keeps              closed.                                        failed on the RTL before the fix.
+       the take out at every frame boundary, so
+       a configuration write is never used.
+HF-2   A core reset shorter than a ``ring_clk``     serious   The ring side takes the core's request for a   ``test=midreset`` (``handover_short_reset``)
+       cycle inside a ring reset escapes the                  snapshot as its sign of a core reset, and the  and ``make sim-powerup`` from 16 random start
+       ring side, which keeps its request and an              core sees the ring reset input on its own      states, which failed on the RTL before the
+       old snapshot; at power-up the core can                 clock and takes nothing while it sees either   fix (7 of 7 resets, 5 of 16 start states).
+       take a snapshot of power-up values. The                reset.
+       core then runs a configuration that the
+       registers do not show.
+HF-3   ``scan_en`` is held by case analysis in      moderate  The shift mode leaves ``scan_en`` free, so     The sign-off slack items of the shift mode at
+       both sign-off modes, so its paths to the               sign-off and the shift hand-off constraints    SS and FF and the hand-off check of both
+       scan flops and the clock gates' test                   time it at the shift period, setup and hold.   grades (runs R39 and R40).
+       enables are timed by no sign-off run.
+=====  ===========================================  ========  =============================================  ==============================================

@@ -517,10 +517,10 @@ sign-off bench check passed its 16 items on both grades.
 9. Revision 3
 =============
 
-Revision 3 (interface specification, sections 7.3 and 8) changes the
-bench and the model by the patches ``eco/tb.patch`` and
-``eco/model.patch``, written from the specification, so the locked bench
-and model of release 1.6 stay as they are. The model keeps
+Revision 3 (interface specification, sections 7.3 and 8) changed the
+bench and the model, written from the specification, first as patches to
+a copy for the metal ECO (``eco/revision3``) and, from release 1.7, in
+the bench and model themselves. The model keeps
 ``ERROR_SEEN`` on the ring side and the core's record of an error frame
 not yet loaded, and compares every ``STATUS`` read and write response
 with it, bit 18 included wherever the flag is certain. The bench still
@@ -561,7 +561,7 @@ patched copy pass in both simulators. The bench of release 1.6 fails 7 of
 its 12 runs on the patched RTL, on ``ID`` and on ``STATUS`` bit 18, as it
 must. The sign-off command's mutant check on the patched copy
 (``signoff/vrd_metal.toml``) met both bars in the default draw and with
-seeds 2 and 3 (run R38). The survivors are 15 and 97, then 27, 28 and 95,
+seeds 2 and 3 (run R38, commit ``49abbf7``). The survivors are 15 and 97, then 27, 28 and 95,
 then 24 and 90, all of them mutants of units that revision 3 leaves alone
 and known from the draws of release 1.6, whose reasoning in section 2
 stands. Survivor 24 of seed 3, a verifier count pipeline made valid for
@@ -578,7 +578,65 @@ status load is timing-dependent and not aimed at; the bench takes the
 flag as unknown after such a reset. The meeting of a ``STATUS`` write with
 a status load has no check of its own and rests on the model compare.
 
-10. Not covered
+10. Handover mends of release 1.7
+=================================
+
+The mends of the configuration handover (interface specification,
+sections 5.1, 8 and 10; plan, section 15) are checked by the parts of the
+bench in the table below. The sign-off command allows twelve runs, so the
+parts stand at the end of two of them, where the earlier stimulus and the
+cycle figures of ``test=workload`` stay as they were. The power-up test
+needs a random start state, which neither the four-state start from X nor
+Verilator's start from zeros gives, so it runs outside the twelve, by
+``make sim-powerup`` in CI and among the own checks of ``make signoff``.
+
+=============================  =====================================================================
+Part                           Stimulus and expected result
+=============================  =====================================================================
+``handover_verify``            16 x 8 frames with four film windows; the next frame is held after
+(``test=sizewrite``)           its first beat while ``VERIFY`` 0x00000909 is written, then 12 frames
+                               run back to back with the next bitmap waiting and ``desc_ready``
+                               high: every frame after the write is 16 x 8 without error and with
+                               no rectangle, and the next first beat is accepted two cycles after
+                               the end-of-list
+``handover_geometry``          the same hold, a ``GEOMETRY`` write of 32 x 8 and eight 32 x 8
+(``test=sizewrite``)           bitmaps behind it: all eight run at 32 x 8 without error
+``handover_geometry_sweep``    44 steps, the write posted across a 16 x 8 frame, the last 32 one
+(``test=sizewrite``)           cycle apart around its end, with three 32 x 8 bitmaps queued: the
+                               frame after next and the one after it are 32 x 8, and the next one
+                               too where the write response left 40 ns or more before the
+                               end-of-list
+``handover_short_reset``       the core holds 16 x 8, a frame held by ``desc_ready`` low, a
+(``test=midreset``)            ``GEOMETRY`` write of 40 x 16 open, then a ring reset of eight
+                               cycles with a three-cycle ``rst_n`` pulse after ring edge k, for k
+                               = 1 to 7: ``GEOMETRY`` reads 0x00004478, the next 120 x 68 frame runs
+                               at 120 x 68 without error, ``STATUS_GEOM`` shows 120 and 68, and
+                               ``STATUS`` bits 16 and 18 are 0
+``test=powerup``               both resets low from time 0, ``rst_n`` released after three
+(``make sim-powerup``)         ``clk`` cycles and before the first ``ring_clk`` edge, ``ring_rst_n``
+                               after six ring cycles, from 16 random start states of every flop:
+                               ``GEOMETRY`` reads 0x00004478, the first frame runs at 120 x 68
+                               without error, and ``STATUS_GEOM`` and ``STATUS`` agree
+=============================  =====================================================================
+
+On the RTL before the mend, ``test=sizewrite`` and ``test=midreset`` failed
+in both simulators (every frame after the ``VERIFY`` write used the old
+value, all eight 32 x 8 bitmaps ran at 16 x 8 in error, and each of the
+seven short resets left the core at 40 x 16 in error), and the power-up
+test failed from 5 of the 16 start states in Poppy (frame 0 at 49 x 126
+in error from the first) and from 3 of 16 in Verilator. On the mended RTL
+all twelve runs pass in both simulators, and the power-up test from all
+16 start states in both. The checks that the old RTL also meets (the
+guards on the stimulus, the read of ``GEOMETRY`` and the first beat two
+cycles after the end-of-list) were each seen to fail on an edited bench
+or a faulty copy of the RTL. In the sweep, 39 of the 44 steps served the
+next frame and 5 the frame after, and a write response 1.2 ns before the
+end-of-list still served the next frame, so the 40 ns bound of the check
+is loose. The short core reset always starts about one ``clk`` cycle
+after a ring edge, at one phase of the two clocks, and the ring reset is
+always eight cycles long.
+
+11. Not covered
 ===============
 
 Eight tiles per cycle is not built and not tested. The bench does not
