@@ -23,6 +23,20 @@ name = "shift"
 sdc  = ["flow/constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+#  Ports
+# ------------------------------------------------------------------------------
+
+# scan_en is timed in the shift mode, where it is free, with the budget of
+# the scan data: 40% of the shift period against the mean clock arrival
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+against   = "mean"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 
