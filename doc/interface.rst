@@ -199,7 +199,7 @@ in-frame eight neighbors are candidates with the same period and the same
 phase. Neighbors outside the frame (beyond row 0, row ``ROWS - 1``, column
 0 or column ``COLS - 1``) never count.
 
-In revision 1 the minimum is always 2. In revision 2 it is set by the
+In revision 1 the minimum is always 2. From revision 2 on it is set by the
 field ``NEIGHBOR_MIN`` of ``SCORE`` (section 7.2). The field value 0,
 which is its reset value, selects 2, the rule of revision 1, and the
 values 1 to 7 select themselves. A corner tile has three in-frame
@@ -392,13 +392,13 @@ and ignore writes. Writes to read-only registers are ignored.
 =======  ================  ====  ================  ======================================================
 Addr     Name              Type  Reset             Fields
 =======  ================  ====  ================  ======================================================
-0x00     ``ID``            RO    ``0x56524402``    block identifier, ``0x56524401`` in revision 1,
-                                                   ``0x56524403`` in revision 3
+0x00     ``ID``            RO    ``0x56524403``    block identifier, ``0x56524401`` in revision 1,
+                                                   ``0x56524402`` in revision 2
 0x01     ``GEOMETRY``      RW    ``0x00004478``    6:0 ``COLS``, 14:8 ``ROWS``
 0x02     ``LAG_MASK``      RW    ``0x00000812``    15:0, bit ``k-1`` enables period ``k``
 0x03     ``SCORE``         RW    ``0x00010108``    5:0 ``SCORE_MIN``, 13:8 ``SCORE_TOL``,
                                                    18:16 ``STABLE_MIN``, 22:20 ``NEIGHBOR_MIN``
-                                                   (revision 2 only)
+                                                   (revisions 2 and 3)
 0x04     ``CHANGES``       RW    ``0x00002008``    5:0 ``CHANGES_MIN``, 13:8 ``CHANGES_MAX``
 0x05     ``VERIFY``        RW    ``0x00000404``    3:0 ``CUR_EIGHTHS``, 11:8 ``PREV_EIGHTHS``
 0x10     ``STATUS``        RO    0                 15:0 last frame number, 16 error, 17 restart,
@@ -413,12 +413,12 @@ range is clamped: ``COLS`` to 4..120 and ``ROWS`` to 2..68, and the
 register reads back the clamped value. The defaults give periods 2, 5 and
 12, which are 30, 24 and 25 fps content on a 60 Hz desktop.
 
-A ``SCORE`` write keeps the bits of the write mask ``0x00773F3F`` in
-revision 2 and ``0x00073F3F`` in revision 1, and the reset value is the
-same in both. Bit 23 reads 0, as do bits 22:20 in revision 1. Software
+A ``SCORE`` write keeps the bits of the write mask ``0x00773F3F`` from
+revision 2 on and ``0x00073F3F`` in revision 1, and the reset value is
+the same in all. Bit 23 reads 0, as do bits 22:20 in revision 1. Software
 written for revision 1 writes ``SCORE`` with bits 22:20 clear, so on
-revision 2 it keeps the minimum of 2 and sees no change apart from
-``ID``.
+revisions 2 and 3 it keeps the minimum of 2 and sees no change apart from
+``ID`` and, in revision 3, ``STATUS`` bit 18.
 
 ``STATUS`` and ``STATUS_GEOM`` show the core's last status snapshot
 (section 8). ``COLS`` and ``ROWS`` in use are those of the configuration
@@ -478,7 +478,7 @@ domain and an acknowledge in the core domain.
    core lowers the acknowledge when it sees the request low. The snapshot
    cannot change until the acknowledge has been seen low.
 
-In revision 2 the snapshot carries ``NEIGHBOR_MIN`` in three more bits
+From revision 2 on the snapshot carries ``NEIGHBOR_MIN`` in three more bits
 at its top, 68 bits against the 65 of revision 1, so every field of
 revision 1 keeps its place in it.
 
