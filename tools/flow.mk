@@ -10,8 +10,15 @@ EQUIV_TOOL  := eqcheck
 run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(PARAMS) $(4)
 
 # laypnr's tree builder spends skew on timing unless it is bounded; with the
-# bound the trial tree came out 60 ps shorter
-export VRD_CTS_OPTIONS := -max_skew 80
+# bound the trial tree came out 60 ps shorter. On the release 1.7 placement
+# of vrd_1200 its leaf clusters stopped near 50 sinks, which gave 455 clock
+# buffers and 0.21 mW more clock power than release 1.6, over the grade's
+# power target; a cluster size of 64 fills them (419 buffers, R40). On vrd
+# the same size made the tree later and cost 40 ps of setup, so vrd keeps
+# the default.
+CTS_OPTIONS_vrd      := -max_skew 80
+CTS_OPTIONS_vrd_1200 := -max_skew 80 -sink_clustering_size 64
+export VRD_CTS_OPTIONS = $(CTS_OPTIONS_$(GRADE))
 
 # laypnr's repair sizes every cell for slack and area unless -few_cells is
 # given. After placement that gave back slack which the earlier stages had
