@@ -1611,3 +1611,16 @@ gates' test enables at the 10 ns shift period, setup at SS and hold at
 FF, with the shift and capture paths of both domains as paths of ``clk``.
 The flow's shift scene at FF reads the same constraints, so hold repair
 covers those paths. The hand-off ``vrd_shift.sdc`` follows from them.
+
+15.4 Layout
+-----------
+
+Both grades take the flow of release 1.6, with one change at the tree
+stage. On the placement of release 1.7 the tree builder's leaf clusters
+of ``vrd_1200`` stopped near 50 sinks, where release 1.6 had filled many
+to 64, and the 27 extra buffers took 0.21 mW, which put the grade over
+its 50.7 mW target (run R39). The tree of ``vrd_1200`` is therefore built
+with a cluster size of 64, which gave 419 buffers and 50.41 mW on the
+trial build. On ``vrd`` the same size made the tree later and cost 40 ps
+of setup on the scan links whose budget counts from the mean arrival, so
+``vrd`` keeps the builder's default (run R40).

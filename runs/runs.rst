@@ -95,6 +95,12 @@ R38    ``ec0b5d0``  metal ECO sign-off,     +20.7    0      +10.7   -         0 
                     FAIL (revision 3:       and             and                      8,246
                     electrical, goals,      +61.0           +16.4
                     record)
+R39    ``8f06e3c``  sign-off without        +1.8     0      +14.5   33, 8     0      8,479 and    ``R39_release_1_7_working.rst``
+                    record, FAIL (sdc,      and             and                      8,206
+                    record, both grades)    +81.2           +11.7
+R40    ``7bf016c``  extraction, tree        +12.0    0      +10.0   28, 28    0      not kept     ``R40_clock_clusters.rst``
+                    trials, 2 trial builds  and             and
+                                            +41.1           +17.7
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -113,6 +119,11 @@ R38 is the first working run of release 1.7: both release 1.6 blocks
 rebuilt and signed off against R37, and both revision 3 metal ECOs, whose
 figures the row gives. The ECO routes only the touched nets, so no
 overflow is kept.
+
+R39 to R41 are the work of release 1.7 as laid out anew from its RTL:
+the first working run, the trials of the tree's clusters with trial
+builds of both grades at a cluster size of 64 (whose figures the row
+gives, ``vrd_1200`` first), and the closing run.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
 and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28
