@@ -214,9 +214,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach entry [lsort -real -index 1 $groups] {
         foreach member [lsort -real -index 1 $group([lindex $entry 0])] { lappend order [lindex $member 0] }
     }
-    # A synchronizer's first stage never stands last ahead of the scan output
-    if {[llength $order] > 1 && [regexp {meta} [[lindex $order end] getName]]} {
-        set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    # A synchronizer's first stage never stands last ahead of the scan
+    # output, so the last flop that is none moves to the end. Swapping the
+    # last two left a first stage last where two of them ended a chain
+    # (vrd_1200, R41).
+    if {[regexp {meta} [[lindex $order end] getName]]} {
+        set plain [lsearch -all -not -regexp [lmap inst $order { $inst getName }] {meta}]
+        if {![llength $plain]} { error "scan: chain $chain holds only synchronizer first stages" }
+        set index [lindex $plain end]
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
 
     # Tail: the scan output's port buffer, or the port itself

@@ -60,13 +60,14 @@ set by_x [lsort -real -index 1 $flops]
 set chains {}
 
 # A synchronizer's first stage must feed its second stage alone, so it
-# never stands last ahead of a lockup latch or a scan output
+# never stands last ahead of a lockup latch or a scan output: the last
+# entry that is no first stage moves to the end
 proc meta_not_last {order} {
-    set tail [expr {[llength $order] - 1}]
-    if {$tail > 0 && [regexp {meta} [[lindex $order $tail 0] getName]]} {
-        set order [concat [lrange $order 0 $tail-2] [list [lindex $order $tail] [lindex $order $tail-1]]]
-    }
-    return $order
+    if {![llength $order] || ![regexp {meta} [[lindex $order end 0] getName]]} { return $order }
+    set plain [lsearch -all -not -regexp [lmap entry $order { [lindex $entry 0] getName }] {meta}]
+    if {![llength $plain]} { error "scan: a chain part holds only synchronizer first stages" }
+    set index [lindex $plain end]
+    return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 }
 
 proc is_meta {entry} {
