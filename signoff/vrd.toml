@@ -32,7 +32,6 @@ sdc  = ["flow/constraints/shift.sdc"]
 name      = ["scan_en"]
 modes     = ["shift"]
 input_pct = [0.0, 40.0]
-against   = "mean"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

@@ -44,7 +44,6 @@ workload = "test=workload +period_ns=0.833"
 name      = ["scan_en"]
 modes     = ["shift"]
 input_pct = [0.0, 40.0]
-against   = "mean"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
