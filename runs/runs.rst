@@ -101,6 +101,9 @@ R39    ``8f06e3c``  sign-off without        +1.8     0      +14.5   33, 8     0 
 R40    ``7bf016c``  extraction, tree        +12.0    0      +10.0   28, 28    0      not kept     ``R40_clock_clusters.rst``
                     trials, 2 trial builds  and             and
                                             +41.1           +17.7
+R41    ``103c264``  sign-off, stopped       not      -      not     not kept  0      not kept     ``R41_closing_stopped.rst``
+                    (lock, crossings on     kept            kept
+                    ``vrd_1200``)
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -120,10 +123,11 @@ rebuilt and signed off against R37, and both revision 3 metal ECOs, whose
 figures the row gives. The ECO routes only the touched nets, so no
 overflow is kept.
 
-R39 to R41 are the work of release 1.7 as laid out anew from its RTL:
+R39 to R42 are the work of release 1.7 as laid out anew from its RTL:
 the first working run, the trials of the tree's clusters with trial
 builds of both grades at a cluster size of 64 (whose figures the row
-gives, ``vrd_1200`` first), and the closing run.
+gives, ``vrd_1200`` first), a first closing run that was stopped on two
+failed checks, and the closing run.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
 and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28
