@@ -14,17 +14,18 @@ macros, its clock trees and its own power grid up to M9. The outline is
 291.654 x 196.020 um (57,170 um2), with a core of 287.3 x 191.7 um. Signals
 are routed on M2 to M7, and M8 and M9 carry only the grid. The top may
 route over the block on M8 and M9 only, clear of the block's straps, which
-the LEF obstructs on those layers (about 15% of the area). Release 1.1 was
-signed off in run R19 (flow of ``a5c3a72``, release commit ``d35671b``), with +72.5 ps
-of setup slack at SS in the functional mode and a worst hold slack of
-+17.6 ps at FF in both modes. It has the pins, outline, grid, modes and
-constraints of release 1.0 (run R16, commit ``a1d66da``) and 53,810 placed cells
-against that release's 70,581.
+the LEF obstructs on those layers (about 15% of the area). The block is
+built in two speed grades from one RTL, ``vrd`` at 1.05 GHz and
+``vrd_1200`` at 1.2 GHz, with the pins, outline, grid and modes of release
+1.0 (run R16).
 
-Every figure below is that of run R19, which was built from a clean
-checkout with an empty build. The hand-off views and the project's own
-checks (insertion, spread, correlation, capture timing and the hand-off
-check) were made in the same build.
+The release handed over is 1.7 (section 18), signed off in both grades by
+the closing run R42, which was built from a clean checkout with an empty
+build. The figures of sections 4, 5, 7 and 10 are those of R42 for each
+grade, from its sign-off reports, hand-off views and own checks. Sections
+3, 9 and 11 give those of run R19 (release 1.1) where they name it, since
+the pins, the chain structure and the hand-off check have not changed
+since, and sections 12 to 18 those of the release that each describes.
 
 2. Hand-off views
 =================
@@ -94,54 +95,61 @@ Descriptors         475 ps        475 ps        ``clk``       10 fF
 Register ring       3.6 ns        3.6 ns        ``ring_clk``  5 fF
 Scan data           40% of the    40% of the    ``clk``       5 fF
                     period        period
+Scan enable         40% of the    none          ``clk``       none
+                    shift period
 ==================  ============  ============  ============  ======
 
 Every budget has a minimum of 0 ps, so each side must hold its data until
 the clock edge at the block's mean arrival has passed. The scan budget is
-4.0 ns at the 10 ns shift period. In shift mode the ring ports are timed
-on ``clk``.
+4.0 ns at the 10 ns shift period. ``scan_en`` is held at 0 in the
+functional mode and timed in the shift mode alone. In shift mode the ring
+ports are timed on ``clk``.
 
 4. Clocks
 =========
 
-``clk`` runs at up to 1.05 GHz (952 ps) and ``ring_clk`` at 125 MHz (8 ns),
+``clk`` runs at up to 1.05 GHz (952 ps) on ``vrd`` and 1.2 GHz (833 ps) on
+``vrd_1200``, and ``ring_clk`` at 125 MHz (8 ns),
 with no phase relation. In test mode (``test_mode`` = 1) the ring domain is
 clocked from ``clk``, and scan shift runs at 100 MHz on ``clk``.
 
 The insertion delay from the ``clk`` pin to the registers, as each check
-measured it, is given in the table below.
+measured it in R42, is given in the table below.
 
-=========================================  ================================  ==========================
-Figure                                     Value                             Source
-=========================================  ================================  ==========================
-Clock latency and skew in sign-off         285.2 ps, 19.1 ps                 run R19
-Insertion at SS with the 5% late derate,   308.1 ps mean, 318.2 ps max,      ``make routed-targets``,
-``clk`` driven by ``BUFx4_ASAP7_75t_R``    19.2 ps spread, 11,107 registers  R19
-SRAM clock pins, as above                  242.4 to 259.9 ps                 as above
-=========================================  ================================  ==========================
+=========================================  ==============================  ==============================  ==========================
+Figure                                     ``vrd_1200``                    ``vrd``                         Source
+=========================================  ==============================  ==============================  ==========================
+Clock latency and skew in sign-off         304.4 ps, 33.8 ps               288.1 ps, 27.7 ps               sign-off, SS
+Insertion at SS with the 5% late derate,   328.4 ps mean, 342.9 ps max,    311.2 ps mean, 326.8 ps max,    ``make routed-targets``
+``clk`` driven by ``BUFx4_ASAP7_75t_R``    25.1 ps spread, 11,270          27.3 ps spread, 11,270
+                                           registers                       registers
+SRAM clock pins, as above                  262.1 to 274.9 ps               243.0 to 258.5 ps               as above
+=========================================  ==============================  ==============================  ==========================
 
 The Liberty views carry the insertion as clock-tree-path arcs on ``clk``
 and ``ring_clk``. Their values for a rising edge at a clock slew of 0 ps,
-without derates, are given in the table below (R19). The pin
-capacitance of ``clk`` is 3.9 fF at SS.
+without derates, are given in the table below (R42). The pin
+capacitance of ``clk`` is 3.9 fF at SS on both grades.
 
-========  ==========================  ==========================
-Corner    ``clk`` min / max           ``ring_clk`` min / max
-========  ==========================  ==========================
-SS        207.6 / 289.7 ps            127.5 / 156.9 ps
-TT        165.5 / 227.2 ps            97.6 / 118.6 ps
-FF        143.5 / 194.6 ps            81.4 / 97.5 ps
-========  ==========================  ==========================
+========  ==========================  ==========================  ==========================  ==========================
+Corner    ``vrd_1200`` ``clk``        ``vrd_1200`` ``ring_clk``   ``vrd`` ``clk``             ``vrd`` ``ring_clk``
+          min / max                   min / max                   min / max                   min / max
+========  ==========================  ==========================  ==========================  ==========================
+SS        226.5 / 313.2 ps            142.0 / 173.3 ps            208.4 / 297.8 ps            147.2 / 174.8 ps
+TT        181.3 / 245.6 ps            106.4 / 129.5 ps            166.3 / 233.3 ps            110.2 / 131.4 ps
+FF        157.4 / 212.3 ps            86.5 / 106.1 ps             142.6 / 198.3 ps            90.5 / 107.8 ps
+========  ==========================  ==========================  ==========================  ==========================
 
 The port budgets count from the block's registers, not from its pin, so the
 top must balance its own registers on the bitmap and descriptor links
 against the block's mean register arrival and not against the pin. That
-arrival is 285.2 ps after the pin in sign-off (R19), and 308.1 ps at
-SS with the late derate in the project's own check. A clock tree builder
-that reads the views' clock-tree-path arcs balances against them by itself.
-The ring link needs the same for ``ring_clk``, although its 8 ns period
-leaves ample room. The top's skew between its link registers and the block's
-mean arrival comes out of the budgets of section 3.
+arrival is 304.4 ps (``vrd_1200``) and 288.1 ps (``vrd``) after the pin in
+sign-off at SS, and 328.4 and 311.2 ps at SS with the late derate in the
+project's own check. A clock tree builder that reads the views'
+clock-tree-path arcs balances against them by itself. The ring link needs
+the same for ``ring_clk``, although its 8 ns period leaves ample room. The
+top's skew between its link registers and the block's mean arrival comes
+out of the budgets of section 3.
 
 5. Timing views and constraints
 ===============================
@@ -164,26 +172,31 @@ files are given in the table below.
 ==================  ===================================================  ======================================
 Item                ``vrd_func.sdc``                                     ``vrd_shift.sdc``
 ==================  ===================================================  ======================================
-``clk``             952 ps, propagated                                   10 ns, propagated
+``clk``             952 ps (``vrd``) or 833 ps (``vrd_1200``),           10 ns, propagated
+                    propagated
 ``ring_clk``        8 ns, propagated                                     8 ns, unused: the clock mux gives the
                                                                          ring domain ``clk``
 Uncertainty         30 ps setup, 8 ps hold                               30 ps setup, 8 ps hold
-Case analysis       ``test_mode`` = 0, ``scan_en`` = 0                   ``test_mode`` = 1, ``scan_en`` = 1
-Reference pins      ``u_scorer.g_tile[0].u_tile_scorer.cadence_s6[0]``   ``u_grower.settle_next[10]``
-                    (``clk``), ``u_cdc.ring_frame[4]`` (``ring_clk``)    (``clk``, also for the ring ports)
-Resets              max delay 952 ps (``rst_n``) and 8 ns                max delay 10 ns on both, latency
-                    (``ring_rst_n``), latency ignored, no hold check     ignored, no hold check
-Crossings           ``clk`` to ``ring_clk`` and back: max delay          none, one clock
-                    952 ps, latency ignored, no hold check
+Case analysis       ``test_mode`` = 0, ``scan_en`` = 0                   ``test_mode`` = 1; ``scan_en`` free
+Reference pins      a register of each clock, chosen per grade (R42:     one register of ``clk``, also for the
+                    ``updated[7]`` of tile scorer 1 and                  ring ports (R42: ``history_s8[6]`` of
+                    ``u_cdc.config_req`` on ``vrd_1200``,                tile scorer 1 on ``vrd_1200``,
+                    ``history_s5[1]`` of tile scorer 0 and               ``history_s5[35]`` of tile scorer 0 on
+                    ``u_ring_node.entry_data_0[35]`` on ``vrd``)         ``vrd``)
+Resets              max delay of one ``clk`` period (``rst_n``) and      max delay 10 ns on both, latency
+                    8 ns (``ring_rst_n``), latency ignored, no hold      ignored, no hold check
+                    check
+Crossings           ``clk`` to ``ring_clk`` and back: max delay of one   none, one clock
+                    ``clk`` period, latency ignored, no hold check
 Derates             5% early and late on cells and nets, 10% on the      as func
                     SRAMs
 ==================  ===================================================  ======================================
 
 The Liberty views hold the functional mode only. Shift timing at the top is
-done with ``vrd.v``, the SPEF and ``vrd_shift.sdc``. With ``scan_en`` held
-high, OpenSTA passes no clock edge through the kit's clock gates, so the
-registers behind them are left untimed in shift mode there. Sign-off times
-them.
+done with ``vrd.v``, the SPEF and ``vrd_shift.sdc``, which leaves
+``scan_en`` free from release 1.7 on, so that its paths to the scan flops
+and to the clock gates' test enables are timed with the shift and capture
+paths, as in sign-off.
 
 The views were compared with the routed netlist under ``vrd_func.sdc`` with
 its 5% derates applied on both sides, so the top must read them with the
@@ -239,16 +252,26 @@ M9       vertical    1.6 um    32.4 um   nine VDD and nine VSS pins, y 2.15
 =======  ==========  ========  ========  ====================================
 
 The first VSS pin lies at x 5.36 to 6.96 um and the first VDD pin at x 8.56
-to 10.16 um, each repeating every 32.4 um (LEF of R19). The block draws
-46.3 mW at TT in the workload run of R19, 32.5 mW of it in the SRAMs.
+to 10.16 um, each repeating every 32.4 um (LEF of R19). The power at TT in
+the workload run and the static IR drop of R42 are given in the table
+below, with every M9 strap fed as an ideal supply, which is sign-off's
+default.
+
+=====================================  ======================  ======================
+Figure                                 ``vrd_1200``            ``vrd``
+=====================================  ======================  ======================
+Power at TT, workload                  50.42 mW                47.40 mW
+Of it in the SRAMs                     33.31 mW                32.60 mW
+IR drop on VDD                         2.39% (16.7 mV)         1.84% (12.9 mV)
+IR drop on VSS                         2.22% (15.6 mV)         1.90% (13.3 mV)
+Left to the top of the 3%              0.61% (4.3 mV)          1.10% (7.7 mV)
+=====================================  ======================  ======================
 
 The static IR drop limit of the specification is 3% on each rail, from the
-supply to the cells. The block uses 1.70% (11.9 mV at TT) on VSS and 1.57%
-(11.0 mV) on VDD in run R19, with every M9 strap fed as an ideal supply,
-which is sign-off's default. The top therefore has 1.30% (9.1 mV) for its
-drop from the bumps to these pins, since the two drops add. A top grid
-that feeds the straps at a few points only also raises the drop inside
-the block above 1.70%.
+supply to the cells. The top has for its drop from the bumps to these pins
+what the block leaves on its worse rail, since the two drops add. A top
+grid that feeds the straps at a few points only also raises the drop
+inside the block above these figures.
 
 8. Bring-up
 ===========
@@ -337,13 +360,13 @@ following are therefore estimates or incomplete:
 
 * timing through the SRAMs at every corner, which uses the typical view
   with a 10% derate,
-* the power of 46.3 mW and the IR drop of 1.70% (R19), which rest
-  on the stated SRAM power of 3.0 mW for each history bank and 1.0 mW for
-  each other macro,
+* the power and the IR drop of section 7 (R42), which rest on the stated
+  SRAM power of 3.0 mW for each history bank and 1.0 mW for each other
+  macro,
 * the GDS, whose SRAM cells are empty, so the top must stream the SRAM
   drawings in under the master names,
-* DRC and LVS of R19, which treated the SRAMs as black boxes and
-  ran the DRC deck on 120 of the die's 600 windows.
+* DRC and LVS of R42, which treated the SRAMs as black boxes and
+  ran the DRC deck on a fifth of the die's windows.
 
 The Liberty views model the functional mode alone and leave out the bounds
 that ignore clock latency (section 5).
@@ -626,14 +649,25 @@ integrator's own timing of the functional mode will show these paths
 too; they carry the hold cells that the shift mode's hold at FF needs
 (record of R37, section 4).
 
-18. Revision 3, release 1.7
-===========================
+18. Release 1.7
+===============
 
-Revision 3 adds the sticky error flag ``ERROR_SEEN`` in bit 18 of
-``STATUS`` and reads ``ID`` as 0x56524403 (interface specification,
-sections 7.3 and 8). Nothing else changes at the ports, registers, pins,
-outline or port budgets, and both grades take the same change, made in
-metal only on their release 1.6 layouts (plan, section 14).
+Release 1.7 is revision 3 of the block in both grades, laid out anew
+from its RTL (plan, section 15), with the outline, pins, macros, grid and
+port budgets of release 1.6 and the view files of the same names. At the
+ports it differs from release 1.6 in four points.
+
+* ``ID`` reads 0x56524403, and ``STATUS`` bit 18 holds the sticky error
+  flag ``ERROR_SEEN`` (interface specification, sections 7.3 and 8).
+* The core takes a configuration handover in the cycle in which a frame
+  ends, so a tracker that offers its next bitmap early no longer keeps a
+  configuration write out (interface specification, sections 5.1 and 8).
+* A reset of both domains leaves the core on the defaults whenever the
+  two inputs overlap as section 6 gives, at power-up from any state too
+  (interface specification, section 10).
+* ``vrd_shift.sdc`` leaves ``scan_en`` free, with the scan data's budget
+  of 40% of the shift period, so the top times it to the scan flops and
+  to the clock gates' test enables (section 5).
 
 Software that reads ``STATUS`` less often than once a frame should test
 bit 18 rather than bit 16. Bit 16 holds the error flag of the last frame
@@ -646,29 +680,44 @@ clears the flag, and a core reset alone keeps it but drops an error frame
 whose status had not yet reached the ring side. Software tells revision 3
 from revision 2 by ``ID`` alone, and on revision 2 bit 18 reads 0.
 
-Each grade's metal change links its four new flops into the scan chains,
-one flop a link, inside a segment of the flop's own clock domain, so a
-chain grows by one or two flops and changes its polarity where it grows
-by one. The chains of the revision 3 blocks of the working run R38, as the
-rewritten chain lists give them (``build/GRADE_metal/eco/scan_chains.tsv``),
-are listed in the table below, with the data at ``scan_out`` true or
-inverted against ``scan_in``. The shift bench of R38 checked all 16
-chains of each grade's revision 3 netlist with no mismatch.
+Both grades' hand-offs were written by the closing run R41. The chains of
+both grades have 722 or 723 flops, as the table below gives, with the data
+at ``scan_out`` true where a chain is even and inverted where it is odd,
+since every scan flop inverts. The shift bench of R41 checked all 16
+chains of each routed netlist with no mismatch.
 
-=====  ===============  ===============  =====  ===============  ===============
-Chain  ``vrd_1200``     ``vrd``          Chain  ``vrd_1200``     ``vrd``
-=====  ===============  ===============  =====  ===============  ===============
-0      722, true        722, true        8      722, true        722, true
-1      723, inverted    723, inverted    9      725, inverted    725, inverted
-2      722, true        722, true        10     723, inverted    722, true
-3      723, inverted    723, inverted    11     723, inverted    725, inverted
-4      722, true        722, true        12     722, true        722, true
-5      723, inverted    723, inverted    13     723, inverted    723, inverted
-6      722, true        722, true        14     723, inverted    722, true
-7      723, inverted    723, inverted    15     723, inverted    723, inverted
-=====  ===============  ===============  =====  ===============  ===============
+=====  ===============  =====  ===============
+Chain  Both grades      Chain  Both grades
+=====  ===============  =====  ===============
+0      722, true        8      722, true
+1      723, inverted    9      723, inverted
+2      723, inverted    10     723, inverted
+3      723, inverted    11     723, inverted
+4      722, true        12     722, true
+5      723, inverted    13     723, inverted
+6      723, inverted    14     723, inverted
+7      723, inverted    15     723, inverted
+=====  ===============  =====  ===============
 
-Against release 1.6, chains 9, 10 and 14 of ``vrd_1200`` and chains 9 and
-11 of ``vrd`` changed. All chains stay within 722 to 725 flops, under
-0.5% apart. The binding of later builds may move a flop to another link,
-and the chain list of the build that is released is the one that holds.
+``make handoff-check`` passed all 21 items on ``vrd_1200`` and 18 of 21
+on ``vrd`` in R42. The stand-alone SDCs match the project's constraints,
+read as sign-off reads them, within the figures of the table below, in ps
+at SS, TT and FF, against a tolerance of 2.0 ps.
+
+=================  ===================================  ===================================
+View               ``vrd_1200``, setup and hold         ``vrd``, setup and hold
+=================  ===================================  ===================================
+``vrd_func.sdc``   0.21/0.49, 0.48/1.64, 0.15/1.43      0.12/0.04, 0.06/0.05, 0.22/0.23
+``vrd_shift.sdc``  0.87/0.97, 0.24/0.21, 0.01/0.39      **2.43/2.37**, 0.01/0.05, 0.00/0.08
+=================  ===================================  ===================================
+
+The ports' Liberty arcs were at most 0.12 ps looser and 9.60 ps tighter
+than the netlist at SS on ``vrd_1200``, within the check's 1 ps and
+15 ps. On ``vrd`` they were up to 2.58 ps looser at SS and 1.83 ps looser
+at TT on the setup of ``ring_in_data``, over the 1 ps, and 0.84 ps looser
+at FF. Where the shift constraints of ``vrd`` differ from the project's
+by 2.43 ps, the top times the shift-mode ports of ``vrd`` up to 2.43 ps
+optimistic at SS, and the ring inputs' setup arcs of its views up to
+2.58 ps optimistic; both are far inside the ports' budgets, whose slacks
+are 3.6 ns and more on the ring ports and 9.2 ns on the shift ports. The
+causes were not found (README, open points).
