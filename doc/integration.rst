@@ -591,8 +591,9 @@ until that change is itself released with new views.
 ==========================  ============================================  ===================================================
 Resource                    Where                                         Use
 ==========================  ============================================  ===================================================
-Spare groups                38 (``vrd``) and 39 (``vrd_1200``) groups     2 scan flops, 2 NAND2, 2 NOR2, 2 inverters, AOI22,
-                            by region, ``spare_<region>_<index>_*``       OAI22, AO22, XOR2, a 4x buffer and a tie-low each
+Spare groups                38 groups on each grade in release 1.7 (39    2 scan flops, 2 NAND2, 2 NOR2, 2 inverters, AOI22,
+                            on ``vrd_1200`` in 1.6), by region,           OAI22, AO22, XOR2, a 4x buffer and a tie-low each
+                            ``spare_<region>_<index>_*``
 Spare flops                 2 a group, RVT ``SDFHx1``, output QN only     a new state bit, linked by metal into the nearest
                                                                           chain of its clock domain or listed as unscanned
 Hold delay                  a group's buffer and two inverters            about 34 ps at FF; a macro input needs two groups

@@ -636,6 +636,15 @@ is loose. The short core reset always starts about one ``clk`` cycle
 after a ring edge, at one phase of the two clocks, and the ring reset is
 always eight cycles long.
 
+The RTL of revision 3 with these mends is the delivered RTL of release
+1.7, and CI runs the sign-off command's mutant and coverage checks on it.
+``make mutant-draws`` on it caught 29 of 30 and 19 of 20 in the default
+draw, 28 and 19 with seed 2, and 29 and 19 with seed 3. The survivors are
+the seven of section 2 and of revision 3's patched copy (default 15 and
+97, seed 2 27, 28 and 95, seed 3 24 and 90), and no new one. The closing
+run R42 measured 99.6% of lines and 99.3% of branches in sign-off's
+coverage check on both grades.
+
 11. Not covered
 ===============
 

@@ -104,6 +104,9 @@ R40    ``7bf016c``  extraction, tree        +12.0    0      +10.0   28, 28    0 
 R41    ``103c264``  sign-off, stopped       not      -      not     not kept  0      not kept     ``R41_closing_stopped.rst``
                     (lock, crossings on     kept            kept
                     ``vrd_1200``)
+R42    ``0500f8c``  release, PASS (both     +10.5    0      +11.8   34, 8     0      8,438 and    ``R42_release_1_7.rst``
+       and          grades)                 and             and                      8,206
+       ``3b21721``                          +81.2           +11.7
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
