@@ -10,37 +10,39 @@ codec router. It is one flat block on the ASAP7 kit with ten SRAM macros,
 built in two speed grades from one RTL: `vrd` closes at 1.05 GHz
 (0.952 ns) and `vrd_1200` at 1.2 GHz (0.833 ns).
 
-![Routed vrd_1200 of release 1.6: eight history banks in two columns per side, the data path in the centre, the spare groups marked](runs/images/vrd_1200_routed.png)
+![Routed vrd_1200 of release 1.7: eight history banks in two columns per side, the data path in the centre, the spare groups marked](runs/images/vrd_1200_routed.png)
 
-Release 1.6 is revision 2 of the block (`ID` 0x56524402) in both grades,
-with the function, outline, macros, pins and port budgets of release 1.5.
-Both grades gain spare cell groups (39 groups of 14 cells on `vrd_1200`
-and 38 on `vrd`, placed by region after global placement, `dont_touch`,
-in no scan chain) and a revision byte of `ID` built from eight kept tie
-cells, each with an opposite tie beside it, so that a later change can be
-made in metal only (`doc/plan.rst`, section 13; `doc/integration.rst`,
-section 16). The floorplan check (`make spare-check`) holds the groups to
-their regions and fails as it must on its planted faults. In the flow, a
-late net that its spacing rule would send round a bank column loses the
-rule (section 12.7, run R31), and every estimate from the global routes
-times the ruled nets at the plain layer values, because the layout tool's
-credit for their free track is not found in extraction (section 9.3, run
-R34). The stage margins were taken from sixteen margin builds of the
-final flow, on which the correlation held on 15 and the floorplan check
-on all (run R35).
+Release 1.7 is revision 3 of the block (`ID` 0x56524403) in both grades,
+laid out anew from its RTL with the outline, macros, pins, grid and port
+budgets of release 1.6. Revision 3 adds the sticky error flag
+`ERROR_SEEN` in bit 18 of `STATUS` (`doc/interface.rst`, section 7.3).
+It also mends two faults of the configuration handover that every earlier
+release has. The core now takes a handover in the cycle in which a frame
+ends, so a tracker that offers its next bitmap early no longer keeps a
+configuration write out for good. A reset of both domains now leaves the
+core on the defaults even where the core reset is shorter than a
+`ring_clk` cycle or ends before the ring clock's first edge, at power-up
+from any state too (sections 5.1, 8 and 10; `doc/plan.rst`, section 15).
+The shift mode now times `scan_en` in sign-off and in the hand-off
+constraints, and the clock tree of `vrd_1200` takes a leaf cluster size
+of 64, which brought the grade back under its power target (R40).
 
-Release 1.7, revision 3 of the block (`ID` 0x56524403, the sticky error
-flag `ERROR_SEEN` in bit 18 of `STATUS`), is in work as a metal-only
-change on the release 1.6 layouts of both grades (`doc/plan.rst`, section
-14). Its RTL, model and bench changes stand as patches in `eco/`, so
-`rtl/`, `model/` and `tb/` stay those of release 1.6. `make signoff` now
-rebuilds both release 1.6 blocks, holds each to its committed base-layer
-digest, signs both off against their R37 rows, makes each grade's metal
-ECO from its spare cells and revision ties with the touched nets alone
-routed, runs the ECO's own checks and signs off `signoff/vrd_metal.toml`
-and `signoff/vrd_1200_metal.toml`; `METAL_SIGNOFF_ARGS=--record` writes
-the revision 3 rows alone. Release 1.6 stays the signed release until
-revision 3's closing run. The working runs are recorded in R38.
+The closing run R42 signed both grades off and wrote their rows of
+`runs/signoff.csv` once (record commit `3b21721`). `signoff run
+signoff/vrd_1200.toml --release` and `signoff run signoff/vrd.toml
+--release` then passed side by side on that build from a checkout of
+`3b21721`: 30 checks each, faults 9 of 9 and record 18 of 18
+(`runs/R42_release_1_7.rst`).
+Every own check passed on `vrd_1200`. On `vrd` the hand-off check failed
+3 of its 21 items by 0.4 to 1.6 ps over its tolerances, and `vrd` still
+misses its power target (open points below).
+
+Revision 3 was first made as a metal-only change on the layouts of
+release 1.6 (run R38, `doc/plan.rst`, section 14), which left slew misses
+on both grades and was not released. Its patches stand in
+`eco/revision3`, and the metal ECO's make stages and
+`signoff/vrd_metal.toml` and `signoff/vrd_1200_metal.toml` stay in the
+tree, outside `make signoff` and CI. They run at commit `49abbf7`.
 
 The releases are named by commit in the table below, since the repository
 keeps no tags. Each one builds from a clean checkout of its commit with
@@ -48,6 +50,7 @@ keeps no tags. Each one builds from a clean checkout of its commit with
 
 | Release | Commit | What | Run |
 |---|---|---|---|
+| 1.7 | `3b21721` (flow of `0500f8c`) | revision 3 in both grades from its RTL: `ERROR_SEEN`, the handover mends, `scan_en` timed in shift; `vrd` still misses its power target and its hand-off check | R42 |
 | 1.6 | `794b0a4` (flow of `8f4362f`) | release 1.5's function in both grades with spare cell groups and a metal-settable revision byte, ruled nets estimated at the plain layer values; `vrd` still misses its power target | R37 |
 | 1.5 | `274c772` (flow of `6ec8c6c`) | release 1.4's RTL in both grades, with the correlation, margins and hand-off views closed; `vrd` still misses its power target | R30 |
 | 1.4 | `b6796f4` (flow of `ecda615`) | revision 2 in two speed grades, `vrd` and `vrd_1200`, from one RTL; missed the correlation on both grades, the margin test on `vrd_1200`, the hand-off check and power on `vrd`, and had no passing release run | R27 |
@@ -56,7 +59,9 @@ keeps no tags. Each one builds from a clean checkout of its commit with
 | 1.1 | `d35671b` (flow of `a5c3a72`) | area recovered, same RTL and outline as 1.0 | R19 |
 | 1.0 | `a1d66da` | first release | R16 |
 
-R37 ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_GRADES="vrd_1200 vrd"`
+Release 1.6 is revision 2 of the block (`ID` 0x56524402) in both grades,
+with release 1.5's function, spare cell groups and a metal-settable
+revision byte. R37 ran `make signoff SIGNOFF_ARGS=--record SIGNOFF_GRADES="vrd_1200 vrd"`
 once, without a break, from an empty build of a clean checkout of
 `8f4362f` beside the locked limits, at 8 threads (64 minutes). Every own
 check passed on both grades, the correlation, the margin test, the
@@ -97,120 +102,120 @@ and record 18 of 18 (R30).
 
 ## Targets
 
-The table gives each target of release 1.6 with the figures of its
-release run R37 for both grades, beside those of release 1.5 (R30),
-release 1.4 (R27) and, for `vrd`, release 1.3 (R24). Those of releases 1.2, 1.1 and 1.0 stand in
-their records (`runs/R21_release_1_2.rst`, `runs/R19_release_1_1.rst`,
-`runs/R16_release.rst`). Figures that rest on the typical-only SRAM views
-(timing through the macros, power, IR drop) are estimates.
+The table gives each target of release 1.7 with the figures of its
+closing run R42 for both grades, beside those of release 1.6 (R37).
+Those of earlier releases stand in their records (`runs/runs.rst`). The
+layout of `vrd` in R42 is that of the working run R39, file for file.
+Figures that rest on the typical-only SRAM views (timing through the
+macros, power, IR drop) are estimates.
 
-| Target | `vrd_1200` limit | `vrd_1200` 1.6, R37 | `vrd_1200` 1.5, R30 | `vrd_1200` 1.4, R27 | `vrd` limit | `vrd` 1.6, R37 | `vrd` 1.5, R30 | `vrd` 1.4, R27 | `vrd` 1.3, R24 | Check |
-|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS | 0.833 ns, >= 0 | +21.8 ps (func), TNS 0 | +14.3 ps (func), TNS 0 | +15.5 ps | 0.952 ns, >= +58.5 ps | +59.8 ps (func), TNS 0 | +61.3 ps (func), TNS 0 | +73.8 ps | +85.0 ps | sign-off |
-| Setup at TT and FF | >= 0 | +120.9 and +169.8 ps | +117.6 and +159.7 ps | +110.4 and +155.9 ps | >= 0 | +199.5 and +271.4 ps | +197.7 and +261.0 ps | +209.2 and +270.8 ps | +215.9 and +284.9 ps | sign-off |
-| Hold at SS, TT and FF, every mode | >= 0 | +40.8, +22.9, +10.5 ps | +40.3, +23.6, +13.9 ps | +30.8, +20.8, +7.4 ps | >= 0 | +47.5, +30.4, +16.4 ps | +38.4, +27.9, +17.6 ps | +45.8, +29.7, +17.4 ps | +47.3, +30.4, +18.1 ps | sign-off |
-| Shift mode, setup at SS | >= 0 | +4,803.4 ps | +4,828.1 ps | +4,812.9 ps | >= 0 | +4,799.2 ps | +4,821.9 ps | +4,816.5 ps | +4,823.5 ps | sign-off |
-| Placed cells (no macros, taps or fill) | <= 57,000 | 55,231 (554 spares) | 55,572 | 55,136 | <= 55,000 | 54,124 (540 spares) | 53,895 | 54,004 | 53,682 | `make cell-count` |
-| Hold cells | <= 3,000 | 917 | 1,417 | 876 | <= 3,000 | 1,442 | 1,281 | 1,178 | 1,505 | `make cell-count` |
-| Cell area | <= 8,700 um2 | 8,469.4 um2 (66.3 um2 spares) | 8,479.5 um2 | 8,301.1 um2 | <= 8,300 um2 | 8,246.1 um2 (64.6 um2 spares) | 8,281.3 um2 | 8,256.6 um2 | 7,943.7 um2 | sign-off |
-| Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | 57,170 um2 | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | 57,170 um2 | 57,170 um2 | sign-off |
-| Clock insertion at SS | <= 350 ps | 321.4 ps max, 306.7 ps mean | 340.0 ps max, 322.6 ps mean | 326.8 ps max | <= 350 ps | 325.0 ps max, 310.9 ps mean | 335.4 ps max, 320.7 ps mean | 320.2 ps max | 318.3 ps max | `make routed-targets` |
-| Clock skew at SS | <= 80 ps | 23.6 ps | 33.1 ps | 21.7 ps | <= 80 ps | 24.5 ps | 35.6 ps | 20.8 ps | 19.2 ps | `make routed-targets` |
-| Classification | <= 2,200 cycles | 2,093 cycles (1.74 us) | 2,093 cycles (1.74 us) | 2,093 | <= 2,200 cycles | 2,093 cycles | 2,093 cycles | 2,093 | 2,093 | bench `test=workload` |
-| Descriptor list | <= 16,000 cycles | 2,698, 14,452 (12.0 us) | 2,698, 14,452 (12.0 us) | same | <= 16,000 cycles | 2,698, 14,452 | 2,698, 14,452 | same | same | bench `test=workload`, `test=stripes` |
-| Scan | 16 chains within 2% | 16 chains of 722 to 723 flops, 4,104 bits, 0 mismatches | 16 chains of 722 to 723 flops, 4,104 bits, 0 mismatches | 720 to 724, 4,120 bits, 0 | 16 chains within 2% | 722 to 723, 4,104 bits, 0 mismatches | 722 to 723, 4,104 bits, 0 mismatches | 722 to 723, 4,104 bits, 0 | 712 to 713, 4,099 bits, 0 | `make check`, `make scan-shift` |
-| SLVT share | <= 28% | 3.2% | 3.2% | 3.4% | <= 28% | 3.1% | 2.9% | 2.8% | 3.3% | `make routed-targets` |
-| Static IR drop | <= 3% per rail | 2.44% (estimate) | 2.37% (estimate) | 2.49% | <= 3% per rail | 1.98% (estimate) | 2.15% (estimate) | 2.20% | 1.72% | sign-off |
-| Power | <= 50.7 mW | 50.54 mW (estimate) | 50.69 mW (estimate) | 50.58 mW | <= 46.5 mW | **47.54 mW, missed** (estimate) | **47.62 mW, missed** (estimate) | 47.59 mW, missed | 46.72 mW, missed | sign-off |
-| Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | 15.4 ps, +1.7 ps | 18.1 ps, +0.6 ps | 25.1 ps, +3.8 ps, missed | p95 <= 20 ps, bias < 5 ps | 17.1 ps, +2.2 ps | 14.1 ps, +3.6 ps | 23.1 ps, +5.0 ps, missed | 15.5 ps, +3.0 ps | `make correlation` |
-| Setup and hold margins | 0 misses | 0 misses at every stage | 0 misses at every stage | 2 misses at global route, missed | 0 misses | 0 misses | 0 misses at every stage | 0 misses | 0 misses | `make correlation` |
-| Hand-off views | `make handoff-check` passes | 21 of 21 | 21 of 21 | views not written | same | 21 of 21 | 21 of 21 | failed `sdc_shift_slack` | passed | `make handoff-check` |
-| Capture-mode hold at FF | >= 0 | +10.5, +20.9, +23.7 ps | +13.9, +22.0, +19.7 ps (every path, core to ring, ring to core) | +13.2, +21.6, +25.8 ps | >= 0 | +16.6, +25.6, +21.6 ps | +17.6, +19.7, +22.2 ps | +17.3, +23.3, +21.3 ps | +18.1, +22.6, +22.0 ps | `make capture-timing` |
-| Equivalence, RTL to routed netlist | every point proved | 25,772 and 2,652 | 25,772 register points, 2,652 at outputs and macro pins | same | every point proved | 25,772 and 2,652 | 25,772 and 2,652 | same | 25,462 and 2,652 | `make equivalence-final` |
-| Mutants | 26 of 30 and 14 of 20, three draws | default 29 and 19, seed 2 28 and 19, seed 3 30 and 19 (one RTL, `794b0a4`) | default 29 and 19, seed 2 28 and 19, seed 3 30 and 19 (one RTL) | 29/19, 28/19, 29/19 | same | same | same | same | same | sign-off, `make mutant-draws` |
-| Spare groups (floorplan check) | groups of 14, every site within its region's reach of a group (30 to 45 um), <= 600 cells and 80 um2 | 39 groups, 554 cells, 66.3 um2, PASS | none | none | same | 38 groups, 540 cells, 64.6 um2, PASS | none | none | none | `make spare-check` |
+| Target | `vrd_1200` limit | `vrd_1200` 1.7, R42 | `vrd_1200` 1.6, R37 | `vrd` limit | `vrd` 1.7, R42 | `vrd` 1.6, R37 | Check |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 0.833 ns, >= 0 | +10.5 ps (func), TNS 0 | +21.8 ps (func), TNS 0 | 0.952 ns, >= +58.5 ps | +81.2 ps (func), TNS 0 | +59.8 ps (func), TNS 0 | sign-off |
+| Setup at TT and FF | >= 0 | +125.1 and +167.4 ps | +120.9 and +169.8 ps | >= 0 | +212.9 and +266.4 ps | +199.5 and +271.4 ps | sign-off |
+| Hold at SS, TT and FF, every mode | >= 0 | +39.1, +23.2, +11.8 ps | +40.8, +22.9, +10.5 ps | >= 0 | +46.3, +26.8, +11.7 ps | +47.5, +30.4, +16.4 ps | sign-off |
+| Shift mode, setup at SS (`scan_en` timed from 1.7) | >= 0 | +4,826.5 ps | +4,803.4 ps | >= 0 | +4,835.5 ps | +4,799.2 ps | sign-off |
+| Placed cells (no macros, taps or fill) | <= 57,000 | 54,730 (540 spares) | 55,231 (554 spares) | <= 55,000 | 54,219 (540 spares) | 54,124 (540 spares) | `make cell-count` |
+| Hold cells | <= 3,000 | 744 | 917 | <= 3,000 | 1,221 | 1,442 | `make cell-count` |
+| Cell area | <= 8,700 um2 | 8,437.9 um2 (64.6 um2 spares) | 8,469.4 um2 (66.3 um2 spares) | <= 8,300 um2 | 8,206.5 um2 (64.6 um2 spares) | 8,246.1 um2 (64.6 um2 spares) | sign-off |
+| Die area (frozen outline) | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | <= 57,200 um2 | 57,170 um2 | 57,170 um2 | sign-off |
+| Clock insertion at SS | <= 350 ps | 342.9 ps max, 328.4 ps mean | 321.4 ps max, 306.7 ps mean | <= 350 ps | 326.8 ps max, 311.2 ps mean | 325.0 ps max, 310.9 ps mean | `make routed-targets` |
+| Clock skew at SS | <= 80 ps | 25.1 ps | 23.6 ps | <= 80 ps | 27.3 ps | 24.5 ps | `make routed-targets` |
+| Classification | <= 2,200 cycles | 2,093 cycles (1.74 us) | 2,093 cycles | <= 2,200 cycles | 2,093 cycles | 2,093 cycles | bench `test=workload` |
+| Descriptor list | <= 16,000 cycles | 2,698, 14,452 (12.0 us) | 2,698, 14,452 | <= 16,000 cycles | 2,698, 14,452 | 2,698, 14,452 | bench `test=workload`, `test=stripes` |
+| Scan | 16 chains within 2% | 16 chains of 722 to 723 flops, 4,100 bits, 0 mismatches | 722 to 723, 4,104 bits, 0 mismatches | 16 chains within 2% | 722 to 723, 4,100 bits, 0 mismatches | 722 to 723, 4,104 bits, 0 mismatches | `make check`, `make scan-shift` |
+| SLVT share | <= 28% | 3.2% | 3.2% | <= 28% | 2.9% | 3.1% | `make routed-targets` |
+| Static IR drop | <= 3% per rail | 2.39% (estimate) | 2.44% (estimate) | <= 3% per rail | 1.90% (estimate) | 1.98% (estimate) | sign-off |
+| Power | <= 50.7 mW | 50.42 mW (estimate) | 50.54 mW (estimate) | <= 46.5 mW | **47.40 mW, missed** (estimate) | **47.54 mW, missed** (estimate) | sign-off |
+| Correlation, global route to extraction | p95 <= 20 ps, bias < 5 ps | 13.3 ps, +0.5 ps | 15.4 ps, +1.7 ps | p95 <= 20 ps, bias < 5 ps | 16.3 ps, +2.3 ps | 17.1 ps, +2.2 ps | `make correlation` |
+| Setup and hold margins | 0 misses | 0 misses at every stage | 0 misses at every stage | 0 misses | 0 misses | 0 misses | `make correlation` |
+| Hand-off views | `make handoff-check` passes | 21 of 21 | 21 of 21 | same | **18 of 21, missed** | 21 of 21 | `make handoff-check` |
+| Capture-mode hold at FF (every path, core to ring, ring to core) | >= 0 | +11.8, +22.3, +23.6 ps | +10.5, +20.9, +23.7 ps | >= 0 | +12.8, +26.8, +22.6 ps | +16.6, +25.6, +21.6 ps | `make capture-timing` |
+| Equivalence, RTL to routed netlist | every point proved | 25,780 and 2,652 | 25,772 and 2,652 | every point proved | 25,780 and 2,652 | 25,772 and 2,652 | `make equivalence-final` |
+| Power-up from a random state | 16 of 16 start states | passed | not tested | same | one RTL | not tested | `make sim-powerup` |
+| Mutants | 26 of 30 and 14 of 20, three draws | default 29 and 19, seed 2 28 and 19, seed 3 29 and 19 (one RTL) | default 29 and 19, seed 2 28 and 19, seed 3 30 and 19 | same | same | same | sign-off, `make mutant-draws` |
+| Spare groups (floorplan check) | groups of 14, every site within its region's reach of a group (30 to 45 um), <= 600 cells and 80 um2 | 38 groups, 540 cells, 64.6 um2, PASS | 39 groups, 554 cells, 66.3 um2, PASS | same | 38 groups, 540 cells, 64.6 um2, PASS | 38 groups, 540 cells, 64.6 um2, PASS | `make spare-check` |
 
 The stage margins (ps) of each grade are the tolerance bound of eight
 builds of its own final flow with placer seeds 2 to 9 (`doc/plan.rst`,
 section 12.5, run R35). The error of each stage's slack against
-extraction over the 1,000 worst endpoints of R37 other than scan inputs
+extraction over the 1,000 worst endpoints of R42 other than scan inputs
 is given below (setup, and hold over the routed block's worst hold
-endpoints). `doc/correlation.rst` gives the whole record.
+endpoints). `doc/correlation.rst` gives the whole record of release 1.6
+(R37).
 
 | Stage | `vrd_1200` margin | bias | p95 error | worst optimism | misses | `vrd` margin | bias | p95 error | worst optimism | misses |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Synthesis | 170 | -78.8 | 166.6 | +133.8 | 0 | 290 | -100.9 | 207.8 | +140.1 | 0 |
-| Floorplan | 360 | +106.3 | 213.2 | +275.4 | 0 | 495 | +91.6 | 208.2 | +264.6 | 0 |
-| Global placement | 240 | -29.5 | 175.1 | +154.5 | 0 | 235 | -34.2 | 151.9 | +120.4 | 0 |
-| Detailed placement | 250 | -6.2 | 133.2 | +161.9 | 0 | 220 | -6.8 | 113.0 | +162.7 | 0 |
-| Clock tree | 225 | +9.0 | 77.0 | +94.9 | 0 | 210 | -7.9 | 72.7 | +81.6 | 0 |
-| Global route | 70 | +1.8 | 15.4 | +38.1 | 0 | 100 | +2.3 | 17.2 | +64.0 | 0 |
-| Global route, hold | 15 | +0.0 | 1.5 | +6.1 | 0 | 20 | +0.1 | 1.3 | +4.9 | 0 |
+| Synthesis | 170 | -83.9 | 176.8 | +155.7 | 0 | 290 | -91.3 | 165.3 | +159.9 | 0 |
+| Floorplan | 360 | +83.0 | 201.1 | +253.9 | 0 | 495 | +104.1 | 222.6 | +366.5 | 0 |
+| Global placement | 240 | -67.6 | 204.7 | +113.3 | 0 | 235 | -24.1 | 155.8 | +154.7 | 0 |
+| Detailed placement | 250 | -36.3 | 165.2 | +108.7 | 0 | 220 | -9.0 | 134.9 | +146.8 | 0 |
+| Clock tree | 225 | -4.2 | 46.5 | +64.2 | 0 | 210 | -13.4 | 67.0 | +77.2 | 0 |
+| Global route | 70 | +0.6 | 13.3 | +21.7 | 0 | 100 | +2.5 | 16.4 | +50.2 | 0 |
+| Global route, hold | 15 | +0.1 | 1.9 | +6.9 | 0 | 20 | +0.2 | 1.3 | +8.6 | 0 |
 
 ## Open points
 
-Release 1.7 (revision 3 by metal ECO) is in work, and its first working
-run R38 (`runs/R38_metal_eco_working.rst`) left these open:
+Release 1.7 is open on the points below, beside those that release 1.6
+left and that still hold, which follow.
 
-- Slew: two pins of each grade's revision 3 block exceed 320 ps at SS
-  (346 and 362 ps), on long nets of the weak spare gates or long branches
-  of start nets; the binding now weighs such branches, which left
-  `vrd_1200` at 352 ps. Repeaters from spare buffers and a slew target in
-  the ECO's round judge are not made (`tb/pending`,
-  `*_metal:electrical:slew/*`).
-- The sign-off command counts the revision move as one cell added and one
-  removed, since it counts an instance as a cell only once a pin of it is
-  connected, and the opposite revision tie has none in release 1.6. No cell
-  is added or removed (base digest, `[frozen]` `base_layers` 0 changes);
-  the goals stay at 0 and open with a `tool:` reason, so no revision 3
-  configuration can pass sign-off as they stand.
-- The own equivalence of the ECO netlists failed in R38 on the spare
-  flops' inverse polarity; the fixed proof passed on both of R38's
-  netlists, but no `make signoff` has run with the fix.
-- The held nets' rule spacing is not kept to the ECO's new wires; the ECO
-  estimate is up to 79 ps optimistic on the patch's endpoints; the hold
-  rounds take spare buffers only, within 30 um, and were tested only with
-  a raised target.
+- `vrd`'s hand-off check fails 3 of its 21 items on the layout of release
+  1.7 (R39, R42): its shift constraints meet the project's within 2.43 ps
+  at SS against a tolerance of 2.0 ps, and its Liberty views are 2.58 and
+  1.83 ps looser than the netlist at SS and TT on the setup of
+  `ring_in_data`, against 1 ps. The hand-off script's choice of the
+  sign-off register at SS agrees with a session of that corner alone,
+  while the check's own session of the project's constraints picked
+  another register; the cause of that, and of the views' error, was not
+  found. On the trial build of R40 the same checks passed on `vrd` and
+  `vrd_1200` failed its functional constraints by 2.27 ps on the
+  `ring_clk` ports, where sign-off picks a different ring register at SS
+  than at TT and FF and no register lies within 2 ps of both. One pin per
+  side of the budgets did not help, since the timer keeps one reference
+  pin per port (R40). The row `vrd_handoff_check` of `tb/pending` holds
+  the miss.
+- The RTL's synchronizer of the ring reset on `clk` and the handover's
+  request for a snapshot make the reset of both domains hold from power-up
+  and for a core reset of three `clk` cycles inside a ring reset
+  (`make sim-powerup`, `test=midreset`). The bench makes the short core
+  reset at one phase of the two clocks only, and with a ring reset of
+  eight cycles (`doc/verification.rst`, section 10).
+- The sign-off command's `tool:` rows of the revision 3 metal ECO
+  (`*_metal:goals:cells_added` and `cells_removed`) were not tried again:
+  the metal ECO runs at `49abbf7` on rebuilt release 1.6 blocks, outside
+  `make signoff`, and is not released.
 - At detailed placement the margin test reports the scan inputs and does
   not count them, since their slack there lacks the scan ports' clock
-  arrival and hold cells (360 to 450 ps optimistic).
+  arrival and hold cells (413 to 440 ps optimistic on `vrd_1200` in R42).
 
-Release 1.6 is open on the points below.
-
-Release 1.5 closed the correlation, the margin test and the hand-off
-views on its release builds (R30). Release 1.6 adds the spare groups and
-the metal-settable revision byte, and narrows what 1.5 left open: the
-global-route correlation now holds on 15 of the 16 margin builds of the
-final flow (R35) where it held on none in R29, and the floorplan check
-passes on every build. What stays open is listed below.
-
-- `vrd` misses its power target: 47.54 mW against 46.5 mW in release 1.6
-  (R37), 47.62 mW in release 1.5 (R30). Three
-  attempts were made: threshold voltages kept in the resizing repair
+- `vrd` misses its power target: 47.40 mW against 46.5 mW in release 1.7
+  (R42), 47.54 mW in release 1.6 (R37) and 47.62 mW in release 1.5 (R30).
+  Three attempts were made: threshold voltages kept in the resizing repair
   (R22), a power recovery on the setup slack (R25, about 0.1 mW), and
   repair targets after detailed placement and after the tree set to what
   the later stages need (R28, 0.05 mW, at a cost of 60 ps on the
-  functional paths, not taken). Of the cells' 15 mW, 9.0 mW is in the
-  11,566 flip-flops that the workload clocks and 4.3 mW in the clock
+  functional paths, not taken). A leaf cluster size of 64 in the tree
+  gave 47.29 mW but cost 40 ps of setup, to +41.1 ps against the +58.5 ps
+  target, and was not taken on `vrd` (R40). Of the cells' 14.8 mW, 9.0 mW
+  is in the flip-flops that the workload clocks and 4.3 mW in the clock
   buffers, both set by the workload's activity, and 32.6 mW is in the
   SRAMs. The 1,407 flip-flops with an enable but no clock gate draw
-  0.86 mW, so gating them could not recover the 1.1 mW either. The miss
+  0.86 mW, so gating them could not recover the 0.9 mW either. The miss
   stands in `tb/pending` as `vrd_power`. `vrd_1200` met its 50.7 mW by
-  0.006 mW (50.694 mW) in release 1.5 and by 0.16 mW (50.54 mW) in
-  release 1.6. The spare cells draw 0.0531 uW (`vrd`) and 0.0545 uW
-  (`vrd_1200`) of leakage (`make spare-power`, R37).
-- `vrd`'s functional setup at SS, +59.8 ps, meets its +58.5 ps target by
-  only 1.3 ps (R37). The worst path is the scan link from `scan_in[7]` to
-  the scan input of `u_cdc.config_snapshot[9]`, the ring-domain head of
-  chain 7: the kit's scan flop keeps a setup check at SI with `scan_en`
-  held at 0, the path falls under the one-period bound of the crossing
-  from `clk` to `ring_clk`, which gives the capture side no clock latency,
-  and two hold cells that the shift mode's hold at FF needs take 142.3 ps
-  of it at SS. The worst endpoint other than a scan input reads +94.7 ps
-  (`runs/R37_release_1_6.rst`, section 4). On `vrd_1200` the same kind of
-  link is the second worst path (+22.1 ps). The flow, the chain order and
-  the constraints stand as they are; a draw whose ring chain heads need
-  more hold delay would miss, as seed 4 of R35 did (+55.5 ps).
+  0.28 mW (50.42 mW) in release 1.7, by 0.16 mW (50.54 mW) in release 1.6
+  and by 0.006 mW (50.694 mW) in release 1.5. The spare cells draw
+  0.0531 uW of leakage on each grade (`make spare-power`, R42).
+- The worst functional setup path of both grades at SS is a scan link
+  from a `scan_in` port to the scan input of a ring-domain chain head:
+  the kit's scan flop keeps a setup check at SI with `scan_en` held at 0,
+  the path falls under the one-period bound of the crossing from `clk` to
+  `ring_clk`, which gives the capture side no clock latency, its budget
+  counts from the mean clock arrival, and it carries the hold cells that
+  the shift mode's hold at FF needs. It reads +10.5 ps on `vrd_1200` and
+  +81.2 ps on `vrd` in R42 (+21.8 and +59.8 ps in R37). A later tree moves
+  these paths one for one, which is why `vrd` keeps the builder's default
+  cluster size (R40); a draw whose ring chain heads need more hold delay
+  would miss, as seed 4 of R35 did on `vrd` (+55.5 ps).
 - The open items stand in `tb/pending`, the one list that the sign-off
   command takes: it refuses a second list in `signoff/pending` while the
   locked `tb/pending` exists. The rows carry keys of the project's own,
@@ -297,7 +302,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the flow through scan stitching with its own checks and the
+checks on the delivered RTL, the power-up test from 16 random start
+states, the flow through scan stitching with its own checks and the
 equivalence proof, and the sign-off command's early run on the stitched
 layout. Every layout target takes the speed grade as `GRADE=vrd` (the
 default, 1.05 GHz) or `GRADE=vrd_1200` (1.2 GHz) and builds in
@@ -313,6 +319,8 @@ default, 1.05 GHz) or `GRADE=vrd_1200` (1.2 GHz) and builds in
 | `make capture-timing` | scan capture timing between the clock domains |
 | `make scan-shift` | shift simulation through all 16 chains of the routed netlist |
 | `make sim`, `make sim-verilator` | the twelve testbench runs in each simulator |
+| `make sim-powerup`, `make sim-powerup-verilator` | the power-up test from 16 random start states of every flop |
+| `make film-latency` | the frames that the reference model takes to find film content after a history restart |
 | `make sim-reset-x`, `make sim-reset-x-netlist` | four-state reset simulation of the control outputs, on the RTL and on the grade's routed netlist |
 | `make correlation`, `make margin-test` | global-route correlation and the setup and hold margin tests |
 | `make net-error` | the nets of the 1,000 worst extracted paths, global-route estimate against extraction, with lengths, layers and capacitance parts |
@@ -324,7 +332,7 @@ default, 1.05 GHz) or `GRADE=vrd_1200` (1.2 GHz) and builds in
 | `make worst-paths` | the worst setup and hold paths of each mode, with their delay shares |
 | `make equivalence`, `make equivalence-final` | the stitched and the routed netlist proved against the RTL |
 | `make mutant-draws` | the sign-off command's mutant check at the default draw and with seeds 2 and 3 |
-| `make eco-source` ... `make eco-checks` | the functional ECO stage, on patches placed in `eco/` (`doc/plan.rst`, section 11); each stops with a plain message while `eco/` holds none |
+| `make eco-source` ... `make eco-checks` | the functional and metal ECO stages, on patches placed in `eco/` (`doc/plan.rst`, sections 11 and 14); each stops with a plain message while `eco/` holds none, and the metal ECO of revision 3 runs at `49abbf7` |
 | `make signoff` | both grades' layouts, then for each grade its own checks and the whole sign-off run of `signoff/GRADE.toml`; fails at the end where a grade's correlation or margin test missed. `SIGNOFF_GRADES=vrd_1200` runs one grade, as does `make signoff-grade GRADE=...` |
 
 `build/` is best made a link to a folder on a large disk before the first
@@ -342,8 +350,8 @@ The ASAP7 kit and its platform are read where they are installed.
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | specification: sizes, units, cycle budget, floorplan, clocking, margins, the procedure of the functional ECO (section 11) and the 1.2 GHz grade (section 12) |
-| `doc/interface.rst` | ports, algorithm, descriptors, registers, crossing, resets, for revisions 1 and 2 |
+| `doc/plan.rst` | specification: sizes, units, cycle budget, floorplan, clocking, margins, the procedure of the functional ECO (section 11), the 1.2 GHz grade (section 12), spare cells (13), the metal ECO (14) and release 1.7 (15) |
+| `doc/interface.rst` | ports, algorithm, descriptors, registers, crossing, resets, for revisions 1 to 3 |
 | `doc/design_review.rst` | findings of the plan review and the test of each |
 | `doc/verification.rst` | bench runs, mutants and the project's own checks |
 | `doc/integration.rst` | hand-off views, pins and budgets, clocks, constraints, resets, power, scan and the check of the views |
