@@ -623,8 +623,8 @@ On the RTL before the mend, ``test=sizewrite`` and ``test=midreset`` failed
 in both simulators (every frame after the ``VERIFY`` write used the old
 value, all eight 32 x 8 bitmaps ran at 16 x 8 in error, and each of the
 seven short resets left the core at 40 x 16 in error), and the power-up
-test failed from 5 of the 16 start states in Poppy (frame 0 at 49 x 126
-in error from the first) and from 3 of 16 in Verilator. On the mended RTL
+test failed from 5 of the 16 start states in ``make sim-powerup`` (frame 0 at 49 x 126
+in error from the first) and from 3 of 16 in ``make sim-powerup-verilator``. On the mended RTL
 all twelve runs pass in both simulators, and the power-up test from all
 16 start states in both. The checks that the old RTL also meets (the
 guards on the stimulus, the read of ``GEOMETRY`` and the first beat two
