@@ -220,7 +220,9 @@ that the core sees a ring reset even before ``ring_clk`` has run. Each
 reset must be held low for at least three cycles of its domain's clock
 while that clock runs.
 
-Both resets are asserted together at power-up, and can be released in
+Both resets are asserted together at power-up. ``ring_rst_n`` must stay
+low until a rising edge of ``ring_clk`` at least three ``clk`` cycles
+after the first rising edge of ``clk``; the two can then be released in
 either order, ``rst_n`` even before the first ``ring_clk`` edge. Two
 resets whose inputs are low together at a ``clk`` edge, with ``rst_n``
 falling at least three ``clk`` cycles before the last ``ring_clk`` edge
@@ -664,8 +666,10 @@ ports it differs from release 1.6 in four points.
   ends, so a tracker that offers its next bitmap early no longer keeps a
   configuration write out (interface specification, sections 5.1 and 8).
 * A reset of both domains leaves the core on the defaults whenever the
-  two inputs overlap as section 6 gives, at power-up from any state too
-  (interface specification, section 10).
+  two inputs overlap as section 6 gives. At power-up it does so from any
+  state of the flip-flops once ``ring_rst_n`` stays low until a
+  ``ring_clk`` edge at least three ``clk`` cycles after the first rising
+  edge of ``clk`` (interface specification, section 10).
 * ``vrd_shift.sdc`` leaves ``scan_en`` free, with the scan data's budget
   of 40% of the shift period, so the top times it to the scan flops and
   to the clock gates' test enables (section 5).

@@ -582,9 +582,11 @@ are low together from power-up, and can then be released in either order.
 A core reset and a ring reset count as a reset of both domains when both
 of the following hold. The two inputs are low together at a rising edge
 of ``clk``; and ``rst_n`` falls at least three ``clk`` cycles before the
-last rising edge of ``ring_clk`` at which ``ring_rst_n`` is low. Both
-inputs held low from power-up meet both conditions, from any state of the
-block's flip-flops, even when ``rst_n`` is released before the first
+last rising edge of ``ring_clk`` at which ``ring_rst_n`` is low. At
+power-up, ``ring_rst_n`` must stay low until a rising edge of ``ring_clk``
+at least three ``clk`` cycles after the first rising edge of ``clk``. Both
+inputs held low from power-up then meet both conditions, from any state of
+the block's flip-flops, even when ``rst_n`` is released before the first
 ``ring_clk`` edge. The two sides act as follows.
 
 * The core side clears its acknowledge, its status request and its status

@@ -268,8 +268,10 @@ holds the whole configuration as one snapshot (interface specification,
 section 8). The data is held stable from before the request rises until
 the acknowledge has been seen, so only the request and the acknowledge
 pass synchronizers. The request, acknowledge and snapshot flops are reset
-only when both domains are in reset, which each domain learns through a
-synchronizer of the other domain's reset.
+only when both domains are in reset. The ring side learns of a core reset
+from the core's request for a snapshot; the core side learns of a ring
+reset from ``ring_rst_n``, synchronized on ``clk``, and from the ring
+domain's own reset (section 15.2).
 
 Both modes are timed with 5% on-chip variation, early and late, on cells
 and nets, and 10% on the typical-only macros. The flow's constraints leave
@@ -1591,7 +1593,11 @@ into the snapshot.
 The core side sees the ring reset from the ring reset input, synchronized
 on ``clk`` (``u_ring_reset_core_sync``), and from the ring domain's own
 reset, synchronized as before. The input shows a ring reset from its first
-``clk`` cycles, before ``ring_clk`` has run. At power-up the ring domain's
+``clk`` cycles, before ``ring_clk`` has run. Neither side clears its half
+without ``clk`` edges in the ring reset, so at power-up ``ring_rst_n``
+must stay low until a ``ring_clk`` edge at least three ``clk`` cycles
+after the first rising edge of ``clk`` (interface specification,
+section 10). At power-up the ring domain's
 first edge acts on power-up values, since its reset synchronizer holds
 them too, and it can raise a request with a snapshot of power-up values.
 The ring reset acts from the second edge on and clears both, while the

@@ -612,9 +612,10 @@ Part                           Stimulus and expected result
                                = 1 to 7: ``GEOMETRY`` reads 0x00004478, the next 120 x 68 frame runs
                                at 120 x 68 without error, ``STATUS_GEOM`` shows 120 and 68, and
                                ``STATUS`` bits 16 and 18 are 0
-``test=powerup``               both resets low from time 0, ``rst_n`` released after three
-(``make sim-powerup``)         ``clk`` cycles and before the first ``ring_clk`` edge, ``ring_rst_n``
-                               after six ring cycles, from 16 random start states of every flop:
+``test=powerup``               both resets low and ``clk`` running from time 0, ``rst_n`` released
+(``make sim-powerup``)         after three ``clk`` cycles and before the first ``ring_clk`` edge,
+                               ``ring_rst_n`` after six ring cycles, from 16 random start states of
+                               every flop:
                                ``GEOMETRY`` reads 0x00004478, the first frame runs at 120 x 68
                                without error, and ``STATUS_GEOM`` and ``STATUS`` agree
 =============================  =====================================================================

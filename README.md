@@ -21,8 +21,10 @@ release has. The core now takes a handover in the cycle in which a frame
 ends, so a tracker that offers its next bitmap early no longer keeps a
 configuration write out for good. A reset of both domains now leaves the
 core on the defaults even where the core reset is shorter than a
-`ring_clk` cycle or ends before the ring clock's first edge, at power-up
-from any state too (sections 5.1, 8 and 10; `doc/plan.rst`, section 15).
+`ring_clk` cycle or ends before the ring clock's first edge, and at
+power-up from any state once `ring_rst_n` stays low until a `ring_clk`
+edge at least three `clk` cycles after the first rising edge of `clk`
+(sections 5.1, 8 and 10; `doc/plan.rst`, section 15).
 The shift mode now times `scan_en` in sign-off and in the hand-off
 constraints, and the clock tree of `vrd_1200` takes a leaf cluster size
 of 64, which brought the grade back under its power target (R40).
@@ -175,9 +177,11 @@ left and that still hold, which follow.
   pin per port (R40). The row `vrd_handoff_check` of `tb/pending` holds
   the miss.
 - The RTL's synchronizer of the ring reset on `clk` and the handover's
-  request for a snapshot make the reset of both domains hold from power-up
-  and for a core reset of three `clk` cycles inside a ring reset
-  (`make sim-powerup`, `test=midreset`). The bench makes the short core
+  request for a snapshot make the reset of both domains hold from power-up,
+  where `clk` runs while `ring_rst_n` is low as the specification's
+  section 10 asks, and for a core reset of three `clk` cycles inside a
+  ring reset (`make sim-powerup`, `test=midreset`). The power-up test runs
+  `clk` from time 0 only. The bench makes the short core
   reset at one phase of the two clocks only, and with a ring reset of
   eight cycles (`doc/verification.rst`, section 10).
 - The sign-off command's `tool:` rows of the revision 3 metal ECO
