@@ -107,6 +107,8 @@ R41    ``103c264``  sign-off, stopped       not      -      not     not kept  0 
 R42    ``0500f8c``  release, PASS (both     +10.5    0      +11.8   34, 8     0      8,438 and    ``R42_release_1_7.rst``
        and          grades)                 and             and                      8,206
        ``3b21721``                          +81.2           +11.7
+R43    ``49abbf7``  metal ECO, goals and    not      -      not     not kept  not    not kept     ``R43_metal_tool_rows.rst``
+                    frozen only             run             run               kept
 =====  ===========  ======================  =======  =====  ======  ========  =====  ===========  ===================================
 
 Runs R20 and R21 are those of the functional ECO of release 1.2, whose
@@ -131,6 +133,10 @@ the first working run, the trials of the tree's clusters with trial
 builds of both grades at a cluster size of 64 (whose figures the row
 gives, ``vrd_1200`` first), a first closing run that was stopped on two
 failed checks, and the closing run.
+
+R43 rebuilds both release 1.6 blocks and their revision 3 metal ECOs at
+``49abbf7`` and runs only the sign-off groups ``frozen`` and ``goals``,
+to try the two ``tool:`` rows of the metal ECO again.
 
 R25 and R26 build both speed grades of release 1.4, and R27 signs both off. The figures of R25
 and R26 span both grades, whose periods differ (0.833 and 0.952 ns). R28

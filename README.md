@@ -185,9 +185,13 @@ left and that still hold, which follow.
   reset at one phase of the two clocks only, and with a ring reset of
   eight cycles (`doc/verification.rst`, section 10).
 - The sign-off command's `tool:` rows of the revision 3 metal ECO
-  (`*_metal:goals:cells_added` and `cells_removed`) were not tried again:
-  the metal ECO runs at `49abbf7` on rebuilt release 1.6 blocks, outside
-  `make signoff`, and is not released.
+  (`*_metal:goals:cells_added` and `cells_removed`) were tried again in
+  R43, on both grades rebuilt at `49abbf7`, where the metal ECO runs
+  outside `make signoff`; it is not released. The command again counted
+  one cell added and one removed on each grade, the revision ties, with
+  `base_layers` unchanged, so both rows stay. In the same run `vrd_metal`
+  touched 77 nets against its bound of 76, which R38 measured before the
+  binding change `8f5e1d0`; the bound at `49abbf7` is one net short.
 - At detailed placement the margin test reports the scan inputs and does
   not count them, since their slack there lacks the scan ports' clock
   arrival and hold cells (413 to 440 ps optimistic on `vrd_1200` in R42).
